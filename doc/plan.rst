@@ -1,0 +1,354 @@
+Specification
+=============
+
+The ACL lookup engine classifies packets for a switch with eight pipes. The switch has four engines, one for each pipe pair. Each pipe sends a 112-bit key, the two pipes of a pair in alternate cycles, and the engine returns the 32-bit action of the matching rule with the lowest priority value on that pipe's result port 13 cycles later. The engine needs no TCAM. Rules live in SRAM buckets. Each key is hashed twice, and each hash picks a logical bucket in one of two bank pairs. An indirection table maps each logical bucket to a physical row, so you rewrite a bucket in a free row and switch it in with one pointer write. Software programs the rules through an AHB-Lite slave.
+
+The ports, registers, commands, results and resets are specified in "Interface".
+
+Sizes
+-----
+
+An entry holds a 112-bit value, a 112-bit mask, a 12-bit priority and a valid bit. These 237 bits take 9 SEC-DED check bits, which gives a 246-bit code word. Entry e of a row is stored across bank SRAMs 2e and 2e+1, whose 256 bits leave 10 bits unused and written 0. A row holds E entries and is one bucket.
+
+E is ``ENTRIES_PER_ROW`` in ``acl_pkg``. It is 4 until the trial synthesis, and is then set once, from the trial synthesis cell counts, to a value from 3 to 5. Capacity, macro count and outlines follow from E. Throughput and latency do not.
+
+Each bank has 2E ``fakeram_256x128`` SRAMs of 256 rows. A bank pair has 512 physical rows, one indirection table and one action store. A table holds 256 logical buckets, so only 256 rows of a pair are live at once and the others are shadow rows for updates. The engine therefore has 1,024E physical rule slots, of which 512E are live. An action is 32 bits with 7 check bits, stored in one ``fakeram7_2048x39`` word for each physical slot {bank, row, entry}. A pair has 512E slots, so at E = 5 it needs two action SRAMs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Item
+     - E = 3
+     - E = 4
+     - E = 5
+   * - Bank SRAMs (``fakeram_256x128``)
+     - 24
+     - 32
+     - 40
+   * - Indirection tables (``fakeregfile_128x64``)
+     - 2
+     - 2
+     - 2
+   * - Action SRAMs (``fakeram7_2048x39``)
+     - 2
+     - 2
+     - 4
+   * - Macros in all
+     - 28
+     - 36
+     - 46
+   * - Physical rule slots
+     - 3,072
+     - 4,096
+     - 5,120
+   * - Live rules
+     - 1,536
+     - 2,048
+     - 2,560
+   * - Row buffer flops in each partition (E x 246)
+     - 738
+     - 984
+     - 1,230
+   * - SRAM power under the virus (estimate)
+     - 80 mW
+     - 104 mW
+     - 132 mW
+
+At E = 4 the plan counts 24,000 cells in each partition and 12,000 in the top, 108,000 in all, at synthesis. The spine's repeaters, about 3,000 to 4,000, are counted separately at placement.
+
+Units and pipeline
+------------------
+
+The engine has two levels. ``acl_bank`` is one bank with its SRAMs, row buffer, ECC correction, ternary compare and priority select. It is hardened once and placed four times as ``u_bank0`` to ``u_bank3``. ``acl_engine`` is the top. Its front end masks and hashes each key, its indirection tables ``u_ind0`` and ``u_ind1`` map buckets to rows, its merge picks the winner and reads the action from ``u_act0`` or ``u_act1``, and its update engine serves the AHB-Lite port. Pair A is ``u_bank0`` and ``u_bank1`` with table 0 and ``u_act0``. Pair B is ``u_bank2`` and ``u_bank3`` with table 1 and ``u_act1``.
+
+One key enters in each cycle and probes one bank of each pair. The pipeline registers it at these clock edges:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - Edge
+     - Place
+     - Work
+   * - 1
+     - Front end, spine centre
+     - Key and valid registered at the ports
+   * - 2
+     - Front end
+     - Key ANDed with each table's hash mask and hashed by two CRCs. The low 8 bits of each CRC are a logical bucket, and each indirection table samples its row address
+   * - 3
+     - Indirection tables
+     - Pointer half selected, corrected and registered
+   * - 4
+     - Partition input
+     - Key, row and lookup valid registered at the spine edge of the probed bank of each pair
+   * - 5
+     - Partition
+     - Bank chooses between lookup and update write, and its SRAMs sample the address
+   * - 6
+     - Partition
+     - Read row registered beside the SRAMs
+   * - 7
+     - Partition
+     - Syndrome of every entry
+   * - 8
+     - Partition
+     - Entries corrected and compared with the key
+   * - 9
+     - Partition output
+     - Priority select, hit, priority and entry registered at the ports
+   * - 10
+     - Merge, spine centre
+     - Probed bank of each pair taken, the pair winners compared, the action address registered
+   * - 11
+     - Action SRAM
+     - The winning pair's action SRAM samples the address
+   * - 12
+     - Merge, beside the action SRAM
+     - Action corrected and registered
+   * - 13
+     - Merge, result ports
+     - Result registered at the ports
+
+The latency is 13 cycles, and the limit is 15. The two spare cycles are kept for repair after placement and routing, and one of them is earmarked for the action SRAM legs at E = 5. The first RTL must not spend them, because a stage added before layout has shown a need for it removes the only reserve for the long legs. The 12-cycle drain of a commit covers the 9 cycles from pointer read (edge 2) to action read (edge 11) with room for both spare cycles, so adding one needs no change to the drain.
+
+The update protocol and its model check are described in "Update protocol".
+
+Transport legs
+--------------
+
+Each transport between the spine centre and a partition or an action SRAM has a cycle of its own. The lengths follow from the outlines in "Floorplan".
+
+Partition legs (edges 4 and 10)
+   At E = 4 the four partitions, about 205 um wide with 10 um channels, span 4 x 205 + 3 x 10 = 850 um centred on the spine. The far end of an outer partition is 425 um from the centre, and its ports lie about 25 um from the centre's logic across the spine. The leg is therefore at most about 450 um, or about 270 ps of repeated wire. After clock to output, setup, uncertainty and skew, about 380 ps of the period is left for the merge compare at edge 10. At E = 5 each partition gains one column group (two 16.72 um SRAMs and a 14 um channel, 47.4 um), each end moves out by about 95 um, and the leg grows to about 545 um.
+
+Action SRAM legs (edges 11 and 13)
+   ``u_act0`` stands at the west end of the 925 um top with its pins facing east, so its pin edge is about 462 - 20 = 442 um from the centre. Its address, enable and clock pins lie 140 to 165 um up that edge, which gives about 442 + 165, or 610 um. At E = 5 the ends move out by about 95 um, and the leg is about 700 um. ``u_act1`` is the mirror image at the east end.
+
+The action SRAM legs are budgeted at SS as follows, in picoseconds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Item
+     - 610 um, E = 4
+     - 700 um, E = 5
+   * - Register clock to output (``SDFHx1``)
+     - 70
+     - 70
+   * - Repeated wire at 60 ps for each 100 um
+     - 366
+     - 420
+   * - SRAM setup (fake SRAM model, estimate)
+     - 50
+     - 50
+   * - Setup uncertainty
+     - 30
+     - 30
+   * - Core clock skew across the hierarchy
+     - 100
+     - 100
+   * - Total
+     - 616
+     - 670
+
+The 670 ps budget leaves about 220 ps of the 888.8 ps period for the 5% OCV derate and for error in the wire estimate. The return leg at edge 13 ends at a result register, whose setup is below the SRAM's, so the same budget covers it.
+
+Memories and wrappers
+---------------------
+
+Every SRAM, clock gate and synchronizer is instantiated through a wrapper.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 28 16 34
+
+   * - Wrapper
+     - Cell or macro
+     - Size (um)
+     - Use
+   * - ``acl_bank_ram``
+     - ``fakeram_256x128``
+     - 16.72 x 84
+     - Half of each entry, 2E in each partition
+   * - ``acl_pointer_ram``
+     - ``fakeregfile_128x64``
+     - 8.36 x 33.6
+     - Indirection tables, two pointers a row, separate read and write ports
+   * - ``acl_action_ram``
+     - ``fakeram7_2048x39``
+     - 20.33 x 166.6
+     - Action stores ``u_act0`` and ``u_act1``
+   * - ``acl_clock_gate``
+     - ``ICGx1_ASAP7_75t_R``
+     -
+     - Clock gates, test enable on ``test_mode``
+   * - ``acl_sync``, ``acl_reset_sync``
+     - Two flip-flops
+     - 
+     - Handshake and reset synchronizers
+
+The bank SRAMs have every signal pin on the west edge in M4, and the action SRAMs have their address, enable and clock pins 140 to 165 um up their pin edge. The kit's SRAMs are fake models with one typical timing view for every corner and abstract power, so every figure that rests on them (SRAM access, setup and power) is an estimate.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 14 52
+
+   * - Clock
+     - Period in ``func``
+     - In ``shift``
+     - Domain
+   * - ``clk``
+     - 888.8 ps (1.1251 GHz)
+     - 10 ns
+     - Everything but the AHB-Lite slave
+   * - ``hclk``
+     - 2.0 ns, asynchronous to ``clk``
+     - 10 ns
+     - AHB-Lite slave and its half of the handshake
+
+The SDC name of each clock equals its port. The two clocks meet only in the four-phase handshake of the update engine, whose request and answer pass through two-flop synchronizers while the address and data are held.
+
+There are two modes. In ``func``, ``scan_en`` and ``test_mode`` are 0. In ``shift``, ``scan_en`` is 1 and ``test_mode`` is 1 for sign-off, while the flow leaves ``test_mode`` free (see Test). Both modes are timed at these corners, with derates of 5% early and late for OCV, a setup uncertainty of 30 ps and a hold uncertainty of 10 ps on both clocks:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Corner
+     - Supply and temperature
+     - Checks
+   * - SS
+     - 0.63 V, 100 C
+     - Setup and hold
+   * - FF
+     - 0.77 V, 0 C
+     - Hold
+   * - TT
+     - 0.7 V, 25 C
+     - Power and IR drop
+
+The SRAMs have one timing view for every corner, so their arcs take a 10% derate instead of 5%.
+
+The core clock's skew across the hierarchy is at most 100 ps, measured flat. The top's tree allows for each partition's insertion delay. The port budgets are given in "Floorplan".
+
+Resets
+------
+
+No ASAP7 scan flip-flop has an asynchronous reset, so every flip-flop has a synchronous reset or none. ``rst_n`` and ``hresetn`` each pass through a two-flop synchronizer (``acl_reset_sync``), which ``test_mode`` bypasses. The partitions receive the synchronized core reset. Only the AHB-Lite address-phase capture takes its reset from the ``hresetn`` port directly, so that the first transfer after the reset is released is not lost.
+
+A core reset alone discards lookups in flight, aborts commands, clears ``LOOKUP_ENABLE`` and answers the AHB side with ERROR. It keeps the contents of every SRAM. An AHB reset alone returns the handshake to idle and changes no register. The exact rules are given in "Interface".
+
+Test
+----
+
+Full scan replaces every flip-flop by ``SDFHx1_ASAP7_75t_R``. That cell has a QN output only, so every flop in a chain inverts its bit, and a pattern comes out of a chain of odd length inverted. A chain holds flops of one clock domain and at most 1,500 of them. Each partition has four chains on ``scan_in[3:0]`` and ``scan_out[3:0]``. The top's own chains and its scan port numbering are given in "Interface".
+
+Clock gates are ``ICGx1_ASAP7_75t_R`` cells inside ``acl_clock_gate``, with ``test_mode`` on their test enable. With ``test_mode`` at 1 every gate passes the clock and the reset synchronizers are bypassed, so the scan ports control every flop's clock and reset.
+
+The flow's shift constraints leave ``test_mode`` free, while sign-off's shift mode holds it at 1. OpenSTA propagates no clock through an ICG whose test enable is held at a constant 1. With ``test_mode`` held, the registers behind each gate would have no clocked shift paths, and the flow could not repair their hold. Sign-off's mode follows the definition of ``shift`` above and leaves those paths untimed. To cover them, a project script times ``shift`` with ``test_mode`` free on the final extracted netlists of both levels at SS and FF, and fails on any violation or any scan flop without a clock.
+
+Power
+-----
+
+The static IR-drop limit is 3% on each rail at 1.25 times the power-virus current, at every instance. Static drop scales with current, so the limit is 2.4% at the virus current itself, which is the current that the analysis uses. The drops of the top and a partition add, so the limit is shared between the levels:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 22 22
+
+   * - Path
+     - Share at virus current
+     - At 0.7 V
+   * - Bumps to the partition pins and the top's own cells
+     - 1.6%
+     - 11.2 mV
+   * - Partition pins to the partition's cells
+     - 0.8%
+     - 5.6 mV
+   * - Bumps to any cell, flat analysis
+     - 2.4%
+     - 16.8 mV
+
+VDD and VSS bumps form a checkerboard on a 50 um pitch and are the sources of the top's analysis. A partition is analysed in place, with its sources where the top's M7 straps land on its M6 straps. A flat analysis of the top and the partitions together checks the whole 2.4%. The grid itself is described in "Floorplan".
+
+The activity comes from the testbench's workload run (``test=workload``) at TT. Both pipes send keys in every slot with toggling data, and a repeating fill on all four partitions writes every bank that the lookups leave idle. Every bank SRAM is then read or written in every cycle.
+
+Each SRAM counts with the estimate alone, 3 mW for each ``fakeram_256x128`` and 2 mW for each other SRAM, as if read in every cycle. The kit's fake SRAM Liberty already charges 1.345 pJ on every rising and falling clock edge (3 mW for each clock pin at 1.125 GHz), and sign-off adds its own macro power. Read as shipped, a bank SRAM would count 6 mW and an indirection table about 8 mW. Power analysis and sign-off therefore read run-time copies of the three SRAM Liberty files with the internal power removed. A script writes the copies under ``build/`` from the kit's files, and they are never committed.
+
+Threshold voltages
+------------------
+
+Cells come from three threshold flavours, taken in the order LVT, RVT, SLVT. SLVT cells must be at most 32% of the instances of each level, counted by a project script on the final netlist.
+
+Verification plan
+-----------------
+
+The reference model and this specification come before the RTL. The self-checking testbench drives both pipes and the AHB-Lite port and checks every result, register read and transfer response against the reference model. Its runs are named ``test=...``, and those that cover review findings are listed in "Design review".
+
+The workload run (``test=workload``) keeps both pipes busy in alternate cycles while a repeating fill writes the idle banks. It prints ``FIGURE results_per_cycle``, which must be at least 1.0, and ``FIGURE latency_cycles``, which is 13 as planned and must not exceed 15. It fails if any bank SRAM is neither read nor written in a cycle of the virus window, and its activity is the virus for power.
+
+Every check below fails when it cannot run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 52 22
+
+   * - Check
+     - What it shows
+     - Where it runs
+   * - Testbench on RTL
+     - Every run passes against the reference model
+     - CI
+   * - Murphi models
+     - The update protocol's messages, and the lookup pipeline cycle by cycle against updates, keep ownership, data and order and cannot deadlock. Each counterexample becomes a testbench run
+     - ``make model``
+   * - Coverage and mutants
+     - Line and branch coverage of the RTL, and mutants caught by the testbench. A surviving mutant gets a better test
+     - CI (mutants from the first passing testbench, coverage from RTL freeze)
+   * - Gate-level runs
+     - Every testbench run passes on the synthesized and the final netlists
+     - ``make signoff``
+   * - Equivalence
+     - RTL and netlists of each level are equivalent
+     - ``make signoff``
+   * - Scan shift simulation
+     - A pattern shifted through every chain of both levels' final netlists comes out after the chain's length, inverted for an odd length
+     - ``make signoff``
+   * - Four-state simulation (Icarus)
+     - With SRAMs and flops starting unknown, no control output (``pN_res_valid``, ``ahb_hreadyout``, ``ahb_hresp``) is unknown after reset
+     - ``make signoff``
+   * - Shift timing with ``test_mode`` free
+     - No setup or hold violation and no unclocked scan flop, both levels, SS and FF
+     - ``make signoff``
+   * - Flat timing
+     - Top and partitions timed together in both modes at SS and FF
+     - ``make signoff``
+   * - Skew across the hierarchy
+     - Core clock skew at most 100 ps, measured flat
+     - ``make signoff``
+   * - Utilization
+     - (standard cells + macros) / core area is 52% in each partition, on the routed database
+     - CI (placed), ``make signoff`` (routed)
+   * - SLVT share
+     - At most 32% of instances at each level
+     - ``make signoff``
+   * - Channel widths
+     - At most 10 um between partitions
+     - CI (placed), ``make signoff``
+   * - Pin sides
+     - Every port on the side and in the order given in "Floorplan"
+     - CI (placed), ``make signoff``
+   * - Flat IR drop
+     - At most 2.4% at the virus current from the bumps to any cell
+     - ``make signoff``
+   * - Sign-off
+     - ``signoff run`` for ``acl_bank`` and ``acl_engine``, with the specification's limits in ``signoff/``
+     - CI (``--only lock,design,bench`` and ``--early``), ``make signoff`` (all)
+
+A miss that is not yet fixed stands in ``signoff/pending`` with its figure. The design is signed off when one ``make signoff`` run gives SIGNOFF PASS at both levels and every script above passes.
