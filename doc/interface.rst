@@ -277,7 +277,7 @@ Pair A is ``u_bank0`` (its first bank) and ``u_bank1``, with table 0. Pair B is 
      - Ends the fill of each named partition after the row that it is writing
      - never
    * - ``POINTER_INIT``
-     - Writes pointer L = {valid, bank L[0], row L} for every logical bucket L of the table, one table row (two buckets) a cycle, so each bank starts with 128 live and 128 free rows
+     - Writes pointer L = {valid, bank L[0], row L} for every logical bucket L of the table, one bucket a cycle, so each bank starts with 128 live and 128 free rows
      - a pointer initialization runs on that table; a commit of the table's pair is not done
 
 A write to an ``ACTION`` register while the pair's offer is untaken is refused for either pair, because a commit copies the staged actions when its row is written. Every other register write is taken at any time.
