@@ -9,6 +9,12 @@ module fakeram_256x128 (
 );
 
   logic [127:0] mem [0:255];
+  int activity_index;
+
+  // register with the testbench for the activity count
+  initial begin
+    activity_index = acl_tb_pkg::sram_register($sformatf("%m"));
+  end
 
   // Write replaces the word, and a read in the same cycle returns the old word.
   always_ff @(posedge clk) begin
@@ -19,6 +25,19 @@ module fakeram_256x128 (
       rd_out <= mem[addr_in];
     end else begin
       rd_out <= 'x;
+    end
+  end
+
+  // count idle, read and write cycles inside the bench's window
+  always @(posedge clk) begin
+    if (acl_tb_pkg::sram_window && activity_index < acl_tb_pkg::SRAM_SLOTS) begin
+      if (ce_in !== 1'b1) begin
+        acl_tb_pkg::sram_idle_cycles[activity_index]++;
+      end else if (we_in === 1'b1) begin
+        acl_tb_pkg::sram_write_cycles[activity_index]++;
+      end else begin
+        acl_tb_pkg::sram_read_cycles[activity_index]++;
+      end
     end
   end
 

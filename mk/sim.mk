@@ -1,0 +1,85 @@
+# Testbench simulation
+
+SIM_DIR := build/sim
+SIM_BINARY := $(SIM_DIR)/obj/Vacl_engine_tb
+SIM_RUNS := workload basic capacity update banks pending ecc ahb reset_core reset_ahb protocol
+SIM_PERIOD_NS := 0.8888
+
+SIM_RTL := \
+	rtl/acl_pkg.sv \
+	rtl/acl_action_ram.sv \
+	rtl/acl_ahb_slave.sv \
+	rtl/acl_bank.sv \
+	rtl/acl_bank_entry.sv \
+	rtl/acl_bank_fill.sv \
+	rtl/acl_bank_ram.sv \
+	rtl/acl_bank_select.sv \
+	rtl/acl_clock_gate.sv \
+	rtl/acl_engine.sv \
+	rtl/acl_event_counter.sv \
+	rtl/acl_frontend.sv \
+	rtl/acl_indirection.sv \
+	rtl/acl_merge.sv \
+	rtl/acl_pointer_ram.sv \
+	rtl/acl_reset_sync.sv \
+	rtl/acl_secded_dec.sv \
+	rtl/acl_secded_enc.sv \
+	rtl/acl_sync.sv \
+	rtl/acl_update.sv \
+	rtl/acl_update_core.sv \
+	rtl/acl_update_handshake.sv \
+	rtl/acl_update_inject.sv \
+	rtl/acl_update_pair.sv \
+	rtl/acl_update_register.sv
+
+SIM_MODELS := \
+	tb/models/fakeram7_2048x39.sv \
+	tb/models/fakeram_256x128.sv \
+	tb/models/fakeregfile_128x64.sv
+
+SIM_BENCH := \
+	model/acl_model.sv \
+	tb/acl_tb_pkg.sv \
+	tb/acl_engine_tb.sv
+
+# the clock gate's kit model, which holds the latch primitives it needs
+SIM_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+SIM_FILES := $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH)
+
+SIM_FLAGS := --binary --timing -j 4 --top-module acl_engine_tb --timescale 1ns/1ps \
+	-Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD -Wno-INITIALDLY -Wno-SIDEEFFECT
+
+.PHONY: sim sim-build
+
+# Run each test. A run passes when its last line, leaving out Verilator's closing report
+# and FIGURE lines, is BENCH PASS and no line says BENCH FAIL or %Error.
+sim: $(SIM_BINARY)
+	@failed=0; start=$$(date +%s.%N); \
+	for run in $(if $(RUN),$(RUN),$(SIM_RUNS)); do \
+		log=$(SIM_DIR)/$$run.log; \
+		run_start=$$(date +%s.%N); \
+		$(SIM_BINARY) +test=$$run +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1 || true; \
+		seconds=$$(awk "BEGIN { print $$(date +%s.%N) - $$run_start }"); \
+		last=$$(grep -v '^- \|^FIGURE ' $$log | tail -n 1 || true); \
+		if [ "$$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL\|%Error" $$log; then \
+			printf "%-12s pass  %6.2f s\n" $$run $$seconds; \
+		else \
+			printf "%-12s FAIL  %6.2f s  (%s)\n" $$run $$seconds $$log; \
+			{ grep -m 3 "BENCH FAIL\|%Error" $$log || true; } | sed 's/^/    /'; \
+			failed=$$((failed + 1)); \
+		fi; \
+	done; \
+	printf "total %.2f s, %d failed\n" $$(awk "BEGIN { print $$(date +%s.%N) - $$start }") $$failed; \
+	test $$failed -eq 0
+
+sim-build: $(SIM_BINARY)
+
+# Build once; fail when an RTL file is missing from the list above.
+$(SIM_BINARY): $(SIM_FILES) mk/sim.mk
+	@for file in rtl/*.sv; do \
+		case " $(SIM_RTL) " in *" $$file "*) ;; *) echo "sim.mk: $$file is not in SIM_RTL"; exit 1;; esac; \
+	done
+	@mkdir -p $(SIM_DIR)
+	verilator $(SIM_FLAGS) -Mdir $(SIM_DIR)/obj -o Vacl_engine_tb $(SIM_FILES) $(SIM_CELLS) > $(SIM_DIR)/build.log 2>&1 \
+		|| { tail -40 $(SIM_DIR)/build.log; exit 1; }

@@ -1,0 +1,49 @@
+# Bank partition sign-off
+include = "signoff/acl_bank.limits.toml"
+design = "designs/acl_bank.json"
+
+[files]
+synth = "build/acl_bank/synth.v"
+odb = "build/acl_bank/final.odb"
+gds = "build/acl_bank/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/acl_bank_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/acl_bank_shift.sdc"]
+
+# Port budgets from the top floorplan: spine registers about 450 um from the ports
+[[timing.port]]
+name = ["key*", "wr_*", "rst_n"]
+input_ns = [0.0, 0.460]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = ["slot_*", "res_*"]
+output_ns = [0.0, 0.420]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = ["scan_*", "test_mode"]
+input_ns = [0.0, 0.460]
+output_ns = [0.0, 0.420]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# Bank SRAM, with the run-time Liberty copy whose internal power is removed
+[[macro]]
+name = "fakeram_256x128"
+lib = { slow = "build/kit/fakeram_256x128.lib", typical = "build/kit/fakeram_256x128.lib", fast = "build/kit/fakeram_256x128.lib" }
+model = ["tb/models/fakeram_256x128.sv"]
+
+# Scan chains are stitched after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted by the placement stage"
