@@ -111,7 +111,7 @@ module acl_engine
   logic [1:0][ACTION_CODE_W-1:0]      action_write_data;
   logic [1:0][ACTION_CODE_W-1:0]      action_read_data;
 
-  // core reset
+  // synchronize the core reset
   acl_reset_sync u_reset_sync (
     .clk         (clk),
     .reset_n_in  (rst_n),
@@ -119,7 +119,7 @@ module acl_engine
     .reset_n_out (rst_n_sync)
   );
 
-  // edges 1 and 2: ports, hash
+  // register and hash the keys, edges 1 and 2
   acl_frontend u_frontend (
     .clk             (clk),
     .rst_n           (rst_n_sync),
@@ -141,7 +141,7 @@ module acl_engine
     .event_protocol  (event_protocol)
   );
 
-  // edges 2 and 3: pointers
+  // read the pointers, edges 2 and 3
   acl_indirection u_ind0 (
     .clk            (clk),
     .rst_n          (rst_n_sync),
@@ -172,7 +172,7 @@ module acl_engine
     .uncorrectable  (event_pointer_uncorrectable[1])
   );
 
-  // edges 4 to 9: bank partitions, pair A in u_bank0 and u_bank1, pair B in u_bank2 and u_bank3
+  // probe one bank of each pair, edges 4 to 9 (pair A is u_bank0 and u_bank1)
   acl_bank u_bank0 (
     .clk               (clk),
     .rst_n             (rst_n_sync),
@@ -292,7 +292,7 @@ module acl_engine
   // The flow stitches the top's own chains onto bits 19:16.
   assign scan_out[19:16] = 4'b0000;
 
-  // edges 10 to 13: winner, action read, result
+  // pick the winner and return its action, edges 10 to 13
   acl_merge u_merge (
     .clk                        (clk),
     .rst_n                      (rst_n_sync),
@@ -337,7 +337,7 @@ module acl_engine
     .p1_res_action              (p1_res_action)
   );
 
-  // action SRAMs at the ends of the spine
+  // action SRAMs, placed at the ends of the spine
   acl_action_ram u_act0 (
     .clk        (clk),
     .enable     (action_enable[0]),

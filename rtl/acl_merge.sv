@@ -184,7 +184,9 @@ module acl_merge
     end
   end
 
-  // clock the write data and the pending actions only while they are in use
+  // Keep both pairs' pending actions and choose at edge 11, so that the compare
+  // drives a few loads only. These registers and the write data are clocked only
+  // while in use.
   for (genvar p = 0; p < 2; p++) begin : g_hold
     logic                     write_clk;
     logic                     pending_clk;
@@ -230,8 +232,6 @@ module acl_merge
     end
   end
 
-  // Keep both pairs' pending actions and choose at edge 11, so that the compare
-  // drives a few loads only.
   always_ff @(posedge clk) begin
     merge_pipe <= line_pipe[LAST];
     merge_hit <= winner_hit;

@@ -43,9 +43,14 @@ module acl_secded_dec #(
     assign flip[i] = syndrome == COLUMN;
   end
 
+  // A syndrome names a data bit when it is no power of two and at most the last
+  // column, since the columns are every such value from 3 up. One compare replaces
+  // the OR of every column match on the path to the flags.
+  localparam logic [HAMMING_W-1:0] LAST_COLUMN = HAMMING_W'(acl_pkg::secded_column(DATA_W - 1));
+
   assign parity_error = ^code;
-  assign data_bit_hit = |flip;
   assign single_check_bit = (syndrome & (syndrome - 1'b1)) == '0;
+  assign data_bit_hit = ~single_check_bit & (syndrome <= LAST_COLUMN);
 
   // An odd error count that names a data bit, a check bit or the parity bit is one
   // error. An even count, or an odd one that names no column, is uncorrectable.
