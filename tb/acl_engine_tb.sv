@@ -832,6 +832,7 @@ module acl_engine_tb;
     task test_basic();
       key_t base;
       key_t other;
+      key_t inverse;
       key_t probes[$];
       key_t pool[$];
       rule_t row_a[ENTRIES];
@@ -892,8 +893,11 @@ module acl_engine_tb;
 
       note("probe hits, misses, ties and don't-care bits");
       write_register(ADDR_DEFAULT_ACTION, 32'hDEF0_0001);
+      // Pass ~base through a variable. In a queue literal, Verilator 5.046 leaves the
+      // unused top bits of the negated word set, and they later corrupt the bank's key.
+      inverse = ~base;
       probes = {base, base ^ 112'h1, base ^ 112'h100, base ^ 112'h0100_0000, base ^ 112'h8000_0000, other,
-                other ^ 112'hFFFF_FFFF, base ^ {1'b1, 111'b0}, random_key(), random_key(), ~base};
+                other ^ 112'hFFFF_FFFF, base ^ {1'b1, 111'b0}, random_key(), random_key(), inverse};
       probe(probes);
 
       note("default action change");
