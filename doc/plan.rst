@@ -10,9 +10,30 @@ Sizes
 
 An entry holds a 112-bit value, a 112-bit mask, a 12-bit priority and a valid bit. These 237 bits take 9 SEC-DED check bits, which gives a 246-bit code word. Entry e of a row is stored across bank SRAMs 2e and 2e+1, whose 256 bits leave 10 bits unused and written 0. A row holds E entries and is one bucket.
 
-E is ``ENTRIES_PER_ROW`` in ``acl_pkg``. It is 4 until the trial synthesis, and is then set once, from the trial synthesis cell counts, to a value from 3 to 5. Capacity, macro count and outlines follow from E. Throughput and latency do not.
+E is ``ENTRIES_PER_ROW`` in ``acl_pkg``. It is set once, from the trial synthesis cell counts, to a value from 3 to 5, so that the four partitions and the top together come nearest the planned 108,000 cells. Capacity, macro count and outlines follow from E. Throughput and latency do not.
 
-Each bank has 2E ``fakeram_256x128`` SRAMs of 256 rows. A bank pair has 512 physical rows, one indirection table and one action store. A table holds 256 logical buckets, so only 256 rows of a pair are live at once and the others are shadow rows for updates. The engine therefore has 1,024E physical rule slots, of which 512E are live. An action is 32 bits with 7 check bits, stored in one ``fakeram7_2048x39`` word for each physical slot {bank, row, entry}. A pair has 512E slots, so at E = 5 it needs two action SRAMs.
+The trial synthesis (ORFS with the project's settings, slow corner, before scan and placement) gave these counts. The top was counted at E = 4, with the partitions and SRAMs as black boxes; its own logic grows by a few hundred cells at E = 5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Cells
+     - E = 3
+     - E = 4
+     - E = 5
+   * - One partition
+     - 8,779
+     - 11,250
+     - 13,842
+   * - Four partitions and the top (15,358 at E = 4)
+     - 50,474
+     - 60,358
+     - about 71,000
+
+Every setting stays below the plan's 108,000, because the partitions synthesize to about half of the planned 24,000 cells. E = 5 comes nearest, so E is 5. No logic is added to reach a size.
+
+Each bank has 2E ``fakeram_256x128`` SRAMs of 256 rows. A bank pair has 512 physical rows, one indirection table and one action store. A table holds 256 logical buckets, so only 256 rows of a pair are live at once and the others are shadow rows for updates. The engine therefore has 1,024E physical rule slots, of which 512E are live. An action is 32 bits with 7 check bits, stored in one ``fakeram7_2048x39`` word for each physical slot {bank, row, entry}. A pair has 512E slots, so at E = 5 it needs two action SRAMs. The engine gives each bank partition its own action SRAM: ``u_act``\ N holds the actions of ``u_bank``\ N at address {row, entry}, with a 3-bit entry field (256 x 8 = 2,048 words, entries 0 to E-1 used). Pair A uses ``u_act0`` and ``u_act1``, pair B ``u_act2`` and ``u_act3``.
 
 .. list-table::
    :header-rows: 1

@@ -1,0 +1,76 @@
+# Lookup engine top sign-off
+include = "signoff/acl_engine.limits.toml"
+design = "designs/acl_engine.json"
+
+[files]
+synth = "build/acl_engine/synth.v"
+odb = "build/acl_engine/final.odb"
+gds = "build/acl_engine/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/acl_engine_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/acl_engine_shift.sdc"]
+
+# Every port is driven by a four-times buffer and loaded with 5 fF
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# Hardened bank partition, placed four times
+[[macro]]
+name = "acl_bank"
+lef = "build/acl_bank/views/acl_bank.lef"
+gds = "build/acl_bank/final.gds"
+lib = { slow = "build/acl_bank/views/acl_bank_slow.lib", typical = "build/acl_bank/views/acl_bank_typical.lib", fast = "build/acl_bank/views/acl_bank_fast.lib" }
+
+# SRAMs, with run-time Liberty copies whose internal power is removed
+[[macro]]
+name = "fakeram_256x128"
+lib = { slow = "build/kit/fakeram_256x128.lib", typical = "build/kit/fakeram_256x128.lib", fast = "build/kit/fakeram_256x128.lib" }
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_2048x39"
+lib = { slow = "build/kit/fakeram7_2048x39.lib", typical = "build/kit/fakeram7_2048x39.lib", fast = "build/kit/fakeram7_2048x39.lib" }
+model = ["tb/models/fakeram7_2048x39.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+lib = { slow = "build/kit/fakeregfile_128x64.lib", typical = "build/kit/fakeregfile_128x64.lib", fast = "build/kit/fakeregfile_128x64.lib" }
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+# Update handshake between hclk and clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_update.u_ahb_slave.request", "u_update.u_handshake.answer"]
+reason = "four-phase handshake: the request and answer levels each pass a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_update.u_ahb_slave.request_address*", "u_update.u_ahb_slave.request_write", "u_update.u_ahb_slave.request_data*", "u_update.u_handshake.answer_error", "u_update.u_handshake.answer_data*"]
+reason = "held constant while the request or answer is high, and captured only under the synchronized level"
+
+# Core reset
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the core reset port, asynchronous to clk, passes a two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "test mode bypasses the reset synchronizer so that the tester controls the reset"
+
+# Scan chains are stitched after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted by the placement stage"
