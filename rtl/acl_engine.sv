@@ -46,6 +46,9 @@ module acl_engine
 
   localparam int E = ENTRIES_PER_ROW;
 
+  // action write address {bank, row, entry}, sized as in the update engine
+  localparam int ACTION_ADDRESS_W = 1 + ROW_W + ((E > 4) ? 3 : 2);
+
   logic                               rst_n_sync;
 
   // front end
@@ -96,7 +99,7 @@ module acl_engine
   logic [1:0][ROW_W-1:0]              pending_row;
   logic [1:0][E*ACTION_W-1:0]         pending_actions;
   logic [1:0]                         action_write_request;
-  logic [1:0][10:0]                   action_write_address;
+  logic [1:0][ACTION_ADDRESS_W-1:0]   action_write_address;
   logic [1:0][ACTION_CODE_W-1:0]      action_write_code;
   logic [1:0]                         action_write_ack;
   logic [1:0]                         event_entry_corrected;
@@ -104,12 +107,12 @@ module acl_engine
   logic                               event_action_corrected;
   logic                               event_action_uncorrectable;
 
-  // action SRAMs
-  logic [1:0]                         action_enable;
-  logic [1:0]                         action_write;
-  logic [1:0][10:0]                   action_address;
-  logic [1:0][ACTION_CODE_W-1:0]      action_write_data;
-  logic [1:0][ACTION_CODE_W-1:0]      action_read_data;
+  // action SRAMs, one for each bank
+  logic [3:0]                         action_enable;
+  logic [3:0]                         action_write;
+  logic [3:0][10:0]                   action_address;
+  logic [3:0][ACTION_CODE_W-1:0]      action_write_data;
+  logic [3:0][ACTION_CODE_W-1:0]      action_read_data;
 
   // synchronize the core reset
   acl_reset_sync u_reset_sync (
@@ -293,7 +296,9 @@ module acl_engine
   assign scan_out[19:16] = 4'b0000;
 
   // pick the winner and return its action, edges 10 to 13
-  acl_merge u_merge (
+  acl_merge #(
+    .WRITE_ADDRESS_W (ACTION_ADDRESS_W)
+  ) u_merge (
     .clk                        (clk),
     .rst_n                      (rst_n_sync),
     .test_mode                  (test_mode),
@@ -337,7 +342,8 @@ module acl_engine
     .p1_res_action              (p1_res_action)
   );
 
-  // action SRAMs, placed at the ends of the spine
+  // Action SRAMs, placed at the ends of the spine. u_act0 and u_act1 hold the
+  // actions of u_bank0 and u_bank1 (pair A), u_act2 and u_act3 those of pair B.
   acl_action_ram u_act0 (
     .clk        (clk),
     .enable     (action_enable[0]),
@@ -354,6 +360,24 @@ module acl_engine
     .address    (action_address[1]),
     .write_data (action_write_data[1]),
     .read_data  (action_read_data[1])
+  );
+
+  acl_action_ram u_act2 (
+    .clk        (clk),
+    .enable     (action_enable[2]),
+    .write      (action_write[2]),
+    .address    (action_address[2]),
+    .write_data (action_write_data[2]),
+    .read_data  (action_read_data[2])
+  );
+
+  acl_action_ram u_act3 (
+    .clk        (clk),
+    .enable     (action_enable[3]),
+    .write      (action_write[3]),
+    .address    (action_address[3]),
+    .write_data (action_write_data[3]),
+    .read_data  (action_read_data[3])
   );
 
   // registers, commands and updates

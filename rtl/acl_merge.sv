@@ -1,7 +1,10 @@
 // Result merge and action read
 module acl_merge
   import acl_pkg::*;
-(
+#(
+  // the update engine's action address {bank, row, entry}
+  parameter int WRITE_ADDRESS_W = 1 + ROW_W + ENTRY_SEL_W
+) (
   input  logic                                  clk,
   input  logic                                  rst_n,
   input  logic                                  test_mode,
@@ -29,7 +32,7 @@ module acl_merge
   input  logic [1:0][ROW_W-1:0]                 pending_row,
   input  logic [1:0][ENTRIES_PER_ROW*ACTION_W-1:0] pending_actions,
   input  logic [1:0]                            action_write_request,
-  input  logic [1:0][10:0]                      action_write_address,
+  input  logic [1:0][WRITE_ADDRESS_W-1:0]       action_write_address,
   input  logic [1:0][ACTION_CODE_W-1:0]         action_write_code,
   output logic [1:0]                            action_write_ack,
   output logic [1:0]                            event_entry_corrected,
@@ -37,12 +40,12 @@ module acl_merge
   output logic                                  event_action_corrected,
   output logic                                  event_action_uncorrectable,
 
-  // action SRAM pins
-  output logic [1:0]                            action_enable,
-  output logic [1:0]                            action_write,
-  output logic [1:0][10:0]                      action_address,
-  output logic [1:0][ACTION_CODE_W-1:0]         action_write_data,
-  input  logic [1:0][ACTION_CODE_W-1:0]         action_read_data,
+  // action SRAM pins, one SRAM for each bank
+  output logic [3:0]                            action_enable,
+  output logic [3:0]                            action_write,
+  output logic [3:0][10:0]                      action_address,
+  output logic [3:0][ACTION_CODE_W-1:0]         action_write_data,
+  input  logic [3:0][ACTION_CODE_W-1:0]         action_read_data,
 
   // pipe results
   output logic                                  p0_res_valid,
@@ -58,10 +61,7 @@ module acl_merge
   // edges 4 to 9 spent in the bank partitions
   localparam int BANK_STAGES = 6;
   localparam int LAST = BANK_STAGES - 1;
-
-  // An action address is {bank, row, entry} with a 2-bit entry field, which
-  // holds 3 or 4 entries a row.
-  localparam int ENTRY_FIELD_W = 2;
+  localparam int WRITE_ENTRY_W = WRITE_ADDRESS_W - 1 - ROW_W;
 
   logic [BANK_STAGES-1:0]                 line_valid;
   logic [BANK_STAGES-1:0]                 line_pipe;
@@ -72,16 +72,19 @@ module acl_merge
   logic [1:0]                             pair_probed;
   logic [1:0]                             pair_hit;
   logic [1:0][PRIO_W-1:0]                 pair_priority;
-  logic [1:0][ENTRY_FIELD_W-1:0]          pair_entry;
+  logic [1:0][ENTRY_SEL_W-1:0]            pair_entry;
   logic [1:0]                             pair_corrected;
   logic [1:0]                             pair_uncorrectable;
   logic [1:0]                             pending_match;
   logic [1:0][ACTION_W-1:0]               pending_action;
+  logic [1:0]                             write_bank;
+  logic [1:0][10:0]                       write_address;
   logic                                   pair_b_wins;
+  logic [1:0]                             pair_wins;
   logic                                   winner_hit;
   logic                                   winner_pending;
-  logic [1:0]                             lookup_read;
-  logic [1:0]                             write_take;
+  logic [3:0]                             lookup_read;
+  logic [3:0]                             write_take;
 
   logic                                   merge_valid;
   logic                                   merge_pipe;
@@ -90,24 +93,25 @@ module acl_merge
   logic                                   merge_pair_b;
   logic                                   merge_pending;
   logic [1:0][ACTION_W-1:0]               merge_pending_action;
+  logic [3:0]                             merge_read;
   logic                                   read_valid;
   logic                                   read_pipe;
   logic                                   read_hit;
   logic                                   read_error;
   logic [ACTION_W-1:0]                    read_action;
-  logic [1:0]                             sram_read;
+  logic [3:0]                             sram_read;
   logic                                   decode_valid;
   logic                                   decode_pipe;
   logic                                   decode_hit;
   logic                                   decode_error;
   logic [ACTION_W-1:0]                    decode_action;
-  logic [1:0][ACTION_W-1:0]               sram_data;
-  logic [1:0]                             sram_corrected;
-  logic [1:0]                             sram_uncorrectable;
-  logic [1:0][ACTION_W-1:0]               sram_action;
-  logic [1:0]                             sram_good;
-  logic [1:0]                             sram_bad;
-  logic [1:0]                             sram_fixed;
+  logic [3:0][ACTION_W-1:0]               sram_data;
+  logic [3:0]                             sram_corrected;
+  logic [3:0]                             sram_uncorrectable;
+  logic [3:0][ACTION_W-1:0]               sram_action;
+  logic [3:0]                             sram_good;
+  logic [3:0]                             sram_bad;
+  logic [3:0]                             sram_fixed;
   logic                                   use_local;
   logic [ACTION_W-1:0]                    result_action;
   logic                                   result_error;
@@ -133,8 +137,10 @@ module acl_merge
 
   // take the probed bank of each pair
   for (genvar p = 0; p < 2; p++) begin : g_pair
-    logic probed_bank;
-    logic [ROW_W-1:0] probed_row;
+    logic                probed_bank;
+    logic [ROW_W-1:0]    probed_row;
+    logic                pending_clk;
+    logic [ACTION_W-1:0] pending_copy;
 
     assign probed_bank = line_bank[LAST][p];
     assign probed_row = line_row[LAST][p];
@@ -142,7 +148,7 @@ module acl_merge
     assign pair_probed[p] = probed_bank ? res_valid[2*p+1] : res_valid[2*p];
     assign pair_hit[p] = pair_probed[p] & (probed_bank ? res_hit[2*p+1] : res_hit[2*p]);
     assign pair_priority[p] = probed_bank ? res_priority[2*p+1] : res_priority[2*p];
-    assign pair_entry[p] = probed_bank ? res_entry[2*p+1][ENTRY_FIELD_W-1:0] : res_entry[2*p][ENTRY_FIELD_W-1:0];
+    assign pair_entry[p] = probed_bank ? res_entry[2*p+1] : res_entry[2*p];
     assign pair_corrected[p] = pair_probed[p] & (probed_bank ? res_corrected[2*p+1] : res_corrected[2*p]);
     assign pair_uncorrectable[p] = pair_probed[p] & (probed_bank ? res_uncorrectable[2*p+1] : res_uncorrectable[2*p]);
 
@@ -150,56 +156,15 @@ module acl_merge
     assign pending_match[p] = pending_valid[p] & (pending_bank[p] == probed_bank) & (pending_row[p] == probed_row);
     assign pending_action[p] = pending_actions[p][ACTION_W*pair_entry[p] +: ACTION_W];
 
-    // Give an idle SRAM to a waiting action write. The acknowledge stays high for the
-    // cycle in which the SRAM writes, and the request is still the same word then,
-    // so that cycle takes no write.
-    assign write_take[p] = action_write_request[p] & ~action_write_ack[p] & ~lookup_read[p];
-  end
+    // split the write address into bank and SRAM word {row, entry}
+    assign write_bank[p] = action_write_address[p][WRITE_ADDRESS_W-1];
+    assign write_address[p] = {action_write_address[p][WRITE_ADDRESS_W-2 -: ROW_W], ENTRY_SEL_W'(action_write_address[p][WRITE_ENTRY_W-1:0])};
 
-  // compare the pair winners, ties to pair A
-  assign pair_b_wins = pair_hit[1] & (~pair_hit[0] | (pair_priority[1] < pair_priority[0]));
-  assign winner_hit = pair_hit[0] | pair_hit[1];
-  assign winner_pending = pair_b_wins ? pending_match[1] : pending_match[0];
+    // The write lands in one of the pair's two SRAMs.
+    assign action_write_ack[p] = action_write[2*p] | action_write[2*p+1];
 
-  // read the action SRAM only for a winner outside the pending row
-  assign lookup_read[0] = pair_hit[0] & ~pair_b_wins & ~pending_match[0];
-  assign lookup_read[1] = pair_b_wins & ~pending_match[1];
-
-  // register the action SRAM pins at edge 10
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      action_enable <= 2'b00;
-      action_write <= 2'b00;
-    end else begin
-      action_enable <= lookup_read | write_take;
-      action_write <= write_take;
-    end
-  end
-
-  assign action_write_ack = action_write;
-
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < 2; p++) begin
-      action_address[p] <= lookup_read[p] ? {line_bank[LAST][p], line_row[LAST][p], pair_entry[p]} : action_write_address[p];
-    end
-  end
-
-  // Keep both pairs' pending actions and choose at edge 11, so that the compare
-  // drives a few loads only. These registers and the write data are clocked only
-  // while in use.
-  for (genvar p = 0; p < 2; p++) begin : g_hold
-    logic                     write_clk;
-    logic                     pending_clk;
-    logic [ACTION_CODE_W-1:0] write_data;
-    logic [ACTION_W-1:0]      pending_copy;
-
-    acl_clock_gate u_write_gate (
-      .clk         (clk),
-      .enable      (action_write_request[p]),
-      .test_enable (test_mode),
-      .gated_clk   (write_clk)
-    );
-
+    // Keep both pairs' pending actions and choose at edge 11, so that the compare
+    // drives a few loads only. The copy is clocked only while the register is held.
     acl_clock_gate u_pending_gate (
       .clk         (clk),
       .enable      (pending_valid[p]),
@@ -207,16 +172,68 @@ module acl_merge
       .gated_clk   (pending_clk)
     );
 
-    always_ff @(posedge write_clk) begin
-      write_data <= action_write_code[p];
-    end
-
     always_ff @(posedge pending_clk) begin
       pending_copy <= pending_action[p];
     end
 
-    assign action_write_data[p] = write_data;
     assign merge_pending_action[p] = pending_copy;
+  end
+
+  // compare the pair winners, ties to pair A
+  assign pair_b_wins = pair_hit[1] & (~pair_hit[0] | (pair_priority[1] < pair_priority[0]));
+  assign pair_wins[0] = pair_hit[0] & ~pair_b_wins;
+  assign pair_wins[1] = pair_b_wins;
+  assign winner_hit = pair_hit[0] | pair_hit[1];
+  assign winner_pending = pair_b_wins ? pending_match[1] : pending_match[0];
+
+  // choose the work of each action SRAM, u_act{2p+b} serving bank b of pair p
+  for (genvar s = 0; s < 4; s++) begin : g_sram
+    localparam int PAIR = s / 2;
+    localparam logic BANK = 1'(s % 2);
+
+    logic                     write_clk;
+    logic [ACTION_CODE_W-1:0] write_data;
+
+    // read only for a winner outside the pending row
+    assign lookup_read[s] = pair_wins[PAIR] & ~pending_match[PAIR] & (line_bank[LAST][PAIR] == BANK);
+
+    // Give an idle SRAM to a waiting write of its bank. The acknowledge stays high
+    // for the cycle in which the SRAM writes, and the request is still the same
+    // word then, so that cycle takes no write.
+    assign write_take[s] = action_write_request[PAIR] & (write_bank[PAIR] == BANK) & ~action_write_ack[PAIR] & ~lookup_read[s];
+
+    // The write data is clocked only while a write for this SRAM waits.
+    acl_clock_gate u_write_gate (
+      .clk         (clk),
+      .enable      (action_write_request[PAIR] & (write_bank[PAIR] == BANK)),
+      .test_enable (test_mode),
+      .gated_clk   (write_clk)
+    );
+
+    always_ff @(posedge write_clk) begin
+      write_data <= action_write_code[PAIR];
+    end
+
+    assign action_write_data[s] = write_data;
+  end
+
+  // register the action SRAM pins at edge 10
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      action_enable <= 4'b0000;
+      action_write <= 4'b0000;
+      merge_read <= 4'b0000;
+    end else begin
+      action_enable <= lookup_read | write_take;
+      action_write <= write_take;
+      merge_read <= lookup_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 4; s++) begin
+      action_address[s] <= lookup_read[s] ? {line_row[LAST][s/2], pair_entry[s/2]} : write_address[s/2];
+    end
   end
 
   // register the winner at edge 10
@@ -240,14 +257,19 @@ module acl_merge
     merge_pending <= winner_hit & winner_pending;
   end
 
-  // follow the action SRAM read at edge 11
+  // Follow the read beside each SRAM at edge 11. The flag takes no reset, so that
+  // the long leg from the spine register carries no gate. That register is cleared
+  // in the first reset cycle, and this one in the second.
+  always_ff @(posedge clk) begin
+    sram_read <= merge_read;
+  end
+
+  // carry the lookup at the spine centre, edge 11
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_valid <= 1'b0;
-      sram_read <= 2'b00;
     end else begin
       read_valid <= merge_valid;
-      sram_read <= action_enable & ~action_write;
     end
   end
 
@@ -261,23 +283,23 @@ module acl_merge
   end
 
   // correct the action beside each SRAM at edge 12
-  for (genvar p = 0; p < 2; p++) begin : g_action
+  for (genvar s = 0; s < 4; s++) begin : g_action
     acl_secded_dec #(
       .DATA_W  (ACTION_W),
       .CHECK_W (ACTION_CHECK_W)
     ) u_decode (
-      .code          (action_read_data[p]),
-      .data          (sram_data[p]),
-      .corrected     (sram_corrected[p]),
-      .uncorrectable (sram_uncorrectable[p])
+      .code          (action_read_data[s]),
+      .data          (sram_data[s]),
+      .corrected     (sram_corrected[s]),
+      .uncorrectable (sram_uncorrectable[s])
     );
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      sram_good <= 2'b00;
-      sram_bad <= 2'b00;
-      sram_fixed <= 2'b00;
+      sram_good <= 4'b0000;
+      sram_bad <= 4'b0000;
+      sram_fixed <= 4'b0000;
     end else begin
       sram_good <= sram_read & ~sram_uncorrectable;
       sram_bad <= sram_read & sram_uncorrectable;
@@ -306,9 +328,16 @@ module acl_merge
   end
 
   // A key reads at most one action SRAM, so the sources are chosen by AND-OR.
-  assign use_local = ~(sram_good[0] | sram_good[1]);
-  assign result_action = ({ACTION_W{sram_good[0]}} & sram_action[0]) | ({ACTION_W{sram_good[1]}} & sram_action[1]) | ({ACTION_W{use_local}} & decode_action);
-  assign result_error = decode_error | sram_bad[0] | sram_bad[1];
+  assign use_local = ~(|sram_good);
+
+  always_comb begin
+    result_action = {ACTION_W{use_local}} & decode_action;
+    for (int s = 0; s < 4; s++) begin
+      result_action = result_action | ({ACTION_W{sram_good[s]}} & sram_action[s]);
+    end
+  end
+
+  assign result_error = decode_error | (|sram_bad);
 
   // register the result at the issuing pipe's ports, edge 13
   assign deliver[0] = decode_valid & ~decode_pipe;
@@ -331,8 +360,8 @@ module acl_merge
       p1_res_valid <= deliver[1];
       p1_res_hit <= deliver[1] & decode_hit;
       p1_res_error <= deliver[1] & result_error;
-      event_action_corrected <= sram_fixed[0] | sram_fixed[1];
-      event_action_uncorrectable <= sram_bad[0] | sram_bad[1];
+      event_action_corrected <= |sram_fixed;
+      event_action_uncorrectable <= |sram_bad;
     end
   end
 

@@ -2,7 +2,7 @@
 package acl_pkg;
 
   // entries per bucket row, set from the trial synthesis counts
-  localparam int ENTRIES_PER_ROW = 4;
+  localparam int ENTRIES_PER_ROW = 5;
 
   localparam int KEY_W = 112;
   localparam int PRIO_W = 12;

@@ -15,25 +15,30 @@ sdc = ["constraints/acl_bank_func.sdc"]
 name = "shift"
 sdc = ["constraints/acl_bank_shift.sdc"]
 
-# Port budgets from the top floorplan: spine registers about 450 um from the ports
+# Port budgets from the top floorplan: spine registers up to about 560 um from the ports
 [[timing.port]]
 name = ["key*", "wr_*", "rst_n"]
-input_ns = [0.0, 0.460]
+input_ns = [0.0, 0.530]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = ["slot_*", "res_*"]
-output_ns = [0.0, 0.420]
+output_ns = [0.0, 0.490]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = ["scan_*", "test_mode"]
-input_ns = [0.0, 0.460]
-output_ns = [0.0, 0.420]
+input_ns = [0.0, 0.530]
+output_ns = [0.0, 0.490]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
+
+# The clock port is driven like every other input
+[[timing.port]]
+name = ["clk"]
+driver = "BUFx4_ASAP7_75t_R"
 
 # Bank SRAM, with the run-time Liberty copy whose internal power is removed
 [[macro]]
