@@ -1,0 +1,73 @@
+# Lookup engine top settings
+
+# Outline: the partition row along the north edge, the spine below it. The channels between the
+# macros of the row are chosen by the floorplan so that the partition pitch is a whole number of
+# M7 pitches, and the M7 straps land on the same M6 straps in every copy of the partition.
+set core_margin 2.16
+set partition_master acl_bank
+set partition_channel_max 10.0
+set spine_height 64.8
+
+# Macros: action SRAMs at the ends of the row (the first half by name at the west end, pins east,
+# the rest at the east end, pins west), indirection tables at the spine centre
+set action_master fakeram7_2048x39
+set table_master fakeregfile_128x64
+set table_gap 21.6
+set macro_halo 2.16
+
+# Ports: AHB-Lite, its clock and reset, and test on the west edge, north to south;
+# both pipes on the south edge around the centre, west to east, with clk and rst_n between them
+set west_layer M4
+set west_sequence {
+  hclk hresetn ahb_hsel ahb_haddr ahb_htrans ahb_hwrite ahb_hsize ahb_hburst ahb_hprot ahb_hwdata ahb_hready
+  ahb_hrdata ahb_hreadyout ahb_hresp
+  scan_en test_mode scan_in scan_out
+}
+set west_pitch 0.144
+set south_layer M5
+set south_sequence {
+  p0_key_valid p0_key p0_res_valid p0_res_hit p0_res_error p0_res_action
+  p1_key_valid p1_key p1_res_valid p1_res_hit p1_res_error p1_res_action
+}
+set south_centre {clk rst_n}
+set south_span 160.0
+set pin_length 0.192
+
+# Power grid: the top's own rails and M5/M6 straps in the spine, M7 over everything landing on the
+# partitions' M6 straps, M8 and M9 for the bumps. The bumps form a checkerboard of 50 um pitch
+# starting 25 um from the die corner, so an M8 and an M9 VDD/VSS pair is centred under every bump
+# row and column: offset 25 - 2.16 (core margin) - 1.8 (half a pair) = 21.04 um.
+set rail_width 0.018
+set rail_pitch 0.54
+set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set strap_m7 {width 0.544 spacing 0.192 pitch 10.752 offset 2.0}
+set strap_m8 {width 1.6 spacing 2.0 pitch 25.0 offset 21.04}
+set strap_m9 {width 1.6 spacing 2.0 pitch 25.0 offset 21.04}
+set sram_strap_m5 {width 0.12 spacing 0.072 pitch 2.7 offset 1.2}
+
+# Routing
+set min_routing_layer M2
+set max_routing_layer M7
+set min_clock_layer M4
+
+# Placement
+set place_density 0.55
+
+# Scan: the top's own chains, three on clk and one on hclk, on scan ports 16 to 19
+set scan_chains {clk 3 hclk 1}
+set scan_first_port 16
+set scan_chain_limit 1500
+set scan_band 10.8
+
+# Repair: repeat wires longer than 100 um, about the optimal repeater spacing on the estimated RC
+set max_wire_length 100
+set hold_margin 10
+set hold_buffer_percent 40
+
+# Checks on the placed database
+set pin_band 10.8
+
+# Bumps for the top's drop analysis
+set bump_pitch 50.0
+set bump_offset 25.0
