@@ -58,13 +58,15 @@ A commit is accepted when the core half answers it with OKAY. The sequence then 
    * - Pointer write
      - At the next edge. A pointer read at the same edge returns the old pointer.
    * - Action writes
-     - From the pointer-write edge on, at each edge at which no lookup samples the action SRAM. The merge register loaded at edge 10 tells the engine one cycle ahead whether the next edge has such a read. The register is released at the edge of the last write.
+     - From the pointer-write edge on, at each edge at which no lookup samples the action SRAM of the kept bank. The merge register loaded at edge 11 tells the engine one cycle ahead which action SRAM the next edge reads, if any. The register is released at the edge of the last write.
    * - Drain
      - 12 edges after the last action write, ``COMMIT_BUSY`` clears and ``LAST_BANK`` is set (done).
    * - Row reuse
      - After software has seen done, it may free the old row and the named row that was not kept.
 
-A lookup compares its winner's {bank, row} with the pending-action register at edge 10, using the register's value before that edge. On a match it carries the register's action down the pipeline and reads no action SRAM. An action write and the release at the same edge therefore cannot leave a lookup without its action: a lookup that compares at that edge still sees the register, and one that compares later reads the SRAM written at that edge.
+Each bank partition has its own action SRAM (``u_act``\ N for ``u_bank``\ N), so a lookup that wins in the other bank of the pair does not hold off the action writes. Only keys that win in other rows of the kept bank can delay them.
+
+A lookup compares its winner's {bank, row} with the pending-action register at edge 11, using the register's value before that edge. On a match it carries the register's action down the pipeline and reads no action SRAM. An action write and the release at the same edge therefore cannot leave a lookup without its action: a lookup that compares at that edge still sees the register, and one that compares later reads the SRAM written at that edge.
 
 When the offer is taken at the first edge, a key sampled two or more cycles after the edge of acceptance reads the new pointer and returns the new rule, whatever the traffic. The model also checks that no key sampled earlier returns a rule that was never live for its bucket while it was in flight. Only done, and with it the next commit to the pair, waits for the action writes.
 
@@ -73,7 +75,7 @@ Software must name a free row in every bank that has one. At most one bank of a 
 Resets
 ------
 
-A core reset (``rst_n``) discards the lookups in flight, aborts the commit and every fill, clears the pending-action register, the done report and ``LOOKUP_ENABLE``, and keeps every SRAM and the indirection tables. A commit aborted after its row write leaves the pointer old or new, and a new row may have no actions in the action SRAM, because the pending-action register is lost. While ``LOOKUP_ENABLE`` is 0 every key returns hit 0 and error 1 and probes no bank, so no key can reach such a row. Software learns of the reset from ``LOOKUP_ENABLE`` in ``CONTROL``. For every commit that it had seen accepted but not done, it keeps the old row and both named rows, commits the bucket again with other free rows, and frees the rows it no longer needs when that commit is done. Only then does it set ``LOOKUP_ENABLE``.
+A core reset (``rst_n``) discards the lookups in flight, aborts the commit and every fill, clears the pending-action register, the done report and ``LOOKUP_ENABLE``, and keeps every SRAM and the indirection tables. A commit aborted after its row write leaves the pointer old or new, and a new row may have no actions in its action SRAM, because the pending-action register is lost. While ``LOOKUP_ENABLE`` is 0 every key returns hit 0 and error 1 and probes no bank, so no key can reach such a row. Software learns of the reset from ``LOOKUP_ENABLE`` in ``CONTROL``. For every commit that it had seen accepted but not done, it keeps the old row and both named rows, commits the bucket again with other free rows, and frees the rows it no longer needs when that commit is done. Only then does it set ``LOOKUP_ENABLE``.
 
 During a core reset the core half answers every request at once with ERROR and executes nothing. An answer that it raised before the reset keeps its status and read data until the request drops. A request therefore never survives a reset, and none is executed twice.
 
@@ -110,7 +112,7 @@ The first four decisions were made for the plan and are checked by the models. T
      - After the slave's synchronized reset ends, the slave keeps the request low for 6 more ``hclk`` cycles (12 ns). The core half needs at most 4 ``clk`` cycles (3.6 ns) to see the request fall and drop its answer, and the answer needs 3 ``hclk`` cycles (6 ns) to reach the slave, so the handshake is idle before the slave can raise the request again.
      - Counterexample ``hreset_answer_in_flight``. It rests on the two clock periods and must be rechecked if either changes.
    * - 7
-     - The pending-action compare and capture are at edge 10, with the register's value before the edge. The last action write and the release are at the same edge.
+     - The pending-action compare and capture are at edge 11, with the register's value before the edge. The last action write and the release are at the same edge.
      - No lookup can miss both the register and the written SRAM word.
    * - 8
      - ``LOOKUP_ENABLE`` is sampled with the key at edge 1. A key sampled while it is 0 returns a miss with the error bit set even if software sets it while the key is in flight.
@@ -133,31 +135,31 @@ Both models are in ``formal/`` and run with ``make model``, which calls ``formal
 Message model
 ~~~~~~~~~~~~~
 
-``formal/update_messages.m`` has one pair of two banks with 3 rows each, two logical buckets, the indirection table, the action SRAM port, the four-phase handshake and software. Each unit is a set of rules that can fire in any order, so the two clock domains and the synchronizers take any relative timing. A message that a unit does not expect in its state fails an assertion. ``hresetn`` and ``rst_n`` can each be asserted and released at any step, with at most two reset pulses in a run. The ``hresetn`` port, its synchronizer stage and the slave's synchronized reset are modeled separately.
+``formal/update_messages.m`` has one pair of two banks with 3 rows each, two logical buckets, the indirection table, the action SRAM of each bank, the four-phase handshake and software. Each unit is a set of rules that can fire in any order, so the two clock domains and the synchronizers take any relative timing. A message that a unit does not expect in its state fails an assertion. ``hresetn`` and ``rst_n`` can each be asserted and released at any step, with at most two reset pulses in a run. The ``hresetn`` port, its synchronizer stage and the slave's synchronized reset are modeled separately.
 
 Software issues ``LOAD``, ``COMMIT``, ``FILL``, ``STATUS`` reads and ``LOOKUP_ENABLE`` writes at any time, keeps its own record of which rows it holds for which bucket, and follows the rules above. It commits bucket 0 only, and bucket 1 stays in its first row, so a commit of bucket 0 must never touch it. Only bank 0 is filled.
 
 It checks:
 
 - ownership: each bucket's pointer names a row that software holds for that bucket, and a row that software holds for no bucket is named by no pointer, pointer write, commit or fill;
-- data: while ``LOOKUP_ENABLE`` is 1, each bucket's row holds that bucket's rule, and its action is in the action SRAM or in the pending-action register;
+- data: while ``LOOKUP_ENABLE`` is 1, each bucket's row holds that bucket's rule, and its action is in the action SRAM of the row's bank or in the pending-action register;
 - handshake: every transfer ends with the answer to its own request, no request is executed twice, and OKAY is given only for an executed command;
 - deadlock freedom: from every state, every transfer, commit and fill can end and the handshake can return to idle. Once the reset budget is spent this has to happen without a further reset.
 
-It leaves out: the pipeline timing (the pipeline model has it), repeat fills and ``STOP``, ``POINTER_INIT``, error injection, pair B and any second command to another pair. ``LOAD`` stands for every write of the row buffer or the staged actions, which are refused under the same conditions.
+The action write may wait any number of steps for its SRAM, so the model does not depend on which lookups hold it off. It leaves out: the pipeline timing (the pipeline model has it), repeat fills and ``STOP``, ``POINTER_INIT``, error injection, pair B and any second command to another pair. ``LOAD`` stands for every write of the row buffer or the staged actions, which are refused under the same conditions.
 
 Pipeline model
 ~~~~~~~~~~~~~~
 
-``formal/update_pipeline.m`` advances the lookup pipeline and the engine together at each ``clk`` edge, with the edges of the plan: key and ``LOOKUP_ENABLE`` at 1, pointer read at 2, bank address launch and row read at 5, merge and pending-action compare at 10, action read at 11. It has one pair of two banks with 3 rows of one entry each, two logical buckets, two rule versions per bucket (each with its own action), the indirection table, the bank rows, the action words and the pending-action register. Its stalls and bypasses are the plan's only: the bank chooses a lookup over an update write, the pending-action register serves the tagged row, action writes wait for edges with no action read, a 12-edge drain comes before done, rows are reused after done, and a core reset can come at any edge.
+``formal/update_pipeline.m`` advances the lookup pipeline and the engine together at each ``clk`` edge, with the edges of the plan: key and ``LOOKUP_ENABLE`` at 1, pointer read at 2, bank address launch and row read at 5, merge, pending-action compare and action SRAM choice at 11, action read at 12. Edge 10 only registers the partition results, so the model passes the lookup through it unchanged. It has one pair of two banks with 3 rows of one entry each, two logical buckets, two rule versions per bucket (each with its own action), the indirection table, the bank rows, the action words of each bank's action SRAM and the pending-action register. Its stalls and bypasses are the plan's only: the bank chooses a lookup over an update write, the pending-action register serves the tagged row, action writes wait for edges with no read of the kept bank's action SRAM, a 12-edge drain comes before done, rows are reused after done, and a core reset can come at any edge.
 
-One lookup is tracked through the pipeline at a time. Every other key is other traffic that, while lookups are enabled, may probe either bank during an offer and read the action SRAM during the action writes, so the action writes can be held off for any number of cycles. Software commits either bucket, recommits after a reset and sets ``LOOKUP_ENABLE``. The model allows one core reset per run.
+One lookup is tracked through the pipeline at a time. Every other key is other traffic that, while lookups are enabled, may probe either bank during an offer and read the kept bank's action SRAM during the action writes, so the action writes can be held off for any number of cycles. At most one action SRAM is read at an edge, because one key enters in each cycle. Software commits either bucket, recommits after a reset and sets ``LOOKUP_ENABLE``. The model allows one core reset per run.
 
 It checks:
 
 - ownership: no row is live for two buckets, each live row is held for its bucket, and no row that software has freed is named by the pending-action register or by a lookup between its pointer read and its action read;
 - data: every result while enabled is a hit on a rule of the key's own bucket that was live at some edge of the key's flight, with exactly that rule's action. A stale action SRAM word fails. A key sampled while disabled probes nothing;
-- order: every stage advances at every edge, so each result leaves after exactly 13 edges and the pipes see their results in order. A key sampled one or more edges after the offer's edge returns the new rule, and the offer is taken at its first edge;
+- order: every stage advances at every edge, so each result leaves after exactly 14 edges and the pipes see their results in order. A key sampled one or more edges after the offer's edge returns the new rule, and the offer is taken at its first edge;
 - deadlock freedom is left to the message model, because the liveness search did not finish here within the time limit. The offer check above stands in for it, and the action writes can wait without bound by design.
 
 It leaves out: a second tracked lookup, fills, pair B, more than one entry per row and ECC errors.
@@ -165,7 +167,7 @@ It leaves out: a second tracked lookup, fills, pair B, more than one entry per r
 Results
 -------
 
-The figures come from ``make -C formal model`` on this machine, with 4 threads while other jobs ran.
+The figures come from ``make model`` on this machine, with 4 threads while other jobs ran.
 
 .. list-table::
    :header-rows: 1
@@ -177,14 +179,14 @@ The figures come from ``make -C formal model`` on this machine, with 4 threads w
      - Result
    * - ``update_messages``
      - 13,364,335
-     - 224 s
+     - 239 s
      - No error found
    * - ``update_pipeline``
-     - 1,375,991
-     - 64 s
+     - 1,523,065
+     - 74 s
      - No error found
 
-The message model is close to the limit. With one reset pulse per run it has 1,718,623 states and takes 25 s.
+The message model is close to the limit. With one reset pulse per run it has 1,718,623 states and takes 26 s.
 
 Counterexamples
 ---------------
@@ -212,10 +214,13 @@ Each counterexample was found while the models were written. The protocol was fi
      - Lookups stay disabled until the recommit is done (decision 1), so no key probes a bank during the recommit. The plan's rule holds only with that order, as stated under Commit sequence.
      - A core reset during a commit when one bank has exactly one free row, keys on both pipes at every cycle, then the recommit. ``OFFER`` must never read 1, and every key must return a miss with the error bit until ``LOOKUP_ENABLE`` is set.
 
+The models of the 14-cycle pipeline, with an action SRAM for each bank, gave no further counterexample.
+
 Further testbench cases follow from the decisions:
 
-- ``commit_reset_after_pointer``: a core reset at the edge after the pointer write, with the action writes held off by keys that win in other rows. After the recommit and ``LOOKUP_ENABLE``, every key of the bucket must return the new rule's action.
-- ``commit_bypass_long``: keys that win in other rows of the pair at every cycle for more than 20 cycles after a commit. The bucket's keys must return the new action from the pending-action register, and done must come 12 cycles after the stream ends.
+- ``commit_reset_after_pointer``: a core reset at the edge after the pointer write, with the action writes held off by keys that win in other rows of the kept bank. After the recommit and ``LOOKUP_ENABLE``, every key of the bucket must return the new rule's action.
+- ``commit_bypass_long``: keys that win in other rows of the kept bank at every cycle for more than 20 cycles after a commit. The bucket's keys must return the new action from the pending-action register, and done must come 12 cycles after the stream ends.
+- ``commit_other_bank_stream``: keys that probe and win in one bank of the pair at every cycle, during and after a commit that is kept in the other bank. ``ACTION_WAIT`` must clear no later than in the same commit without traffic, and done must come 12 cycles after it clears.
 - ``commit_reuse_at_done``: a commit whose old row is committed again by the next command as soon as done is read, with keys of the first bucket at every cycle. No key may return the second bucket's rule.
 
 Checks that the properties can fail
@@ -249,7 +254,7 @@ Checks that the properties can fail
      - No lookup is served from the pending-action register
      - stale action
    * - ``reuse_before_drain``
-     - Drain of 6 edges instead of 12
+     - Drain of 9 edges instead of 12
      - freed row still used by a lookup
    * - ``enable_without_recommit``
      - As above, in the pipeline model
@@ -258,4 +263,4 @@ Checks that the properties can fail
      - The new rule is expected from the edge of acceptance
      - committed rule not in effect within the bound
 
-The pipeline model also passes with a drain of 9 edges and fails with 8, so the 12-edge drain has 3 edges of margin over the model's worst case. In that case the first action write shares the pointer-write edge, and a lookup that read the old pointer at that edge reads its action 9 edges later.
+The pipeline model also passes with a drain of 10 edges (1,360,457 states) and fails with 9, which is the ``reuse_before_drain`` mutant, so the 12-edge drain has 2 edges of margin over the model's worst case. In that case the first action write shares the pointer-write edge, and a lookup that read the old pointer at that edge reads its action 10 edges later.

@@ -72,13 +72,13 @@ mutant slave_reset_waits_for_answer update_messages \
 
 # lookup pipeline
 mutant no_pending_bypass update_pipeline \
-  '        pipe[10].bypass := true;' \
-  '        pipe[10].bypass := false;' \
+  '        pipe[11].bypass := true;' \
+  '        pipe[11].bypass := false;' \
   'lookup returned a stale action'
 
 mutant reuse_before_drain update_pipeline \
   'DRAIN_CYCLES: 12;' \
-  'DRAIN_CYCLES: 6;' \
+  'DRAIN_CYCLES: 9;' \
   'free row unreferenced'
 
 mutant enable_without_recommit update_pipeline \

@@ -2,7 +2,7 @@
 
 const
   ROWS: 3;
-  DEPTH: 13;
+  DEPTH: 14;
   DRAIN_CYCLES: 12;
   IN_FLIGHT: 1;
   EFFECT_BOUND: 1;
@@ -13,7 +13,7 @@ type
   Row: 0..ROWS-1;
   Bucket: 0..1;
   Version: 0..1;
-  Stage: 1..11;
+  Stage: 1..12;
   DrainCount: 0..DRAIN_CYCLES;
   Age: 0..EFFECT_BOUND;
   ResetCount: 0..RESETS;
@@ -117,10 +117,11 @@ begin
   return Present(4) & pipe[4].enabled & pipe[4].location.bank = bank;
 end;
 
--- action SRAM read by the lookup that reaches edge 11 at this edge
-function ActionRead(): boolean;
+-- action SRAM of this bank read by the lookup that reaches edge 12 at this edge
+function ActionRead(bank: Bank): boolean;
 begin
-  return Present(10) & pipe[10].enabled & !pipe[10].bypass;
+  return Present(11) & pipe[11].enabled & !pipe[11].bypass
+         & pipe[11].location.bank = bank;
 end;
 
 function Same(a: Location; bank: Bank; row: Row): boolean;
@@ -171,7 +172,7 @@ begin
   undefine pending.action;
 end;
 
--- result check at edge 12
+-- result check at edge 13
 procedure Finish(l: Lookup);
 begin
   if l.enabled then
@@ -249,15 +250,16 @@ begin
 end;
 
 -- Keys beyond the tracked ones are other traffic. While lookups are enabled they
--- may probe one bank of the pair or read the action SRAM at any edge that the
--- tracked lookups leave free, so the update writes can be held off without bound.
--- They are offered only in the phase where they make a difference.
+-- may probe one bank of the pair, or read the action SRAM of the pending row's
+-- bank, at any edge that the tracked lookups leave free, so the update writes can
+-- be held off without bound. They are offered only in the phase where they make a
+-- difference. A read of the other bank's action SRAM holds off nothing.
 ruleset key: 0..2; choice: Choice; other_probe: 0..2; other_read: boolean do
   rule "clock edge"
     (key < 2 -> InFlight() < IN_FLIGHT)
     & (other_probe < 2 -> lookup_enable & commit.phase = COMMIT_OFFER
                           & !Probed(0) & !Probed(1))
-    & (other_read -> lookup_enable & !ActionRead()
+    & (other_read -> lookup_enable & !ActionRead(0) & !ActionRead(1)
                      & (commit.phase = COMMIT_POINTER | commit.phase = COMMIT_ACTIONS))
     & (choice = COMMIT0 | choice = COMMIT1 ->
        !software.active & commit.phase = COMMIT_IDLE & (FreeRowIn(0) | FreeRowIn(1)))
@@ -274,42 +276,43 @@ ruleset key: 0..2; choice: Choice; other_probe: 0..2; other_read: boolean do
   var b: Bucket;
   var live: Location;
   begin
-    sram_busy := ActionRead() | other_read;
+    sram_busy := other_read
+                 | (pending.valid & ActionRead(pending.location.bank));
     for i: Bank do
       probed[i] := Probed(i) | other_probe = i;
     endfor;
 
     -- Every stage advances at every edge, so results leave in order after
-    -- exactly 13 edges. The result is checked at edge 12, and edges 12 and 13
+    -- exactly 14 edges. The result is checked at edge 13, and edges 13 and 14
     -- are not kept in the state.
-    if Present(11) then
-      Finish(pipe[11]);
+    if Present(12) then
+      Finish(pipe[12]);
     endif;
 
-    -- edge 11: action SRAM read
+    -- edge 12: action SRAM of the winning bank read
+    pipe[12] := pipe[11];
+    if Present(12) & pipe[12].enabled then
+      if !pipe[12].bypass then
+        pipe[12].action := action_of[pipe[12].location.bank][pipe[12].location.row];
+      endif;
+      undefine pipe[12].location;
+      undefine pipe[12].bypass;
+    endif;
+
+    -- edge 11: merge and pending-action bypass
     pipe[11] := pipe[10];
     if Present(11) & pipe[11].enabled then
-      if !pipe[11].bypass then
-        pipe[11].action := action_of[pipe[11].location.bank][pipe[11].location.row];
-      endif;
-      undefine pipe[11].location;
-      undefine pipe[11].bypass;
-    endif;
-
-    -- edge 10: merge and pending-action bypass
-    pipe[10] := pipe[9];
-    if Present(10) & pipe[10].enabled then
-      if pending.valid & pending.location.bank = pipe[10].location.bank
-         & pending.location.row = pipe[10].location.row then
-        pipe[10].bypass := true;
-        pipe[10].action := pending.action;
+      if pending.valid & pending.location.bank = pipe[11].location.bank
+         & pending.location.row = pipe[11].location.row then
+        pipe[11].bypass := true;
+        pipe[11].action := pending.action;
       else
-        pipe[10].bypass := false;
+        pipe[11].bypass := false;
       endif;
     endif;
 
-    -- edges 6 to 9
-    for k := 9 to 6 by -1 do
+    -- edges 6 to 10
+    for k := 10 to 6 by -1 do
       pipe[k] := pipe[k - 1];
     endfor;
 
@@ -442,7 +445,7 @@ ruleset key: 0..2; choice: Choice; other_probe: 0..2; other_read: boolean do
 
     -- rule live for each bucket after this edge
     for k: Stage do
-      if k <= 11 & Present(k) & pipe[k].enabled then
+      if Present(k) & pipe[k].enabled then
         live := pointer[pipe[k].bucket];
         if !isundefined(rule_of[live.bank][live.row].bucket)
            & rule_of[live.bank][live.row].bucket = pipe[k].bucket then
@@ -469,6 +472,6 @@ invariant "free row unreferenced"
     holder[i][r].kind = FREE ->
       !(pending.valid & Same(pending.location, i, r))
       & forall k: Stage do
-          !(k >= 2 & k <= 10 & Present(k) & pipe[k].enabled & Same(pipe[k].location, i, r))
+          !(k >= 2 & k <= 11 & Present(k) & pipe[k].enabled & Same(pipe[k].location, i, r))
         endforall
   endforall endforall;
