@@ -71,7 +71,7 @@ Pipe interface
 
 A pipe presents a key by holding ``pN_key_valid`` high with ``pN_key`` for one ``clk`` cycle. There is no back-pressure. In normal traffic the two pipes take alternate cycles, so the engine accepts one key in every cycle.
 
-The result of a key sampled at rising edge n is presented on the same pipe's result port for exactly one cycle, and is sampled by the pipe at edge n + 13. The latency is therefore 13 cycles, fixed, and each pipe receives its results in the order of its keys. ``pN_res_hit``, ``pN_res_error`` and ``pN_res_action`` are meaningful only while ``pN_res_valid`` is high.
+The result of a key sampled at rising edge n is presented on the same pipe's result port for exactly one cycle, and is sampled by the pipe at edge n + 14. The latency is therefore 14 cycles, fixed, and each pipe receives its results in the order of its keys. ``pN_res_hit``, ``pN_res_error`` and ``pN_res_action`` are meaningful only while ``pN_res_valid`` is high.
 
 Lookup
 ~~~~~~
@@ -289,7 +289,7 @@ A commit names a row in each bank of its pair (``COMMIT_ROWS``), each with a val
 
 In the cycle of the row write, the E staged actions are copied into the pair's pending-action register, tagged with the new {bank, row}. The engine then writes the bucket's new pointer {valid 1, bank, row} at once. A lookup whose winner lies in the tagged row takes its action from the pending-action register and reads no action SRAM. The engine writes the E actions into the action SRAM in cycles in which no lookup reads it, and then releases the register. It waits 12 more cycles, so that every lookup that read the old pointer has read its action, and then clears ``COMMIT_BUSY`` and sets ``LAST_BANK``. Software may reuse the old row only after that.
 
-A new rule takes effect within 20 cycles of the commit's acceptance, whatever the traffic. The done report, and the next commit to the same pair, can wait without bound: a run of keys that win in other rows of the pair in every cycle delays the action writes. ``ACTION_WAIT`` shows that wait.
+A new rule takes effect within 20 cycles of the commit's acceptance, whatever the traffic. The done report, and the next commit to the same pair, can wait without bound: a run of keys that win in other rows of the same bank in every cycle delays the action writes, because each bank partition has its own action SRAM. ``ACTION_WAIT`` shows that wait.
 
 Error injection
 ~~~~~~~~~~~~~~~

@@ -1,7 +1,7 @@
 Specification
 =============
 
-The ACL lookup engine classifies packets for a switch with eight pipes. The switch has four engines, one for each pipe pair. Each pipe sends a 112-bit key, the two pipes of a pair in alternate cycles, and the engine returns the 32-bit action of the matching rule with the lowest priority value on that pipe's result port 13 cycles later. The engine needs no TCAM. Rules live in SRAM buckets. Each key is hashed twice, and each hash picks a logical bucket in one of two bank pairs. An indirection table maps each logical bucket to a physical row, so you rewrite a bucket in a free row and switch it in with one pointer write. Software programs the rules through an AHB-Lite slave.
+The ACL lookup engine classifies packets for a switch with eight pipes. The switch has four engines, one for each pipe pair. Each pipe sends a 112-bit key, the two pipes of a pair in alternate cycles, and the engine returns the 32-bit action of the matching rule with the lowest priority value on that pipe's result port 14 cycles later. The engine needs no TCAM. Rules live in SRAM buckets. Each key is hashed twice, and each hash picks a logical bucket in one of two bank pairs. An indirection table maps each logical bucket to a physical row, so you rewrite a bucket in a free row and switch it in with one pointer write. Software programs the rules through an AHB-Lite slave.
 
 The ports, registers, commands, results and resets are specified in "Interface".
 
@@ -81,7 +81,7 @@ At E = 4 the plan counts 24,000 cells in each partition and 12,000 in the top, 1
 Units and pipeline
 ------------------
 
-The engine has two levels. ``acl_bank`` is one bank with its SRAMs, row buffer, ECC correction, ternary compare and priority select. It is hardened once and placed four times as ``u_bank0`` to ``u_bank3``. ``acl_engine`` is the top. Its front end masks and hashes each key, its indirection tables ``u_ind0`` and ``u_ind1`` map buckets to rows, its merge picks the winner and reads the action from ``u_act0`` or ``u_act1``, and its update engine serves the AHB-Lite port. Pair A is ``u_bank0`` and ``u_bank1`` with table 0 and ``u_act0``. Pair B is ``u_bank2`` and ``u_bank3`` with table 1 and ``u_act1``.
+The engine has two levels. ``acl_bank`` is one bank with its SRAMs, row buffer, ECC correction, ternary compare and priority select. It is hardened once and placed four times as ``u_bank0`` to ``u_bank3``. ``acl_engine`` is the top. Its front end masks and hashes each key, its indirection tables ``u_ind0`` and ``u_ind1`` map buckets to rows, its merge picks the winner and reads the action from the winning partition's action SRAM (``u_act0`` to ``u_act3``), and its update engine serves the AHB-Lite port. Pair A is ``u_bank0`` and ``u_bank1`` with table 0 and ``u_act0`` and ``u_act1``. Pair B is ``u_bank2`` and ``u_bank3`` with table 1 and ``u_act2`` and ``u_act3``.
 
 One key enters in each cycle and probes one bank of each pair. The pipeline registers it at these clock edges:
 
@@ -120,19 +120,22 @@ One key enters in each cycle and probes one bank of each pair. The pipeline regi
      - Partition output
      - Priority select, hit, priority and entry registered at the ports
    * - 10
+     - Merge input, spine centre
+     - Partition results registered as they arrive from the partition leg
+   * - 11
      - Merge, spine centre
      - Probed bank of each pair taken, the pair winners compared, the action address registered
-   * - 11
-     - Action SRAM
-     - The winning pair's action SRAM samples the address
    * - 12
+     - Action SRAM
+     - The winning partition's action SRAM samples the address
+   * - 13
      - Merge, beside the action SRAM
      - Action corrected and registered
-   * - 13
+   * - 14
      - Merge, result ports
      - Result registered at the ports
 
-The latency is 13 cycles, and the limit is 15. The two spare cycles are kept for repair after placement and routing, and one of them is earmarked for the action SRAM legs at E = 5. The first RTL must not spend them, because a stage added before layout has shown a need for it removes the only reserve for the long legs. The 12-cycle drain of a commit covers the 9 cycles from pointer read (edge 2) to action read (edge 11) with room for both spare cycles, so adding one needs no change to the drain.
+The latency is 14 cycles, and the limit is 15. The plan started at 13 cycles with two spare cycles kept for repair after layout. The first placement of the top at E = 5 missed setup by 141.5 ps at the merge compare, because the partition legs grew to about 560 um and the compare followed them in the same cycle, so one spare cycle was spent on edge 10 (see the run records). One spare cycle is left. The 12-cycle drain of a commit covers the 10 cycles from pointer read (edge 2) to action read (edge 12).
 
 The update protocol and its model check are described in "Update protocol".
 
@@ -142,10 +145,10 @@ Transport legs
 Each transport between the spine centre and a partition or an action SRAM has a cycle of its own. The lengths follow from the outlines in "Floorplan".
 
 Partition legs (edges 4 and 10)
-   At E = 4 the four partitions, about 205 um wide with 10 um channels, span 4 x 205 + 3 x 10 = 850 um centred on the spine. The far end of an outer partition is 425 um from the centre, and its ports lie about 25 um from the centre's logic across the spine. The leg is therefore at most about 450 um, or about 270 ps of repeated wire. After clock to output, setup, uncertainty and skew, about 380 ps of the period is left for the merge compare at edge 10. At E = 5 each partition gains one column group (two 16.72 um SRAMs and a 14 um channel, 47.4 um), each end moves out by about 95 um, and the leg grows to about 545 um.
+   At E = 4 the four partitions, about 205 um wide with 10 um channels, span 4 x 205 + 3 x 10 = 850 um centred on the spine. The far end of an outer partition is 425 um from the centre, and its ports lie about 25 um from the centre's logic across the spine. The leg is therefore at most about 450 um, or about 270 ps of repeated wire. After clock to output, setup, uncertainty and skew, about 380 ps of the period would be left for the merge compare in the same cycle. At E = 5 each partition gains one column group (two 16.72 um SRAMs and a 14 um channel, 47.4 um), each end moves out by about 95 um, and the leg grows to about 545 um.
 
-Action SRAM legs (edges 11 and 13)
-   ``u_act0`` stands at the west end of the 925 um top with its pins facing east, so its pin edge is about 462 - 20 = 442 um from the centre. Its address, enable and clock pins lie 140 to 165 um up that edge, which gives about 442 + 165, or 610 um. At E = 5 the ends move out by about 95 um, and the leg is about 700 um. ``u_act1`` is the mirror image at the east end.
+Action SRAM legs (edges 12 and 14)
+   ``u_act0`` stands at the west end of the 925 um top with its pins facing east, so its pin edge is about 462 - 20 = 442 um from the centre. Its address, enable and clock pins lie 140 to 165 um up that edge, which gives about 442 + 165, or 610 um. At E = 5 the ends move out by about 95 um, and the leg is about 700 um. ``u_act1`` stands beside ``u_act0``, and ``u_act2`` and ``u_act3`` are the mirror image at the east end.
 
 The action SRAM legs are budgeted at SS as follows, in picoseconds:
 
@@ -175,7 +178,7 @@ The action SRAM legs are budgeted at SS as follows, in picoseconds:
      - 616
      - 670
 
-The 670 ps budget leaves about 220 ps of the 888.8 ps period for the 5% OCV derate and for error in the wire estimate. The return leg at edge 13 ends at a result register, whose setup is below the SRAM's, so the same budget covers it.
+The 670 ps budget leaves about 220 ps of the 888.8 ps period for the 5% OCV derate and for error in the wire estimate. The return leg at edge 14 ends at a result register, whose setup is below the SRAM's, so the same budget covers it.
 
 Memories and wrappers
 ---------------------
@@ -201,7 +204,7 @@ Every SRAM, clock gate and synchronizer is instantiated through a wrapper.
    * - ``acl_action_ram``
      - ``fakeram7_2048x39``
      - 20.33 x 166.6
-     - Action stores ``u_act0`` and ``u_act1``
+     - Action stores ``u_act0`` to ``u_act3``
    * - ``acl_clock_gate``
      - ``ICGx1_ASAP7_75t_R``
      -
@@ -312,7 +315,7 @@ Verification plan
 
 The reference model and this specification come before the RTL. The self-checking testbench drives both pipes and the AHB-Lite port and checks every result, register read and transfer response against the reference model. Its runs are named ``test=...``, and those that cover review findings are listed in "Design review".
 
-The workload run (``test=workload``) keeps both pipes busy in alternate cycles while a repeating fill writes the idle banks. It prints ``FIGURE results_per_cycle``, which must be at least 1.0, and ``FIGURE latency_cycles``, which is 13 as planned and must not exceed 15. It fails if any bank SRAM is neither read nor written in a cycle of the virus window, and its activity is the virus for power.
+The workload run (``test=workload``) keeps both pipes busy in alternate cycles while a repeating fill writes the idle banks. It prints ``FIGURE results_per_cycle``, which must be at least 1.0, and ``FIGURE latency_cycles``, which is 14 and must not exceed 15. It fails if any bank SRAM is neither read nor written in a cycle of the virus window, and its activity is the virus for power.
 
 Every check below fails when it cannot run.
 

@@ -5,6 +5,9 @@ SIM_BINARY := $(SIM_DIR)/obj/Vacl_engine_tb
 SIM_RUNS := workload basic capacity update banks pending ecc ahb reset_core reset_ahb protocol
 SIM_PERIOD_NS := 0.8888
 
+# extra plusargs for every run, for example +verilator+rand+reset+2 +verilator+seed+7
+SIM_PLUSARGS ?=
+
 SIM_RTL := \
 	rtl/acl_pkg.sv \
 	rtl/acl_action_ram.sv \
@@ -59,7 +62,7 @@ sim: $(SIM_BINARY)
 	for run in $(if $(RUN),$(RUN),$(SIM_RUNS)); do \
 		log=$(SIM_DIR)/$$run.log; \
 		run_start=$$(date +%s.%N); \
-		$(SIM_BINARY) +test=$$run +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1 || true; \
+		$(SIM_BINARY) +test=$$run $(SIM_PLUSARGS) +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1 || true; \
 		seconds=$$(awk "BEGIN { print $$(date +%s.%N) - $$run_start }"); \
 		last=$$(grep -v '^- \|^FIGURE ' $$log | tail -n 1 || true); \
 		if [ "$$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL\|%Error" $$log; then \

@@ -11,7 +11,7 @@ package acl_model_pkg;
   localparam int POINTER_CODE_BITS = 15;
   localparam int ACTION_DATA_BITS = 32;
   localparam int ACTION_CODE_BITS = 39;
-  localparam int LATENCY = 13;
+  localparam int LATENCY = 14;
   localparam longint FOREVER = 64'h3fff_ffff_ffff_ffff;
 
   typedef logic [255:0] code_t;
@@ -1226,7 +1226,8 @@ package acl_model_pkg;
     endfunction
 
     // A write to a register that lookups use may land at any cycle of its transfer, so
-    // keys sampled from its address phase on may already see it.
+    // keys sampled from its address phase on may already see it. DEFAULT_ACTION is read
+    // late in the pipeline, so every key still in flight may see that one.
     function void write_begin(int address, logic [31:0] data, int size, longint t_from);
       int tag;
       int table_index;
@@ -1239,7 +1240,7 @@ package acl_model_pkg;
       if (address == ADDR_CONTROL) begin
         enable_history.set(0, 1'b1, value_t'(data[0]), t_from, FOREVER, tag);
       end else if (address == ADDR_DEFAULT_ACTION) begin
-        default_history.set(0, 1'b1, value_t'(data), t_from - 14, FOREVER, tag);
+        default_history.set(0, 1'b1, value_t'(data), t_from - LATENCY - 1, FOREVER, tag);
       end else if (address >= ADDR_HASH_MASK0 && address < ADDR_HASH_MASK0 + 32) begin
         table_index = (address - ADDR_HASH_MASK0) / 16;
         word = ((address - ADDR_HASH_MASK0) % 16) / 4;
@@ -1346,7 +1347,7 @@ package acl_model_pkg;
         if (begin_tag.exists(address)) begin
           write_end(address, 1'b1, t_to);
         end else begin
-          default_history.set(0, 1'b1, value_t'(data), t_from - 14, t_to);
+          default_history.set(0, 1'b1, value_t'(data), t_from - LATENCY - 1, t_to);
         end
       end else if (address >= ADDR_HASH_MASK0 && address < ADDR_HASH_MASK0 + 32) begin
         int table_index;

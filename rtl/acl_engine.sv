@@ -295,7 +295,7 @@ module acl_engine
   // The flow stitches the top's own chains onto bits 19:16.
   assign scan_out[19:16] = 4'b0000;
 
-  // pick the winner and return its action, edges 10 to 13
+  // pick the winner and return its action, edges 10 to 14
   acl_merge #(
     .WRITE_ADDRESS_W (ACTION_ADDRESS_W)
   ) u_merge (

@@ -17,7 +17,7 @@ module acl_merge
   input  logic [1:0][ROW_W-1:0]                 pointer_row,
   input  logic [1:0]                            pointer_uncorrectable,
 
-  // bank results at edge 9
+  // bank results, registered at edge 9 in the partitions
   input  logic [3:0]                            res_valid,
   input  logic [3:0]                            res_hit,
   input  logic [3:0][PRIO_W-1:0]                res_priority,
@@ -58,8 +58,8 @@ module acl_merge
   output logic [ACTION_W-1:0]                   p1_res_action
 );
 
-  // edges 4 to 9 spent in the bank partitions
-  localparam int BANK_STAGES = 6;
+  // edges 4 to 10, the bank partitions and the leg back to the spine
+  localparam int BANK_STAGES = 7;
   localparam int LAST = BANK_STAGES - 1;
   localparam int WRITE_ENTRY_W = WRITE_ADDRESS_W - 1 - ROW_W;
 
@@ -69,7 +69,6 @@ module acl_merge
   logic [BANK_STAGES-1:0][1:0]            line_bank;
   logic [BANK_STAGES-1:0][1:0][ROW_W-1:0] line_row;
 
-  logic [1:0]                             pair_probed;
   logic [1:0]                             pair_hit;
   logic [1:0][PRIO_W-1:0]                 pair_priority;
   logic [1:0][ENTRY_SEL_W-1:0]            pair_entry;
@@ -119,7 +118,7 @@ module acl_merge
   logic                                   p0_clk;
   logic                                   p1_clk;
 
-  // carry the lookup past the banks, edges 4 to 9
+  // carry the lookup past the banks, edges 4 to 10
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       line_valid <= '0;
@@ -135,7 +134,22 @@ module acl_merge
     line_row <= {line_row[LAST-1:0], pointer_row};
   end
 
-  // take the probed bank of each pair
+  // Register each pair's result at the spine centre at edge 10, straight after the
+  // leg from the partitions. Only the probed bank of a pair presents a result, and a
+  // bank's result fields are 0 while its res_valid is low, so the two banks are ORed.
+  // The flags are qualified by res_valid as well, because in the first cycle of a core
+  // reset a bank can still present a result with res_valid already low.
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 2; p++) begin
+      pair_hit[p] <= (res_valid[2*p] & res_hit[2*p]) | (res_valid[2*p+1] & res_hit[2*p+1]);
+      pair_priority[p] <= res_priority[2*p] | res_priority[2*p+1];
+      pair_entry[p] <= res_entry[2*p] | res_entry[2*p+1];
+      pair_corrected[p] <= (res_valid[2*p] & res_corrected[2*p]) | (res_valid[2*p+1] & res_corrected[2*p+1]);
+      pair_uncorrectable[p] <= (res_valid[2*p] & res_uncorrectable[2*p]) | (res_valid[2*p+1] & res_uncorrectable[2*p+1]);
+    end
+  end
+
+  // check the pending actions of each pair
   for (genvar p = 0; p < 2; p++) begin : g_pair
     logic                probed_bank;
     logic [ROW_W-1:0]    probed_row;
@@ -145,14 +159,7 @@ module acl_merge
     assign probed_bank = line_bank[LAST][p];
     assign probed_row = line_row[LAST][p];
 
-    assign pair_probed[p] = probed_bank ? res_valid[2*p+1] : res_valid[2*p];
-    assign pair_hit[p] = pair_probed[p] & (probed_bank ? res_hit[2*p+1] : res_hit[2*p]);
-    assign pair_priority[p] = probed_bank ? res_priority[2*p+1] : res_priority[2*p];
-    assign pair_entry[p] = probed_bank ? res_entry[2*p+1] : res_entry[2*p];
-    assign pair_corrected[p] = pair_probed[p] & (probed_bank ? res_corrected[2*p+1] : res_corrected[2*p]);
-    assign pair_uncorrectable[p] = pair_probed[p] & (probed_bank ? res_uncorrectable[2*p+1] : res_uncorrectable[2*p]);
-
-    // check the pending-action register
+    // compare with the register's value before edge 11
     assign pending_match[p] = pending_valid[p] & (pending_bank[p] == probed_bank) & (pending_row[p] == probed_row);
     assign pending_action[p] = pending_actions[p][ACTION_W*pair_entry[p] +: ACTION_W];
 
@@ -163,7 +170,7 @@ module acl_merge
     // The write lands in one of the pair's two SRAMs.
     assign action_write_ack[p] = action_write[2*p] | action_write[2*p+1];
 
-    // Keep both pairs' pending actions and choose at edge 11, so that the compare
+    // Keep both pairs' pending actions and choose at edge 12, so that the compare
     // drives a few loads only. The copy is clocked only while the register is held.
     acl_clock_gate u_pending_gate (
       .clk         (clk),
@@ -217,7 +224,7 @@ module acl_merge
     assign action_write_data[s] = write_data;
   end
 
-  // register the action SRAM pins at edge 10
+  // register the action SRAM pins at edge 11
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       action_enable <= 4'b0000;
@@ -236,7 +243,7 @@ module acl_merge
     end
   end
 
-  // register the winner at edge 10
+  // register the winner at edge 11
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       merge_valid <= 1'b0;
@@ -257,14 +264,14 @@ module acl_merge
     merge_pending <= winner_hit & winner_pending;
   end
 
-  // Follow the read beside each SRAM at edge 11. The flag takes no reset, so that
+  // Follow the read beside each SRAM at edge 12. The flag takes no reset, so that
   // the long leg from the spine register carries no gate. That register is cleared
   // in the first reset cycle, and this one in the second.
   always_ff @(posedge clk) begin
     sram_read <= merge_read;
   end
 
-  // carry the lookup at the spine centre, edge 11
+  // carry the lookup at the spine centre, edge 12
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_valid <= 1'b0;
@@ -282,7 +289,7 @@ module acl_merge
     read_action <= merge_pending ? merge_pending_action[merge_pair_b] : default_action;
   end
 
-  // correct the action beside each SRAM at edge 12
+  // correct the action beside each SRAM at edge 13
   for (genvar s = 0; s < 4; s++) begin : g_action
     acl_secded_dec #(
       .DATA_W  (ACTION_W),
@@ -311,7 +318,7 @@ module acl_merge
     sram_action <= sram_data;
   end
 
-  // carry the lookup at the spine centre, edge 12
+  // carry the lookup at the spine centre, edge 13
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       decode_valid <= 1'b0;
@@ -339,7 +346,7 @@ module acl_merge
 
   assign result_error = decode_error | (|sram_bad);
 
-  // register the result at the issuing pipe's ports, edge 13
+  // register the result at the issuing pipe's ports, edge 14
   assign deliver[0] = decode_valid & ~decode_pipe;
   assign deliver[1] = decode_valid & decode_pipe;
 

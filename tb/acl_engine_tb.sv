@@ -1186,12 +1186,9 @@ module acl_engine_tb;
         rows = free_commit_rows(0, probed_bank);
         commit(0, bucket, rows);
 
-        // keys that win in bucket 0 hold the actions of any other bucket's commit
-        if (bucket != 0) begin
-          wait_cycles(40);
-          drain();
-        end
-        wait_commit_done(0);
+        // No key reads the other bank's action SRAM before the new row's actions are in
+        // it, so done comes while the keys run.
+        wait_commit_done(0, 20);
         read_status(status);
         if (status[16] != !probed_bank[0]) begin
           fail($sformatf("commit while bank %0d is probed every cycle used bank %0d", probed_bank, status[16]));
@@ -1241,7 +1238,7 @@ module acl_engine_tb;
           fail($sformatf("COMMIT_ROWS %08h should name only the second bank", rows));
         end
         commit(1, bucket_now(key, 1), rows);
-          wait_cycles(22);
+        wait_cycles(22);
         probe_keys.push_back(key);
         wait_commit_done(1);
       end
@@ -1251,28 +1248,60 @@ module acl_engine_tb;
     // ----------------------------------------------------------------------
     // test=pending: action writes held by a sustained stream, and refusals
 
-    // Hash only key bit 0 in table 0 and nothing in table 1: keys with bit 0 clear
-    // go to pair A bucket 0, keys with bit 0 set to pair A bucket held_bucket.
-    task setup_held_stream(output int held_bucket, output key_t stream[$], output key_t held_key);
+    // Hash key bits 1:0 in table 0 and nothing in table 1. Stream keys (bits 00) win in
+    // pair A bucket 0, which lies in the second bank, the gap key (bits 10) wins in a row
+    // of the first bank, and the held key (bits 01) goes to held_bucket.
+    task setup_held_stream(output int held_bucket, output key_t stream[$], output key_t held_key,
+                           output key_t gap_key);
       rule_t rules[ENTRIES];
       key_t key;
-      set_hash_mask(0, bits_mask(0, 0));
+      int bank_bit;
+      int row;
+      set_hash_mask(0, bits_mask(0, 1));
       set_hash_mask(1, '0);
-      key = '0;
-      key[0] = 1'b1;
-      held_bucket = bucket_now(key, 0);
+
+      // priority 0 in entry 0, so that no rule of pair B takes a stream key from pair A
       for (int e = 0; e < ENTRIES; e++) begin
-        rules[e] = masked_rule('0, '1, 50 + e, 32'h7000_0000 + e);
+        rules[e] = masked_rule('0, '1, e, 32'h7000_0000 + e);
       end
-      write_bucket(0, 0, rules, 0);
+      write_bucket(0, 0, rules, 1);
+      model.pointer_target(0, 0, bank_bit, row);
+      if (bank_bit != 1) begin
+        fail($sformatf("stream bucket of pair A lies in bank %0d, expected the second bank", bank_bit));
+      end
+
+      gap_key = random_key();
+      gap_key[1:0] = 2'b10;
+      for (int e = 0; e < ENTRIES; e++) begin
+        rules[e] = masked_rule('0, '1, e, 32'h7080_0000 + e);
+      end
+      write_bucket(0, bucket_now(gap_key, 0), rules, 0);
+      model.pointer_target(0, bucket_now(gap_key, 0), bank_bit, row);
+      if (bank_bit != 0) begin
+        fail($sformatf("gap bucket of pair A lies in bank %0d, expected the first bank", bank_bit));
+      end
+
       stream = {};
       for (int i = 0; i < 32; i++) begin
         key = random_key();
-        key[0] = 1'b0;
+        key[1:0] = 2'b00;
         stream.push_back(key);
       end
       held_key = random_key();
-      held_key[0] = 1'b1;
+      held_key[1:0] = 2'b01;
+      held_bucket = bucket_now(held_key, 0);
+    endtask
+
+    // Commit the held bucket while the stream runs. Only the stream's bank is named, so
+    // the offer waits until the gap key leaves that bank free for one cycle. From then on
+    // the stream reads the action SRAM that the new row's actions go to.
+    task commit_held(int held_bucket, rule_t rules[ENTRIES], key_t gap_key, string what);
+      load_row(0, rules);
+      stage_actions(rules);
+      commit(0, held_bucket, free_commit_rows(0, 1, 0, 255, 1));
+      wait_cycles(20);
+      expect_status_bits(32'h15, 32'h05, $sformatf("%s: offer held by the stream", what));
+      probe_keys.push_back(gap_key);
     endtask
 
     task test_pending();
@@ -1283,27 +1312,27 @@ module acl_engine_tb;
       rule_t other[ENTRIES];
       logic [31:0] rows;
       logic [31:0] status;
+      key_t gap_key;
       int held_bucket;
       int probed_bank;
       int row;
       int free[$];
 
       init_engine();
-      setup_held_stream(held_bucket, stream, held_key);
+      setup_held_stream(held_bucket, stream, held_key, gap_key);
 
-      note("commit under a stream whose winners all read the action SRAM of pair A");
+      note("commit under a stream whose winners all read the action SRAM of the new row's bank");
       start_traffic(stream, ORDER_RANDOM);
       wait_cycles(30);
       for (int e = 0; e < ENTRIES; e++) begin
         rules[e] = masked_rule('0, '1, 10 + e, 32'h7100_0000 + e);
       end
-      load_row(0, rules);
-      stage_actions(rules);
-      commit(0, held_bucket, free_commit_rows(0, 0));
+      commit_held(held_bucket, rules, gap_key, "commit under the stream");
 
-      // fewer than E probes, so that at least one action write stays held
+      // The gap key and each probe leave that SRAM free for one cycle, so E - 2 probes
+      // let E - 1 action writes through and one stays held.
       wait_cycles(21);
-      for (int i = 0; i < ENTRIES - 1; i++) begin
+      for (int i = 0; i < ENTRIES - 2; i++) begin
         probe_keys.push_back(held_key);
         wait_cycles(40);
       end
@@ -1758,6 +1787,7 @@ module acl_engine_tb;
       key_t pool[$];
       key_t stream[$];
       key_t held_key;
+      key_t gap_key;
       key_t keys[$];
       rule_t rules[ENTRIES];
       logic [31:0] data;
@@ -1811,15 +1841,13 @@ module acl_engine_tb;
       drain();
 
       note("core reset after a commit's pointer write, with its action writes held");
-      setup_held_stream(held_bucket, stream, held_key);
+      setup_held_stream(held_bucket, stream, held_key, gap_key);
       start_traffic(stream, ORDER_RANDOM);
       wait_cycles(30);
       for (int e = 0; e < ENTRIES; e++) begin
         rules[e] = masked_rule('0, '1, 5 + e, 32'h8100_0000 + e);
       end
-      load_row(0, rules);
-      stage_actions(rules);
-      commit(0, held_bucket, free_commit_rows(0, 0));
+      commit_held(held_bucket, rules, gap_key, "commit before the reset");
       wait_cycles(30);
       expect_status_bits(32'h15, 32'h11, "action writes held before the reset");
       probe_keys.push_back(held_key);
@@ -1834,11 +1862,11 @@ module acl_engine_tb;
       drain();
 
       // recommit the interrupted bucket before enabling lookups again
-      restore_after_core_reset(bits_mask(0, 0), '0);
+      restore_after_core_reset(bits_mask(0, 1), '0);
       for (int e = 0; e < ENTRIES; e++) begin
-        rules[e] = masked_rule('0, '1, 50 + e, 32'h7000_0000 + e);
+        rules[e] = masked_rule('0, '1, e, 32'h7000_0000 + e);
       end
-      write_bucket(0, 0, rules, 0);
+      write_bucket(0, 0, rules, 1);
       for (int e = 0; e < ENTRIES; e++) begin
         rules[e] = masked_rule('0, '1, 5 + e, 32'h8200_0000 + e);
       end
@@ -2457,11 +2485,8 @@ module acl_engine_tb;
         rows[16 * old_bank + 8] = 1'b1;
         commit(0, 50 + round, rows);
 
-        // the keys win in bucket 0 and hold this commit's action writes, so stop them for done
-        wait_cycles(80);
-        drain();
-        wait_commit_done(0);
-        start_traffic(pool, ORDER_RANDOM);
+        // the keys read bucket 0's action SRAM in the other bank, so done comes while they run
+        wait_commit_done(0, 20);
       end
       drain();
     endtask
