@@ -122,7 +122,7 @@ Result
 
 An uncorrectable word never produces a match. A pointer whose valid bit is 0 selects no row, and its pair contributes no match and no error. A single-bit error in any word is corrected and the lookup proceeds as if the word were clean. While ``LOOKUP_ENABLE`` is 0 no bank is probed and no action is read.
 
-``DEFAULT_ACTION`` is taken when the key reaches the merge stage, so a write to it applies to results whose keys were sampled about 10 cycles before the write lands or later.
+``DEFAULT_ACTION`` is sampled 11 cycles after the key. If the register takes a new value at edge D, every key sampled at edge D - 10 or later returns the new value.
 
 AHB-Lite interface
 ------------------
@@ -412,4 +412,4 @@ Bank partition ports
      - in, out
      - Test ports: four scan chains
 
-A lookup sampled at edge m presents its result after edge m + 5. A commit offer sampled at edge m in a cycle with no lookup writes the row at edge m + 1, and ``slot_wrote`` is high in the following cycle. A load sampled at edge m is in the row buffer for an offer or fill sampled at edge m + 1 or later. A commit offer takes precedence over a fill, although the top never sends both to one partition.
+A lookup sampled at edge m presents its result after edge m + 5. While ``res_valid`` is low, ``res_hit``, ``res_priority``, ``res_entry`` and both error flags are 0, except in the first cycle of a core reset, so the top may OR the results of the two banks of a pair. A commit offer sampled at edge m in a cycle with no lookup writes the row at edge m + 1, and ``slot_wrote`` is high in the following cycle. A load sampled at edge m is in the row buffer for an offer or fill sampled at edge m + 1 or later. A commit offer takes precedence over a fill, although the top never sends both to one partition.

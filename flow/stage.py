@@ -4,9 +4,13 @@
 import argparse
 import hashlib
 import os
+import re
 import subprocess
 import sys
 import time
+
+# OpenSTA's warnings for an object that is not found or a list left empty
+UNMATCHED = re.compile(r"\[WARNING STA-\d+\] .*(not found|no valid objects)")
 
 
 def add_file(digest, path):
@@ -87,6 +91,12 @@ def main():
     minutes = (time.time() - start) / 60
     if status != 0:
         sys.exit(f"stage {args.level}/{args.stage}: failed with status {status} after {minutes:.1f} min")
+    # Fail on a constraint that matched nothing, which the timer only warns about
+    with open(log_file) as log:
+        unmatched = [line.strip() for line in log if UNMATCHED.search(line)]
+    if unmatched:
+        print("\n".join(unmatched[:10]))
+        sys.exit(f"stage {args.level}/{args.stage}: {len(unmatched)} constraints match nothing")
     missing = [path for path in outputs if not os.path.exists(path)]
     if missing:
         sys.exit(f"stage {args.level}/{args.stage}: did not write {' '.join(missing)}")
