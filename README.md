@@ -1,0 +1,56 @@
+# ACL lookup engine
+
+A dual-pipe algorithmic ACL lookup engine for one pipe pair of a switch ASIC, in ASAP7 at 1.125 GHz (888.8 ps). Each pipe sends a 112-bit key in alternate cycles, and the engine returns the 32-bit action of the highest-priority matching rule 14 cycles later, one result a cycle. Rules live in SEC-DED protected SRAM buckets chosen by two CRC hashes of the masked key, through indirection tables that let software rewrite a bucket in a shadow row and switch it in with one pointer write over AHB-Lite. The block has two levels: the bank partition `acl_bank` (ten 256x128 SRAMs, row buffer, ECC correction, ternary compare, priority select), hardened once and placed four times, and the top `acl_engine` (front end, indirection tables, merge, four action SRAMs, update engine). ENTRIES_PER_ROW is 5, so the engine holds 5,120 rule slots, 2,560 of them live, in 46 SRAMs.
+
+![Top after placement and repair: partitions and action SRAMs in grey, one colour a unit](runs/acl_engine_repair.png)
+
+**Status: not signed off.** Both levels are placed and repaired within 5% of the period at SS, and the testbench passes on the RTL. No clock tree, routing, GDS or whole `signoff run` exists yet; those, and every target marked open below, are the next work.
+
+## Targets and results
+
+Figures come from commit `COMMIT` (RTL, constraints and flow as committed there), from the runs named; `runs/index.rst` has the run table and records.
+
+| Target | Limit | Measured | Source | State |
+|---|---|---|---|---|
+| Throughput | 1 result a cycle | 1.0 | `test=workload`, `FIGURE results_per_cycle` | met on RTL |
+| Key-to-action latency | at most 15 cycles | 14 | `test=workload`, `FIGURE latency_cycles` | met on RTL |
+| Bank SRAM activity under the virus | every SRAM read or written every cycle | all 40, 4,000-cycle window | `test=workload` | met on RTL |
+| Bench on RTL (11 runs) | all pass | 11 of 11 | `signoff run --only bench` | met |
+| Setup at SS, placed, ideal clocks | within 5% of 888.8 ps (-44 ps) | partition +88.7 ps, top -14.8 ps | runs 06, 07 | met for the trial; sign-off needs 0 after routing |
+| Hold at FF, placed, ideal clocks | at least 0 | partition +10.3 ps, top +10.1 ps | runs 06, 07 | met before the clock tree |
+| Cells at synthesis | partition 48,000, top 24,000 (locked) | partition 13,842; top 14,866 at E = 4 | run 01, `build/*/synth_stat.txt` | met |
+| Partition utilization | 52% | 54.0% after repair (flow report) | run 06 | open: to be measured on the routed database |
+| Channels between partitions | at most 10 um | 9.978 um | top floorplan | met by construction |
+| SLVT share | at most 32% of instances | partition 18.9%, top 14.0% | runs 06, 07 | met before the tree |
+| Core-clock skew across the hierarchy | 100 ps | not measured | | open: no clock tree yet |
+| Setup and hold, both modes, SS and FF, extracted | 0 | not run | | open |
+| Static IR drop at 1.25x virus power | top 1.6%, partition 0.8% (3% flat) | not run | | open |
+| DRC, LVS, antennas | clean | not run | | open |
+
+## Building and testing
+
+You need the machine's tools: the `signoff` command (the project's sign-off), OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`, Verilator 5, KLayout's Python module (`$PYTHON_EXE`), and `rumur` for the protocol models. Every build lands under `build/`.
+
+| Command | What it does |
+|---|---|
+| `make ci` | the test command: `signoff run --only lock,design,bench,mutants` on both levels, beside the partition flow through global placement, the floorplan check and `signoff run --early` on the placed partition and the top's netlist |
+| `make sim` | every testbench run in Verilator (`make sim RUN=workload` for one) |
+| `make model` | the Murphi models of the update protocol (about 5 minutes, outside CI) |
+| `make bank-repair`, `make top-repair` | a level through synthesis, floorplan, power grid, placement with scan, and repair |
+| `make bank-check`, `make top-check` | the floorplan and scan targets on a placed level |
+
+A flow stage is redone only when the content of its scripts, settings or inputs changes.
+
+## Where things are
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module a file; SRAMs, clock gates and synchronizers behind wrappers |
+| `tb/`, `model/` | self-checking testbench, SRAM models, reference model |
+| `formal/` | Murphi models of the update protocol |
+| `constraints/` | SDC by level, mode, clock and interface |
+| `flow/`, `mk/` | synthesis settings, the Tcl stages and their make targets |
+| `signoff/`, `designs/` | sign-off configurations, the locked limits and the design descriptions |
+| `scripts/` | own checks and helpers: floorplan check, SRAM Liberty copies, layout pictures |
+| `doc/` | specification, interface, update protocol, floorplan, integration notes, design review |
+| `runs/` | run table, run records and layout pictures |
