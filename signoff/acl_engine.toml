@@ -74,3 +74,26 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted by the placement stage"
+
+# The AHB reset is released synchronously to hclk and timed like the bus
+[[timing.port]]
+name = ["hresetn"]
+modes = ["func"]
+input_ns = [0.0, 0.800]
+
+# Scan shift keeps the functional port budgets, against the 10 ns clocks
+[[timing.port]]
+name = ["p*_key*"]
+modes = ["shift"]
+input_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = ["p*_res*"]
+modes = ["shift"]
+output_ns = [0.0, 0.445]
+
+[[timing.port]]
+name = ["ahb_*", "hresetn"]
+modes = ["shift"]
+input_ns = [0.0, 0.800]
+output_ns = [0.0, 0.800]
