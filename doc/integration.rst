@@ -106,22 +106,24 @@ The block has 20 scan chains, numbered on ``scan_in[19:0]`` and ``scan_out[19:0]
      - Length in flops
    * - 0 to 15, four in each partition
      - ``clk``
-     - Recorded after scan insertion
+     - 1,105, 1,105, 1,105 and 1,106 in each partition
    * - 16 to 18, top
      - ``clk``
-     - Recorded after scan insertion
+     - 1,017 each
    * - 19, top
      - ``hclk``
-     - Recorded after scan insertion
+     - 90
+
+The lengths are those of the placed databases of the current trial runs (``runs/``). They will be recorded again from the final netlists, and no scan shift simulation has been run yet.
 
 Power
 -----
 
-The block has one supply, VDD, and one ground, VSS. Its power pins are its M9 straps, described with the grid in "Floorplan". The top's M8 and M9 straps feed M7 straps that land on the partitions' M6 straps. The block's IR drop was analysed with VDD and VSS bumps in a checkerboard on a 50 um pitch landing on the M9 straps, so your bumps, or a chip grid no weaker than that, must cover the whole block.
+The block has one supply, VDD, and one ground, VSS. Its power pins are its M9 straps, described with the grid in "Floorplan". The top's M8 and M9 straps feed M7 straps that land on the partitions' M6 straps. The block's IR drop is to be analysed with VDD and VSS bumps in a checkerboard on a 50 um pitch landing on the M9 straps, so your bumps, or a chip grid no weaker than that, must cover the whole block.
 
-The block takes the whole static IR-drop limit from its power pins to its cells. At 1.25 times the power-virus current that is 3% on each rail, and at the virus current it is 2.4%, of which 1.6% is in the top's grid and 0.8% in a partition. The analysis treats the bumps as ideal sources. Any drop before the block's pins, in the package, the bumps or a chip grid, adds to the block's own and must come out of the chip's budget. The virus current is recorded with the power analysis in ``runs/``.
+The block takes the whole static IR-drop limit from its power pins to its cells. At 1.25 times the power-virus current that is 3% on each rail, and at the virus current it is 2.4%, of which 1.6% is in the top's grid and 0.8% in a partition. The analysis treats the bumps as ideal sources. Any drop before the block's pins, in the package, the bumps or a chip grid, adds to the block's own and must come out of the chip's budget. The virus current will be recorded with the power analysis in ``runs/``; no power or IR-drop analysis has been run yet.
 
 Known limitations
 -----------------
 
-The SRAM timing and power figures rest on the kit's fake SRAM models and are estimates. Items that are not yet met stand in ``signoff/pending`` with their figures.
+The SRAM timing and power figures rest on the kit's fake SRAM models and are estimates. The block is not signed off: no clock tree, routing, GDS or sign-off run exists yet, and the views listed above cannot be built until they do. The partition's timing views in the build folder come from its placed database with ideal clocks, so they are not fit for chip timing. Items that are not yet met stand in ``signoff/pending`` with their figures once the first whole sign-off run has been made.
