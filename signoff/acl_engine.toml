@@ -97,3 +97,9 @@ name = ["ahb_*", "hresetn"]
 modes = ["shift"]
 input_ns = [0.0, 0.800]
 output_ns = [0.0, 0.800]
+
+# Scan ports, timed against the 10 ns shift clocks
+[[timing.port]]
+name = ["scan_*", "test_mode"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.445]
