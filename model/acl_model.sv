@@ -466,10 +466,12 @@ package acl_model_pkg;
     bit dropped;
   } key_record_t;
 
-  // reset interval in negedge cycles: rst_n driven low at fall, high at rise
+  // Reset interval in negedge cycles: rst_n driven low at fall, high at rise. The
+  // synchronizer adds delay cycles at both edges, none while test_mode bypasses it.
   typedef struct packed {
     longint fall;
     longint rise;
+    int delay;
   } reset_interval_t;
 
   class acl_model;
@@ -532,6 +534,8 @@ package acl_model_pkg;
     key_record_t key_records[2][longint];
     reset_interval_t resets[$];
     bit in_reset;
+    bit test_mode;
+    reset_interval_t test_windows[$];
     longint key_count;
     longint last_key_cycle;
     longint results_checked;
@@ -577,7 +581,8 @@ package acl_model_pkg;
       end
       // the engine starts in reset with SRAM contents unknown
       in_reset = 1'b1;
-      resets.push_back('{fall: -100, rise: FOREVER});
+      test_mode = 1'b0;
+      resets.push_back('{fall: -100, rise: FOREVER, delay: 2});
       reset_registers(-100);
       for (int pair = 0; pair < 2; pair++) begin
         for (int e = 0; e < E; e++) begin
@@ -837,7 +842,7 @@ package acl_model_pkg;
 
     function bit key_in_reset(longint k);
       foreach (resets[i]) begin
-        if (k >= resets[i].fall && k < resets[i].rise + 2) begin
+        if (k >= resets[i].fall && k < resets[i].rise + resets[i].delay) begin
           return 1'b1;
         end
       end
@@ -904,9 +909,9 @@ package acl_model_pkg;
       // a reset after the key discards it once the synchronized reset has acted
       required = !record.dropped;
       foreach (resets[i]) begin
-        if (k < resets[i].fall && r >= resets[i].fall + 2) begin
+        if (k < resets[i].fall && r >= resets[i].fall + resets[i].delay) begin
           required = 1'b0;
-          if (r > resets[i].fall + 4) begin
+          if (r > resets[i].fall + resets[i].delay + 2) begin
             record.dropped = 1'b1;
           end
         end
@@ -924,6 +929,17 @@ package acl_model_pkg;
           return 1'b0;
         end
         return 1'b1;
+      end
+
+      // With every clock gate enabled, test mode promises when results come, not what they hold.
+      foreach (test_windows[i]) begin
+        if (r >= test_windows[i].fall && k <= test_windows[i].rise) begin
+          results_checked++;
+          for (int c = 1; c < COUNTERS; c++) begin
+            count_uncertain[c] = 1'b1;
+          end
+          return 1'b1;
+        end
       end
 
       unknown = 1'b0;
@@ -1004,7 +1020,7 @@ package acl_model_pkg;
         return;
       end
       in_reset = 1'b1;
-      resets.push_back('{fall: k, rise: FOREVER});
+      resets.push_back('{fall: k, rise: FOREVER, delay: test_mode ? 0 : 2});
       save_staging();
       reset_registers(k);
 
@@ -1091,6 +1107,16 @@ package acl_model_pkg;
       buffer = row_buffer;
       row_buffer = saved_row_buffer;
       saved_row_buffer = buffer;
+    endfunction
+
+    // test_mode driven at negedge k
+    function void set_test_mode(bit value, longint k);
+      if (value && !test_mode) begin
+        test_windows.push_back('{fall: k, rise: FOREVER, delay: 0});
+      end else if (!value && test_mode) begin
+        test_windows[test_windows.size() - 1].rise = k;
+      end
+      test_mode = value;
     endfunction
 
     // rst_n driven high at negedge k

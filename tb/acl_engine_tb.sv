@@ -30,6 +30,7 @@ interface acl_tb_bus;
   logic ahb_hreadyout;
   logic ahb_hresp;
   logic other_slave_wait;
+  logic test_mode;
 endinterface
 
 module acl_engine_tb;
@@ -112,6 +113,7 @@ module acl_engine_tb;
   always @(negedge bus.clk) begin
     #0.05;
     rst_n = bus.rst_n;
+    test_mode = bus.test_mode;
     p0_key_valid = bus.p0_key_valid;
     p0_key = bus.p0_key;
     p1_key_valid = bus.p1_key_valid;
@@ -852,6 +854,7 @@ module acl_engine_tb;
 
       note("initialize pointers and rows");
       init_engine();
+      priority_select();
 
       // hash the upper 80 bits only, so that keys differing in the low word share buckets
       set_hash_mask(0, ~bits_mask(0, 31));
@@ -1133,6 +1136,197 @@ module acl_engine_tb;
     // ----------------------------------------------------------------------
     // test=banks: offers and bank choice
 
+    // key bits 15:0 that select each bucket of table 0 when it hashes those bits alone,
+    // and bits 31:16 for table 1
+    logic [15:0] bucket_pattern[2][256];
+
+    function bit find_bucket_patterns();
+      int contribution[16];
+      bit found[256];
+      logic [15:0] pattern;
+      int bucket;
+      int flip;
+      for (int t = 0; t < 2; t++) begin
+        for (int i = 0; i < 16; i++) begin
+          contribution[i] = bit_bucket(16 * t + i, t);
+        end
+        for (int b = 0; b < 256; b++) begin
+          found[b] = 1'b0;
+        end
+        pattern = '0;
+        bucket = 0;
+        found[0] = 1'b1;
+        bucket_pattern[t][0] = '0;
+
+        // walk every pattern in Gray code order, one bit at a time
+        for (int g = 1; g < 65536; g++) begin
+          flip = $countones(g ^ (g - 1)) - 1;
+          pattern[flip] = ~pattern[flip];
+          bucket = bucket ^ contribution[flip];
+          if (!found[bucket]) begin
+            found[bucket] = 1'b1;
+            bucket_pattern[t][bucket] = pattern;
+          end
+        end
+        for (int b = 0; b < 256; b++) begin
+          if (!found[b]) begin
+            return 1'b0;
+          end
+        end
+      end
+      return 1'b1;
+    endfunction
+
+    function key_t row_key(int bucket0, int bucket1, key_t base);
+      key_t key;
+      key = base;
+      key[15:0] = bucket_pattern[0][bucket0];
+      key[31:16] = bucket_pattern[1][bucket1];
+      return key;
+    endfunction
+
+    // probe rows of both pairs through the pointers of a fresh POINTER_INIT; the other
+    // table's bucket is one whose row no fill touches
+    task probe_rows(int rows[$], key_t base);
+      key_t keys[$];
+      foreach (rows[i]) begin
+        if (rows[i] >= 0 && rows[i] < 256) begin
+          keys.push_back(row_key(rows[i], 200, base));
+          keys.push_back(row_key(200, rows[i], base));
+        end
+      end
+      probe(keys);
+    endtask
+
+    task fill_ranges();
+      rule_t bad;
+      rule_t empty[ENTRIES];
+      key_t base;
+      int firsts[$];
+      int lasts[$];
+      int rows[$];
+      int first;
+      int last;
+
+      note("fills of short and odd ranges, and the rows around them");
+      if (!find_bucket_patterns()) begin
+        fail("key bits 15:0 or 31:16 do not reach every bucket");
+        return;
+      end
+      set_hash_mask(0, bits_mask(0, 15));
+      set_hash_mask(1, bits_mask(16, 31));
+      base = random_key();
+
+      // an uncorrectable entry in slot 0 of both row buffers marks every filled row
+      bad = exact_rule(random_key(), 1, 32'h0);
+      inject(1, 3, 40);
+      load_entry(0, 0, bad);
+      load_entry(1, 0, bad);
+      inject(0, -1, -1);
+
+      firsts = {5, 14, 19, 28, 0, 250, 60};
+      lasts = {9, 14, 22, 31, 2, 255, 190};
+      foreach (firsts[i]) begin
+        first = firsts[i];
+        last = lasts[i];
+        fill(4'hF, first, last, 1'b0, 1'b0);
+
+        // one row a cycle in every partition, as no key probes a bank
+        if (last - first >= 64) begin
+          expect_status_bits(32'hF00, 32'hF00, $sformatf("fill of rows %0d to %0d at the first read", first, last));
+        end
+        wait_status(32'hF00, 32'h0, 2 + (last - first + 1) / 12, $sformatf("fill of rows %0d to %0d", first, last));
+        rows = {};
+        for (int r = first - 2; r <= first + 2; r++) begin
+          rows.push_back(r);
+        end
+        for (int r = last - 2; r <= last + 2; r++) begin
+          if (r > first + 2) begin
+            rows.push_back(r);
+          end
+        end
+        probe_rows(rows, base);
+      end
+
+      note("a repeat fill keeps its range while FILL_RANGE changes and the other pair fills");
+      fill(4'b0011, 100, 103, 1'b1, 1'b0);
+      fill(4'b1100, 110, 111, 1'b0, 1'b0);
+      wait_status(32'hC00, 32'h0, 3, "fill of rows 110 to 111");
+      write_register(ADDR_FILL_RANGE, 32'h00C7_0000);
+      wait_cycles(300);
+      expect_status_bits(32'hF00, 32'h300, "repeat fill on pair A");
+      write_expect(ADDR_COMMAND, command_word(OP_STOP, 0, 0, 4'b0011), 1'b0, "STOP");
+      wait_status(32'hF00, 32'h0, 3, "fill stop");
+      rows = {};
+      for (int r = 97; r <= 114; r++) begin
+        rows.push_back(r);
+      end
+      probe_rows(rows, base);
+
+      // clean rows everywhere again
+      empty_row(empty);
+      load_entry(0, 0, empty[0]);
+      load_entry(1, 0, empty[0]);
+      fill(4'hF, 0, 255, 1'b0, 1'b1);
+      set_hash_mask(0, '1);
+      set_hash_mask(1, '1);
+    endtask
+
+    task pointer_init_refusals();
+      note("POINTER_INIT of a table refuses commits to its own pair only");
+      for (int t = 0; t < 2; t++) begin
+        write_expect(ADDR_COMMAND, command_word(OP_POINTER_INIT, t), 1'b0, "POINTER_INIT");
+        commit(t, 5, free_commit_rows(t, 0), 1'b1, "COMMIT while its table's pointers are initialized");
+        write_expect(ADDR_COMMAND, command_word(OP_LOAD, t, 0), 1'b0, "LOAD while its table's pointers are initialized");
+        commit(1 - t, 6, free_commit_rows(1 - t, 0), 1'b0, "COMMIT while the other table's pointers are initialized");
+        wait_commit_done(1 - t);
+        wait_status(32'h3000, 32'h0, 40, "pointer initialization");
+      end
+    endtask
+
+    // A pair's loads must reach its own row buffers only, whatever the other pair loads
+    // after them. Each round loads every slot of one pair, then of the other, and commits
+    // both with either preferred bank.
+    task interleaved_loads();
+      rule_t rules[2][ENTRIES];
+      key_t keys[$];
+      key_t base;
+      key_t key;
+      int second;
+      int preferred;
+
+      note("loads interleaved between the pairs before each commit");
+      set_hash_mask(0, ~bits_mask(0, 31));
+      set_hash_mask(1, ~bits_mask(0, 31));
+      for (int round = 0; round < 4; round++) begin
+        second = round % 2;
+        preferred = round / 2;
+        base = random_key();
+        for (int p = 0; p < 2; p++) begin
+          for (int e = 0; e < ENTRIES; e++) begin
+            key = base;
+            key[31:0] = $urandom();
+            rules[p][e] = exact_rule(key, 10 + e, 32'hA500_0000 + (round << 8) + (p << 4) + e);
+            keys.push_back(key);
+          end
+        end
+        for (int e = 0; e < ENTRIES; e++) begin
+          load_entry(1 - second, e, rules[1 - second][e]);
+        end
+        for (int e = 0; e < ENTRIES; e++) begin
+          load_entry(second, e, rules[second][e]);
+        end
+        for (int p = 0; p < 2; p++) begin
+          stage_actions(rules[p]);
+          commit(p, bucket_now(base, p), free_commit_rows(p, preferred));
+          wait_commit_done(p);
+        end
+        probe(keys);
+      end
+      set_hash_mask(0, '1);
+      set_hash_mask(1, '1);
+    endtask
+
     task test_banks();
       key_t keys[$];
       key_t pool[$];
@@ -1147,6 +1341,9 @@ module acl_engine_tb;
       int free[$];
 
       init_engine();
+      fill_ranges();
+      pointer_init_refusals();
+      interleaved_loads();
 
       note("commits without traffic right after pointer initialization");
       for (int i = 0; i < 8; i++) begin
@@ -1366,7 +1563,12 @@ module acl_engine_tb;
       wait_cycles(100);
       expect_status_bits(32'h15, 32'h05, "offer held by lookups");
       write_expect(ADDR_COMMAND, command_word(OP_LOAD, 0, 0), 1'b1, "LOAD with an untaken offer");
-      write_expect(ADDR_ACTION + 4, 32'h7300_0000, 1'b1, "ACTION write with an untaken offer");
+      for (int e = 0; e < ENTRIES; e++) begin
+        write_expect(ADDR_ACTION + 4 * e, 32'h7300_0000 + e, 1'b1, $sformatf("ACTION%0d write with an untaken offer", e));
+      end
+      for (int e = 0; e < ENTRIES; e++) begin
+        read_register(ADDR_ACTION + 4 * e, status);
+      end
       write_expect(ADDR_COMMAND, command_word(OP_COMMIT, 0, 0, 0, 5), 1'b1, "COMMIT with an untaken offer");
       write_expect(ADDR_COMMAND, command_word(OP_POINTER_INIT, 0), 1'b1, "POINTER_INIT with an untaken offer");
       write_if_changed(ADDR_FILL_RANGE, 32'h00FF_00F0, model.fill_range);
@@ -1422,6 +1624,264 @@ module acl_engine_tb;
       probe(keys);
     endtask
 
+    // ----------------------------------------------------------------------
+    // single errors in every bit of the entry code word, every slot of every bank
+
+    int sweep_x[2];
+    int sweep_y[2];
+    key_t sweep_base;
+
+    // bucket that one key bit selects when the hash mask holds that bit alone
+    function int bit_bucket(int key_bit, int table_index);
+      key_t key;
+      key = '0;
+      key[key_bit] = 1'b1;
+      return bucket_of(key, '1, table_index);
+    endfunction
+
+    function bit listed(int value, int values[$]);
+      foreach (values[i]) begin
+        if (values[i] == value) begin
+          return 1'b1;
+        end
+      end
+      return 1'b0;
+    endfunction
+
+    // Choose two hashed key bits of a table. X picks the bucket of the first or the second
+    // test row, and Y sends a key to a bucket whose row stays empty (not row 1 or 2).
+    function void routing_bits(int table_index, int taken[$], output int x, output int y);
+      int bucket_x;
+      int bucket_y;
+      x = -1;
+      y = -1;
+      for (int i = 32; i < 112 && x < 0; i++) begin
+        bucket_x = bit_bucket(i, table_index);
+        if (bucket_x == 0 || listed(i, taken)) begin
+          continue;
+        end
+        for (int j = 32; j < 112; j++) begin
+          bucket_y = bit_bucket(j, table_index);
+          if (j == i || listed(j, taken) || bucket_y == 0 || bucket_y == bucket_x || listed(bucket_y, {1, 2}) ||
+              listed(bucket_x ^ bucket_y, {1, 2})) begin
+            continue;
+          end
+          x = i;
+          y = j;
+          break;
+        end
+      end
+    endfunction
+
+    // Key of one slot, probing the test row of one bank of one pair. Slots differ in
+    // two 3-bit fields, so a key never lies one bit away from another slot's key.
+    function key_t sweep_key(int slot, int pair, int bank_bit);
+      key_t key;
+      key = sweep_base;
+      key[2:0] = 3'(slot);
+      key[18:16] = ~3'(slot);
+      return route_key(key, pair, bank_bit);
+    endfunction
+
+    function key_t route_key(key_t key, int pair, int bank_bit);
+      key[sweep_x[pair]] = bank_bit[0];
+      key[sweep_y[pair]] = 1'b0;
+      key[sweep_x[1 - pair]] = 1'b0;
+      key[sweep_y[1 - pair]] = 1'b1;
+      return key;
+    endfunction
+
+    function key_t sweep_routing();
+      key_t bits;
+      bits = '0;
+      for (int t = 0; t < 2; t++) begin
+        bits[sweep_x[t]] = 1'b1;
+        bits[sweep_y[t]] = 1'b1;
+      end
+      return bits;
+    endfunction
+
+    // Rule of one slot such that data bit data_bit, left uncorrected, changes the result
+    // of the slot's own key. Every rule ignores the routing bits. A value bit or a mask bit
+    // at a routing bit shows only in the banks whose keys have that bit at 1.
+    function rule_t sweep_rule(int data_bit, int slot);
+      rule_t rule;
+      key_t routing;
+      int bit_index;
+      routing = sweep_routing();
+      rule = exact_rule(sweep_key(slot, 0, 0), 0, 32'h0);
+      rule.mask = ~routing;
+      if (data_bit < 112 && routing[data_bit]) begin
+        rule.mask[data_bit] = 1'b1;
+        rule.value[data_bit] = 1'b0;
+      end else if (data_bit >= 112 && data_bit < 224) begin
+        bit_index = data_bit - 112;
+        rule.value[bit_index] = routing[bit_index] ? 1'b0 : ~rule.value[bit_index];
+        rule.mask[bit_index] = 1'b0;
+      end else if (data_bit >= 224 && data_bit < 236 && slot == 0) begin
+        // slot 0 matches every key one priority step behind the others
+        rule.mask = '0;
+        rule.priority_value = 12'(1 << (data_bit - 224));
+      end
+      return rule;
+    endfunction
+
+    // Right after init_engine, point bucket 0 of each table at row 1 of the pair's first
+    // bank and bucket X at row 2 of its second, with known actions. A fill of rows 1 and 2
+    // of every partition then puts the row buffers where the routed keys find them.
+    task test_row_setup();
+      rule_t rules[ENTRIES];
+      logic [31:0] rows;
+      int taken[$];
+
+      routing_bits(0, taken, sweep_x[0], sweep_y[0]);
+      taken = {sweep_x[0], sweep_y[0]};
+      routing_bits(1, taken, sweep_x[1], sweep_y[1]);
+      if (sweep_x[0] < 0 || sweep_x[1] < 0) begin
+        fail("no routing bits for the entry sweep");
+        return;
+      end
+      sweep_base = random_key();
+      for (int t = 0; t < 2; t++) begin
+        key_t mask;
+        mask = '0;
+        mask[sweep_x[t]] = 1'b1;
+        mask[sweep_y[t]] = 1'b1;
+        set_hash_mask(t, mask);
+      end
+
+      // point bucket 0 at row 1 of the first bank and bucket X at row 2 of the second
+      empty_row(rules);
+      for (int pair = 0; pair < 2; pair++) begin
+        for (int b = 0; b < 2; b++) begin
+          for (int e = 0; e < ENTRIES; e++) begin
+            rules[e].action = 32'h5E00_0000 + (pair << 12) + (b << 8) + e;
+          end
+          stage_actions(rules);
+          rows = '0;
+          rows[31] = b[0];
+          rows[16 * b +: 8] = 8'(1 + b);
+          rows[16 * b + 8] = 1'b1;
+          commit(pair, b == 0 ? 0 : bit_bucket(sweep_x[pair], pair), rows);
+          wait_commit_done(pair);
+        end
+      end
+      write_if_changed(ADDR_FILL_RANGE, 32'h0002_0001, model.fill_range);
+    endtask
+
+    task fill_test_rows();
+      while (probe_keys.size() != 0) begin
+        @(negedge bus.clk);
+      end
+      write_if_changed(ADDR_FILL_RANGE, 32'h0002_0001, model.fill_range);
+      write_expect(ADDR_COMMAND, command_word(OP_FILL, 0, 0, 4'hF), 1'b0, "FILL");
+      wait_status(32'hF00, 32'h0, 4, "fill of the test rows");
+    endtask
+
+    // clean test rows and the reset hash masks
+    task test_row_cleanup();
+      rule_t rules[ENTRIES];
+      drain();
+      inject(0, -1, -1);
+      empty_row(rules);
+      load_row(0, rules);
+      load_row(1, rules);
+      fill_test_rows();
+      set_hash_mask(0, '1);
+      set_hash_mask(1, '1);
+    endtask
+
+    task entry_bit_sweep();
+      rule_t rule;
+      int first_slot;
+
+      note("single entry errors: every code bit in every slot of every bank");
+      test_row_setup();
+
+      // Plant one bit in every slot of both row buffers, bit A for even and bit B for
+      // odd bit numbers, fill rows 1 and 2 of every bank and probe each slot's key.
+      traffic_keys = {};
+      traffic_on = 1'b1;
+      for (int code_bit = 0; code_bit < ENTRY_CODE_BITS; code_bit++) begin
+        inject(1, code_bit % 2 == 0 ? code_bit : -1, code_bit % 2 == 1 ? code_bit : -1);
+        for (int e = 0; e < ENTRIES; e++) begin
+          rule = sweep_rule(code_bit, e);
+          load_entry(0, e, rule);
+          load_entry(1, e, rule);
+        end
+        fill_test_rows();
+        first_slot = code_bit >= 224 && code_bit < 236 ? 1 : 0;
+        for (int pair = 0; pair < 2; pair++) begin
+          for (int b = 0; b < 2; b++) begin
+            for (int e = first_slot; e < ENTRIES; e++) begin
+              probe_keys.push_back(sweep_key(e, pair, b));
+            end
+          end
+        end
+        if (code_bit % 41 == 40) begin
+          note($sformatf("entry sweep: %0d code bits done", code_bit + 1));
+        end
+      end
+
+      // Pairs of planted bits, A odd and B even, so that each field flips every bit
+      // number once here or above. A lost flip leaves a correctable word that matches.
+      note("double entry errors: bit A at 2n + 1 and bit B at 2n");
+      for (int n = 0; n < ENTRY_CODE_BITS / 2; n += ENTRIES) begin
+        for (int e = 0; e < ENTRIES && n + e < ENTRY_CODE_BITS / 2; e++) begin
+          inject(1, 2 * (n + e) + 1, 2 * (n + e));
+          load_entry(0, e, sweep_rule(ENTRY_CODE_BITS - 1, e));
+        end
+        fill_test_rows();
+        for (int b = 0; b < 2; b++) begin
+          for (int e = 0; e < ENTRIES && n + e < ENTRY_CODE_BITS / 2; e++) begin
+            probe_keys.push_back(sweep_key(e, 0, b));
+          end
+        end
+      end
+      test_row_cleanup();
+    endtask
+
+    // Entry e matches the keys with key bit e set, so a key with two bits set meets two
+    // slots. For each priority bit k the slots hold 2^k or 2^k - 1 in four patterns, in
+    // which every ordered pair of slots meets once with the first one higher.
+    task priority_select();
+      int codes[6];
+      rule_t rule;
+      key_t key;
+
+      note("priority select: every pair of slots at every priority bit, in every bank");
+      codes = '{'b0011, 'b0101, 'b1001, 'b0110, 'b1010, 'b1100};
+      test_row_setup();
+      traffic_keys = {};
+      traffic_on = 1'b1;
+      for (int k = 0; k < 12; k++) begin
+        for (int v = 0; v < 4; v++) begin
+          for (int e = 0; e < ENTRIES; e++) begin
+            rule = empty_rule();
+            rule.valid = 1'b1;
+            rule.value[e] = 1'b1;
+            rule.mask[e] = 1'b1;
+            rule.priority_value = codes[e][v] ? 12'(1 << k) : 12'((1 << k) - 1);
+            load_entry(0, e, rule);
+            load_entry(1, e, rule);
+          end
+          fill_test_rows();
+          for (int pair = 0; pair < 2; pair++) begin
+            for (int b = 0; b < 2; b++) begin
+              for (int first = 0; first < ENTRIES; first++) begin
+                for (int second = first + 1; second < ENTRIES; second++) begin
+                  key = sweep_base;
+                  key[7:0] = 8'((1 << first) | (1 << second));
+                  probe_keys.push_back(route_key(key, pair, b));
+                end
+              end
+            end
+          end
+        end
+      end
+      test_row_cleanup();
+    endtask
+
     task test_ecc();
       key_t key_a;
       key_t key_b;
@@ -1439,6 +1899,7 @@ module acl_engine_tb;
 
       init_engine();
       write_register(ADDR_DEFAULT_ACTION, 32'hEEEE_0000);
+      entry_bit_sweep();
 
       // rows still hold no rule, so this counts pointer reads alone
       note("pointer initialization with a planted error");
@@ -1927,6 +2388,55 @@ module acl_engine_tb;
         keys.push_back(key);
         probe(keys);
       end
+
+      reset_in_test_mode(keys, pool);
+    endtask
+
+    // drive test_mode from the next negedge, with scan_en kept low
+    task set_test_mode(bit value);
+      @(negedge bus.clk);
+      bus.test_mode <= value;
+      model.set_test_mode(value, cycle);
+      wait_cycles(2);
+    endtask
+
+    // With test_mode high the reset synchronizers are bypassed, so rst_n acts at the
+    // edge that samples it and keys are taken from the edge that samples it high. Every
+    // clock gate passes the clock, so registers behind a gate need not hold: only the
+    // timing of results and a read of ID are checked, and a core reset follows.
+    task reset_in_test_mode(key_t keys[$], key_t pool[$]);
+      logic [31:0] data;
+      bit error;
+
+      note("test mode with scan_en low: an AHB read and lookups");
+      set_test_mode(1'b1);
+      read_register(ADDR_ID, data);
+      probe(keys);
+
+      note("test mode: rst_n pulses with keys in every cycle");
+      start_traffic(pool, ORDER_RANDOM);
+      wait_cycles(30);
+      for (int low = 1; low <= 3; low++) begin
+        core_reset(low);
+        wait_cycles(20 + low);
+      end
+      core_reset_assert();
+      repeat (4) @(negedge bus.hclk);
+      ahb_read(ADDR_ID, data, error);
+      if (!error) begin
+        fail("read during a core reset in test mode was accepted");
+      end
+      core_reset_release();
+      wait_cycles(30);
+      drain();
+
+      note("test mode off, then a core reset and the registers restored");
+      set_test_mode(1'b0);
+      core_reset(4);
+      wait_cycles(10);
+      restore_after_core_reset('1, '1);
+      write_register(ADDR_CONTROL, 32'h1);
+      probe(keys);
     endtask
 
     // ----------------------------------------------------------------------
@@ -2578,6 +3088,7 @@ module acl_engine_tb;
     bus.rst_n = 1'b0;
     bus.hresetn = 1'b0;
     bus.other_slave_wait = 1'b0;
+    bus.test_mode = 1'b0;
     bus.p0_key_valid = 1'b0;
     bus.p1_key_valid = 1'b0;
     bus.p0_key = '0;
