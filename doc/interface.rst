@@ -360,7 +360,9 @@ A core reset (``rst_n`` low) alone:
 - returns every register to its reset value and keeps the contents of every SRAM and indirection table;
 - answers every AHB transfer that reaches the core with ERROR, and holds that answer until the AHB side has dropped its request, so no request survives the reset.
 
-``rst_n`` passes through a two-flop synchronizer, so it must stay low for at least three ``clk`` cycles; a shorter pulse may be missed. ``hresetn`` must likewise stay low for at least three ``hclk`` cycles. If ``rst_n`` is sampled high at edge n and stays high, the first key accepted is the one sampled at edge n + 2. Because ``LOOKUP_ENABLE`` is then 0, its result has hit 0 and error 1. With ``test_mode`` at 1 the synchronizers are bypassed, so ``rst_n`` acts at every edge at which it is sampled low, and the first key accepted is the one sampled at edge n. Software restores the registers, commits again any bucket whose commit the reset interrupted, treating the old row and both named rows as in use until that commit is done, and then sets ``LOOKUP_ENABLE``. Because every clock gate passes the clock in test mode, the registers behind clock gates (row buffers, staged registers) load in every cycle and lose their contents, so leave test mode through a core reset.
+``rst_n`` passes through a two-flop synchronizer, so it must stay low for at least three ``clk`` cycles; a shorter pulse may be missed. ``hresetn`` must likewise stay low for at least three ``hclk`` cycles. If ``rst_n`` is sampled high at edge n and stays high, the first key accepted is the one sampled at edge n + 2. Because ``LOOKUP_ENABLE`` is then 0, its result has hit 0 and error 1. Software restores the registers, commits again any bucket whose commit the reset interrupted, treating the old row and both named rows as in use until that commit is done, and then sets ``LOOKUP_ENABLE``.
+
+With ``test_mode`` at 1 the synchronizers are bypassed, so ``rst_n`` acts at every edge at which it is sampled low, and the first key accepted is the one sampled at edge n. Because every clock gate passes the clock in test mode, the registers behind clock gates (row buffers, staged registers) load in every cycle and lose their contents, so leave test mode through a core reset.
 
 An AHB reset (``hresetn`` low) alone returns both halves of the handshake to idle and changes no register. A command that the core had already accepted finishes without an answer. A transfer whose address phase is sampled at the first ``hclk`` edge at which ``hresetn`` is high is captured, held with ``ahb_hreadyout`` low while any stage of the slave's reset synchronizer is still asserted, and then executed. After that reset ends, the slave keeps its request to the core low for 6 more ``hclk`` cycles, so that an answer to a request from before the reset has drained; a transfer captured in that time waits with ``ahb_hreadyout`` low.
 

@@ -8,17 +8,18 @@ A dual-pipe algorithmic ACL lookup engine for one pipe pair of a switch ASIC, in
 
 ## Targets and results
 
-Figures come from commit `COMMIT` (RTL, constraints and flow as committed there), from the runs named; `runs/index.rst` has the run table and records.
+Layout figures come from commit `5e2b0fb`: a clean clone of it rebuilt both levels through repair and gave the same reports to the tenth of a picosecond. Bench and mutant figures come from commit `3a1a076`. `runs/index.rst` has the run table and records.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
 | Throughput | 1 result a cycle | 1.0 | `test=workload`, `FIGURE results_per_cycle` | met on RTL |
 | Key-to-action latency | at most 15 cycles | 14 | `test=workload`, `FIGURE latency_cycles` | met on RTL |
 | Bank SRAM activity under the virus | every SRAM read or written every cycle | all 40, 4,000-cycle window | `test=workload` | met on RTL |
-| Bench on RTL (11 runs) | all pass | 11 of 11 | `signoff run --only bench` | met |
+| Bench on RTL (11 runs) | all pass | 11 of 11, about 27 s | `signoff run --only bench` | met |
+| Mutants | 85% of 30, 70% of 20 in control | top 30 of 30 and 19 of 20; partition 27 of 30 and 20 of 20 | `signoff run --only mutants` | met |
 | Setup at SS, placed, ideal clocks | within 5% of 888.8 ps (-44 ps) | partition +88.7 ps, top -14.8 ps | runs 06, 07 | met for the trial; sign-off needs 0 after routing |
 | Hold at FF, placed, ideal clocks | at least 0 | partition +10.3 ps, top +10.1 ps | runs 06, 07 | met before the clock tree |
-| Cells at synthesis | partition 48,000, top 24,000 (locked) | partition 13,842; top 14,866 at E = 4 | run 01, `build/*/synth_stat.txt` | met |
+| Cells at synthesis | partition 48,000, top 24,000 (locked) | partition 13,842; top 17,124 with the partitions as macros | run 01, `build/*/synth_stat.txt` | met |
 | Partition utilization | 52% | 54.0% after repair (flow report) | run 06 | open: to be measured on the routed database |
 | Channels between partitions | at most 10 um | 9.978 um | top floorplan | met by construction |
 | SLVT share | at most 32% of instances | partition 18.9%, top 14.0% | runs 06, 07 | met before the tree |
