@@ -12,7 +12,7 @@ BANK_RTL = rtl/acl_pkg.sv $(sort $(wildcard rtl/acl_bank*.sv)) rtl/acl_clock_gat
 BANK_SETTINGS = flow/common.tcl flow/acl_bank/settings.tcl $(BANK)/kit.tcl \
                 constraints/acl_bank_func.sdc constraints/acl_bank_ports.sdc
 
-.PHONY: bank-synth bank-floorplan bank-pdn bank-place bank-repair bank-check bank-abstract
+.PHONY: bank-synth bank-floorplan bank-pdn bank-place bank-repair bank-cts bank-groute bank-check bank-abstract
 
 bank-synth:
 	$(STAGE) acl_bank synth --outputs $(BANK)/synth.v $(BANK)/kit.tcl \
@@ -38,6 +38,16 @@ bank-repair: bank-place
 	LEVEL=acl_bank NUM_CORES=$(NUM_CORES) $(STAGE) acl_bank repair --upstream place \
 	  --inputs flow/repair.tcl $(BANK_SETTINGS) $(BANK)/place.odb \
 	  -- $(OPENROAD) flow/repair.tcl
+
+bank-cts: bank-repair
+	LEVEL=acl_bank NUM_CORES=$(NUM_CORES) $(STAGE) acl_bank cts --upstream repair \
+	  --inputs flow/cts.tcl $(BANK_SETTINGS) $(BANK)/repair.odb \
+	  -- $(OPENROAD) flow/cts.tcl
+
+bank-groute: bank-cts
+	LEVEL=acl_bank NUM_CORES=$(NUM_CORES) $(STAGE) acl_bank groute --upstream cts \
+	  --inputs flow/groute.tcl $(BANK_SETTINGS) $(BANK)/cts.odb \
+	  -- $(OPENROAD) flow/groute.tcl
 
 bank-check: bank-repair
 	LEVEL=acl_bank $(OPENROAD) scripts/check_floorplan.tcl

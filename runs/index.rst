@@ -1,7 +1,7 @@
 Run records
 ===========
 
-Each row is a run that decided something, failed runs included. Timing is setup at SS (0.63 V, 100 C) with 5% OCV and 30 ps uncertainty, and hold at FF, from the flow's own stage report (``build/LEVEL/STAGE.rpt``) with ideal clocks and placement parasitics. No run has reached clock tree synthesis or routing yet, so overflow and DRC counts do not exist.
+Each row is a run that decided something, failed runs included. Timing is setup at SS (0.63 V, 100 C) with 5% OCV and 30 ps uncertainty, and hold at FF, from the flow's own stage report (``build/LEVEL/STAGE.rpt``) with ideal clocks and placement parasitics. Only run 08 has a clock tree and a global route, and no run has reached detailed routing, so no DRC count exists.
 
 .. list-table::
    :header-rows: 1
@@ -87,6 +87,16 @@ Each row is a run that decided something, failed runs included. Timing is setup 
      - 
      - 
      - 38,315, 66.1%
+   * - 08
+     - acl_bank
+     - global route
+     - 5, 14
+     - -7.9
+     - -7.9
+     - +1.9
+     - 0
+     - 
+     - 25,328, 55.4%
 
 Records:
 
@@ -99,5 +109,6 @@ Records:
    05-top-merge-leg
    06-top-latency-14
    07-bench-basic
+   08-bank-cts-groute
 
 The layout pictures are ``acl_bank_repair.png`` and ``acl_engine_repair.png``, drawn by ``scripts/layout_boxes.tcl`` and ``scripts/layout_picture.py`` from the repaired databases of runs 06 and 07, one colour for each unit and grey for the SRAMs.

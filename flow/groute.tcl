@@ -1,0 +1,48 @@
+# Global route
+
+source flow/common.tcl
+open_stage cts
+
+# Leave more of M2 and M3 to pin access and the detailed router, where the cells' pins and the
+# SRAM pins crowd; the platform's flat 0.25 would route the lower layers fuller.
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-M6 0.15
+
+# Route, keeping the congestion table for the report
+pin_access
+tee -variable route_log [list global_route -congestion_report_file $build/groute.congestion.rpt \
+  -allow_congestion -verbose]
+write_guides $build/groute.guide
+
+# Read the constraints again with the tree built, so the port budgets count from the mean
+# arrival on global-route parasitics. Parasitics are estimated again after the SDC because
+# set_load, read after them, is timed wrongly until then.
+estimate_parasitics -global_routing
+set ::clock_tree_built 1
+read_sdc constraints/${level}_func.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+check_constraints
+
+write_db $build/groute.odb
+stage_report groute
+
+# Add the overflow of each layer to the stage report
+set lines {}
+set overflow ""
+foreach line [split $route_log \n] {
+  if {[regexp {^\s*(M\d|Total)\s+\d+\s+\d+\s+(\S+)%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $line -> layer usage horizontal vertical total]} {
+    lappend lines [format "route %-5s usage %6.2f %%  overflow %d (max %d horizontal, %d vertical)" \
+      $layer $usage $total $horizontal $vertical]
+    if {$layer eq "Total"} { set overflow $total }
+  }
+}
+if {$overflow eq ""} { error "groute: no congestion table in the router's output" }
+set handle [open $build/groute.rpt a]
+puts $handle [join $lines \n]
+close $handle
+puts [join $lines \n]
+
+# Fail the stage on any overflow, after its database and reports are written
+if {$overflow > 0} { error "groute: $overflow overflowing edges" }
