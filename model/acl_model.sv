@@ -1793,7 +1793,7 @@ package acl_model_pkg;
     endfunction
 
     // ------------------------------------------------------------------
-    // bench helpers
+    // bench utilities
 
     // rows of a bank in [first, last] that no pointer can select and no command holds
     function void free_rows(int bank, int first, int last, ref int rows[$]);

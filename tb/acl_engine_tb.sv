@@ -584,7 +584,7 @@ module acl_engine_tb;
     endtask
 
     // ----------------------------------------------------------------------
-    // register-level helpers
+    // register-level tasks
 
     task write_if_changed(int address, logic [31:0] data, logic [31:0] current);
       if (data != current) begin

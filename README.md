@@ -55,6 +55,6 @@ A flow stage is redone only when the content of its scripts, settings or inputs 
 | `constraints/` | SDC by level, mode, clock and interface |
 | `flow/`, `mk/` | synthesis settings, the Tcl stages and their make targets |
 | `signoff/`, `designs/` | sign-off configurations, the locked limits and the design descriptions |
-| `scripts/` | own checks and helpers: floorplan check, SRAM Liberty copies, layout pictures |
+| `scripts/` | own checks and utilities: floorplan check, SRAM Liberty copies, layout pictures |
 | `doc/` | specification, interface, update protocol, floorplan, integration notes, design review |
 | `runs/` | run table, run records and layout pictures |
