@@ -5,7 +5,8 @@ open_stage repair
 estimate_parasitics -placement
 
 # Take the SRAM clock pins off the clock net. The tree builder would put them on a macro tree of
-# their own, clocked well before the registers, so they are hung on the register tree afterwards.
+# their own, clocked well before the registers, so each gets its own buffer on the register tree
+# afterwards.
 set block [ord::get_db_block]
 set clock_net [[$block findBTerm clk] getNet]
 set sram_pins {}
@@ -35,43 +36,156 @@ proc on_free_tree {inst clock_net} {
   }
 }
 
-# List the leaf buffers of the free tree, those that drive register clock pins
-set leaves {}
+# List the buffers of the free tree, leaving out those that feed a clock gate
+set tree_buffers {}
 foreach inst [$block getInsts] {
   if {![string match BUF* [[$inst getMaster] getName]]} continue
   set net [[$inst findITerm Y] getNet]
   if {$net eq "NULL"} continue
-  set drives_register 0
+  set feeds_gate 0
   foreach load [$net getITerms] {
-    if {[[$load getMTerm] getName] eq "CLK" && [string match SDFH* [[[$load getInst] getMaster] getName]]} {
-      set drives_register 1
-      break
+    if {[string match ICG* [[[$load getInst] getMaster] getName]]} { set feeds_gate 1 }
+  }
+  if {!$feeds_gate && [on_free_tree $inst $clock_net]} { lappend tree_buffers $inst }
+}
+puts "cts: [llength $tree_buffers] buffers on the free tree"
+if {![llength $tree_buffers]} { error "cts: no buffer of the free tree found" }
+
+# Time the tree as built
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Rising clock arrival of a pin at the slow corner, in ps
+proc slow_arrival {pin} {
+  sta::worst_slack_cmd max
+  set vertex [lindex [$pin vertices] 0]
+  dict for {key time} [::clock_arrival::edges $vertex rise max] {
+    lassign $key clock corner edge
+    if {$corner eq "slow" && $edge eq "rise"} { return [expr {$time * 1e12}] }
+  }
+  error "cts: no slow arrival at [get_full_name $pin]"
+}
+
+# Mean slow arrival at the register clock pins, in ps
+proc register_arrival {} {
+  set times {}
+  foreach pin [sta::all_registers -clock_pins] {
+    if {[string match fakeram* [[[$pin instance] cell] name]]} continue
+    lappend times [slow_arrival $pin]
+  }
+  return [list [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [tcl::mathfunc::max {*}$times]]
+}
+
+# Take the registers' mean arrival as the SRAMs' target
+lassign [register_arrival] target latest
+puts [format "cts: register arrival mean %.1f ps, latest %.1f ps" $target $latest]
+
+# Mean arrival at the loads of every tree buffer, where a new buffer's input would be
+set tree_times {}
+foreach inst $tree_buffers {
+  set times {}
+  foreach load [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$load isInputSignal] || [[$load getMTerm] getSigType] eq "CLOCK" || [$load isClocked]} {
+      lappend times [slow_arrival [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]]
     }
   }
-  if {$drives_register && [on_free_tree $inst $clock_net]} { lappend leaves $inst }
+  if {[llength $times]} { dict set tree_times $inst [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] }
 }
-puts "cts: [llength $leaves] leaf buffers on the free tree"
-if {![llength $leaves]} { error "cts: no leaf buffer of the free tree found" }
 
-# Hang each SRAM clock pin on the nearest leaf net of the free tree
+# Pick a free tree net whose load arrival plus the delay of the SRAM's buffers comes closest to
+# the target. Each micron from the pin to the net's driver costs 0.1 ps in the choice.
+set microns [$block getDbUnitsPerMicron]
+set tap_reach 150
+proc pick_tap {x y offset} {
+  global tree_times target microns tap_reach
+  set best ""
+  dict for {inst time} $tree_times {
+    lassign [$inst getLocation] bx by
+    set distance [expr {(abs($bx - $x) + abs($by - $y)) / double($microns)}]
+    if {$distance > $tap_reach} continue
+    set cost [expr {abs($time + $offset - $target) + 0.1 * $distance}]
+    if {$best eq "" || $cost < $best_cost} {
+      set best $inst
+      set best_cost $cost
+    }
+  }
+  if {$best eq ""} { error "cts: no free tree net within $tap_reach um of ($x, $y)" }
+  return $best
+}
+
+# Give each SRAM clock pin a buffer of its own beside the pin, and drive that from a second buffer
+# beside the tapped tree buffer. The SRAM clock pins stand 50 um or more from the tree, and that
+# wire hung on a tree net delayed the net's registers by up to 25 ps.
+set sram_buffer BUFx12_ASAP7_75t_L
+set sram_offset 65.0
+set sram_taps {}
+set sram_drivers {}
 foreach iterm $sram_pins {
   lassign [$iterm getAvgXY] found x y
-  set best ""
-  foreach inst $leaves {
-    lassign [$inst getLocation] bx by
-    set distance [expr {abs($bx - $x) + abs($by - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $inst
-      set best_distance $distance
-    }
-  }
-  set net [[$best getFirstOutput] getNet]
-  $iterm connect $net
-  puts [format "cts: %s clk on %s, %.1f um from %s" [[$iterm getInst] getName] [$net getName] \
-    [expr {$best_distance / double([$block getDbUnitsPerMicron])}] [$best getName]]
+  set tap [pick_tap $x $y $sram_offset]
+  lassign [$tap getLocation] tx ty
+  set name [[$iterm getInst] getName]
+  regsub -all {[^A-Za-z0-9]+} [string map {\\ ""} $name] _ base
+  $iterm connect [[$tap findITerm Y] getNet]
+  estimate_parasitics -placement
+  insert_buffer -buffer_cell $sram_buffer -load_pins [get_pins $name/clk] \
+    -location [list [expr {$x / double($microns)}] [expr {$y / double($microns)}]] \
+    -buffer_name ${base}_clkbuf -net_name ${base}_clk
+  set own_buffer [[[$iterm getNet] getFirstOutput] getInst]
+  estimate_parasitics -placement
+  insert_buffer -buffer_cell $sram_buffer -load_pins [get_pins [$own_buffer getName]/A] \
+    -location [list [expr {$tx / double($microns)}] [expr {$ty / double($microns)}]] \
+    -buffer_name ${base}_clkdrive -net_name ${base}_clkwire
+  dict set sram_taps $name $tap
+  set driver [[[[$own_buffer findITerm A] getNet] getFirstOutput] getInst]
+  if {$driver eq $tap} { error "cts: no driver buffer inserted for $name" }
+  dict set sram_drivers $name $driver
 }
 
-# Legalise the tree buffers
+# Measure the delay of each SRAM's buffers from its tap, and move the tap while another net fits
+# better
+for {set round 1} {$round <= 3} {incr round} {
+  estimate_parasitics -placement
+  set moved 0
+  foreach iterm $sram_pins {
+    set name [[$iterm getInst] getName]
+    set tap [dict get $sram_taps $name]
+    set arrival [slow_arrival [get_pins $name/clk]]
+    if {abs($arrival - $target) < 5} continue
+    set offset [expr {$arrival - [dict get $tree_times $tap]}]
+    lassign [$iterm getAvgXY] found x y
+    set better [pick_tap $x $y $offset]
+    if {$better ne $tap} {
+      set driver [dict get $sram_drivers $name]
+      set input [$driver findITerm A]
+      $input disconnect
+      $input connect [[$better findITerm Y] getNet]
+      lassign [$better getLocation] tx ty
+      $driver setLocation $tx $ty
+      dict set sram_taps $name $better
+      incr moved
+    }
+  }
+  puts "cts: round $round moved $moved SRAM taps"
+  if {!$moved} break
+}
+
+# Report where each SRAM is clocked
+estimate_parasitics -placement
+foreach iterm $sram_pins {
+  set name [[$iterm getInst] getName]
+  set tap [dict get $sram_taps $name]
+  lassign [$iterm getAvgXY] found x y
+  lassign [$tap getLocation] bx by
+  set pin [get_pins $name/clk]
+  puts [format "cts: %s clk %.1f ps (target %.1f), slew %.1f ps, on %s %.1f um away, loads at %.1f ps" \
+    $name [slow_arrival $pin] $target [get_property $pin slew_max] [$tap getName] \
+    [expr {(abs($bx - $x) + abs($by - $y)) / double($microns)}] [dict get $tree_times $tap]]
+}
+lassign [register_arrival] mean latest
+puts [format "cts: register arrival with the SRAMs on the tree: mean %.1f ps, latest %.1f ps" $mean $latest]
+
+# Legalise the tree and SRAM buffers
 estimate_parasitics -placement
 detailed_placement
 
@@ -136,8 +250,24 @@ proc clock_arrivals {} {
   return $lines
 }
 
-# Add the tree's arrivals and the hold buffers to the stage report
-set lines [clock_arrivals]
+# Worst rising or falling clock slew of each group of sinks, over both corners, in ps
+proc clock_slews {} {
+  set slews {}
+  foreach pin [sta::all_registers -clock_pins] {
+    set group [expr {[string match fakeram* [[[$pin instance] cell] name]] ? "SRAM" : "register"}]
+    dict lappend slews $group [get_property $pin slew_max]
+  }
+  set lines {}
+  foreach group {register SRAM} {
+    set values [dict get $slews $group]
+    lappend lines [format "clock slew %-8s pins %4d  %5.1f to %5.1f ps" $group [llength $values] \
+      [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+  }
+  return $lines
+}
+
+# Add the tree's arrivals and slews and the hold buffers to the stage report
+set lines [concat [clock_arrivals] [clock_slews]]
 lappend lines "hold cells added $hold_added"
 set handle [open $build/cts.rpt a]
 puts $handle [join $lines \n]

@@ -41,4 +41,33 @@ Clock arrival at SS: registers 234 to 321 ps (52 ps spread), SRAMs 286 to 364 ps
 
 The SRAM clock pins sit at the north end of each SRAM, 52 to 59 um from their leaf buffers, so the SRAMs are clocked about 50 ps after the registers. Hold repair then added 3,212 delay cells, mostly on SRAM write data and address pins. In a separate session the slew at those clock pins read 114 to 133 ps at SS, against sign-off's 60 ps at the typical corner, so the clocks check is expected to fail until each SRAM clock pin gets a buffer of its own beside it. The one setup miss at global route is the ``wr_load`` port driving the enable of ``u_entry_gate`` directly: the clock gate is clocked about 170 ps before the registers that the port budget counts from, and its gating setup is 92 ps.
 
+A second run gave each SRAM clock pin a buffer of its own beside the pin, driven by a second buffer beside the tree net that it taps, chosen so that the SRAM's arrival matches the registers' mean arrival (282.7 ps at SS). Both runs are from the same commit's stages before and after this change to ``flow/cts.tcl``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - After the tree
+     - SRAM arrival SS
+     - SRAM clock slew SS
+     - Hold cells
+     - Setup WNS SS at global route
+     - Hold WNS FF at global route
+     - Overflow
+   * - SRAMs on the nearest leaf
+     - 286 to 364 ps
+     - up to 109 ps (one pin measured)
+     - 3,212
+     - -7.9 ps
+     - +1.9 ps
+     - 0
+   * - A buffer for each SRAM
+     - 248.5 to 292.4 ps
+     - 27.9 to 29.7 ps
+     - 1,689
+     - -8.8 ps
+     - +2.8 ps
+     - 0
+
+At TT the SRAM clock pins see 19.9 to 21.6 ps of slew and the registers 10.7 to 36.5 ps, inside the 60 ps limit; these TT figures come from a separate timing session on ``cts.odb`` with placement parasitics. The register skew at SS is 45.7 ps. The remaining setup miss is still the ``wr_load`` port driving ``u_entry_gate``'s enable.
+
 Not done: detailed routing, extraction and any sign-off check.

@@ -97,6 +97,16 @@ Each row is a run that decided something, failed runs included. Timing is setup 
      - 0
      - 
      - 25,328, 55.4%
+   * - 08b
+     - acl_bank
+     - global route, a buffer for each SRAM clock
+     - 5, 14
+     - -8.8
+     - -8.8
+     - +2.8
+     - 0
+     - 
+     - 23,825, 55.0%
 
 Records:
 

@@ -4,11 +4,11 @@ A dual-pipe algorithmic ACL lookup engine for one pipe pair of a switch ASIC, in
 
 ![Top after placement and repair: partitions and action SRAMs in grey, one colour a unit](runs/acl_engine_repair.png)
 
-**Status: not signed off.** Both levels are placed and repaired within 5% of the period at SS, the partition has a first clock tree and global route (run 08), and the testbench and mutants pass on the RTL. No detailed routing, GDS or whole `signoff run` exists yet; those, and every target marked open below, are the next work.
+**Status: not signed off.** Both levels are placed and repaired within 5% of the period at SS, the partition has a first clock tree and global route (runs 08 and 08b), and the testbench and mutants pass on the RTL. No detailed routing, GDS or whole `signoff run` exists yet; those, and every target marked open below, are the next work.
 
 ## Targets and results
 
-Layout figures of runs 06 and 07 come from commit `5e2b0fb`: a clean clone of it rebuilt both levels through repair and gave the same reports to the tenth of a picosecond. Run 08 comes from commit `3e74cb8`. Bench and mutant figures come from commit `3a1a076`. `runs/index.rst` has the run table and records.
+Layout figures of runs 06 and 07 come from commit `5e2b0fb`: a clean clone of it rebuilt both levels through repair and gave the same reports to the tenth of a picosecond. Runs 08 and 08b come from the stages as committed in `3e74cb8` and in the commit that adds the SRAM clock buffers. Bench and mutant figures come from commit `3a1a076`. `runs/index.rst` has the run table and records.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
@@ -19,13 +19,13 @@ Layout figures of runs 06 and 07 come from commit `5e2b0fb`: a clean clone of it
 | Mutants | 85% of 30, 70% of 20 in control | top 30 of 30 and 19 of 20; partition 27 of 30 and 20 of 20 | `signoff run --only mutants` | met |
 | Setup at SS, placed, ideal clocks | within 5% of 888.8 ps (-44 ps) | partition +88.7 ps, top -14.8 ps | runs 06, 07 | met for the trial; sign-off needs 0 after routing |
 | Hold at FF, placed, ideal clocks | at least 0 | partition +10.3 ps, top +10.1 ps | runs 06, 07 | met before the clock tree |
-| Partition after clock tree and global route | setup and hold at least 0 | setup -7.9 ps at SS, hold +1.9 ps at FF, 0 overflow | run 08 | open |
+| Partition after clock tree and global route | setup and hold at least 0 | setup -8.8 ps at SS, hold +2.8 ps at FF, 0 overflow | run 08b | open: the wr_load port drives a clock gate's enable |
 | Cells at synthesis | partition 48,000, top 24,000 (locked) | partition 13,842; top 17,124 with the partitions as macros | run 01, `build/*/synth_stat.txt` | met |
 | Partition utilization | 52% | 54.0% after repair (flow report) | run 06 | open: to be measured on the routed database |
 | Channels between partitions | at most 10 um | 9.978 um | top floorplan | met by construction |
 | SLVT share | at most 32% of instances | partition 18.9%, top 14.0% | runs 06, 07 | met before the tree |
-| Core-clock skew across the hierarchy | 100 ps | partition alone: registers 52 ps at SS, SRAMs about 50 ps later than the registers | run 08 | open: no top tree, no flat measurement |
-| Clock slew at register and SRAM pins | 60 ps at TT | SRAM clock pins about 114 to 133 ps at SS in a trial session | run 08 | open: expected to fail |
+| Core-clock skew across the hierarchy | 100 ps | partition alone: registers 45.7 ps at SS, SRAMs within 11 ps of the registers' mean | run 08b | open: no top tree, no flat measurement |
+| Clock slew at register and SRAM pins | 60 ps at TT | partition at TT, placement parasitics: registers up to 36.5 ps, SRAMs up to 21.6 ps | run 08b | open: not yet on routed parasitics |
 | Setup and hold, both modes, SS and FF, extracted | 0 | not run | | open |
 | Static IR drop at 1.25x virus power | top 1.6%, partition 0.8% (3% flat) | not run | | open |
 | DRC, LVS, antennas | clean | not run | | open |
