@@ -19,8 +19,8 @@ ci:
 	echo "ci: flow checks $$( [ $$flow_status -eq 0 ] && echo passed || echo FAILED )"; \
 	grep -E "^stage |^check: |^(PASS|FAIL|ERROR|SIGNOFF)|^ +fail|^ +error" $(CI_OUT)/flow.log || true; \
 	[ $$flow_status -eq 0 ] || { tail -30 $(CI_OUT)/flow.log; status=1; }; \
-	passed=$$(cat $(CI_OUT)/function.log $(CI_OUT)/flow.log | grep -cE "^PASS |^check: PASS "); \
-	failed=$$(cat $(CI_OUT)/function.log $(CI_OUT)/flow.log | grep -cE "^(FAIL|ERROR) |^check: FAIL "); \
+	passed=$$(cat $(CI_OUT)/function.log $(CI_OUT)/flow.log | grep -cE "^PASS |^check: PASS " || true); \
+	failed=$$(cat $(CI_OUT)/function.log $(CI_OUT)/flow.log | grep -cE "^(FAIL|ERROR) |^check: FAIL " || true); \
 	[ $$status -eq 0 ] || [ $$failed -gt 0 ] || failed=1; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	exit $$status
