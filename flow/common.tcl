@@ -38,6 +38,22 @@ proc set_layers {} {
     -clock $min_clock_layer-$max_routing_layer
 }
 
+# Synthesized netlist of the level, linked, with its libraries and constraints
+proc open_netlist {} {
+  global build level
+  read_lef $::env(TECH_LEF)
+  read_lef $::env(SC_LEF)
+  foreach lef $::env(ADDITIONAL_LEFS) { read_lef $lef }
+  read_libraries
+  read_verilog $build/synth.v
+  link_design $level
+  read_constraints
+}
+
+# Database units to microns, and a length rounded up to a step
+proc microns {value} { return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}] }
+proc snap_up {value step} { return [expr {ceil($value / $step - 1e-9) * $step}] }
+
 # Libraries, database and constraints of a stage's input
 proc open_stage {stage} {
   global build

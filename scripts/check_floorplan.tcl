@@ -13,7 +13,6 @@ set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set die [$block getDieArea]
 set failures 0
-proc microns {value} { return [expr {$value / double($::dbu)}] }
 
 # place_macro puts a macro on the M4 track grid, so "at the core edge" allows one M4 pitch
 set track_step [expr {round(0.048 * $dbu)}]

@@ -4,19 +4,11 @@ source flow/common.tcl
 source flow/pins.tcl
 
 # Read the synthesized netlist
-read_lef $::env(TECH_LEF)
-read_lef $::env(SC_LEF)
-foreach lef $::env(ADDITIONAL_LEFS) { read_lef $lef }
-read_libraries
-read_verilog $build/synth.v
-link_design $level
-read_constraints
+open_netlist
 
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-proc microns {value} { return [expr {$value / double($::dbu)}] }
-proc snap_up {value step} { return [expr {ceil($value / $step - 1e-9) * $step}] }
 
 # Find the SRAMs by master
 set sram [$db findMaster $sram_master]
