@@ -2,8 +2,11 @@
 
 source /opt/signoff/sdc.tcl
 
-# Drive and load every port
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# Drive and load every port. The hand-off timing views are written without the drivers, because
+# write_timing_model would add a driver's delay to every arc.
+if {![info exists ::abstract_view]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # Budgets count from the mean clock arrival of each clock

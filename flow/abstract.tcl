@@ -6,15 +6,24 @@ source flow/common.tcl
 set corner $::env(VIEW_CORNER)
 define_corners $corner
 foreach lib $::env([string toupper $corner]_LIB_FILES) { read_liberty -corner $corner $lib }
-read_db $build/$abstract_source.odb
+set source $::env(VIEW_SOURCE)
+read_db $build/$source.odb
+
+# Time the built tree, on extracted parasitics once the level is routed
 set ::abstract_view 1
+set ::clock_tree_built 1
 read_constraints
 set_layers
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+if {$source eq "final"} {
+  read_spef $build/$source.spef
+} else {
+  estimate_parasitics -placement
+}
 
 file mkdir $build/views
 write_timing_model -library_name ${level}_$corner -cell_name $level $build/views/${level}_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $build/views/$level.lef
 }
-puts "abstract: $level $corner view written from $abstract_source"
+puts "abstract: $level $corner view written from $source"

@@ -94,12 +94,13 @@ proc keep_out {inst halo} {
     [expr {min([$box xMax] + $margin, [$core xMax])}] [expr {min([$box yMax] + $margin, [$core yMax])}]
 }
 
-# Standard cell and macro area over the core
+# Standard cell and macro area over the core, fillers and decaps aside
 proc utilization {} {
   set block [ord::get_db_block]
   set area 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[regexp {^(FILLER|DECAP)} [$master getName]]} continue
     incr area [expr {[$master getWidth] * [$master getHeight]}]
   }
   return [expr {double($area) / [[$block getCoreArea] area]}]
@@ -111,6 +112,7 @@ proc vt_counts {} {
   foreach inst [[ord::get_db_block] getInsts] {
     set name [[$inst getMaster] getName]
     switch -regexp -- $name {
+      {^(FILLER|DECAP)} { continue }
       {_ASAP7_75t_L$} { dict incr counts LVT }
       {_ASAP7_75t_R$} { dict incr counts RVT }
       {_ASAP7_75t_SL$} { dict incr counts SLVT }

@@ -1,4 +1,4 @@
-# Global route
+# Global route and timing repair on its parasitics
 
 source flow/common.tcl
 open_stage cts
@@ -7,13 +7,11 @@ open_stage cts
 # SRAM pins crowd; the platform's flat 0.25 would route the lower layers fuller.
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.35
-set_global_routing_layer_adjustment M4-M6 0.15
+set_global_routing_layer_adjustment M4-$max_routing_layer 0.15
 
 # Route, keeping the congestion table for the report
 pin_access
-tee -variable route_log [list global_route -congestion_report_file $build/groute.congestion.rpt \
-  -allow_congestion -verbose]
-write_guides $build/groute.guide
+global_route -congestion_report_file $build/groute.congestion.rpt -allow_congestion -verbose
 
 # Read the constraints again with the tree built, so the port budgets count from the mean
 # arrival on global-route parasitics. Parasitics are estimated again after the SDC because
@@ -24,7 +22,27 @@ read_sdc constraints/${level}_func.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 check_constraints
+puts "groute: before repair, setup WNS slow [slack_ps max slow] ps, hold WNS fast [slack_ps min fast] ps"
 
+# Repair slew and capacitance, then setup and hold, on the routed wires
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+
+# Route the repaired nets again, keeping the final congestion table for the report
+global_route -start_incremental
+detailed_placement
+tee -variable route_log [list global_route -end_incremental \
+  -congestion_report_file $build/groute.congestion.rpt -verbose]
+check_placement
+estimate_parasitics -global_routing
+write_guides $build/groute.guide
 write_db $build/groute.odb
 stage_report groute
 

@@ -1,5 +1,26 @@
 # Scan insertion by database edits
 
+# Remove the cells that drove a net nothing reads any more, back through their inputs, so that the
+# scan ports' old tie-offs leave no dead cells and no second net of the port's name in the netlist
+proc remove_dead_logic {net} {
+  if {$net eq "NULL" || [llength [$net getBTerms]]} return
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} return
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  set inputs {}
+  if {$driver ne ""} {
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend inputs [$iterm getNet] }
+    }
+    puts "scan: removed [$driver getName], which drove only [$net getName]"
+    odb::dbInst_destroy $driver
+  }
+  odb::dbNet_destroy $net
+  foreach input $inputs { remove_dead_logic $input }
+}
+
 # Replace every flip-flop by its scan twin of the same flavour, SE on scan_en, SI left for stitching
 proc scan_swap {} {
   set db [ord::get_db]
@@ -99,8 +120,10 @@ proc scan_stitch {chains limit band first_port} {
         }
       }
       set output [$block findBTerm "scan_out\[$port\]"]
+      set tie_net [$output getNet]
       $output disconnect
       $output connect $net
+      remove_dead_logic $tie_net
       puts "scan: chain $port on $clock, [llength $order] registers"
       incr stitched [llength $order]
       incr port

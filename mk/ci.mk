@@ -25,14 +25,14 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	exit $$status
 
-# Locked limits, design description, bench and mutants of both levels
+# Locked limits, design description, bench, coverage and mutants of both levels
 ci-function:
-	signoff run signoff/acl_bank.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI_OUT)/acl_bank.function
-	signoff run signoff/acl_engine.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI_OUT)/acl_engine.function
+	signoff run signoff/acl_bank.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/acl_bank.function
+	signoff run signoff/acl_engine.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/acl_engine.function
 
 # Partition through global placement, its floorplan check and early sign-off, then the top's netlist
 ci-flow: bank-place
 	ODB=$(BANK)/place.odb LEVEL=acl_bank $(OPENROAD) scripts/check_floorplan.tcl
 	signoff run signoff/acl_bank.toml --early $(BANK)/place.odb -j 4 --out $(CI_OUT)/acl_bank.early
-	$(MAKE) --no-print-directory top-synth
+	$(MAKE) --no-print-directory top-synth BANK_VIEW_SOURCE=place
 	signoff run signoff/acl_engine.toml --early $(TOP)/synth.v -j 4 --out $(CI_OUT)/acl_engine.early

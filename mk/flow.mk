@@ -5,6 +5,30 @@ NUM_CORES ?= 8
 OPENROAD ?= openroad -no_init -exit -threads $(NUM_CORES)
 STAGE = python3 flow/stage.py
 
+# One OpenROAD stage of a level: target prefix, level, stage, upstream stage, script, other
+# scripts read, settings, and the upstream file
+define openroad_stage
+$(1)-$(3): $(1)-$(4)
+	LEVEL=$(2) NUM_CORES=$$(NUM_CORES) $$(STAGE) $(2) $(3) --upstream $(4) \
+	  --inputs $(5) $(6) $(7) build/$(2)/$(8) \
+	  -- $$(OPENROAD) $(5)
+endef
+
+# The final database with its netlist, parasitics and constraints, and the GDS with the blocks
+# given after the level merged in
+define finish_stages
+$(1)-final: $(1)-droute
+	LEVEL=$(2) FLOW_HOME=$$(FLOW_HOME) $$(STAGE) $(2) final --upstream droute \
+	  --outputs $(addprefix build/$(2)/final.,odb def v spef sdc) \
+	  --inputs flow/final.tcl $(3) build/$(2)/droute.odb \
+	  -- $$(OPENROAD) flow/final.tcl
+
+$(1)-gds: $(1)-final
+	FLOW_HOME=$$(FLOW_HOME) $$(STAGE) $(2) gds --upstream final --outputs build/$(2)/final.gds \
+	  --inputs flow/gds.sh build/$(2)/final.def build/$(2)/kit.tcl $(4) \
+	  -- flow/gds.sh $(2) $(4)
+endef
+
 # Bank partition
 BANK = build/acl_bank
 BANK_RTL = rtl/acl_pkg.sv $(sort $(wildcard rtl/acl_bank*.sv)) rtl/acl_clock_gate.sv \
@@ -12,59 +36,37 @@ BANK_RTL = rtl/acl_pkg.sv $(sort $(wildcard rtl/acl_bank*.sv)) rtl/acl_clock_gat
 BANK_SETTINGS = flow/common.tcl flow/acl_bank/settings.tcl $(BANK)/kit.tcl \
                 constraints/acl_bank_func.sdc constraints/acl_bank_ports.sdc
 
-.PHONY: bank-synth bank-floorplan bank-pdn bank-place bank-repair bank-cts bank-groute bank-check bank-abstract
+.PHONY: bank-synth bank-floorplan bank-pdn bank-place bank-repair bank-cts bank-groute bank-droute \
+        bank-final bank-gds bank-check bank-abstract
 
 bank-synth:
 	$(STAGE) acl_bank synth --outputs $(BANK)/synth.v $(BANK)/kit.tcl \
 	  --inputs $(BANK_RTL) flow/acl_bank/config.mk flow/synth.sh scripts/sram_liberty.py \
 	  -- flow/synth.sh acl_bank
 
-bank-floorplan: bank-synth
-	LEVEL=acl_bank NUM_CORES=$(NUM_CORES) $(STAGE) acl_bank floorplan --upstream synth \
-	  --inputs flow/acl_bank/floorplan.tcl flow/pins.tcl $(BANK_SETTINGS) $(BANK)/synth.v \
-	  -- $(OPENROAD) flow/acl_bank/floorplan.tcl
-
-bank-pdn: bank-floorplan
-	LEVEL=acl_bank NUM_CORES=$(NUM_CORES) $(STAGE) acl_bank pdn --upstream floorplan \
-	  --inputs flow/acl_bank/pdn.tcl $(BANK_SETTINGS) $(BANK)/floorplan.odb \
-	  -- $(OPENROAD) flow/acl_bank/pdn.tcl
-
-bank-place: bank-pdn
-	LEVEL=acl_bank NUM_CORES=$(NUM_CORES) $(STAGE) acl_bank place --upstream pdn \
-	  --inputs flow/place.tcl flow/scan.tcl $(BANK_SETTINGS) $(BANK)/pdn.odb \
-	  -- $(OPENROAD) flow/place.tcl
-
-bank-repair: bank-place
-	LEVEL=acl_bank NUM_CORES=$(NUM_CORES) $(STAGE) acl_bank repair --upstream place \
-	  --inputs flow/repair.tcl $(BANK_SETTINGS) $(BANK)/place.odb \
-	  -- $(OPENROAD) flow/repair.tcl
-
-bank-cts: bank-repair
-	LEVEL=acl_bank NUM_CORES=$(NUM_CORES) $(STAGE) acl_bank cts --upstream repair \
-	  --inputs flow/cts.tcl $(BANK_SETTINGS) $(BANK)/repair.odb \
-	  -- $(OPENROAD) flow/cts.tcl
-
-bank-groute: bank-cts
-	LEVEL=acl_bank NUM_CORES=$(NUM_CORES) $(STAGE) acl_bank groute --upstream cts \
-	  --inputs flow/groute.tcl $(BANK_SETTINGS) $(BANK)/cts.odb \
-	  -- $(OPENROAD) flow/groute.tcl
+$(eval $(call openroad_stage,bank,acl_bank,floorplan,synth,flow/acl_bank/floorplan.tcl,flow/pins.tcl,$(BANK_SETTINGS),synth.v))
+$(eval $(call openroad_stage,bank,acl_bank,pdn,floorplan,flow/acl_bank/pdn.tcl,,$(BANK_SETTINGS),floorplan.odb))
+$(eval $(call openroad_stage,bank,acl_bank,place,pdn,flow/place.tcl,flow/scan.tcl,$(BANK_SETTINGS),pdn.odb))
+$(eval $(call openroad_stage,bank,acl_bank,repair,place,flow/repair.tcl,,$(BANK_SETTINGS),place.odb))
+$(eval $(call openroad_stage,bank,acl_bank,cts,repair,flow/cts.tcl,,$(BANK_SETTINGS),repair.odb))
+$(eval $(call openroad_stage,bank,acl_bank,groute,cts,flow/groute.tcl,,$(BANK_SETTINGS),cts.odb))
+$(eval $(call openroad_stage,bank,acl_bank,droute,groute,flow/droute.tcl,,$(BANK_SETTINGS),groute.odb))
+$(eval $(call finish_stages,bank,acl_bank,$(BANK_SETTINGS)))
 
 bank-check: bank-repair
 	LEVEL=acl_bank $(OPENROAD) scripts/check_floorplan.tcl
 
-bank-abstract: bank-repair
-	LEVEL=acl_bank VIEW_CORNER=slow $(STAGE) acl_bank abstract_slow --upstream repair \
-	  --outputs $(BANK)/views/acl_bank_slow.lib $(BANK)/views/acl_bank.lef --env VIEW_CORNER \
-	  --inputs flow/abstract.tcl $(BANK_SETTINGS) $(BANK)/repair.odb \
-	  -- $(OPENROAD) flow/abstract.tcl
-	LEVEL=acl_bank VIEW_CORNER=typical $(STAGE) acl_bank abstract_typical --upstream repair \
-	  --outputs $(BANK)/views/acl_bank_typical.lib --env VIEW_CORNER \
-	  --inputs flow/abstract.tcl $(BANK_SETTINGS) $(BANK)/repair.odb \
-	  -- $(OPENROAD) flow/abstract.tcl
-	LEVEL=acl_bank VIEW_CORNER=fast $(STAGE) acl_bank abstract_fast --upstream repair \
-	  --outputs $(BANK)/views/acl_bank_fast.lib --env VIEW_CORNER \
-	  --inputs flow/abstract.tcl $(BANK_SETTINGS) $(BANK)/repair.odb \
-	  -- $(OPENROAD) flow/abstract.tcl
+# Timing views, one corner a session, from the routed partition (or the placed one, for CI's early
+# look at the top)
+BANK_VIEW_SOURCE ?= final
+bank-abstract: bank-$(if $(filter place,$(BANK_VIEW_SOURCE)),place,final)
+	for corner in slow typical fast; do \
+	  LEVEL=acl_bank VIEW_CORNER=$$corner VIEW_SOURCE=$(BANK_VIEW_SOURCE) \
+	  $(STAGE) acl_bank abstract_$$corner --upstream $(BANK_VIEW_SOURCE) --env VIEW_CORNER VIEW_SOURCE \
+	    --outputs $(BANK)/views/acl_bank_$$corner.lib $(BANK)/views/acl_bank.lef \
+	    --inputs flow/abstract.tcl $(BANK_SETTINGS) $(BANK)/$(BANK_VIEW_SOURCE).odb \
+	    -- $(OPENROAD) flow/abstract.tcl; \
+	done
 
 # Lookup engine top, on the bank partition's views
 TOP = build/acl_engine
@@ -74,32 +76,23 @@ TOP_SETTINGS = flow/common.tcl flow/acl_engine/settings.tcl $(TOP)/kit.tcl $(BAN
                constraints/acl_engine_func.sdc constraints/acl_engine_crossings.sdc \
                constraints/acl_engine_ports.sdc
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-repair top-check
+.PHONY: top-synth top-floorplan top-pdn top-place top-repair top-cts top-groute top-droute top-final \
+        top-gds top-check
 
 top-synth: bank-abstract
 	$(STAGE) acl_engine synth --outputs $(TOP)/synth.v $(TOP)/kit.tcl \
 	  --inputs $(TOP_RTL) $(BANK_VIEWS) flow/acl_engine/config.mk flow/synth.sh scripts/sram_liberty.py \
 	  -- flow/synth.sh acl_engine
 
-top-floorplan: top-synth
-	LEVEL=acl_engine NUM_CORES=$(NUM_CORES) $(STAGE) acl_engine floorplan --upstream synth \
-	  --inputs flow/acl_engine/floorplan.tcl flow/pins.tcl $(TOP_SETTINGS) $(TOP)/synth.v \
-	  -- $(OPENROAD) flow/acl_engine/floorplan.tcl
-
-top-pdn: top-floorplan
-	LEVEL=acl_engine NUM_CORES=$(NUM_CORES) $(STAGE) acl_engine pdn --upstream floorplan \
-	  --inputs flow/acl_engine/pdn.tcl $(TOP_SETTINGS) $(TOP)/floorplan.odb \
-	  -- $(OPENROAD) flow/acl_engine/pdn.tcl
-
-top-place: top-pdn
-	LEVEL=acl_engine NUM_CORES=$(NUM_CORES) $(STAGE) acl_engine place --upstream pdn \
-	  --inputs flow/place.tcl flow/scan.tcl $(TOP_SETTINGS) $(TOP)/pdn.odb \
-	  -- $(OPENROAD) flow/place.tcl
-
-top-repair: top-place
-	LEVEL=acl_engine NUM_CORES=$(NUM_CORES) $(STAGE) acl_engine repair --upstream place \
-	  --inputs flow/repair.tcl $(TOP_SETTINGS) $(TOP)/place.odb \
-	  -- $(OPENROAD) flow/repair.tcl
+$(eval $(call openroad_stage,top,acl_engine,floorplan,synth,flow/acl_engine/floorplan.tcl,flow/pins.tcl,$(TOP_SETTINGS),synth.v))
+$(eval $(call openroad_stage,top,acl_engine,pdn,floorplan,flow/acl_engine/pdn.tcl,,$(TOP_SETTINGS),floorplan.odb))
+$(eval $(call openroad_stage,top,acl_engine,place,pdn,flow/place.tcl,flow/scan.tcl,$(TOP_SETTINGS),pdn.odb))
+$(eval $(call openroad_stage,top,acl_engine,repair,place,flow/repair.tcl,,$(TOP_SETTINGS),place.odb))
+$(eval $(call openroad_stage,top,acl_engine,cts,repair,flow/cts.tcl,,$(TOP_SETTINGS),repair.odb))
+$(eval $(call openroad_stage,top,acl_engine,groute,cts,flow/groute.tcl,,$(TOP_SETTINGS),cts.odb))
+$(eval $(call openroad_stage,top,acl_engine,droute,groute,flow/droute.tcl,,$(TOP_SETTINGS),groute.odb))
+$(eval $(call finish_stages,top,acl_engine,$(TOP_SETTINGS),$(BANK)/final.gds))
+top-gds: bank-gds
 
 top-check: top-repair
 	LEVEL=acl_engine $(OPENROAD) scripts/check_floorplan.tcl

@@ -31,6 +31,14 @@ if {[info exists utilization]} {
   puts [format "check: note utilization %.1f %%, no target at this level" [expr {100 * $measured}]]
 }
 
+# Threshold voltage mix: the specification allows SLVT on at most 32% of the instances
+set slvt_share_limit 0.32
+set counts [vt_counts]
+set instances [tcl::mathop::+ {*}[dict values $counts]]
+set slvt_share [expr {double([dict get $counts SLVT]) / $instances}]
+verdict slvt-share [expr {$slvt_share <= $slvt_share_limit}] \
+  [format "%.1f %% of %d instances, limit %.0f %%" [expr {100 * $slvt_share}] $instances [expr {100 * $slvt_share_limit}]]
+
 # Macros of one master in the dictionary order of their names
 proc instances_of {master_name} {
   set found {}

@@ -1,5 +1,5 @@
 # Bank partition sign-off
-include = "signoff/acl_bank.limits.toml"
+include = ["signoff/acl_bank.limits.toml", "signoff/acl_bank.sources.toml"]
 design = "designs/acl_bank.json"
 
 [files]

@@ -1,5 +1,5 @@
 # Lookup engine top sign-off
-include = "signoff/acl_engine.limits.toml"
+include = ["signoff/acl_engine.limits.toml", "signoff/acl_engine.sources.toml"]
 design = "designs/acl_engine.json"
 
 [files]

@@ -73,7 +73,7 @@ foreach lib [$db getLibs] {
 }
 set site_width [microns [$site getWidth]]
 set core_width [snap_up [expr {$entry_count * $group_pitch - 2 * $macro_halo}] $site_width]
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set core_area [expr {($cell_area * $cell_growth + $macro_area) / $utilization}]
 set core_height [expr {round($core_area / $core_width / $grid_step) * $grid_step}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]

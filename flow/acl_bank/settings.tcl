@@ -2,6 +2,9 @@
 
 # Outline
 set utilization 0.52
+# Cell area grows from the scan netlist to the routed database by the tree, repair and hold cells:
+# 30% in the first routed partition (2,677 um2 at synthesis, 3,491 um2 after global route)
+set cell_growth 1.30
 set utilization_tolerance 0.03
 set core_margin 2.16
 set grid_step 2.16
@@ -52,5 +55,3 @@ set hold_buffer_percent 40
 # Checks on the placed database
 set pin_band 10.8
 
-# Abstract views for the top, from this stage's database
-set abstract_source repair
