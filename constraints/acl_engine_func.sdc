@@ -46,6 +46,9 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
   set_false_path -setup -to [get_ports scan_out*]
 }
 
+# Core reset wire, bounded to one core period
+set reset_bound 888.8
+
 # Clock domain crossings
 set crossing_bound 888.8
 source [file join [file dirname [info script]] acl_engine_crossings.sdc]

@@ -28,6 +28,9 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
   set_case_analysis 1 [get_ports test_mode]
 }
 
+# Core reset wire, bounded to one shift period
+set reset_bound 10000
+
 # Clock domain crossings, bounded at the shift period
 set crossing_bound 10000
 source [file join [file dirname [info script]] acl_engine_crossings.sdc]

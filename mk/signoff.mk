@@ -30,7 +30,8 @@ handoff: top-gds top-abstract
 
 # Every level to GDS, the whole sign-off of each, and the project's own checks. Each item runs
 # whatever the one before gave, and the target fails at the end if any item failed.
-SIGNOFF_ITEMS = signoff-bank signoff-top
+SIGNOFF_ITEMS = signoff-bank signoff-top check-bank-final check-top-final scan-shift reset-x \
+                flat-timing flat-skew flat-ir
 signoff: handoff
 	@failed=""; \
 	for item in $(SIGNOFF_ITEMS); do \
@@ -57,5 +58,13 @@ sources: top-pdn
 signoff-bank: sources
 	signoff run signoff/acl_bank.toml -j 8
 
-signoff-top: signoff-bank
+signoff-top: sources
 	signoff run signoff/acl_engine.toml -j 8
+
+# Floorplan, scan, Vt and layer targets on each routed database
+.PHONY: check-bank-final check-top-final
+check-bank-final: bank-final
+	ODB=$(BANK)/final.odb LEVEL=acl_bank $(OPENROAD) scripts/check_floorplan.tcl
+
+check-top-final: top-final
+	ODB=$(TOP)/final.odb LEVEL=acl_engine $(OPENROAD) scripts/check_floorplan.tcl
