@@ -25,11 +25,11 @@ set_input_delay {*}$fabric -min 0 [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ah
 set_output_delay {*}$fabric -max 800 [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp}]
 set_output_delay {*}$fabric -min 0 [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp}]
 
-# The core reset is asynchronous until its synchronizer. It takes the core clock only to give the
-# bound a start: its wire is bounded to one clock period of the mode, and the hold check, which has
-# no reference edge, is dropped. In shift, test_mode bypasses the synchronizers and the port reaches
-# every register, within one shift period.
-set_input_delay {*}$core 0 [get_ports rst_n]
+# The core reset is asynchronous until its synchronizer. It takes the core clock, without the tree's
+# latency, only to give the bound a start: its wire is bounded to one clock period of the mode, and
+# the hold check, which has no reference edge, is dropped. In shift, test_mode bypasses the
+# synchronizers and the port reaches every register, within one shift period.
+set_input_delay -clock clk 0 [get_ports rst_n]
 set_max_delay $reset_bound -ignore_clock_latency -from [get_ports rst_n]
 # No hold relation for the asynchronous reset, as above
 set_false_path -hold -from [get_ports rst_n]

@@ -7,7 +7,13 @@ global_connect
 # Write the database and DEF before extraction, which drops the router's patches
 write_db $build/final.odb
 write_def $build/final.def
-write_verilog -remove_cells [find_physical_only_masters] $build/final.v
+set physical_only {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    if {[regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} { lappend physical_only [$master getName] }
+  }
+}
+write_verilog -remove_cells $physical_only $build/final.v
 
 # Extract with the kit's rules and time the routed level
 define_process_corner -ext_model_index 0 X

@@ -14,9 +14,14 @@ $(1)-$(3): $(1)-$(4)
 	  -- $$(OPENROAD) $(5)
 endef
 
-# The final database with its netlist, parasitics and constraints, and the GDS with the blocks
-# given after the level merged in
+# Timing ECO on the routed database, the final database with its netlist, parasitics and
+# constraints, and the GDS with the blocks given after the level merged in
 define finish_stages
+$(1)-eco: $(1)-droute
+	LEVEL=$(2) NUM_CORES=$$(NUM_CORES) FLOW_HOME=$$(FLOW_HOME) $$(STAGE) $(2) eco --upstream droute \
+	  --inputs flow/eco.tcl $(3) build/$(2)/droute.odb \
+	  -- $$(OPENROAD) flow/eco.tcl
+
 $(1)-final: $(1)-droute
 	LEVEL=$(2) FLOW_HOME=$$(FLOW_HOME) $$(STAGE) $(2) final --upstream droute \
 	  --outputs $(addprefix build/$(2)/final.,odb def v spef sdc) \
@@ -37,7 +42,7 @@ BANK_SETTINGS = flow/common.tcl flow/acl_bank/settings.tcl $(BANK)/kit.tcl \
                 constraints/acl_bank_func.sdc constraints/acl_bank_ports.sdc
 
 .PHONY: bank-synth bank-floorplan bank-pdn bank-place bank-repair bank-cts bank-groute bank-droute \
-        bank-final bank-gds bank-check bank-abstract
+        bank-eco bank-final bank-gds bank-check bank-abstract
 
 bank-synth:
 	$(STAGE) acl_bank synth --outputs $(BANK)/synth.v $(BANK)/kit.tcl \
@@ -76,7 +81,7 @@ TOP_SETTINGS = flow/common.tcl flow/acl_engine/settings.tcl $(TOP)/kit.tcl $(BAN
                constraints/acl_engine_func.sdc constraints/acl_engine_crossings.sdc \
                constraints/acl_engine_ports.sdc
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-repair top-cts top-groute top-droute top-final \
+.PHONY: top-synth top-floorplan top-pdn top-place top-repair top-cts top-groute top-droute top-eco top-final \
         top-gds top-check
 
 top-synth: bank-abstract
@@ -88,7 +93,7 @@ $(eval $(call openroad_stage,top,acl_engine,floorplan,synth,flow/acl_engine/floo
 $(eval $(call openroad_stage,top,acl_engine,pdn,floorplan,flow/acl_engine/pdn.tcl,,$(TOP_SETTINGS),floorplan.odb))
 $(eval $(call openroad_stage,top,acl_engine,place,pdn,flow/place.tcl,flow/scan.tcl,$(TOP_SETTINGS),pdn.odb))
 $(eval $(call openroad_stage,top,acl_engine,repair,place,flow/repair.tcl,,$(TOP_SETTINGS),place.odb))
-$(eval $(call openroad_stage,top,acl_engine,cts,repair,flow/cts.tcl,,$(TOP_SETTINGS),repair.odb))
+$(eval $(call openroad_stage,top,acl_engine,cts,repair,flow/acl_engine/cts.tcl,flow/clock_balance.tcl,$(TOP_SETTINGS),repair.odb))
 $(eval $(call openroad_stage,top,acl_engine,groute,cts,flow/groute.tcl,,$(TOP_SETTINGS),cts.odb))
 $(eval $(call openroad_stage,top,acl_engine,droute,groute,flow/droute.tcl,,$(TOP_SETTINGS),groute.odb))
 $(eval $(call finish_stages,top,acl_engine,$(TOP_SETTINGS),$(BANK)/final.gds))

@@ -65,6 +65,11 @@ set max_wire_length 100
 set hold_margin 10
 set hold_buffer_percent 40
 
+# Clock tree: the insertion delay of each hardened partition's own tree at each corner, in ps, by
+# which its clock pin leads the top's registers. Each figure is the mean late rising arrival at the
+# partition's registers in its cts database, the mean on the register lines of its cts report.
+set macro_insertion {acl_bank {slow 285 fast 167}}
+
 # Checks on the placed database
 set pin_band 10.8
 
