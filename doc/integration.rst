@@ -90,7 +90,7 @@ In scan shift both clocks run at 10 ns. The block's insertion delay from each cl
 Pins
 ----
 
-Both pipes' key and result buses are on the south edge around the centre, in the pipes' pin order. That order is recorded here at RTL freeze. ``clk`` and ``rst_n`` enter at the south centre. The AHB-Lite port, ``hclk``, ``hresetn`` and the scan ports are on the west edge. Pin coordinates are in the LEF.
+Both pipes' key and result buses are on the south edge around the centre, in the pipes' pin order, which "Specification" records under RTL freeze: pipe 0's key valid, key bits 0 to 111, result valid, hit, error and action bits 0 to 31, then ``clk`` and ``rst_n``, then pipe 1 in the same order, west to east. ``clk`` and ``rst_n`` enter at the south centre. The AHB-Lite port, ``hclk``, ``hresetn`` and the scan ports are on the west edge. Pin coordinates are in the LEF.
 
 Scan chains
 -----------

@@ -376,3 +376,26 @@ Every check below fails when it cannot run.
      - CI (``--only lock,design,bench`` and ``--early``), ``make signoff`` (all)
 
 A miss that is not yet fixed stands in ``signoff/pending`` with its figure. The design is signed off when one ``make signoff`` run gives SIGNOFF PASS at both levels and every script above passes.
+
+RTL freeze
+----------
+
+The RTL is frozen as of the commit that adds this section. The RTL itself last changed in commit ``daa6b49`` (the merge input register that made the latency 14), and ENTRIES_PER_ROW is 5. Later RTL changes need a reason from a report, a review or a failing test, and are made as a patch of the frozen design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - Core (um)
+     - Utilization, routed
+   * - ``acl_bank``
+     - 258.822 x 136.080
+     - 254.502 x 131.760
+     - 52.3% (``scripts/check_floorplan.tcl`` on ``final.odb``, run 09)
+   * - ``acl_engine``
+     - 1190.808 x 205.200
+     - 1186.488 x 200.880
+     - no target at the top
+
+The top's south edge carries, west to east from x = 515.76 um to 675.36 um: ``p0_key_valid``, ``p0_key[0]`` to ``p0_key[111]``, ``p0_res_valid``, ``p0_res_hit``, ``p0_res_error``, ``p0_res_action[0]`` to ``p0_res_action[31]``, ``clk``, ``rst_n``, ``p1_key_valid``, ``p1_key[0]`` to ``p1_key[111]``, ``p1_res_valid``, ``p1_res_hit``, ``p1_res_error`` and ``p1_res_action[0]`` to ``p1_res_action[31]``.

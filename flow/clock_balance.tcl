@@ -54,6 +54,7 @@ proc sink_time {inst} {
 
 # Give sinks a leaf buffer of their own on the net that clocks them now
 proc own_leaf {insts buffer name} {
+  estimate_parasitics -placement
   set pins [lmap inst $insts { get_pins [$inst getName]/CLK }]
   set xs [lmap inst $insts { lindex [$inst getLocation] 0 }]
   set ys [lmap inst $insts { lindex [$inst getLocation] 1 }]

@@ -1,7 +1,7 @@
 # Final database, netlist, parasitics and constraints
 
 source flow/common.tcl
-open_stage droute
+open_stage $::env(FINAL_SOURCE)
 global_connect
 
 # Write the database and DEF before extraction, which drops the router's patches

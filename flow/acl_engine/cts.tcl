@@ -141,28 +141,121 @@ proc load_times {} {
   return $found
 }
 
-# Balance the registers' leaves. The tree builder spreads the registers' arrival over about 200 ps
-# along the die's width, and clocks the gated branches apart from the free ones.
-set balance_pads [balance_registers BUFx4_ASAP7_75t_L BUFx12_ASAP7_75t_L 20 4]
-
-# List the buffers of the free tree, leaving out those that feed a clock gate
-set tree_buffers {}
-foreach inst [$block getInsts] {
-  if {![string match BUF* [[$inst getMaster] getName]]} continue
-  set net [[$inst findITerm Y] getNet]
-  if {$net eq "NULL"} continue
-  set feeds_gate 0
-  foreach load [$net getITerms] {
-    if {[string match ICG* [[[$load getInst] getMaster] getName]]} { set feeds_gate 1 }
+# Buffers of the register tree: those between the clock port and a register, through buffers alone
+proc register_tree_buffers {} {
+  global clock_net
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm CLK] getNet]
+    set chain {}
+    while {$net ne "NULL" && $net ne $clock_net} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} { set chain {}; break }
+      set buffer [$driver getInst]
+      if {![string match BUF* [[$buffer getMaster] getName]]} { set chain {}; break }
+      if {[dict exists $found $buffer]} break
+      lappend chain $buffer
+      set net [[$buffer findITerm A] getNet]
+    }
+    foreach buffer $chain { dict set found $buffer 1 }
   }
-  if {!$feeds_gate && [on_free_tree $inst $clock_net]} { lappend tree_buffers $inst }
+  return [dict keys $found]
 }
-puts "cts: [llength $tree_buffers] buffers on the free tree"
-if {![llength $tree_buffers]} { error "cts: no buffer of the free tree found" }
 
-# Take the registers' mean arrival as the target of each macro's registers
+# Take the registers' mean arrival as the target, and the register tree's nets as the taps
+set microns [$block getDbUnitsPerMicron]
+set tree_buffers [register_tree_buffers]
 lassign [register_arrival] target latest
-puts [format "cts: register arrival mean %.1f ps, latest %.1f ps" $target $latest]
+puts [format "cts: register arrival mean %.1f ps, latest %.1f ps, %d tree buffers" $target $latest [llength $tree_buffers]]
+set tree_times [load_times]
+
+# Pick a free tree net whose load arrival plus the delay of the SRAM's buffers comes closest to
+# the target. Each micron from the pin to the net's driver costs 0.1 ps in the choice. Where no
+# tree net lies within reach, the nets up to 50 um further than the nearest are the candidates.
+set tap_reach 150
+proc pick_tap {x y offset aim {reach ""}} {
+  global tree_times microns tap_reach
+  if {$reach eq ""} { set reach $tap_reach }
+  set best ""
+  dict for {inst time} $tree_times {
+    lassign [$inst getLocation] bx by
+    set distance [expr {(abs($bx - $x) + abs($by - $y)) / double($microns)}]
+    if {$distance > $reach} continue
+    set cost [expr {abs($time + $offset - $aim) + 0.1 * $distance}]
+    if {$best eq "" || $cost < $best_cost} {
+      set best $inst
+      set best_cost $cost
+    }
+  }
+  if {$best eq "" && $reach == $tap_reach} {
+    set nearest [tcl::mathfunc::min {*}[lmap inst [dict keys $tree_times] {
+      lassign [$inst getLocation] bx by
+      expr {(abs($bx - $x) + abs($by - $y)) / double($microns)}
+    }]]
+    return [pick_tap $x $y $offset $aim [expr {$nearest + 50}]]
+  }
+  if {$best eq ""} { error "cts: no free tree net found" }
+  return $best
+}
+
+
+# Hang each clock gate of clk on the register tree, on a buffer beside it driven from a second one
+# beside the tapped net, chosen so that the gate's registers meet the target. The tree builder
+# clocks the gates from a tree of its own whose delay buffers have little wire, so that its branch
+# moves apart from the registers' between the slow and fast corners.
+set gate_buffer BUFx12_ASAP7_75t_L
+set gate_offset 60.0
+set hung 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set clock_pin [$inst findITerm CLK]
+  set net [$clock_pin getNet]
+  if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} continue
+  if {![on_free_tree [[$net getFirstOutput] getInst] $clock_net]} continue
+  set times [gated_times $inst]
+  if {![llength $times]} continue
+  set behind [expr {[mean $times] - [slow_arrival [get_pins [$inst getName]/CLK]]}]
+  lassign [$inst getLocation] x y
+  set tap [pick_tap $x $y [expr {$behind + $gate_offset}] $target]
+  lassign [$tap getLocation] tx ty
+  incr hung
+  $clock_pin disconnect
+  $clock_pin connect [[$tap findITerm Y] getNet]
+  estimate_parasitics -placement
+  insert_buffer -buffer_cell $gate_buffer -load_pins [get_pins [$inst getName]/CLK] \
+    -location [list [microns $x] [microns $y]] -buffer_name clk_gate_own$hung -net_name clk_gate_own$hung
+  set own_buffer [[[$clock_pin getNet] getFirstOutput] getInst]
+  estimate_parasitics -placement
+  insert_buffer -buffer_cell $gate_buffer -load_pins [get_pins [$own_buffer getName]/A] \
+    -location [list [microns $tx] [microns $ty]] -buffer_name clk_gate_drive$hung -net_name clk_gate_wire$hung
+}
+
+# Remove the gates' old tree, whose buffers now drive nothing
+set removed 0
+while {1} {
+  set dead {}
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && ![llength [$net getBTerms]])} { lappend dead $inst }
+  }
+  if {![llength $dead]} break
+  foreach inst $dead {
+    set net [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} { odb::dbNet_destroy $net }
+    incr removed
+  }
+}
+puts "cts: $hung clock gates hung on the register tree, $removed buffers of their old tree removed"
+
+# Balance the registers' leaves. The tree builder spreads the registers' arrival over about 200 ps
+# along the die's width.
+set balance_pads [balance_registers BUFx4_ASAP7_75t_L BUFx12_ASAP7_75t_L 20 4]
+set tree_buffers [register_tree_buffers]
+lassign [register_arrival] target latest
+puts [format "cts: balanced register arrival mean %.1f ps, latest %.1f ps" $target $latest]
 set tree_times [load_times]
 
 # Drive a macro clock pin from the clock port through buffers of its own: the one beside the pin,
@@ -273,36 +366,6 @@ if {[llength $partition_pins]} {
   set tree_times [load_times]
 }
 
-# Pick a free tree net whose load arrival plus the delay of the SRAM's buffers comes closest to
-# the target. Each micron from the pin to the net's driver costs 0.1 ps in the choice. Where no
-# tree net lies within reach, the nets up to 50 um further than the nearest are the candidates.
-set tap_reach 150
-proc pick_tap {x y offset aim {reach ""}} {
-  global tree_times microns tap_reach
-  if {$reach eq ""} { set reach $tap_reach }
-  set best ""
-  dict for {inst time} $tree_times {
-    lassign [$inst getLocation] bx by
-    set distance [expr {(abs($bx - $x) + abs($by - $y)) / double($microns)}]
-    if {$distance > $reach} continue
-    set cost [expr {abs($time + $offset - $aim) + 0.1 * $distance}]
-    if {$best eq "" || $cost < $best_cost} {
-      set best $inst
-      set best_cost $cost
-    }
-  }
-  if {$best eq "" && $reach == $tap_reach} {
-    set nearest [tcl::mathfunc::min {*}[lmap inst [dict keys $tree_times] {
-      lassign [$inst getLocation] bx by
-      expr {(abs($bx - $x) + abs($by - $y)) / double($microns)}
-    }]]
-    return [pick_tap $x $y $offset $aim [expr {$nearest + 50}]]
-  }
-  if {$best eq ""} { error "cts: no free tree net found" }
-  return $best
-}
-
-
 # Give each SRAM clock pin a buffer of its own beside the pin, and drive that from a second buffer
 # beside the tapped tree buffer. The SRAM clock pins stand 50 um or more from the tree, and that
 # wire hung on a tree net delayed the net's registers by up to 25 ps.
@@ -399,6 +462,15 @@ foreach iterm $sram_pins {
 }
 lassign [register_arrival] mean latest
 puts [format "cts: register arrival with the SRAMs on the tree: mean %.1f ps, latest %.1f ps" $mean $latest]
+
+# Pad every macro that the last steps left early, since the registers moved with the macros' loads
+# on the tree
+set target $mean
+foreach iterm [concat $partition_pins $sram_pins [lmap {iterm buffer base} $late_pins { set iterm }]] {
+  set own_buffer [[[$iterm getNet] getFirstOutput] getInst]
+  regsub -all {[^A-Za-z0-9]+} [string map {\\ ""} [[$iterm getInst] getName]_[[$iterm getMTerm] getName]] _ base
+  pad_to_target $iterm $own_buffer ${base}_late
+}
 foreach iterm $partition_pins {
   puts [format "cts: %s %s %.1f ps, its registers at %.1f ps" [[$iterm getInst] getName] \
     [[$iterm getMTerm] getName] [slow_arrival [macro_pin $iterm]] [macro_arrival $iterm]]
