@@ -24,10 +24,19 @@ estimate_parasitics -global_routing
 check_constraints
 puts "groute: before repair, setup WNS slow [slack_ps max slow] ps, hold WNS fast [slack_ps min fast] ps"
 
+# Legalise, letting a cell move further where repair put it over a macro. The default window of
+# 27 um is narrower than the action SRAMs.
+proc legalize {} {
+  if {[catch detailed_placement message]} {
+    puts "groute: detailed placement failed ($message), trying again with a wider window"
+    detailed_placement -max_displacement {2000 400}
+  }
+}
+
 # Repair slew and capacitance, then setup and hold, on the routed wires
 repair_design
 global_route -start_incremental
-detailed_placement
+legalize
 global_route -end_incremental
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100
@@ -37,7 +46,7 @@ set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 
 # Route the repaired nets again, keeping the final congestion table for the report
 global_route -start_incremental
-detailed_placement
+legalize
 tee -variable route_log [list global_route -end_incremental \
   -congestion_report_file $build/groute.congestion.rpt -verbose]
 check_placement
