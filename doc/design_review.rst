@@ -59,13 +59,13 @@ Review of the plan
      - Moderate
      - The flow's shift constraints leave ``test_mode`` free, and sign-off's shift mode holds it at 1.
      - Planned: ``shift`` hold at FF on both levels, in sign-off's shift mode and in the project's shift timing script of the second review's case 2
-     - Planned. Note that sign-off's own notes say it does time these registers in shift; the project's shift timing script is planned all the same
+     - Partition: sign-off's ``shift`` hold at FF is -3.7 ps, the same SRAM write-data paths as in ``func`` (run 09), with the gated registers timed. The top's shift mode is in its first whole sign-off
    * - 8
      - The fake SRAM Liberty charges 1.345 pJ on every clock edge, and sign-off adds its macro power on top. The virus would count 6 mW for each bank SRAM and about 8 mW for each indirection table, and the drop would be judged at about twice the specified SRAM current.
      - Serious
      - Power analysis and sign-off read run-time copies of the three SRAM Liberty files with the internal power removed, so each SRAM counts with the estimate alone.
      - Planned: sign-off power run at both levels, whose macro power must be 3 mW for each bank SRAM and 2 mW for each other SRAM
-     - Planned
+     - Partition: 40.7 mW at the workload, of which 30.0 mW are the ten SRAMs' estimates and 10.7 mW the cells (run 09)
    * - 9
      - The action SRAMs' address pins lie 140 to 165 um up their pin edge at the ends of the die, so their legs from the spine centre are about 610 um at E = 4 and 700 um at E = 5, not 450 um.
      - Moderate
@@ -83,7 +83,7 @@ Review of the plan
      - Moderate
      - The top is counted at synthesis as planned, and the repeaters are counted separately at placement.
      - Planned: first synthesis and placement cell counts, recorded in ``runs/``
-     - Partly: synthesis counts are in run 01, and the repaired top has 38,315 instances (run 07). The repeaters are not yet counted apart
+     - Counted: the repaired top of run 10 has 8,456 repeaters from repair (4,391 placement, 4,007 long-wire, 47 length and 11 rebuffering cells) beside 376 port buffers, 331 hold cells, 15,729 synthesized cells and 13,777 tap and end cells. The estimate of 3,000 to 4,000 was low by about half
 
 Second review
 -------------

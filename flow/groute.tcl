@@ -9,9 +9,9 @@ set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4-$max_routing_layer 0.15
 
-# Route, keeping the congestion table for the report
+# Route, to time the tree on global-route parasitics before repair
 pin_access
-global_route -congestion_report_file $build/groute.congestion.rpt -allow_congestion -verbose
+global_route -allow_congestion
 
 # Read the constraints again with the tree built, so the port budgets count from the mean
 # arrival on global-route parasitics. Parasitics are estimated again after the SDC because
@@ -33,22 +33,18 @@ proc legalize {} {
   }
 }
 
-# Repair slew and capacitance, then setup and hold, on the routed wires
+# Repair slew, capacitance, setup and hold on placement parasitics, then legalise and route again
+# from scratch. On global-route parasitics the repair of the top's 865 failing endpoints made no
+# progress in 25 minutes, and legalising inside an incremental route crashed the router.
+estimate_parasitics -placement
 repair_design
-global_route -start_incremental
-legalize
-global_route -end_incremental
-estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-
-# Route the repaired nets again, keeping the final congestion table for the report
-global_route -start_incremental
 legalize
-tee -variable route_log [list global_route -end_incremental \
-  -congestion_report_file $build/groute.congestion.rpt -verbose]
+tee -variable route_log [list global_route -congestion_report_file $build/groute.congestion.rpt \
+  -allow_congestion -verbose]
 check_placement
 estimate_parasitics -global_routing
 write_guides $build/groute.guide

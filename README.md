@@ -32,18 +32,19 @@ Layout figures of runs 06 and 07 come from commit `5e2b0fb`: a clean clone of it
 
 ## Building and testing
 
-You need the machine's tools: the `signoff` command (the project's sign-off), OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`, Verilator 5, KLayout's Python module (`$PYTHON_EXE`), and `rumur` for the protocol models. Every build lands under `build/`.
+You need the machine's tools: the `signoff` command (the project's sign-off), OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`, Verilator 5, Icarus Verilog, OpenSTA (`sta`), KLayout and its Python module (`$PYTHON_EXE`), and `rumur` for the protocol models. Every build lands under `build/`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: `signoff run --only lock,design,bench,mutants` on both levels, beside the partition flow through global placement, the floorplan check and `signoff run --early` on the placed partition and the top's netlist |
+| `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants` on both levels, beside the partition flow through global placement, the floorplan check and `signoff run --early` on the placed partition and the top's netlist |
 | `make sim` | every testbench run in Verilator (`make sim RUN=workload` for one) |
 | `make model` | the Murphi models of the update protocol (about 5 minutes, outside CI) |
-| `make bank-repair`, `make top-repair` | a level through synthesis, floorplan, power grid, placement with scan, and repair |
-| `make bank-cts bank-groute` | the partition's clock tree and global route |
+| `make bank-gds`, `make top-gds` | a level from synthesis through floorplan, grid, placement with scan, repair, clock tree, global and detailed route to its final database, SPEF and GDS |
+| `make handoff` | the top's GDS, LEF, Liberty at three corners (one corner a session), netlist, SPEF and SDC, and the partition's netlist and SPEF, in `build/handoff/` |
+| `make signoff` | both levels to GDS, `signoff run` on each, and the project's own checks: floorplan and scan targets on both routed databases, scan shift and four-state reset simulations (`scan-shift`, `reset-x`), flat timing and skew (`flat-timing`, `flat-skew`) and flat drop (`flat-ir`) |
 | `make bank-check`, `make top-check` | the floorplan and scan targets on a placed level |
 
-A flow stage is redone only when the content of its scripts, settings or inputs changes.
+A flow stage is redone only when the content of its scripts, settings or inputs changes. The ECO stage (`make bank-eco`, `make top-eco`) exists but is not yet in either level's path to its final database; see "Open items".
 
 ## Where things are
 
