@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed against the requirements before any design work, by working concrete cases through it and recomputing its budgets. Every finding was fixed in the plan, and a second review of the resulting interface found five more cases. The tables give each failing case, its severity, the fix, and the testbench run (``test=...``) or layout run that covers it.
 
-The status column says whether the covering test or run exists and what it gave. Bench runs were run on the RTL at E = 5 with latency 14. Layout runs exist only through placement and repair, so every row that needs a clock tree, routing or a sign-off run is still planned.
+The status column says whether the covering test or run exists and what it gave. Bench runs were run on the RTL at E = 5 with latency 14. The layout rows come from the first pass to GDS (runs 09 to 11), whose misses are listed in ``signoff/pending``.
 
 Review of the plan
 ------------------

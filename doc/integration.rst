@@ -126,4 +126,4 @@ The block takes the whole static IR-drop limit from its power pins to its cells.
 Known limitations
 -----------------
 
-The SRAM timing and power figures rest on the kit's fake SRAM models and are estimates. The block is not signed off: no clock tree, routing, GDS or sign-off run exists yet, and the views listed above cannot be built until they do. The partition's timing views in the build folder come from its placed database with ideal clocks, so they are not fit for chip timing. Items that are not yet met stand in ``signoff/pending`` with their figures once the first whole sign-off run has been made.
+The SRAM timing and power figures rest on the kit's fake SRAM models and are estimates. The block is not signed off. Both levels reach GDS and a whole sign-off run in the first pass, and every miss stands in ``signoff/pending`` with its figure; the README lists what is open. The views that ``make handoff`` writes come from that pass and are not fit for chip timing until the misses are closed.

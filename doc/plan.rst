@@ -261,6 +261,8 @@ The SRAMs have one timing view for every corner, so their arcs take a 10% derate
 
 The core clock's skew across the hierarchy is at most 100 ps, measured flat. The top's tree allows for each partition's insertion delay. The port budgets are given in "Floorplan".
 
+Each level's tree is built from its ``clk`` port with BUFx12 cells. The SRAM clock pins are taken off the net before the tree is built and each gets a buffer of its own beside the pin, driven from a buffer beside a tapped tree net that clocks it with the registers' mean. At the top, the partitions are driven from the port through their own repeaters and padded, so that their registers (285 ps behind the pin at SS) line up with the top's; each clock gate is hung on the register tree through two buffers of its own; and every leaf of the register tree is padded to the latest leaf's mean, because the tree builder alone spreads the top's registers over about 200 ps along the die's width.
+
 Resets
 ------
 

@@ -2,33 +2,35 @@
 
 A dual-pipe algorithmic ACL lookup engine for one pipe pair of a switch ASIC, in ASAP7 at 1.125 GHz (888.8 ps). Each pipe sends a 112-bit key in alternate cycles, and the engine returns the 32-bit action of the highest-priority matching rule 14 cycles later, one result a cycle. Rules live in SEC-DED protected SRAM buckets chosen by two CRC hashes of the masked key, through indirection tables that let software rewrite a bucket in a shadow row and switch it in with one pointer write over AHB-Lite. The block has two levels: the bank partition `acl_bank` (ten 256x128 SRAMs, row buffer, ECC correction, ternary compare, priority select), hardened once and placed four times, and the top `acl_engine` (front end, indirection tables, merge, four action SRAMs, update engine). ENTRIES_PER_ROW is 5, so the engine holds 5,120 rule slots, 2,560 of them live, in 46 SRAMs.
 
-![Top after placement and repair: partitions and action SRAMs in grey, one colour a unit](runs/acl_engine_repair.png)
+![Partition after detailed route (run 09): SRAMs in grey, fillers in light grey, one colour a unit](runs/acl_bank_final.png)
 
-**Status: not signed off.** Both levels are placed and repaired within 5% of the period at SS, the partition has a first clock tree and global route (runs 08 and 08b), and the testbench and mutants pass on the RTL. No detailed routing, GDS or whole `signoff run` exists yet; those, and every target marked open below, are the next work.
+**Status: not signed off.** This is the first pass of both levels to GDS. The partition (`acl_bank`) is routed with no router violations, passes DRC, LVS, equivalence, gate simulation and 20 more sign-off groups, and misses timing by a few picoseconds, its clock port skew and slew on one gated branch, and its drop limit. The top (`acl_engine`) has a balanced clock tree and is routed globally with no overflow, but misses setup by about 280 ps on global-route parasitics through long legs to the action SRAMs; its detailed route, GDS and whole sign-off are the next run. Every miss stands in `signoff/pending` with its figure, and the RTL is frozen (see "Specification", RTL freeze).
 
 ## Targets and results
 
-Layout figures of runs 06 and 07 come from commit `5e2b0fb`: a clean clone of it rebuilt both levels through repair and gave the same reports to the tenth of a picosecond. Runs 08 and 08b come from the stages as committed in `3e74cb8` and in the commit that adds the SRAM clock buffers. Bench and mutant figures come from commit `3a1a076`. `runs/index.rst` has the run table and records.
+Partition figures come from run 09 (the partition's stages as committed in `3e80f31` to `a5e85de`; global route has changed since, in `adc2945` and `b79bc91`, and the partition was not rebuilt with it). Top figures come from run 10 and the global route of `b79bc91`. Bench, coverage and mutant figures come from the RTL, which last changed in `daa6b49`. `runs/index.rst` has the run table and records.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
 | Throughput | 1 result a cycle | 1.0 | `test=workload`, `FIGURE results_per_cycle` | met on RTL |
 | Key-to-action latency | at most 15 cycles | 14 | `test=workload`, `FIGURE latency_cycles` | met on RTL |
 | Bank SRAM activity under the virus | every SRAM read or written every cycle | all 40, 4,000-cycle window | `test=workload` | met on RTL |
-| Bench on RTL (11 runs) | all pass | 11 of 11, about 27 s | `signoff run --only bench` | met |
-| Mutants | 85% of 30, 70% of 20 in control | top 30 of 30 and 19 of 20; partition 27 of 30 and 20 of 20 | `signoff run --only mutants` | met |
-| Setup at SS, placed, ideal clocks | within 5% of 888.8 ps (-44 ps) | partition +88.7 ps, top -14.8 ps | runs 06, 07 | met for the trial; sign-off needs 0 after routing |
-| Hold at FF, placed, ideal clocks | at least 0 | partition +10.3 ps, top +10.1 ps | runs 06, 07 | met before the clock tree |
-| Partition after clock tree and global route | setup and hold at least 0 | setup -8.8 ps at SS, hold +2.8 ps at FF, 0 overflow | run 08b | open: the wr_load port drives a clock gate's enable |
-| Cells at synthesis | partition 48,000, top 24,000 (locked) | partition 13,842; top 17,124 with the partitions as macros | run 01, `build/*/synth_stat.txt` | met |
-| Partition utilization | 52% | 54.0% after repair (flow report) | run 06 | open: to be measured on the routed database |
+| Bench, gate simulation | all runs pass on RTL and both netlists | 11 of 11 on RTL; partition: every run on both netlists | `signoff run` (bench, gatesim) | met at the partition |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff run --only coverage` | met |
+| Mutants | 26 of 30, 14 of 20 in control | top 30 of 30 and 19 of 20; partition 27 of 30 and 20 of 20 | `signoff run --only mutants` | met |
+| Cells at synthesis | partition 48,000, top 24,000 (locked) | partition 13,832; top 17,124 with the partitions as macros | sign-off size, run 01 | met |
+| Partition utilization | 52% on the routed database | 52.3% | `scripts/check_floorplan.tcl` on `final.odb`, run 09 | met |
 | Channels between partitions | at most 10 um | 9.978 um | top floorplan | met by construction |
-| SLVT share | at most 32% of instances | partition 18.9%, top 14.0% | runs 06, 07 | met before the tree |
-| Core-clock skew across the hierarchy | 100 ps | partition alone: registers 45.7 ps at SS, SRAMs within 11 ps of the registers' mean | run 08b | open: no top tree, no flat measurement |
-| Clock slew at register and SRAM pins | 60 ps at TT | partition at TT, placement parasitics: registers up to 36.5 ps, SRAMs up to 21.6 ps | run 08b | open: not yet on routed parasitics |
-| Setup and hold, both modes, SS and FF, extracted | 0 | not run | | open |
-| Static IR drop at 1.25x virus power | top 1.6%, partition 0.8% (3% flat) | not run | | open |
-| DRC, LVS, antennas | clean | not run | | open |
+| SLVT share | at most 32% of instances | partition 17.4% routed, top 13.5% after the tree | run 09, run 10 | met |
+| Partition setup and hold, extracted | 0 | -4.2 ps setup at SS, -3.7 ps hold at FF (both modes) | sign-off, run 09 | open |
+| Partition clocks | port skew 5% of the period, slew 60 ps at TT | port skew 46.4 ps (limit 44.4), slew 65.0 ps on three registers | sign-off, run 09 | open |
+| Partition drop at the workload | 0.8% | 0.893% VDD, 1.199% VSS at 40.7 mW | sign-off, run 09 | open |
+| Partition DRC, LVS, routing, equivalence | clean | clean; 0 router violations | sign-off, run 09 | met |
+| Top clock tree | balanced to the partitions | top registers 871 ps, partition registers 865 ps, SRAMs 869 ps mean at SS | run 10 | met at the tree |
+| Top setup and hold | 0 | -278.6 ps setup, -55.0 ps hold on global-route parasitics | run 11 | open |
+| Core-clock skew across the hierarchy | 100 ps | not yet measured flat | `make flat-skew` | open |
+| Static IR drop, flat, 1.25x virus | 3% | 11.5% on placed grids with vectorless activity (script trial) | `make flat-ir` | open |
+| Top DRC, LVS, sign-off | clean | not yet run | | open |
 
 ## Building and testing
 
