@@ -19,7 +19,7 @@ endef
 define finish_stages
 $(1)-eco: $(1)-droute
 	LEVEL=$(2) NUM_CORES=$$(NUM_CORES) FLOW_HOME=$$(FLOW_HOME) $$(STAGE) $(2) eco --upstream droute \
-	  --inputs flow/eco.tcl $(3) build/$(2)/droute.odb \
+	  --inputs flow/eco.tcl flow/eco_spef.tcl $(3) build/$(2)/droute.odb \
 	  -- $$(OPENROAD) flow/eco.tcl
 
 $(1)-final: $(1)-$(5)
