@@ -1,7 +1,7 @@
 Run records
 ===========
 
-Each row is a run that decided something, failed runs included. Timing is setup at SS (0.63 V, 100 C) with 5% OCV and 30 ps uncertainty, and hold at FF, from the flow's own stage report (``build/LEVEL/STAGE.rpt``) with ideal clocks and placement parasitics. Only run 08 has a clock tree and a global route, and no run has reached detailed routing, so no DRC count exists.
+Each row is a run that decided something, failed runs included. Timing is setup at SS (0.63 V, 100 C) with 5% OCV and 30 ps uncertainty, and hold at FF, from the flow's own stage report (``build/LEVEL/STAGE.rpt``): with ideal clocks and placement parasitics up to repair, propagated clocks after the tree, global-route parasitics at global route, and extracted parasitics at the final stage. DRC counts are the detailed router's and sign-off's.
 
 .. list-table::
    :header-rows: 1
@@ -107,6 +107,36 @@ Each row is a run that decided something, failed runs included. Timing is setup 
      - 0
      - 
      - 23,825, 55.0%
+   * - 09
+     - acl_bank
+     - GDS and whole sign-off
+     - 5, 14
+     - -4.5 (sign-off -4.2)
+     - -6.2
+     - -7.4 (sign-off -3.7)
+     - 0
+     - 0 router, DRC clean
+     - 23,983, 52.3%
+   * - 10
+     - acl_engine
+     - clock tree
+     - 5, 14
+     - -69.7
+     - -750.7
+     - +7.8
+     - 
+     - 
+     - 43,221, 67.0%
+   * - 11
+     - acl_engine
+     - global route
+     - 5, 14
+     - -278.6
+     - -54,557
+     - -55.0
+     - 0
+     - 
+     - 43,252, 67.0%
 
 Records:
 
@@ -120,5 +150,8 @@ Records:
    06-top-latency-14
    07-bench-basic
    08-bank-cts-groute
+   09-bank-routed
+   10-top-clock-tree
+   11-top-route
 
-The layout pictures are ``acl_bank_repair.png`` and ``acl_engine_repair.png``, drawn by ``scripts/layout_boxes.tcl`` and ``scripts/layout_picture.py`` from the repaired databases of runs 06 and 07, one colour for each unit and grey for the SRAMs.
+The layout pictures are ``acl_bank_repair.png`` and ``acl_engine_repair.png``, drawn by ``scripts/layout_boxes.tcl`` and ``scripts/layout_picture.py`` from the repaired databases of runs 06 and 07, and ``acl_bank_final.png`` from the partition's final database of run 09, one colour for each unit, grey for the SRAMs and light grey for fillers.

@@ -1,0 +1,28 @@
+11: the top's global and detailed route
+=======================================
+
+Global route on the clock tree of run 10, then fillers and detailed route, from the stages as committed in ``b79bc91``.
+
+Global route failed twice before it ran through. In the first try, repair put a long-wire repeater (``u_act1/wire26182``) over an action SRAM, and the placer's window of 500 sites by 100 rows (27 um) could not move it off (DPL-0036); the stage now retries with a window of 2,000 by 400. In the second, setup repair on global-route parasitics started at -220.7 ps over 865 endpoints and made no progress in 25 minutes, and the next try crashed the router while legalising inside an incremental route (signal 11 in ``grt::GlobalRouter::addDirtyNet``). The stage now repairs on placement parasitics, legalises, and routes again from scratch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Setup WNS SS
+     - TNS
+     - Hold WNS FF
+   * - clock tree stage, placement parasitics
+     - -69.7 ps
+     - -750.7 ps
+     - +7.8 ps
+   * - global route, before its repair
+     - -286.1 ps
+     - 
+     - -35.3 ps
+   * - global route, after repair on placement parasitics
+     - -278.6 ps
+     - -54,557 ps
+     - -55.0 ps
+
+Global route has no overflow (10.6% of the capacity used). The repair on placement parasitics saw 58 failing endpoints at -69.7 ps and left 0 hold misses with 51 cells, so it cannot see what global route shows. The worst path on global-route parasitics is the address leg to ``u_act0``: a repeater that repair put over the SRAM was moved about 100 um by the wider window, and the wire to it alone takes 508 ps. The edge 13 decode behind each action SRAM (run 10) and the address and write-data legs to the action SRAMs make up most of the rest. The fix is in the flow, not the RTL: no repeater on a macro (a placement blockage that repair respects, or a second repair after legalising), and repair on routed parasitics in passes short enough to finish.
