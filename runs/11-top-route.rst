@@ -25,4 +25,4 @@ Global route failed twice before it ran through. In the first try, repair put a 
      - -54,557 ps
      - -55.0 ps
 
-Global route has no overflow (10.6% of the capacity used). The repair on placement parasitics saw 58 failing endpoints at -69.7 ps and left 0 hold misses with 51 cells, so it cannot see what global route shows. The worst path on global-route parasitics is the address leg to ``u_act0``: a repeater that repair put over the SRAM was moved about 100 um by the wider window, and the wire to it alone takes 508 ps. The edge 13 decode behind each action SRAM (run 10) and the address and write-data legs to the action SRAMs make up most of the rest. The fix is in the flow, not the RTL: no repeater on a macro (a placement blockage that repair respects, or a second repair after legalising), and repair on routed parasitics in passes short enough to finish.
+Global route has no overflow (10.6% of the capacity used). The repair on placement parasitics saw 58 failing endpoints at -69.7 ps and left 0 hold misses with 51 cells, so it cannot see what global route shows. The worst path on global-route parasitics is the address leg to ``u_act0``: the repair's repeater ``u_act0/wire26180`` drives 59.8 fF of wire, which takes 508 ps. A repeater moved off the SRAM by the wider window is the likely cause; its placement was not measured. The edge 13 decode behind each action SRAM (run 10) and the address and write-data legs to the action SRAMs make up most of the rest. The fix is in the flow, not the RTL: no repeater on a macro (a placement blockage that repair respects, or a second repair after legalising), and repair on routed parasitics in passes short enough to finish.
