@@ -32,6 +32,15 @@ Partition figures come from run 09 (the partition's stages as committed in `3e80
 | Static IR drop, flat, 1.25x virus | 3% | 11.5% on placed grids with vectorless activity (script trial) | `make flat-ir` | open |
 | Top DRC, LVS, sign-off | clean | not yet run | | open |
 
+## Open items
+
+Each open item stands in `signoff/pending` with its figure. In order of the work they need:
+
+- Top detailed route, GDS and whole sign-off run (the detailed route of run 11 was running at the end of the first pass), then flat timing, flat skew, the top's scan shift and the four-state reset check on the final netlists, and `make handoff`.
+- Top timing: repair on global-route parasitics does not finish, and repeaters that land on the action SRAMs leave long detours; the edge 13 decode and the address and write-data legs to the action SRAMs miss by up to 280 ps on global-route parasitics.
+- Partition: the gated branches need balancing as the top's are (port skew, clock slew), the grid needs more metal in the logic area for 0.8% drop, and the last few picoseconds of timing need the ECO stage, whose detailed route does not yet finish (DRT-1231 on an untouched pin after two full passes).
+- Flat drop: 11.5% in a trial on the placed grids with vectorless activity, against 3% at 1.25 times the virus current.
+
 ## Building and testing
 
 You need the machine's tools: the `signoff` command (the project's sign-off), OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`, Verilator 5, Icarus Verilog, OpenSTA (`sta`), KLayout and its Python module (`$PYTHON_EXE`), and `rumur` for the protocol models. Every build lands under `build/`.
