@@ -28,7 +28,9 @@ Partition figures come from run 09 (the partition's stages as committed in `3e80
 | Partition DRC, LVS, routing, equivalence | clean | clean; 0 router violations | sign-off, run 09 | met |
 | Top clock tree | balanced to the partitions | top registers 871 ps, partition registers 865 ps, SRAMs 869 ps mean at SS | run 10 | met at the tree |
 | Top setup and hold | 0 | -278.6 ps setup, -55.0 ps hold on global-route parasitics | run 11 | open |
-| Core-clock skew across the hierarchy | 100 ps | not yet measured flat | `make flat-skew` | open |
+| Core-clock skew across the hierarchy | 100 ps | 141.2 ps at SS, 107.2 ps at FF; group means within 44.6 ps (top's global-routed netlist, placement estimates) | `scripts/flat_skew.tcl`, run 11 | open |
+| Scan chains | every chain shifts | 4 partition chains and all 20 top chains pass (top's global-routed netlist) | `scripts/scan_shift.py`, run 11 | met before the top's final netlist |
+| Control outputs after reset | never unknown | 8 of 8 known (top's global-routed netlist) | `scripts/reset_x.py`, run 11 | met before the top's final netlist |
 | Static IR drop, flat, 1.25x virus | 3% | 11.5% on placed grids with vectorless activity (script trial) | `make flat-ir` | open |
 | Top DRC, LVS, sign-off | clean | not yet run | | open |
 
