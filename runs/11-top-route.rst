@@ -43,4 +43,4 @@ The project's own checks were run on the global-routed top with the partition's 
    * - ``scripts/flat_skew.tcl``, top with placement estimates, partition with its SPEF
      - FAIL: 141.2 ps at SS, 107.2 ps at FF; the partitions' registers are about 40 ps before the top's (top mean 819.1 ps, partitions 774.5 to 785.4 ps at SS)
 
-The partitions read earlier flat than the top's tree assumed because the insertion delay in ``flow/acl_engine/settings.tcl`` (285 ps) was measured on the partition's clock tree stage, before its route and hold repair; the top's pads should be sized from the final views.
+The partitions read earlier flat than the top's tree assumed. Two causes are likely and neither was measured apart: the insertion delay in ``flow/acl_engine/settings.tcl`` (285 ps) was taken from the partition's clock tree stage, before its route, and the flat script takes the midpoint of early and late arrival where the tree used the late one. The top's pads should be sized from a flat measurement on the final views.
