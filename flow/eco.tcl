@@ -1,6 +1,7 @@
 # Timing ECO on the routed database
 
 source flow/common.tcl
+source flow/finish.tcl
 
 # Extract the routed database in a session of its own. Extraction rewrites every wire of the
 # database it runs on and drops the router's patches, and the router then finds the untouched
@@ -9,13 +10,8 @@ puts "eco: extracting the routed database"
 exec [info nameofexecutable] -no_init -exit -threads $threads flow/eco_spef.tcl >@ stdout 2>@ stderr
 open_stage droute
 
-# Time the routed level on its parasitics, as the final stage does. The SPEF is read again after
-# the constraints, because their loads are timed wrongly until then.
-read_spef $build/eco.before.spef
-set ::clock_tree_built 1
-read_sdc constraints/${level}_func.sdc
-set_propagated_clock [all_clocks]
-read_spef $build/eco.before.spef
+# Time the routed level on its parasitics, as the final stage does
+time_on_spef $build/eco.before.spef
 set setup_before [slack_ps max slow]
 set hold_before [slack_ps min fast]
 puts "eco: before, setup WNS slow $setup_before ps, hold WNS fast $hold_before ps"
@@ -91,32 +87,13 @@ if {$unguided > 0} { error "eco: $unguided unrouted nets without guides" }
 
 # Route the changed nets, fill the rows again and connect the new cells' supplies
 tee -variable route_log [list detailed_route -output_drc $build/eco.drc.rpt -or_seed 42 -verbose 1]
-set fill_cells {}
-foreach flavour {L R SL} {
-  foreach size {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-    lappend fill_cells ${size}_ASAP7_75t_$flavour
-  }
-}
-filler_placement $fill_cells
-check_placement
-global_connect
+fill_rows
 write_db $build/eco.odb
-
-# Record the router's violations
-set violations ""
-foreach line [split $route_log \n] {
-  regexp {Number of violations = (\d+)} $line -> violations
-}
-if {$violations eq ""} { error "eco: no violation count in the router's output" }
+set violations [route_violations eco $route_log]
 
 # Time the result on its own parasitics, as the final stage does, after writing the database
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-write_spef $build/eco.spef
-read_spef $build/eco.spef
-read_sdc constraints/${level}_func.sdc
-set_propagated_clock [all_clocks]
-read_spef $build/eco.spef
+extract_spef $build/eco.spef
+time_on_spef $build/eco.spef
 set setup_after [slack_ps max slow]
 set hold_after [slack_ps min fast]
 puts "eco: after, setup WNS slow $setup_after ps, hold WNS fast $hold_after ps"

@@ -1,6 +1,7 @@
 # Final database, netlist, parasitics and constraints
 
 source flow/common.tcl
+source flow/finish.tcl
 open_stage $::env(FINAL_SOURCE)
 global_connect
 
@@ -16,14 +17,8 @@ foreach library [[ord::get_db] getLibs] {
 write_verilog -remove_cells $physical_only $build/final.v
 
 # Extract with the kit's rules and time the routed level
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-write_spef $build/final.spef
-read_spef $build/final.spef
-set ::clock_tree_built 1
-read_sdc constraints/${level}_func.sdc
-set_propagated_clock [all_clocks]
-read_spef $build/final.spef
+extract_spef $build/final.spef
+time_on_spef $build/final.spef
 check_constraints
 write_sdc -no_timestamp $build/final.sdc
 stage_report final

@@ -19,13 +19,13 @@ endef
 define finish_stages
 $(1)-eco: $(1)-droute
 	LEVEL=$(2) NUM_CORES=$$(NUM_CORES) FLOW_HOME=$$(FLOW_HOME) $$(STAGE) $(2) eco --upstream droute \
-	  --inputs flow/eco.tcl flow/eco_spef.tcl $(3) build/$(2)/droute.odb \
+	  --inputs flow/eco.tcl flow/eco_spef.tcl flow/finish.tcl $(3) build/$(2)/droute.odb \
 	  -- $$(OPENROAD) flow/eco.tcl
 
 $(1)-final: $(1)-$(5)
 	LEVEL=$(2) FINAL_SOURCE=$(5) FLOW_HOME=$$(FLOW_HOME) $$(STAGE) $(2) final --upstream $(5) --env FINAL_SOURCE \
 	  --outputs $(addprefix build/$(2)/final.,odb def v spef sdc) \
-	  --inputs flow/final.tcl $(3) build/$(2)/$(5).odb \
+	  --inputs flow/final.tcl flow/finish.tcl $(3) build/$(2)/$(5).odb \
 	  -- $$(OPENROAD) flow/final.tcl
 
 $(1)-gds: $(1)-final
@@ -55,7 +55,7 @@ $(eval $(call openroad_stage,bank,acl_bank,place,pdn,flow/place.tcl,flow/scan.tc
 $(eval $(call openroad_stage,bank,acl_bank,repair,place,flow/repair.tcl,,$(BANK_SETTINGS),place.odb))
 $(eval $(call openroad_stage,bank,acl_bank,cts,repair,flow/cts.tcl,,$(BANK_SETTINGS),repair.odb))
 $(eval $(call openroad_stage,bank,acl_bank,groute,cts,flow/groute.tcl,,$(BANK_SETTINGS),cts.odb))
-$(eval $(call openroad_stage,bank,acl_bank,droute,groute,flow/droute.tcl,,$(BANK_SETTINGS),groute.odb))
+$(eval $(call openroad_stage,bank,acl_bank,droute,groute,flow/droute.tcl,flow/finish.tcl,$(BANK_SETTINGS),groute.odb))
 $(eval $(call finish_stages,bank,acl_bank,$(BANK_SETTINGS),,droute))
 
 bank-check: bank-repair
@@ -95,7 +95,7 @@ $(eval $(call openroad_stage,top,acl_engine,place,pdn,flow/place.tcl,flow/scan.t
 $(eval $(call openroad_stage,top,acl_engine,repair,place,flow/repair.tcl,,$(TOP_SETTINGS),place.odb))
 $(eval $(call openroad_stage,top,acl_engine,cts,repair,flow/acl_engine/cts.tcl,flow/clock_balance.tcl,$(TOP_SETTINGS),repair.odb))
 $(eval $(call openroad_stage,top,acl_engine,groute,cts,flow/groute.tcl,,$(TOP_SETTINGS),cts.odb))
-$(eval $(call openroad_stage,top,acl_engine,droute,groute,flow/droute.tcl,,$(TOP_SETTINGS),groute.odb))
+$(eval $(call openroad_stage,top,acl_engine,droute,groute,flow/droute.tcl,flow/finish.tcl,$(TOP_SETTINGS),groute.odb))
 $(eval $(call finish_stages,top,acl_engine,$(TOP_SETTINGS),$(BANK)/final.gds,droute))
 top-gds: bank-gds
 
