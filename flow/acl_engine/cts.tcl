@@ -576,6 +576,7 @@ proc clock_slews {} {
 # Add the tree's arrivals and slews and the hold buffers to the stage report
 set lines [concat [clock_arrivals] [clock_slews]]
 lappend lines "hold cells added $hold_added"
+lappend lines "clock pad cells added $balance_pads"
 set handle [open $build/cts.rpt a]
 puts $handle [join $lines \n]
 close $handle
