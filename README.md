@@ -8,7 +8,7 @@ A dual-pipe algorithmic ACL lookup engine for one pipe pair of a switch ASIC, in
 
 ## Targets and results
 
-Partition figures come from run 09 (the partition's stages as committed in `3e80f31` to `a5e85de`; global route has changed since, in `adc2945` and `b79bc91`, and the partition was not rebuilt with it). Top figures come from run 10 and the global route of `b79bc91`. Bench, coverage and mutant figures come from the RTL, which last changed in `daa6b49`. `runs/index.rst` has the run table and records.
+Partition figures come from run 09 (the partition's stages as committed in `3e80f31` to `a5e85de`; global route has changed since, in `adc2945` and `b79bc91`, and the partition was not rebuilt with it; the final stage, as refactored in `9bb849b`, gave the same report, SPEF and netlist on the partition's routed database). Top figures come from run 10 and the global route of `b79bc91`. Bench, coverage and mutant figures come from the RTL, which last changed in `daa6b49`. `runs/index.rst` has the run table and records.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
