@@ -36,11 +36,12 @@ def stage_hash(args):
         if not os.path.exists(path):
             sys.exit(f"stage {args.stage}: input {path} is missing")
         add_file(digest, path)
+    # An upstream stage must have finished; what it wrote counts by content, through --inputs, so
+    # that a change to its scripts that leaves its database as it was does not run this stage again
     for upstream in args.upstream:
         upstream_file = os.path.join(args.build, args.level, upstream + ".hash")
         if not os.path.exists(upstream_file):
             sys.exit(f"stage {args.stage}: upstream stage {upstream} has not run")
-        add_file(digest, upstream_file)
     return digest.hexdigest()
 
 
@@ -50,7 +51,8 @@ def main():
     parser.add_argument("stage")
     parser.add_argument("--build", default="build")
     parser.add_argument("--inputs", nargs="*", default=[], help="scripts, settings and databases read")
-    parser.add_argument("--upstream", nargs="*", default=[], help="stages whose results are read")
+    parser.add_argument("--upstream", nargs="*", default=[],
+                        help="stages that must have finished; the files read from them go in --inputs")
     parser.add_argument("--outputs", nargs="*", default=[], help="files the stage must leave")
     parser.add_argument("--env", nargs="*", default=[], help="environment variables the stage reads")
     argv = sys.argv[1:]
