@@ -2,6 +2,10 @@
 include = ["signoff/acl_engine.limits.toml", "signoff/acl_engine.sources.toml"]
 design = "designs/acl_engine.json"
 
+# The top holds four partitions and about seven times the partition's area, whose DRC alone took
+# 49 minutes on 8 cores
+patience = 4
+
 [files]
 synth = "build/acl_engine/synth.v"
 odb = "build/acl_engine/final.odb"
