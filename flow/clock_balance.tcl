@@ -159,3 +159,53 @@ proc balance_registers {pad_buffer leaf_buffer tolerance rounds} {
   }
   return $pads
 }
+
+# Split every leaf, gated or free, whose registers see more clock slew than the limit at the slow
+# corner. The half of its registers away from the leaf buffer gets a buffer of its own at their
+# centre, driven from the leaf's input, so that both halves keep about the leaf's delay.
+proc split_leaves {buffer limit rounds} {
+  set split 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    estimate_parasitics -placement
+    set leaves {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![string match SDFH* [[$inst getMaster] getName]]} continue
+      set net [[$inst findITerm CLK] getNet]
+      if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} continue
+      set leaf [[$net getFirstOutput] getInst]
+      if {[string match BUF* [[$leaf getMaster] getName]]} { dict lappend leaves $leaf $inst }
+    }
+    set slow {}
+    dict for {leaf registers} $leaves {
+      if {[llength $registers] < 4} continue
+      set worst [tcl::mathfunc::max {*}[lmap inst $registers { get_property [get_pins [$inst getName]/CLK] slew_max }]]
+      if {$worst > $limit} { lappend slow $leaf $registers }
+    }
+    if {![llength $slow]} break
+    foreach {leaf registers} $slow {
+
+      # Cut along the longer side of the registers' box, and move the half without the leaf buffer
+      set xs [lmap inst $registers { lindex [$inst getLocation] 0 }]
+      set ys [lmap inst $registers { lindex [$inst getLocation] 1 }]
+      set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+      set sorted [lsort -command [list apply {{axis a b} {
+        expr {[lindex [$a getLocation] $axis] - [lindex [$b getLocation] $axis]}
+      }} $axis] $registers]
+      set half [expr {[llength $sorted] / 2}]
+      set lower [lrange $sorted 0 [expr {$half - 1}]]
+      set upper [lrange $sorted $half end]
+      set cut [lindex [[lindex $upper 0] getLocation] $axis]
+      set moved [expr {[lindex [$leaf getLocation] $axis] < $cut ? $upper : $lower}]
+
+      incr split
+      own_leaf $moved $buffer clk_split_leaf$split
+      set sibling [[[[lindex $moved 0] findITerm CLK] getNet] getFirstOutput]
+      set input [[$sibling getInst] findITerm A]
+      $input disconnect
+      $input connect [[$leaf findITerm A] getNet]
+    }
+    puts "balance: round $round split [expr {[llength $slow] / 2}] leaves over $limit ps of clock slew"
+  }
+  return $split
+}

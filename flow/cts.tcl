@@ -1,6 +1,7 @@
 # Clock tree and timing repair
 
 source flow/common.tcl
+source flow/clock_balance.tcl
 open_stage repair
 estimate_parasitics -placement
 
@@ -18,10 +19,13 @@ foreach iterm [$clock_net getITerms] {
 }
 puts "cts: [llength $sram_pins] SRAM clock pins taken off [$clock_net getName]"
 
-# Build the tree from clk with BUFx12 only
+# Build the tree from clk with BUFx12 only. Leaf clusters are kept smaller than the builder's
+# default, since leaves of 23 registers behind u_entry_gate reached 65 ps of clock slew at TT once
+# routed.
 set clock_buffer BUFx12_ASAP7_75t_L
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -sink_clustering_size $cluster_size \
+  -sink_clustering_max_diameter $cluster_diameter -repair_clock_nets
 
 # Trace a buffer back to the clock port through buffers only, so that no gated branch is used
 proc on_free_tree {inst clock_net} {
@@ -35,21 +39,6 @@ proc on_free_tree {inst clock_net} {
     if {![string match BUF* [[$inst getMaster] getName]]} { return 0 }
   }
 }
-
-# List the buffers of the free tree, leaving out those that feed a clock gate
-set tree_buffers {}
-foreach inst [$block getInsts] {
-  if {![string match BUF* [[$inst getMaster] getName]]} continue
-  set net [[$inst findITerm Y] getNet]
-  if {$net eq "NULL"} continue
-  set feeds_gate 0
-  foreach load [$net getITerms] {
-    if {[string match ICG* [[[$load getInst] getMaster] getName]]} { set feeds_gate 1 }
-  }
-  if {!$feeds_gate && [on_free_tree $inst $clock_net]} { lappend tree_buffers $inst }
-}
-puts "cts: [llength $tree_buffers] buffers on the free tree"
-if {![llength $tree_buffers]} { error "cts: no buffer of the free tree found" }
 
 # Time the tree as built
 set_propagated_clock [all_clocks]
@@ -76,9 +65,35 @@ proc register_arrival {} {
   return [list [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [tcl::mathfunc::max {*}$times]]
 }
 
+lassign [register_arrival] mean latest
+puts [format "cts: register arrival as built: mean %.1f ps, latest %.1f ps" $mean $latest]
+
+# Split the leaves whose registers' clock slew would be near sign-off's limit at TT once routed
+set leaves_split [split_leaves BUFx12_ASAP7_75t_L $leaf_slew_limit 2]
+
+# Balance the leaves and the clock gates' registers. The tree builder clocks each gate high in the
+# tree, and the registers behind it came out up to 60 ps before the rest.
+set balance_pads [balance_registers BUFx4_ASAP7_75t_L BUFx12_ASAP7_75t_L 20 4]
+
+# List the buffers of the free tree, leaving out those that feed a clock gate
+set tree_buffers {}
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} continue
+  set feeds_gate 0
+  foreach load [$net getITerms] {
+    if {[string match ICG* [[[$load getInst] getMaster] getName]]} { set feeds_gate 1 }
+  }
+  if {!$feeds_gate && [on_free_tree $inst $clock_net]} { lappend tree_buffers $inst }
+}
+puts "cts: [llength $tree_buffers] buffers on the free tree"
+if {![llength $tree_buffers]} { error "cts: no buffer of the free tree found" }
+
 # Take the registers' mean arrival as the SRAMs' target
+estimate_parasitics -placement
 lassign [register_arrival] target latest
-puts [format "cts: register arrival mean %.1f ps, latest %.1f ps" $target $latest]
+puts [format "cts: balanced register arrival mean %.1f ps, latest %.1f ps" $target $latest]
 
 # Mean arrival at the loads of every tree buffer, where a new buffer's input would be
 set tree_times {}
@@ -199,7 +214,7 @@ puts "cts: after the tree, setup WNS slow [slack_ps max slow] ps, hold WNS fast 
 
 # Repair setup at both corners
 set delay_cells_before [llength [get_cells -quiet -filter "ref_name =~ HB*" *]]
-repair_timing -setup -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 
 # Repair hold with the kit's delay cells freed, as after placement
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
@@ -214,18 +229,39 @@ estimate_parasitics -placement
 write_db $build/cts.odb
 stage_report cts
 
-# Earliest and latest arrival of the rising clock at each group of sinks, in ps
+# Clock gate behind a register, through buffers only, or nothing for a register on the free tree
+proc register_gate {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set source [$driver getInst]
+    set master [[$source getMaster] getName]
+    if {[string match ICG* $master]} { return [regsub {/u_icg$} [string map {\\ ""} [$source getName]] ""] }
+    if {![string match BUF* $master]} break
+    set net [[$source findITerm A] getNet]
+  }
+  return ""
+}
+
+# Earliest, latest and mean arrival of the rising clock at each group of sinks, in ps. Registers
+# behind a clock gate are grouped by their gate.
 proc clock_arrivals {} {
   sta::worst_slack_cmd max
   set pins [concat [sta::all_registers -clock_pins] \
     [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" *] -filter "name == CLK"]]
   set groups {}
+  set order {register SRAM gate}
   foreach pin $pins {
     set master [[$pin instance] cell]
     switch -glob -- [$master name] {
       fakeram* { set group SRAM }
       ICG* { set group gate }
-      default { set group register }
+      default {
+        set group [register_gate [sta::sta_to_db_inst [$pin instance]]]
+        if {$group eq ""} { set group free } else { set group "behind $group" }
+        if {$group ni $order} { lappend order $group }
+      }
     }
     set vertex [lindex [$pin vertices] 0]
     foreach side {min max} {
@@ -233,18 +269,22 @@ proc clock_arrivals {} {
         lassign $key clock corner edge
         if {$edge ne "rise"} continue
         dict lappend groups "$corner $group $side" [expr {$time * 1e12}]
+        if {[string match free $group] || [string match behind* $group]} {
+          dict lappend groups "$corner register $side" [expr {$time * 1e12}]
+        }
       }
     }
   }
+  set order [concat [lrange $order 0 2] [lsort [lrange $order 3 end]]]
   set lines {}
   foreach corner {slow fast} {
-    foreach group {register SRAM gate} {
+    foreach group $order {
       if {![dict exists $groups "$corner $group max"]} continue
       set early [dict get $groups "$corner $group min"]
       set late [dict get $groups "$corner $group max"]
-      lappend lines [format "clock %-4s %-8s pins %4d  insertion %6.1f to %6.1f ps  skew %5.1f ps" \
+      lappend lines [format "clock %-4s %-30s pins %4d  insertion %6.1f to %6.1f ps  skew %5.1f ps  mean %6.1f ps" \
         $corner $group [llength $late] [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late] \
-        [expr {[tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$late]}]]
+        [expr {[tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$late]}] [mean $late]]
     }
   }
   return $lines
@@ -269,6 +309,8 @@ proc clock_slews {} {
 # Add the tree's arrivals and slews and the hold buffers to the stage report
 set lines [concat [clock_arrivals] [clock_slews]]
 lappend lines "hold cells added $hold_added"
+lappend lines "clock pad cells added $balance_pads"
+lappend lines "clock leaves split $leaves_split"
 set handle [open $build/cts.rpt a]
 puts $handle [join $lines \n]
 close $handle

@@ -53,7 +53,7 @@ $(eval $(call openroad_stage,bank,acl_bank,floorplan,synth,flow/acl_bank/floorpl
 $(eval $(call openroad_stage,bank,acl_bank,pdn,floorplan,flow/acl_bank/pdn.tcl,,$(BANK_SETTINGS),floorplan.odb))
 $(eval $(call openroad_stage,bank,acl_bank,place,pdn,flow/place.tcl,flow/scan.tcl,$(BANK_SETTINGS),pdn.odb))
 $(eval $(call openroad_stage,bank,acl_bank,repair,place,flow/repair.tcl,,$(BANK_SETTINGS),place.odb))
-$(eval $(call openroad_stage,bank,acl_bank,cts,repair,flow/cts.tcl,,$(BANK_SETTINGS),repair.odb))
+$(eval $(call openroad_stage,bank,acl_bank,cts,repair,flow/cts.tcl,flow/clock_balance.tcl,$(BANK_SETTINGS),repair.odb))
 $(eval $(call openroad_stage,bank,acl_bank,groute,cts,flow/groute.tcl,,$(BANK_SETTINGS),cts.odb))
 $(eval $(call openroad_stage,bank,acl_bank,droute,groute,flow/droute.tcl,flow/finish.tcl,$(BANK_SETTINGS),groute.odb))
 $(eval $(call finish_stages,bank,acl_bank,$(BANK_SETTINGS),,droute))

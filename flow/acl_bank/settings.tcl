@@ -32,6 +32,15 @@ set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 set sram_strap_m5 {width 0.12 spacing 0.072 pitch 2.7 offset 1.2}
 set sram_strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 3.213}
+set channel_strap_inset 0.5
+set channel_strap_clearance 0.4
+
+# Clock tree leaves: registers in a cluster, its largest diameter in um, and the clock slew at SS
+# on placement parasitics above which a leaf is split. Routed slew at TT came out about 10% above
+# that estimate in the first routed partition, against sign-off's 60 ps.
+set cluster_size 16
+set cluster_diameter 40
+set leaf_slew_limit 45
 
 # Routing
 set min_routing_layer M2
@@ -51,6 +60,14 @@ set scan_band 10.8
 set max_wire_length 100
 set hold_margin 10
 set hold_buffer_percent 40
+
+# Hold margin of the repair at global route. The partition of run 12 lost 13 ps of hold on SRAM
+# write data from global route (+3.8 ps) to its extracted parasitics (-9.3 ps).
+set groute_hold_margin 20
+
+# Setup margin of the repairs after the tree. The first routed partition lost 9 ps of setup from
+# global route to its extracted parasitics.
+set setup_margin 10
 
 # Checks on the placed database
 set pin_band 10.8
