@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed against the requirements before any design work, by working concrete cases through it and recomputing its budgets. Every finding was fixed in the plan, and a second review of the resulting interface found five more cases. The tables give each failing case, its severity, the fix, and the testbench run (``test=...``) or layout run that covers it.
 
-The status column says whether the covering test or run exists and what it gave. Bench runs were run on the RTL at E = 5 with latency 14. The layout rows come from the first pass to GDS (runs 09 to 11), whose misses are listed in ``signoff/pending``.
+The status column says whether the covering test or run exists and what it gave. Bench runs were run on the RTL at E = 5 with latency 14. The layout rows come from the first pass to GDS (runs 09 to 14), whose misses are listed in ``signoff/pending``.
 
 Review of the plan
 ------------------
@@ -59,7 +59,7 @@ Review of the plan
      - Moderate
      - The flow's shift constraints leave ``test_mode`` free, and sign-off's shift mode holds it at 1.
      - Planned: ``shift`` hold at FF on both levels, in sign-off's shift mode and in the project's shift timing script of the second review's case 2
-     - Partition: sign-off's ``shift`` hold at FF is -3.7 ps, the same SRAM write-data paths as in ``func`` (run 09), with the gated registers timed. The top's shift mode is in its first whole sign-off
+     - Partition: sign-off's ``shift`` hold at FF is -3.7 ps, the same SRAM write-data paths as in ``func`` (run 09), with the gated registers timed. Top: sign-off's ``shift`` hold at FF is -70.1 ps over 551 endpoints (run 14), the worst on the write enable of ``u_ind1``, the same paths as in ``func``; the scan paths between neighbouring registers miss by up to 63.2 ps at SS in both modes
    * - 8
      - The fake SRAM Liberty charges 1.345 pJ on every clock edge, and sign-off adds its macro power on top. The virus would count 6 mW for each bank SRAM and about 8 mW for each indirection table, and the drop would be judged at about twice the specified SRAM current.
      - Serious
@@ -71,7 +71,7 @@ Review of the plan
      - Moderate
      - The lengths are stated, the legs are budgeted at about 670 ps at SS with skew, and one spare cycle is earmarked for them at E = 5.
      - Planned: routed timing of the action SRAM legs (edges 12 and 14 since the latency became 14) at SS, top level
-     - Partly: at placement the worst top path is the edge 13 decode after the leg from u_act0, -14.8 ps at SS (run 07). Routed timing is planned
+     - Missed: on the routed top the address leg to ``u_act0`` is the worst path, -433.9 ps at SS (run 14), through 265 um of unrepeated wire that placement left between two channels; run 13 lists the causes of every failing group and the fixes for the next top run
    * - 10
      - A table has 256 logical buckets of E entries, so only 512E rules (2,048 at E = 4) can be live. A test that loads 4,096 rules fails from rule 2,049.
      - Moderate

@@ -47,7 +47,7 @@ Top-level ports
      - AHB-Lite reset, active low; asserted asynchronously, released synchronously to ``hclk``
    * - ``ahb_hsel``, ``ahb_haddr[11:0]``, ``ahb_htrans[1:0]``, ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hburst[2:0]``, ``ahb_hprot[3:0]``, ``ahb_hwdata[31:0]``, ``ahb_hready``
      - in
-     - AHB-Lite slave inputs (``ahb_hburst`` and ``ahb_hprot`` are not used)
+     - AHB-Lite slave inputs (``ahb_hburst``, ``ahb_hprot`` and ``ahb_htrans[0]`` are not used)
    * - ``ahb_hrdata[31:0]``, ``ahb_hreadyout``, ``ahb_hresp``
      - out
      - AHB-Lite slave outputs

@@ -137,6 +137,36 @@ Each row is a run that decided something, failed runs included. Timing is setup 
      - 0
      - 
      - 43,252, 67.0%
+   * - 12
+     - acl_bank
+     - GDS, sign-off
+     - 5, 14
+     - +11.6
+     - 0
+     - -9.3
+     - 0
+     - 0
+     - 52.2%, all stages at 4 threads
+   * - 13
+     - acl_engine
+     - global route, experiments
+     - 5, 14
+     - -23.3
+     - -538
+     - 
+     - 0
+     - 
+     - best of the experiments on copies of run 11
+   * - 14
+     - acl_engine
+     - GDS, sign-off
+     - 5, 14
+     - -433.9
+     - -61,841
+     - -71.2
+     - 0
+     - 0 router; DRC running at writing
+     - 43,252, 67.0%
 
 Records:
 
@@ -153,5 +183,8 @@ Records:
    09-bank-routed
    10-top-clock-tree
    11-top-route
+   12-bank-closure
+   13-top-timing-study
+   14-top-routed
 
-The layout pictures are ``acl_bank_repair.png`` and ``acl_engine_repair.png``, drawn by ``scripts/layout_boxes.tcl`` and ``scripts/layout_picture.py`` from the repaired databases of runs 06 and 07, and ``acl_bank_final.png`` from the partition's final database of run 09, one colour for each unit, grey for the SRAMs and light grey for fillers.
+The layout pictures are ``acl_bank_repair.png`` and ``acl_engine_repair.png``, drawn by ``scripts/layout_boxes.tcl`` and ``scripts/layout_picture.py`` from the repaired databases of runs 06 and 07, ``acl_bank_final.png`` from the partition's final database of run 09 and ``acl_engine_final.png`` from the top's of run 14, one colour for each unit, grey for the SRAMs and light grey for fillers.

@@ -72,6 +72,21 @@ from = ["rst_n"]
 modes = ["shift"]
 reason = "test mode bypasses the reset synchronizer so that the tester controls the reset"
 
+# AHB-Lite inputs that the slave does not need: every transfer is answered alike whatever its burst
+# type or protection, and only the top bit of HTRANS tells an active transfer from IDLE and BUSY
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst[0]", "ahb_hburst[1]", "ahb_hburst[2]", "ahb_hprot[0]", "ahb_hprot[1]", "ahb_hprot[2]", "ahb_hprot[3]", "ahb_htrans[0]"]
+reason = "AHB-Lite signals the slave ignores by design: burst type and protection are not used (Interface, AHB-Lite interface), and HTRANS[1] alone separates NONSEQ and SEQ from IDLE and BUSY"
+
+# Partition scan inputs in the functional mode
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_bank*.scan_in"]
+modes = ["func"]
+reason = "scan data, unused outside shift: inside each partition scan_in reaches only the scan input of the chain's first register, which scan_en = 0 deselects; shift mode times it against the shift clock"
+
 # Scan chains are stitched after placement
 [[inserted]]
 hold = { scan_en = 0 }

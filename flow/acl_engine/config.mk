@@ -44,3 +44,4 @@ MACRO_LIBS = $(KIT_DIR)/fakeram7_2048x39.lib $(KIT_DIR)/fakeregfile_128x64.lib
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(BANK_DIR)/acl_bank_slow.lib $(MACRO_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(BANK_DIR)/acl_bank_fast.lib $(MACRO_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(BANK_DIR)/acl_bank_typical.lib $(MACRO_LIBS)
