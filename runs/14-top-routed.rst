@@ -112,12 +112,13 @@ Project checks on the final netlists
 Sign-off
 --------
 
-The whole run (``signoff run signoff/acl_engine.toml -j 8``) judged every group but DRC and the bench before this record was written; its DRC works through 504 windows and had passed 83 of them in 35 minutes on a machine shared with the partition's rebuild. So far:
+The whole run (``signoff run signoff/acl_engine.toml -j 8``, patience 4) took about 1 hour 45 minutes on a machine shared with the partition's rebuild, 98 minutes of it in the DRC's 504 windows. It ended ``SIGNOFF FAIL``, with 22 groups passed:
 
 .. code-block:: text
 
-   PASS  lock, design, size, equiv, parasitics, corners, placement, grid, constrained,
-         exceptions, sdc, power, gatesim (22 items), macros, coverage, rtl, lvs, mutants, routing
+   PASS  lock, design, size, equiv, parasitics, corners, placement, grid, constrained, exceptions,
+         sdc, bench (15 items), power, gatesim (22 items), macros, coverage, rtl, lvs, mutants,
+         routing, drc (504 of 2,520 windows), goals
    FAIL  slack        setup/func/SS -433.9 ps, 693 of 8,429 endpoints; hold/func/FF -70.1 ps, 568 endpoints;
                       hold/func/SS -63.2 ps on scan paths; output_hold/func/FF -2.4 ps
    FAIL  clocks       port_skew/func/SS 74.2 ps (limit 44.4), 72 of 296 port registers;
@@ -127,6 +128,10 @@ The whole run (``signoff run signoff/acl_engine.toml -j 8``) judged every group 
    FAIL  ir           drop/VDD 2.48 %, drop/VSS 7.43 % (limit 1.6), 52 mV at the clock buffers of u_ind0's table
    FAIL  structure    8 unread inputs not listed: ahb_hburst[2:0], ahb_hprot[3:0], ahb_htrans[0]
    FAIL  crossings    16 partition scan inputs with no [[crossing]] entry in the functional mode
+   ERROR record       runs/signoff.csv has no row for acl_engine
+   OPEN  levels       acl_bank: the partition's whole run (run 09) ended OPEN
+
+The run was made without ``--record``, so ``runs/signoff.csv`` has no row for the top yet, and the record check cannot pass until a whole run writes one.
 
 The last two were gaps in the sign-off configuration, not in the design. The slave ignores burst type and protection by design, and uses only the top bit of HTRANS, and the partitions' scan inputs reach only scan inputs that ``scan_en`` = 0 deselects. Both are now listed with their reasons, and ``signoff run signoff/acl_engine.toml --only structure,crossings`` passes them (7 of 7 items each). The drop peaks in the spine centre (587, 49 um), in the densest patch of the top's logic in the layout picture, fed from 48 bumps on each net; the top's grid there was not changed in this pass.
 

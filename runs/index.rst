@@ -165,8 +165,18 @@ Each row is a run that decided something, failed runs included. Timing is setup 
      - -61,841
      - -71.2
      - 0
-     - 0 router; DRC running at writing
+     - 0 (504 of 2,520 windows)
      - 43,252, 67.0%
+   * - 15
+     - acl_bank
+     - GDS, sign-off
+     - 5, 14
+     - -7.1
+     - -8.4
+     - +7.7
+     - 0
+     - 0
+     - 26,661, 53.1%
 
 Records:
 
@@ -186,5 +196,6 @@ Records:
    12-bank-closure
    13-top-timing-study
    14-top-routed
+   15-bank-rebuilt
 
-The layout pictures are ``acl_bank_repair.png`` and ``acl_engine_repair.png``, drawn by ``scripts/layout_boxes.tcl`` and ``scripts/layout_picture.py`` from the repaired databases of runs 06 and 07, ``acl_bank_final.png`` from the partition's final database of run 09 and ``acl_engine_final.png`` from the top's of run 14, one colour for each unit, grey for the SRAMs and light grey for fillers.
+The layout pictures are ``acl_bank_repair.png`` and ``acl_engine_repair.png``, drawn by ``scripts/layout_boxes.tcl`` and ``scripts/layout_picture.py`` from the repaired databases of runs 06 and 07, ``acl_bank_final.png`` from the partition's final database of run 15 and ``acl_engine_final.png`` from the top's of run 14, one colour for each unit, grey for the SRAMs and light grey for fillers.

@@ -4,15 +4,15 @@ acl_bank,bench_latency_cycles,14
 acl_bank,bench_results_per_cycle,1
 acl_bank,bench_window_end_ns,23451.2
 acl_bank,bench_window_start_ns,19899.2
-acl_bank,cell_area_um2,3349.36
+acl_bank,cell_area_um2,3623.63
 acl_bank,core_area_um2,33533.2
 acl_bank,die_area_um2,35220.5
 acl_bank,excepted_endpoints,0
 acl_bank,exceptions,4
-acl_bank,hold_slack_ns,-0.00371
+acl_bank,hold_slack_ns,0.010291
 acl_bank,period_ns,0.8888
-acl_bank,power_mw,40.6582
-acl_bank,setup_slack_ns,-0.004167
+acl_bank,power_mw,40.5299
+acl_bank,setup_slack_ns,-0.006892
 acl_bank,synth_cells,13832
 acl_bank,timed_endpoints,20408
-acl_bank,wire_length_um,238553
+acl_bank,wire_length_um,244278
