@@ -6,11 +6,11 @@ A dual-pipe algorithmic ACL lookup engine for one pipe pair of a switch ASIC, in
 
 ![Partition after detailed route (run 15), one colour a unit](runs/acl_bank_final.png)
 
-**Status: not signed off.** Both levels are through a first pass to GDS. The top (`acl_engine`) is routed with no router violations, and its first whole sign-off run passes 22 groups, DRC, LVS, routing, equivalence, bench and gate simulation among them. It misses setup by 433.9 ps and hold by 70.1 ps on extracted parasitics, with clock skew and slew, slew and capacitance limits, and its share of the drop. Run 13 traced the setup misses to placement (a leg to an action SRAM left unrepeated over a partition, and registers placed away from their SRAMs), to long nets routed on M2 and M3, and to the clock tree's uncommon depth, and lists the fixes for the next top run. The partition (`acl_bank`), rebuilt with balanced gated branches, straps in its SRAM channels and routing margins (runs 12 and 15), passes 25 sign-off groups, its clock, drop, hold and electrical limits among them, and misses setup by 6.9 ps on two port paths. The top was built on the partition of run 09, before those fixes, so both levels must be rebuilt together for the next whole run. Every miss stands in `signoff/pending` with its figure, and the RTL is frozen (see "Specification", RTL freeze).
+**Status: not signed off.** Both levels are through a first pass to GDS. The top (`acl_engine`) is routed with no router violations, and its first whole sign-off run ends SIGNOFF FAIL with 22 groups passed, DRC, LVS, routing, equivalence, bench and gate simulation among them. It misses setup by 433.9 ps and hold by 70.1 ps on extracted parasitics, with clock skew and slew, slew and capacitance limits, and its share of the drop. Run 13 traced the setup misses to placement (a leg to an action SRAM left unrepeated over a partition, and registers placed away from their SRAMs), to long nets routed on M2 and M3, and to the part of the clock tree that launch and capture do not share, and lists the fixes for the next top run. The partition (`acl_bank`), rebuilt with balanced gated branches, straps in its SRAM channels and routing margins (runs 12 and 15), passes 25 sign-off groups, its clock, drop, hold and electrical limits among them, and misses setup by 6.9 ps on two port paths. The top was built on the partition of run 09, before those fixes, so both levels must be rebuilt together for the next whole run. Every miss stands in `signoff/pending` with its figure, and the RTL is frozen (see "Specification", RTL freeze).
 
 ## Targets and results
 
-Top figures come from run 14: the stages as committed in `964a451` (clock tree to GDS, on the global route of run 11) and the partition of run 09, with the sign-off configuration of that commit; the two configuration entries added after it (unread AHB-Lite inputs, partition scan inputs) were checked with `--only structure,crossings`. The hand-off's typical view needed the top's typical Liberty list, added to `flow/acl_engine/config.mk` after that commit; synthesis with it gave the same netlist. Partition figures come from run 15: `make bank-gds bank-abstract` at the pinned 8 threads with the stages of `8b2830f`, and its whole sign-off with `--record` (`runs/signoff.csv`). Bench, coverage and mutant figures come from the RTL, which last changed in `daa6b49`. `runs/index.rst` has the run table and records.
+Top figures come from run 14: the stages as committed in `964a451` (clock tree to GDS, on the global route of run 11) and the partition of run 09, with the sign-off configuration of that commit; the two configuration entries added after it (unread AHB-Lite inputs, partition scan inputs) were checked with `--only structure,crossings`. The hand-off's typical view needed the top's typical Liberty list, added to `flow/acl_engine/config.mk` after that commit; synthesis with it gave the same netlist. The global route's repair has gained margins since, so a clean build of the top gives other figures. Partition figures come from run 15: `make bank-gds bank-abstract` at the pinned 8 threads with the stages of `8b2830f`, and its whole sign-off with `--record` (`runs/signoff.csv`). Bench, coverage and mutant figures come from the RTL, which last changed in `daa6b49`. `runs/index.rst` has the run table and records.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
@@ -23,7 +23,7 @@ Top figures come from run 14: the stages as committed in `964a451` (clock tree t
 | Cells at synthesis | partition 48,000, top 24,000 (locked) | partition 13,832; top 17,124 with the partitions as macros | sign-off size, run 01 | met |
 | Partition utilization | 52% on the routed database | 53.1% | final stage report, run 15 | met within the floorplan's 3% tolerance |
 | Channels between partitions | at most 10 um | 9.978 um | top floorplan | met by construction |
-| SLVT share | at most 32% of instances | top 13.5% routed; partition 17.4% routed in run 09 | runs 09 and 14 | met |
+| SLVT share | at most 32% of instances | top 13.5%, partition 15.3%, routed | runs 14 and 15 | met |
 | Partition setup, extracted | 0 | -6.9 ps at SS on 2 port paths into `fill_first_q` | sign-off, run 15 | open |
 | Partition hold, extracted | 0 | +10.3 ps at FF | sign-off, run 15 | met |
 | Partition clocks | port skew 5% of the period, slew 60 ps at TT | port skew 22.3 ps (limit 44.4), slew 41.2 ps | sign-off, run 15 | met |
