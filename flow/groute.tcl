@@ -41,10 +41,8 @@ estimate_parasitics -placement
 # Repair slew and capacitance with 10% to spare. The partition of run 12 left one pin 0.4 ps over
 # its 320 ps slew limit once extracted.
 repair_design -slew_margin 10 -cap_margin 10
-if {![info exists setup_margin]} { set setup_margin 0 }
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-if {![info exists groute_hold_margin]} { set groute_hold_margin $hold_margin }
 repair_timing -hold -hold_margin $groute_hold_margin -max_buffer_percent $hold_buffer_percent
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 legalize

@@ -65,6 +65,10 @@ set max_wire_length 100
 set hold_margin 10
 set hold_buffer_percent 40
 
+# Margins of the repair at global route: none beyond the hold margin of the other repairs yet
+set setup_margin 0
+set groute_hold_margin $hold_margin
+
 # Clock tree: the insertion delay of each hardened partition's own tree at each corner, in ps, by
 # which its clock pin leads the top's registers. Each figure is the mean late rising arrival at the
 # partition's registers in its cts database, the mean on the register lines of its cts report.
