@@ -106,10 +106,10 @@ Second review
      - Passes
    * - 2
      - Sign-off's shift mode holds ``test_mode`` at 1, so OpenSTA passes no clock through the ICGs and the gated registers' shift paths go untimed. A hold violation on them would pass sign-off.
-     - Moderate
-     - A project script times ``shift`` with ``test_mode`` free on the final extracted netlists of both levels at SS and FF, and fails on any violation or any scan flop without a clock.
-     - Planned: the shift timing run, with the first full ``make signoff``
-     - Planned
+     - None, the case is wrong
+     - None needed. Sign-off carries the clock through an ICG whose test enable is held at 1 and times the registers behind it. Only the flow's own OpenSTA sessions lose that clock, which is why the flow leaves ``test_mode`` free (case 7 of the first review).
+     - Sign-off's ``shift`` timing at SS and FF on both levels: the hold and setup reports (build/signoff/NAME/timing/shift/CORNER/hold.rpt and setup.rpt) and the slack of every endpoint (sta.tsv in the same folder)
+     - Wrong. Partition, run 15: all 1,493 registers behind its seven clock gates (``wr_entry_q`` behind ``u_entry_gate``, the row buffer ``g_entry[e].slot_q`` behind ``g_entry[e].u_slot_gate``, and ``fill_first_q``, ``fill_last_q`` and ``fill_repeat_q`` behind ``u_fill_gate``) are setup and hold endpoints at SS and FF. The worst shift hold path at SS ends at one of them, ``g_entry[2].slot_q[3]`` (SI), +24.0 ps, with its capture clock through ``g_entry[2].u_slot_gate/u_icg/GCLK``. At FF ``g_entry[2].slot_q[96]`` (SI) has +12.5 ps. The worst shift setup path is ``wr_row[7]`` into ``fill_first_q[7]`` through ``u_fill_gate``, +9,104.3 ps at SS. Top, run 14: all 1,859 registers behind its 40 clock gate cells (one a copy made by timing repair) are endpoints too, and 99 of their hold endpoints fail at FF and 10 at SS. The worst is ``u_update/u_core/g_action[0].u_action/value[26]`` (SI), -49.4 ps at FF and -29.3 ps at SS, counted in sign-off's failing ``shift`` hold
    * - 3
      - A second commit to a pair whose commit was busy could hang the AHB bus or overwrite the staged data.
      - Serious

@@ -32,7 +32,7 @@ The flow finds the SRAMs by their master, never by instance name. It groups them
      - 51.76 um
      - derived
    * - Core width, 5 x 51.76 - 2 x 2.16, rounded up to the 0.054 um site
-     - 254.50 um
+     - 254.502 um
      - derived
 
 The outer SRAMs stand flush with the west and east core edges, and neighbouring groups stand back to back, with their pinless edges two halos apart. The SRAM tops are flush with the core's north edge, so that no short row is left above them. Each SRAM has a hard placement blockage over its outline and halo, and the rows under it and its halo are cut when taps are inserted. The 14 um channel keeps 9.68 um of rows between the halos.
@@ -40,7 +40,7 @@ The outer SRAMs stand flush with the west and east core edges, and neighbouring 
 Outline
 -------
 
-Utilization in this project is (standard cells + macros) / core area, and the partition targets 52%. The placement stage replaces every register by the scan flop ``SDFHx1``, so the floorplan counts each register at the area of its scan twin. Taps and the buffers of timing repair are not in the count, which is why the repaired database reads about two points above the target.
+Utilization in this project is (standard cells + macros) / core area, and the partition targets 52%. The placement stage replaces every register by the scan flop ``SDFHx1``, so the floorplan counts each register at the area of its scan twin. The clock tree, timing repair and hold buffers are added after the floorplan, so the standard cells are sized at 1.30 times their synthesized area (``cell_growth``). That is the growth of the first routed partition, from 2,677 um2 at synthesis to 3,491 um2 after global route. Taps are not counted.
 
 .. list-table::
    :header-rows: 1
@@ -50,16 +50,20 @@ Utilization in this project is (standard cells + macros) / core area, and the pa
      - Value at E = 5
    * - Synthesized standard cells, registers counted as ``SDFHx1`` (4,421 registers)
      - 2,676.9 um2
+   * - Standard cells after growth, 2,676.9 x 1.30
+     - 3,480.0 um2
    * - Ten SRAMs
      - 14,044.8 um2
-   * - Core area at 52%
-     - 32,157 um2
-   * - Core height, 32,157 / 254.50, to the nearest 2.16 um
-     - 125.28 um
+   * - Core area at 52%, (3,480.0 + 14,044.8) / 0.52
+     - 33,701 um2
+   * - Core height, 33,701 / 254.502 = 132.42 um, to the nearest 2.16 um
+     - 131.76 um (61 steps)
    * - Core, die (2.16 um margin on every side)
-     - 254.50 x 125.28 um, 258.82 x 129.60 um
+     - 254.502 x 131.760 um, 258.822 x 136.080 um
 
-The core height is a multiple of 2.16 um, the common step of the 0.27 um rows and the 0.048 um M4 tracks, so that the SRAMs' M4 pins stand on the track grid with their tops at the core edge. Because the height is rounded to the nearest step, the floorplan's utilization lies within half a step (about 1%) of the target.
+The core height is a multiple of 2.16 um, the common step of the 0.27 um rows and the 0.048 um M4 tracks, so that the SRAMs' M4 pins stand on the track grid with their tops at the core edge. Because the height is rounded to the nearest step, the floorplan's utilization lies within half a step (about 1%) of the target. The planned utilization of this core is 52.3% (3,480.0 + 14,044.8 over 33,533 um2), and the check reads 53.1% on the routed database of run 15.
+
+The outline is frozen with the RTL at these sizes, as the plan's RTL freeze table gives them, and sign-off's die area goal of at most 35,221 um2 is the area of this die. Because the script derives the height from the synthesized area, a later synthesis would move it. The floorplan check therefore holds the die and the core to the frozen sizes and fails when the flow derives any other (see "Checking the floorplan"). To change the outline, you must change the frozen sizes in scripts/check_floorplan.tcl and in the plan together.
 
 Ports and pin band
 ------------------
@@ -148,7 +152,7 @@ Partition ports are registered on both sides of the boundary, so each boundary p
      - 368.8 ps
      -
 
-Inside the partition an input passes one port buffer and the wire to its register, and an output passes a register's clock to output, its wire and one port buffer, so both shares leave a margin at the partition's height of 130 um. The minimum delays are 0. Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output drives 5 fF, in both modes. The constraints are in constraints/acl_bank_func.sdc, constraints/acl_bank_shift.sdc and the shared constraints/acl_bank_ports.sdc.
+Inside the partition an input passes one port buffer and the wire to its register, and an output passes a register's clock to output, its wire and one port buffer, so both shares leave a margin at the partition's height of 136 um. The minimum delays are 0. Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output drives 5 fF, in both modes. The constraints are in constraints/acl_bank_func.sdc, constraints/acl_bank_shift.sdc and the shared constraints/acl_bank_ports.sdc.
 
 Scan
 ----
@@ -180,8 +184,8 @@ The partitions stand in one row along the north edge, west to east ``u_bank0`` t
      - 1,186.49 um
    * - Spine height below the partition row
      - 64.8 um
-   * - Core, die
-     - 1,186.49 x 194.40 um, 1,190.81 x 198.72 um
+   * - Core (height 136.08 + 64.8 um), die
+     - 1,186.49 x 200.88 um, 1,190.81 x 205.20 um
 
 The channel is chosen so that the partition pitch is a whole number of M7 pitches. The top's M7 straps then cross every copy of the partition at the same places, and one set of sources serves the analysis of all four. The floorplan stops if that channel would exceed 10 um. The spine carries the buses of two partitions past a third at its widest cut, about 950 horizontal wires with the action SRAM legs. M4 and M6 give about 34 tracks a micron, so the wires need about 56 um at half use, and the spine is 64.8 um (30 steps of 2.16 um).
 
@@ -202,6 +206,8 @@ Checking the floorplan
 
    * - Check
      - Passes when
+   * - outline
+     - the die and the core measure exactly the frozen sizes under "Outline" (partition only)
    * - utilization
      - (standard cells + macros) / core is within 3 points of 52% (partition only)
    * - macros

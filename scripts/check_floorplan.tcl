@@ -21,6 +21,25 @@ proc verdict {name ok detail} {
   if {!$ok} { incr ::failures }
 }
 
+# Outline: die and core width and height in um, frozen with the RTL. The floorplan derives the
+# partition's height from the synthesized area, so a new synthesis would move it without this.
+set frozen_outlines {
+  acl_bank {die {258.822 136.080} core {254.502 131.760}}
+}
+if {[dict exists $frozen_outlines $level]} {
+  set frozen [dict get $frozen_outlines $level]
+  set actual [dict create die [list [$die dx] [$die dy]] core [list [$core dx] [$core dy]]]
+  foreach area {die core} {
+    lassign [dict get $frozen $area] frozen_width frozen_height
+    lassign [dict get $actual $area] width height
+    set ok [expr {$width == round($frozen_width * $dbu) && $height == round($frozen_height * $dbu)}]
+    verdict outline $ok [format "%s %.3f x %.3f um, frozen %.3f x %.3f um" $area \
+      [microns $width] [microns $height] $frozen_width $frozen_height]
+  }
+} else {
+  puts "check: note outline, none frozen at this level"
+}
+
 # Utilization: standard cells and macros over the core, where the level has a target
 set measured [utilization]
 if {[info exists utilization]} {
@@ -284,18 +303,23 @@ foreach net [$block getNets] {
     }
   }
 }
+
+# Count routed signal nets with a wire or via above the top layer
 set high_signal 0
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    if {[[$shape getTechLayer] getRoutingLevel] > $top_level} { incr high_signal; break }
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode in [list $odb::dbWireDecoder_ITERM $odb::dbWireDecoder_BTERM $odb::dbWireDecoder_RULE]} continue
+    if {[[$decoder getLayer] getRoutingLevel] > $top_level} { incr high_signal; break }
   }
 }
 set flow_level [[$tech findLayer $max_routing_layer] getRoutingLevel]
 verdict layers [expr {$flow_level <= $top_level && !$high_supply && !$high_signal}] \
-  "flow routes to $max_routing_layer (limit $top_layer), $high_supply supply and $high_signal signal shapes above the limits"
+  "flow routes to $max_routing_layer (limit $top_layer), $high_supply supply shapes and $high_signal signal nets above the limits"
 
 if {$failures} {
   puts "check: $failures checks failed"
