@@ -62,7 +62,8 @@
       "+test=ahb",
       "+test=reset_core",
       "+test=reset_ahb",
-      "+test=protocol"
+      "+test=protocol",
+      "+test=review"
     ],
     "timescale": "1ns/1ps"
   },

@@ -128,3 +128,111 @@ Second review
      - The address-phase capture takes its reset from the ``hresetn`` port directly, which is released synchronously to ``hclk`` and timed as an ``hclk`` input. A transfer captured while the synchronized reset is still active is held with ``ahb_hreadyout`` low until that reset ends, and is then executed.
      - ``test=reset_ahb``: a write and a read in the first ``hclk`` cycle after ``hresetn`` rises, each checked for its effect
      - Passes
+
+Third review
+------------
+
+The architecture changed after the second review: five entries a row, one action SRAM for each bank (46 macros in all) and a latency of 14 cycles. It was reviewed again by reading only the requirements and the changed specification (the Plan, Interface, Update protocol and Floorplan pages), with the pin positions of the action SRAM and the indirection table taken from the kit's views. The review hunted faults with failing cases, and each case below has its own testbench run or the report that answers it. The result column gives what the run showed on the frozen RTL, at E = 5 with latency 14.
+
+You run one case with ``make sim RUN=name`` and all of them with ``make sim-review``. Cases 1 and 9 watch the partition ports (``slot_wrote``, ``wr_commit``, ``key_valid``) through a checker that ``make sim`` binds into ``acl_bank``. Sign-off's bench must not reach inside the design, so it leaves that checker out. Its run list carries ``test=review``, which runs cases 3 to 8, 10 and 12 to 14 one after another in about 3 s. A run whose result is "Fails" stays in ``make sim``, which therefore reports it. Severity follows the earlier tables, with Low for a figure or a document that gives no wrong result in normal use.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 24 8 26 20 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or answer
+     - Test or run
+     - Result
+   * - 1
+     - The kept bank must be known before the slot answer can return, because the pending-action register is loaded at the row write and the pointer is written one edge later. An engine that keeps offering until ``slot_wrote`` returns lets the other named bank write as well.
+     - Moderate
+     - The engine keeps ``wr_commit`` high until the registered slot answer is back, four edges in all, so each named bank writes in every one of those edges in which it has no lookup. The bank that wrote first is kept and the pointer names it, so no result is wrong, but the unkept named row is written after the offer was taken. Open: either the Update protocol states that the unkept row may be written until the offer drops, or the RTL offers for one edge only. Either needs its own decision.
+     - ``test=offer_alternating_banks``: keys probe the two banks of pair A in alternate cycles during eight commits, each shifted by one cycle, then one commit without keys
+     - Fails. In all eight runs ``slot_wrote`` pulsed 4 times (twice on each bank, on alternate edges), against once expected. ``LAST_BANK_A`` always named the bank idle at the first offer edge (0 in four runs, 1 in four) and the new rule hit. Without keys both banks wrote 4 times from the same edge and ``LAST_BANK_A`` was 0
+   * - 2
+     - Rows that software holds after done are neither live nor free, so a bank can be full while the other still has live rows. A commit that names that other bank alone is then legal, and keys of its live rows hold the offer off for as long as they come.
+     - Moderate
+     - Open. The Update protocol must replace the rule with one that software can keep: name a bank alone only when it holds no live row, or free the old and the unkept rows before the next commit to the pair. It must also state that such an offer waits for a cycle in which the named bank has no lookup.
+     - ``test=offer_single_bank_held_rows``: 127 commits leave bank 1 with one held row, then a commit names bank 0 alone while keys of bucket 0 probe bank 0 in every cycle for 2,000 cycles
+     - Fails. ``OFFER_A`` read 1 at 11 of 11 reads during the stream, and ``LOAD`` and the ``ACTION0`` write got ERROR 11 times each. The rule took effect only after the stream ended
+   * - 3
+     - At E = 5 the pending-action register may be released only at the fifth action write. The pipeline model has one entry per row, so a release at the first write or a count that stops at four would pass it.
+     - Moderate
+     - Its test catches both faults on copies of the RTL with the release at the first write and with the count stopping at four. The pipeline model still holds one entry per row, so the Update protocol should say that the model does not check the release at E > 1. No mutant was added to the models.
+     - ``test=commit_release_fifth_write``: keys X0, X1 and KY0 to KY4 in turn around six commits of five rules, so that reads of the kept bank's action SRAM spread the five writes
+     - Passes. The commit was kept in bank 1 in four runs and in bank 0 in two. Every KY switched once to its new action and never back, no KY sampled after the OKAY returned the old result, and both action counters read 0
+   * - 4
+     - The action SRAM leg of 700 um and 670 ps fits the inner SRAM only. The outer SRAM's address leg is about 738 um, and the cycle also holds the read and write select, which leaves about 115 to 155 ps for OCV and wire error. The Interface does not say where action check bits are computed, which decides whether an encoder sits in the write leg.
+     - Moderate
+     - The check bits are computed in the update engine before its action write register, and the merge's write register drives ``wd_in`` with no logic. Injection flips a word when it is encoded, one write ahead of its SRAM write. The budget table in the Plan page is not yet recomputed for the outer SRAM. The routed address legs fail through a 265 um unrepeated detour over ``u_bank0``. In the top's timing study (run 13), fixed buffers at the foot of each action SRAM's pin channel cleared that group.
+     - Run ``legs_action_sram``: sign-off's ``func`` setup at SS on the routed top of run 14. ``test=inject_during_action_wait``: ``INJECT`` written right after the COMMIT's OKAY while bank 0's action writes wait behind keys that read ``u_act0``
+     - Run fails. ``u_act0`` ``addr_in`` -433.9 ps (8 of 11 endpoints fail), ``u_act1`` ``addr_in`` -371.4 ps (4 of 11) and ``we_in`` -120.6 ps. ``ce_in`` and ``wd_in`` of both pass (``wd_in`` +398.8 ps at worst), and ``u_act2`` and ``u_act3`` pass (+226.9 ps at worst). The edge 13 leg to ``p0_res_action`` and ``p1_res_action`` fails on all 64 endpoints, -183.8 ps at worst. The test passes: two of nine attempts kept the row in bank 0, every key returned its action, and ``ACTION_CORRECTED`` counted 3 of 5 keys in both
+   * - 5
+     - The Interface takes an ``ACTION`` write during a fill, while decision 2 of the Update protocol and the note in its message model refuse it.
+     - Low
+     - The RTL follows the Interface, because a fill never reads the staged actions. Open: decision 2 and the message model's note must be brought in line with the Interface.
+     - ``test=action_write_during_fill``: a repeat fill of row 5 on ``u_bank0`` and then on ``u_bank2``, with an ``ACTION0`` write and read during each
+     - Passes. Both writes got OKAY and ``ACTION0`` read 12345678 both times
+   * - 6
+     - No bring-up order is given. ``POINTER_INIT`` makes every bucket live on rows that nothing has written, and a fill of valid entries creates rules that no commit gave actions.
+     - Moderate
+     - Open. The Interface must give the bring-up order B0 (resets, the staged entry cleared and loaded into every slot, a fill of every row, ``POINTER_INIT`` of both tables, then ``LOOKUP_ENABLE``) and state that a fill writes no action words. The bench's runs start from an equivalent order.
+     - ``test=bring_up``: (a) ``POINTER_INIT`` over unwritten rows, (b) a match-all rule filled into every row of pair A, then ``POINTER_INIT``, (c) B0 and 1,000 random keys
+     - Passes. (a) has no specified result and is only observed: 64 keys gave 0 hits and 0 errors with the SRAMs starting at 0, and 64 errors with a random start (``+verilator+rand+reset+2``). A four-state run was not made. (b) All 64 keys hit an entry that no commit wrote, with action 00000000 from a zero start and with the error bit and ``DEFAULT_ACTION`` from a random start. (c) All 1,000 keys were clean misses with ``DEFAULT_ACTION`` and the seven counters read 0
+   * - 7
+     - The specification does not say that the row buffer and the staged actions keep their contents, so software that loads only its own rules commits the previous bucket's rules in the other slots.
+     - Low
+     - Open. The Interface must state the retention and that software writes all E slots, with valid 0 where a slot is unused and E read from ``ID``.
+     - ``test=row_buffer_stale_slot``: a match-all rule in slot 3 of bucket 8, then a commit of bucket 10 after loading slot 0 alone
+     - Passes. A key of bucket 10 that the new rule does not match hit the retained slot 3 with action D3
+   * - 8
+     - After ``POINTER_INIT`` live and free rows alternate in each bank, so any fill range longer than one row covers live rows.
+     - Low
+     - Open. The Interface should give the fill range that software may use. The workload's repeat fill of rows 128 to 255 covers rows that ``POINTER_INIT`` points buckets 128 to 255 at. Those rows hold only invalid entries and are rewritten with the same, so no result changes, but a workload check that fails on a live row in the range would fail the workload as it stands. That check was not added.
+     - ``test=fill_over_live_row``: a rule kept in row 3 of ``u_bank0``, then a fill of rows 1 to 5 with invalid entries
+     - Passes, and shows the hazard. The rule hit before the fill and missed after it
+   * - 9
+     - ``POINTER_INIT`` has no drain. A key that read the old pointer just before the last pointer write still reads that row and its action, and a commit accepted at the first edge after the initialization can already reuse the row.
+     - Moderate
+     - Open, and it needs an RTL decision. Either hold ``POINTER_INIT_BUSY`` and the commit refusal for 12 edges after the last pointer write, or refuse ``POINTER_INIT`` while ``LOOKUP_ENABLE`` is 1. The RTL writes the buckets in order from 0 to 255, one a cycle, which the Interface should state. The reference model, like the specification, takes a named row as unread from the COMMIT on, so the test judges K255 by the review's rule alone.
+     - ``test=pointer_init_drain``: R255 kept in ``u_bank0`` row 101, K255 every fourth cycle, ``POINTER_INIT`` of table 0, then a commit of a match-all rule (action 99) for bucket 9 into row 101, repeated in 48 runs over four key phases and twelve arrival offsets of the COMMIT
+     - Fails. 16 of 4,507 K255 results returned bucket 9's action 99. In 3 of them the lookup read row 101 after the commit had written it (seen at the partition ports), and the others hit R255 there but took their action from the pending-action register or from the action word that the commit had already rewritten. The COMMIT was accepted at its first attempt in 46 runs
+   * - 10
+     - Both pairs can hold a pending commit, and their tags use a bank bit local to the pair. A compare of each winner against both registers would serve pair A's action to a pair B winner.
+     - Low
+     - The RTL compares each winner with its own pair's register. Open: the Update protocol must say so.
+     - ``test=pending_tag_other_pair``: a pair B rule kept in ``u_bank2`` row 17, its key in every cycle while pair A commits into ``u_bank0`` row 17
+     - Passes. All 131 results around the commit were B7 and ``LAST_BANK_A`` read 0. On a copy of the merge that also compares a pair B winner with pair A's tag, 10 results returned A3
+   * - 11
+     - Size figures were not carried over to E = 5: the partition leg of 545 um, the partition outline and height, and the count of about 950 horizontal wires in the spine, which had one action SRAM at each end.
+     - Low
+     - The floorplan check holds the partition to its frozen die and core (258.822 x 136.080 um and 254.502 x 131.760 um). It failed on a copy 2.16 um taller and passes on run 15, and the Floorplan page now derives those sizes and a height of 136 um. The Plan page still gives 545 um for the partition leg, where the Floorplan page gives about 560 um. The partition legs miss on the routed top, as run 14's flat timing shows for the broadcast write registers (-273.8 ps into ``u_bank3``).
+     - Run ``floorplan_figures``: the floorplan check on the routed partition, and a count on the routed top of run 14 (its final DEF) of the signal nets whose horizontal wires cross a vertical cut in the spine
+     - Outline passes. The Plan page's 545 um is not updated. In the spine, at most 877 nets cross a cut under ``u_bank1`` or ``u_bank2`` outside the centre (at x = 500 um), and up to 1,453 cross a cut at x = 555 um, where the update core, the tables and the merge sit. The top's detailed route closed with 0 violations (run 14). The counting script is not kept in the repository
+   * - 12
+     - The drain at E = 5: a key that reads the old pointer at P reads its action at P + 10, and done comes at least 16 edges after P.
+     - None
+     - None needed.
+     - ``test=commit_reuse_at_done_e5``: a bucket of five rules moved under its own keys, then its old row committed again for another bucket as soon as ``STATUS`` shows done, in eight runs with shifted phases
+     - Passes. The second bucket took the old row in all eight runs, and none of 2,779 results returned its actions
+   * - 13
+     - A pointer write changes one half of a table row while the other half may be read at the same edge.
+     - None
+     - None needed. The RTL selects the half with bucket bit 0, which the Interface should state.
+     - ``test=pointer_neighbour_half``: keys of buckets 41 and 168 in alternate cycles while buckets 40 and 169 are committed
+     - Passes. All 1,096 results hit their own rule without error, and both pointer counters read 0
+   * - 14
+     - Entry slot 4 and the register map at E = 5.
+     - None
+     - None needed.
+     - ``test=e5_slot_map``: ``ID``, ``ACTION4``, the unmapped offsets 0x064 to 0x06C, ``LOAD`` of slots 5 to 7, a rule in slot 4 alone, a tie between slots 3 and 4, an uncorrectable slot 4 and a flipped action bit
+     - Passes. ``ID`` read AC1E0105, the unmapped offsets got ERROR and changed nothing, the refused loads left slots 0 to 4, slot 4 won alone and lost the tie to slot 3, the uncorrectable slot 4 counted 3 of 3 row reads and the flipped action bit was corrected on all 5 keys
+   * - 15
+     - Full capacity at E = 5: 2,560 live rules, with a free row in both banks for every commit.
+     - None
+     - None needed.
+     - ``test=capacity_full``: 512 commits after B0 with the preferred bank alternating, then one key for each rule. It takes about 8 s, so it is not in sign-off's run list, where ``test=capacity`` loads the same 2,560 rules
+     - Passes. Every commit had a free row in both banks, all 2,560 keys returned their own rule's action, and the seven counters read 0

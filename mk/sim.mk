@@ -2,7 +2,13 @@
 
 SIM_DIR := build/sim
 SIM_BINARY := $(SIM_DIR)/obj/Vacl_engine_tb
-SIM_RUNS := workload basic capacity update banks pending ecc ahb reset_core reset_ahb protocol
+SIM_RUNS := workload basic capacity update banks pending ecc ahb reset_core reset_ahb protocol review
+
+# cases of the review of the changed architecture, one run each
+SIM_REVIEW_RUNS := offer_alternating_banks offer_single_bank_held_rows commit_release_fifth_write \
+	inject_during_action_wait action_write_during_fill bring_up row_buffer_stale_slot fill_over_live_row \
+	pointer_init_drain pending_tag_other_pair commit_reuse_at_done_e5 pointer_neighbour_half e5_slot_map \
+	capacity_full
 SIM_PERIOD_NS := 0.8888
 
 # extra plusargs for every run, for example +verilator+rand+reset+2 +verilator+seed+7
@@ -45,36 +51,43 @@ SIM_BENCH := \
 	tb/acl_tb_pkg.sv \
 	tb/acl_engine_tb.sv
 
+# Partition port watch, bound into acl_bank for the review runs. Only this build has it,
+# because the sign-off bench must not reach inside the design.
+SIM_WATCH := tb/acl_partition_watch.sv
+
 # the clock gate's kit model, which holds the latch primitives it needs
 SIM_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
-SIM_FILES := $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH)
+SIM_FILES := $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH) $(SIM_WATCH)
 
 SIM_FLAGS := --binary --timing -j 4 --top-module acl_engine_tb --timescale 1ns/1ps \
 	-Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD -Wno-INITIALDLY -Wno-SIDEEFFECT
 
-.PHONY: sim sim-build
+.PHONY: sim sim-review sim-build
 
 # Run each test. A run passes when its last line, leaving out Verilator's closing report
 # and FIGURE lines, is BENCH PASS and no line says BENCH FAIL or %Error.
 sim: $(SIM_BINARY)
 	@failed=0; start=$$(date +%s.%N); \
-	for run in $(if $(RUN),$(RUN),$(SIM_RUNS)); do \
+	for run in $(if $(RUN),$(RUN),$(SIM_RUNS) $(SIM_REVIEW_RUNS)); do \
 		log=$(SIM_DIR)/$$run.log; \
 		run_start=$$(date +%s.%N); \
 		$(SIM_BINARY) +test=$$run $(SIM_PLUSARGS) +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1 || true; \
 		seconds=$$(awk "BEGIN { print $$(date +%s.%N) - $$run_start }"); \
 		last=$$(grep -v '^- \|^FIGURE ' $$log | tail -n 1 || true); \
 		if [ "$$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL\|%Error" $$log; then \
-			printf "%-12s pass  %6.2f s\n" $$run $$seconds; \
+			printf "%-28s pass  %6.2f s\n" $$run $$seconds; \
 		else \
-			printf "%-12s FAIL  %6.2f s  (%s)\n" $$run $$seconds $$log; \
+			printf "%-28s FAIL  %6.2f s  (%s)\n" $$run $$seconds $$log; \
 			{ grep -m 3 "BENCH FAIL\|%Error" $$log || true; } | sed 's/^/    /'; \
 			failed=$$((failed + 1)); \
 		fi; \
 	done; \
 	printf "total %.2f s, %d failed\n" $$(awk "BEGIN { print $$(date +%s.%N) - $$start }") $$failed; \
 	test $$failed -eq 0
+
+sim-review: $(SIM_BINARY)
+	@$(MAKE) --no-print-directory sim RUN="$(SIM_REVIEW_RUNS)"
 
 sim-build: $(SIM_BINARY)
 

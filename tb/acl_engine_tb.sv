@@ -58,6 +58,7 @@ module acl_engine_tb;
   // traffic orders
   localparam int ORDER_RANDOM = 0;
   localparam int ORDER_SEQUENTIAL = 1;
+  localparam int ORDER_PIPE = 2;
 
   acl_tb_bus bus ();
   logic scan_en;
@@ -175,6 +176,14 @@ module acl_engine_tb;
   // bench
 
   class acl_bench;
+    typedef struct {
+      key_t key;
+      longint sampled;
+      logic hit;
+      logic error;
+      logic [31:0] action;
+    } result_record_t;
+
     virtual acl_tb_bus bus;
     acl_model model;
     string test_name;
@@ -197,6 +206,11 @@ module acl_engine_tb;
     longint results_seen;
     longint first_key_cycle;
     longint first_result_cycle;
+
+    // results kept for a test, and results taken without the model
+    bit log_results;
+    bit observing;
+    result_record_t result_log[$];
 
     function void fail(string text);
       failures++;
@@ -236,11 +250,18 @@ module acl_engine_tb;
 
       // check both result ports
       if (checking) begin
-        if (!model.check_result(0, cycle, bus.p0_res_valid, bus.p0_res_hit, bus.p0_res_error, bus.p0_res_action)) begin
-          fail(model.message);
-        end
-        if (!model.check_result(1, cycle, bus.p1_res_valid, bus.p1_res_hit, bus.p1_res_error, bus.p1_res_action)) begin
-          fail(model.message);
+        log_result(0, bus.p0_res_valid, bus.p0_res_hit, bus.p0_res_error, bus.p0_res_action);
+        log_result(1, bus.p1_res_valid, bus.p1_res_hit, bus.p1_res_error, bus.p1_res_action);
+        if (observing) begin
+          observe_result(0, bus.p0_res_valid);
+          observe_result(1, bus.p1_res_valid);
+        end else begin
+          if (!model.check_result(0, cycle, bus.p0_res_valid, bus.p0_res_hit, bus.p0_res_error, bus.p0_res_action)) begin
+            fail(model.message);
+          end
+          if (!model.check_result(1, cycle, bus.p1_res_valid, bus.p1_res_hit, bus.p1_res_error, bus.p1_res_action)) begin
+            fail(model.message);
+          end
         end
         if (bus.p0_res_valid === 1'b1 || bus.p1_res_valid === 1'b1) begin
           results_seen = results_seen + (bus.p0_res_valid === 1'b1) + (bus.p1_res_valid === 1'b1);
@@ -287,10 +308,43 @@ module acl_engine_tb;
       model.key_input(cycle, valid0, key0, valid1, key1);
     endfunction
 
+    // keep the result of a key for the test's own checks
+    function void log_result(int pipe, logic valid, logic hit, logic error, logic [31:0] action);
+      result_record_t record;
+      if (!log_results || valid !== 1'b1 || !model.key_records[pipe].exists(cycle - LATENCY)) begin
+        return;
+      end
+      record.key = model.key_records[pipe][cycle - LATENCY].key;
+      record.sampled = cycle - LATENCY;
+      record.hit = hit;
+      record.error = error;
+      record.action = action;
+      result_log.push_back(record);
+    endfunction
+
+    // Take a result without the model, for state that the model cannot know. Only the
+    // presence of the result at the latency is checked.
+    function void observe_result(int pipe, logic valid);
+      longint k;
+      k = cycle - LATENCY;
+      if (model.key_records[pipe].exists(k)) begin
+        model.key_records[pipe].delete(k);
+        if (valid !== 1'b1) begin
+          fail($sformatf("pipe %0d no result for the key sampled at cycle %0d", pipe, k));
+        end
+      end else if (valid === 1'b1) begin
+        fail($sformatf("pipe %0d result with no key sampled %0d cycles before", pipe, LATENCY));
+      end
+    endfunction
+
     function key_t next_traffic_key();
       key_t key;
       if (probe_keys.size() != 0) begin
         return probe_keys.pop_front();
+      end
+      if (traffic_order == ORDER_PIPE) begin
+        // pipe 0 takes the even cycles
+        return traffic_keys[(cycle % 2) % traffic_keys.size()];
       end
       if (traffic_order == ORDER_SEQUENTIAL) begin
         key = traffic_keys[traffic_index % traffic_keys.size()];
@@ -940,8 +994,10 @@ module acl_engine_tb;
 
     // ----------------------------------------------------------------------
     // test=capacity: 512E live rules, each looked up, and no slot for one more
+    // test=capacity_full: the same after bring-up B0, with the preferred bank alternating
+    // and every counter at 0 at the end
 
-    task test_capacity();
+    task test_capacity(bit full = 1'b0);
       key_t base;
       key_t key;
       key_t keys[2][256][$];
@@ -954,8 +1010,14 @@ module acl_engine_tb;
       int bucket;
       int table_index;
       logic [31:0] low;
+      int free0[$];
+      int free1[$];
 
-      init_engine();
+      if (full) begin
+        bring_up();
+      end else begin
+        init_engine();
+      end
       base = random_key();
 
       note("place keys so that every bucket of both tables gets E rules");
@@ -989,7 +1051,15 @@ module acl_engine_tb;
           for (int e = 0; e < ENTRIES; e++) begin
             rules[e] = exact_rule(keys[pair][b][e], 100, {4'hC, 3'(pair), 8'(b), 3'(e), 14'($urandom())});
           end
-          write_bucket(pair, b, rules);
+          if (full) begin
+            model.free_rows(2 * pair, 0, 255, free0);
+            model.free_rows(2 * pair + 1, 0, 255, free1);
+            if (free0.size() == 0 || free1.size() == 0) begin
+              fail($sformatf("pair %0d bucket %0d: %0d and %0d free rows in the two banks", pair, b, free0.size(),
+                             free1.size()));
+            end
+          end
+          write_bucket(pair, b, rules, full ? b % 2 : -1);
           if (b % 64 == 63) begin
             note($sformatf("pair %0d: %0d buckets committed", pair, b + 1));
           end
@@ -1028,6 +1098,11 @@ module acl_engine_tb;
         fail("a further rule still has a free slot");
       end
       write_expect(ADDR_COMMAND, command_word(OP_LOAD, 0, ENTRIES), 1'b1, "LOAD slot E");
+      if (full) begin
+        for (int c = 0; c < COUNTERS; c++) begin
+          expect_counter(c, 0, "counter after the capacity run");
+        end
+      end
     endtask
 
     // valid entries in the row that a bucket points to
@@ -3010,6 +3085,1159 @@ module acl_engine_tb;
     endtask
 
     // ----------------------------------------------------------------------
+    // review of the changed architecture: helpers
+
+    // Bring-up order B0: resets, the staged entry cleared and loaded into every slot,
+    // invalid entries filled into every row, then the pointers, then lookups.
+    task bring_up();
+      core_reset(4);
+      wait_cycles(10);
+      ahb_reset_pulse(3);
+      for (int w = 0; w < 4; w++) begin
+        write_register(ADDR_VALUE + 4 * w, 32'h0);
+      end
+      for (int w = 0; w < 4; w++) begin
+        write_register(ADDR_MASK + 4 * w, 32'h0);
+      end
+      write_register(ADDR_PRIORITY, 32'h0);
+      for (int pair = 0; pair < 2; pair++) begin
+        for (int e = 0; e < ENTRIES; e++) begin
+          write_expect(ADDR_COMMAND, command_word(OP_LOAD, pair, e), 1'b0, "LOAD");
+        end
+      end
+      write_register(ADDR_FILL_RANGE, 32'h00FF_0000);
+      write_expect(ADDR_COMMAND, command_word(OP_FILL, 0, 0, 4'hF), 1'b0, "FILL");
+      wait_status(32'hF00, 32'h0, 400, "fill of every row");
+      write_expect(ADDR_COMMAND, command_word(OP_POINTER_INIT, 0), 1'b0, "POINTER_INIT 0");
+      write_expect(ADDR_COMMAND, command_word(OP_POINTER_INIT, 1), 1'b0, "POINTER_INIT 1");
+      wait_status(32'h3000, 32'h0, 100, "pointer initialization");
+      write_register(ADDR_CONTROL, 32'h1);
+    endtask
+
+    // COMMIT_ROWS from a row in each bank (-1 leaves the bank out) and the preferred bank
+    function logic [31:0] rows_word(int row0, int row1, int preferred);
+      logic [31:0] word;
+      word = '0;
+      if (row0 >= 0) begin
+        word[7:0] = 8'(row0);
+        word[8] = 1'b1;
+      end
+      if (row1 >= 0) begin
+        word[23:16] = 8'(row1);
+        word[24] = 1'b1;
+      end
+      word[31] = preferred[0];
+      return word;
+    endfunction
+
+    function void single_rule_row(ref rule_t rules[ENTRIES], input int slot, input key_t key, input int priority_value,
+                                  input logic [31:0] action);
+      empty_row(rules);
+      rules[slot] = exact_rule(key, priority_value, action);
+    endfunction
+
+    task commit_rules(int pair, int bucket, rule_t rules[ENTRIES], logic [31:0] rows);
+      load_row(pair, rules);
+      stage_actions(rules);
+      write_register(ADDR_COMMIT_ROWS, rows);
+      write_expect(ADDR_COMMAND, command_word(OP_COMMIT, pair, 0, 0, bucket), 1'b0, "COMMIT");
+      wait_commit_done(pair, 400);
+    endtask
+
+    // one write with the cycles of its transfer
+    task write_timed(int address, logic [31:0] data, output bit error, output longint t_from, output longint t_to);
+      ahb_op_t ops[$];
+      ahb_result_t results[$];
+      ops = {ahb_single(address, 1'b1, data)};
+      ahb_execute(ops, results, AHB_GAP);
+      error = results[0].error;
+      t_from = results[0].t_from;
+      t_to = results[0].t_to;
+    endtask
+
+    // a read that the model does not judge, for a figure that it does not predict
+    task read_unchecked(int address, output logic [31:0] data);
+      ahb_op_t ops[$];
+      ahb_result_t results[$];
+      ops = {ahb_single(address, 1'b0, '0)};
+      ahb_execute(ops, results, AHB_GAP, 1'b0);
+      data = results[0].rdata;
+      if (results[0].error) begin
+        fail($sformatf("read %03h got ERROR", address));
+      end
+    endtask
+
+    task last_bank_of(int pair, output int bank);
+      logic [31:0] status;
+      read_status(status);
+      bank = status[16 + pair];
+    endtask
+
+    // probe one key and compare its result
+    task expect_lookup(key_t key, bit hit, bit error, logic [31:0] action, string what);
+      int first;
+      bit was_logging;
+      was_logging = log_results;
+      log_results = 1'b1;
+      first = result_log.size();
+      probe({key});
+      log_results = was_logging;
+      for (int i = first; i < result_log.size(); i++) begin
+        if (result_log[i].key == key) begin
+          if (result_log[i].hit !== hit || result_log[i].error !== error || result_log[i].action !== action) begin
+            fail($sformatf("%s: got hit %0d error %0d action %08h, expected hit %0d error %0d action %08h", what,
+                           result_log[i].hit, result_log[i].error, result_log[i].action, hit, error, action));
+          end
+          return;
+        end
+      end
+      fail($sformatf("%s: no result", what));
+    endtask
+
+    // keys of one table-0 bucket
+    function void bucket_keys(int bucket, int count, ref key_t keys[$]);
+      keys = {};
+      for (int i = 0; i < count; i++) begin
+        keys.push_back(find_key(bucket, -1, random_key(), '1));
+      end
+    endfunction
+
+    // partition ports
+
+    function bit watch_built(string what);
+      if (watch_count != 4) begin
+        fail($sformatf("%s watches partition ports, but %0d of 4 partitions carry the watch (build with make sim)",
+                       what, watch_count));
+        return 1'b0;
+      end
+      return 1'b1;
+    endfunction
+
+    task watch_start();
+      port_samples = {};
+      watch_on = 1'b1;
+    endtask
+
+    task watch_stop();
+      watch_on = 1'b0;
+    endtask
+
+    function bit port_sampled(int bank, int kind, longint clock_edge);
+      foreach (port_samples[i]) begin
+        if (port_samples[i].bank == bank && port_samples[i].kind == kind && port_samples[i].clock_edge == clock_edge) begin
+          return 1'b1;
+        end
+      end
+      return 1'b0;
+    endfunction
+
+    // first edge at which the partitions of a pair sample an offer, -1 for none
+    function longint first_offer(int pair);
+      longint first;
+      first = -1;
+      foreach (port_samples[i]) begin
+        if (port_samples[i].kind == PORT_OFFER && port_samples[i].bank / 2 == pair &&
+            (first < 0 || port_samples[i].clock_edge < first)) begin
+          first = port_samples[i].clock_edge;
+        end
+      end
+      return first;
+    endfunction
+
+    // Row writes of a partition: slot_wrote sampled high at edge t reports the write at t - 1
+    // of the offer sampled at t - 2.
+    function void row_writes(int bank, ref longint edges[$], ref int rows[$]);
+      edges = {};
+      rows = {};
+      foreach (port_samples[i]) begin
+        if (port_samples[i].bank == bank && port_samples[i].kind == PORT_WROTE) begin
+          edges.push_back(port_samples[i].clock_edge - 1);
+          rows.push_back(-1);
+          foreach (port_samples[j]) begin
+            if (port_samples[j].bank == bank && port_samples[j].kind == PORT_OFFER &&
+                port_samples[j].clock_edge == port_samples[i].clock_edge - 2) begin
+              rows[rows.size() - 1] = port_samples[j].row;
+            end
+          end
+        end
+      end
+    endfunction
+
+    // Judge the results of one key across a commit: each is the old or the new result, the
+    // key switches once and never back, and every key sampled after new_after is new.
+    function void judge_switch(key_t key, bit old_hit, logic [31:0] old_action, logic [31:0] new_action,
+                               longint new_after, string what, output longint switched_at);
+      bit switched;
+      bit is_new;
+      bit is_old;
+      int count;
+      switched = 1'b0;
+      switched_at = -1;
+      count = 0;
+      foreach (result_log[i]) begin
+        if (result_log[i].key != key) begin
+          continue;
+        end
+        count++;
+        is_new = result_log[i].hit === 1'b1 && result_log[i].error === 1'b0 && result_log[i].action === new_action;
+        is_old = result_log[i].hit === old_hit && result_log[i].error === 1'b0 && result_log[i].action === old_action;
+        if (!is_new && !is_old) begin
+          fail($sformatf("%s: key sampled at cycle %0d got hit %0d error %0d action %08h, neither the old action %08h nor the new %08h",
+                         what, result_log[i].sampled, result_log[i].hit, result_log[i].error, result_log[i].action,
+                         old_action, new_action));
+        end else if (is_new && !switched) begin
+          switched = 1'b1;
+          switched_at = result_log[i].sampled;
+        end else if (!is_new && switched) begin
+          fail($sformatf("%s: key sampled at cycle %0d went back to the old result after the new one at cycle %0d", what,
+                         result_log[i].sampled, switched_at));
+        end
+        if (!is_new && result_log[i].sampled > new_after) begin
+          fail($sformatf("%s: key sampled at cycle %0d, after the COMMIT's OKAY at cycle %0d, got the old result", what,
+                         result_log[i].sampled, new_after));
+        end
+      end
+      if (count == 0) begin
+        fail($sformatf("%s: no result", what));
+      end
+    endfunction
+
+    // ----------------------------------------------------------------------
+    // test=offer_alternating_banks: one bank probed at every edge, alternating
+
+    task test_offer_alternating_banks();
+      key_t x0;
+      key_t x1;
+      key_t ky;
+      rule_t rules[ENTRIES];
+      longint edges0[$];
+      longint edges1[$];
+      longint idle_edges[$];
+      int rows[$];
+      longint offer_edge;
+      bit kept_seen[2];
+      int idle_bank;
+      int bucket;
+      int kept;
+      int writes;
+
+      if (!watch_built("offer_alternating_banks")) begin
+        return;
+      end
+      bring_up();
+      x0 = find_key(60, -1, random_key(), '1);
+      x1 = find_key(61, -1, random_key(), '1);
+      kept_seen = '{1'b0, 1'b0};
+
+      for (int run = 0; run < 8; run++) begin
+        bucket = 40 + 2 * run;
+        ky = find_key(bucket, -1, random_key(), '1);
+        single_rule_row(rules, 0, ky, 5, 32'h0000_B000 + run);
+        load_row(0, rules);
+        stage_actions(rules);
+        write_register(ADDR_COMMIT_ROWS, rows_word(41 + 4 * run, 42 + 4 * run, 0));
+
+        // X0 on pipe 0 in even cycles, X1 on pipe 1 in odd cycles
+        start_traffic({x0, x1}, ORDER_PIPE);
+        wait_cycles(100 + run);
+        watch_start();
+        write_expect(ADDR_COMMAND, command_word(OP_COMMIT, 0, 0, 0, bucket), 1'b0, "COMMIT");
+        wait_commit_done(0);
+        wait_cycles(100);
+        watch_stop();
+        drain();
+
+        // judge the slot answers
+        offer_edge = first_offer(0);
+        idle_bank = -1;
+        for (int b = 0; b < 2; b++) begin
+          if (offer_edge >= 0 && !port_sampled(b, PORT_LOOKUP, offer_edge)) begin
+            idle_bank = b;
+          end
+        end
+        row_writes(0, edges0, rows);
+        row_writes(1, edges1, rows);
+        idle_edges = idle_bank == 1 ? edges1 : edges0;
+        last_bank_of(0, kept);
+        kept_seen[kept] = 1'b1;
+        writes = edges0.size() + edges1.size();
+        note($sformatf("run %0d: offer sampled from edge %0d with u_bank%0d idle; u_bank0 wrote %0d times, u_bank1 %0d times, first at edges %0d and %0d; LAST_BANK_A %0d",
+                       run, offer_edge, idle_bank, edges0.size(), edges1.size(), edges0.size() != 0 ? edges0[0] : -1,
+                       edges1.size() != 0 ? edges1[0] : -1, kept));
+        if (writes != 1) begin
+          fail($sformatf("run %0d: slot_wrote of u_bank0 and u_bank1 pulsed %0d times in all, expected once", run, writes));
+        end
+        if (idle_bank < 0 || kept != idle_bank) begin
+          fail($sformatf("run %0d: LAST_BANK_A %0d, but u_bank%0d was the idle bank at the first offer edge", run, kept,
+                         idle_bank));
+        end else if (idle_edges.size() == 0 || idle_edges[0] != offer_edge + 1) begin
+          fail($sformatf("run %0d: u_bank%0d did not write at edge %0d, the edge after the first offer", run, idle_bank,
+                         offer_edge + 1));
+        end
+        expect_lookup(ky, 1'b1, 1'b0, 32'h0000_B000 + run, $sformatf("run %0d: KY after the commit", run));
+      end
+      if (!kept_seen[0] || !kept_seen[1]) begin
+        fail($sformatf("LAST_BANK_A took only the value %0d over the eight runs", kept_seen[1]));
+      end
+
+      note("no keys at the offer: both banks write at the same edge");
+      ky = find_key(56, -1, random_key(), '1);
+      single_rule_row(rules, 0, ky, 5, 32'h0000_B0FF);
+      load_row(0, rules);
+      stage_actions(rules);
+      write_register(ADDR_COMMIT_ROWS, rows_word(73, 74, 0));
+      watch_start();
+      write_expect(ADDR_COMMAND, command_word(OP_COMMIT, 0, 0, 0, 56), 1'b0, "COMMIT");
+      wait_commit_done(0);
+      watch_stop();
+      row_writes(0, edges0, rows);
+      row_writes(1, edges1, rows);
+      last_bank_of(0, kept);
+      note($sformatf("without keys: u_bank0 wrote %0d times, u_bank1 %0d times, first at edges %0d and %0d; LAST_BANK_A %0d",
+                     edges0.size(), edges1.size(), edges0.size() != 0 ? edges0[0] : -1,
+                     edges1.size() != 0 ? edges1[0] : -1, kept));
+      if (edges0.size() == 0 || edges1.size() == 0 || edges0[0] != edges1[0] || kept != 0) begin
+        fail("without keys both banks must first write at the same edge, and LAST_BANK_A must be 0");
+      end
+      expect_lookup(ky, 1'b1, 1'b0, 32'h0000_B0FF, "KY after the commit without keys");
+    endtask
+
+    // ----------------------------------------------------------------------
+    // test=offer_single_bank_held_rows: the only named bank probed in every cycle
+
+    task test_offer_single_bank_held_rows();
+      key_t k0;
+      key_t k3;
+      rule_t rules[ENTRIES];
+      logic [31:0] status;
+      bit error;
+      longint stream_end;
+      longint t_from;
+      longint t_to;
+      int reads;
+      int offers;
+      int load_refusals;
+      int action_refusals;
+      int free[$];
+
+      bring_up();
+      note("commit each even bucket from 2 to 254 into bank 1, without keys");
+      for (int b = 2; b <= 254; b += 2) begin
+        commit(0, b, rows_word(b + 1, b, 1));
+        wait_commit_done(0);
+        if (b % 64 == 62) begin
+          note($sformatf("%0d buckets committed", b / 2));
+        end
+      end
+      commit(0, 1, 32'h8100_0103);
+      wait_commit_done(0);
+      model.free_rows(1, 0, 255, free);
+      note($sformatf("bank 1 of pair A has %0d rows that no pointer names, row %0d, which software holds", free.size(),
+                     free.size() != 0 ? free[0] : -1));
+      if (free.size() != 1 || free[0] != 1) begin
+        fail("bank 1 of pair A should have row 1 as its only row outside the pointers");
+      end
+
+      k0 = find_key(0, -1, random_key(), '1);
+      k3 = find_key(3, -1, random_key(), '1);
+      single_rule_row(rules, 0, k3, 3, 32'h0000_3333);
+      load_row(0, rules);
+      stage_actions(rules);
+
+      note("keys of bucket 0 in every cycle for 2,000 cycles, and a commit that names bank 0 alone");
+      start_traffic({k0}, ORDER_RANDOM);
+      stream_end = cycle + 2000;
+      wait_cycles(100);
+      write_register(ADDR_COMMIT_ROWS, 32'h0000_0105);
+      write_timed(ADDR_COMMAND, 32'h0003_0002, error, t_from, t_to);
+      if (error) begin
+        fail("COMMIT naming bank 0 alone got ERROR");
+      end
+      reads = 0;
+      offers = 0;
+      load_refusals = 0;
+      action_refusals = 0;
+      while (cycle + 160 < stream_end) begin
+        wait_cycles(100);
+        read_status(status);
+        reads++;
+        offers += status[2];
+        ahb_write(ADDR_COMMAND, command_word(OP_LOAD, 0, 0), error);
+        load_refusals += error;
+        ahb_write(ADDR_ACTION, 32'h1, error);
+        action_refusals += error;
+      end
+      while (cycle < stream_end) begin
+        @(negedge bus.clk);
+      end
+      drain();
+      note($sformatf("during the stream OFFER_A read 1 at %0d of %0d reads, LOAD got ERROR %0d times and ACTION0 %0d times",
+                     offers, reads, load_refusals, action_refusals));
+      if (offers != 0) begin
+        fail($sformatf("OFFER_A read 1 at %0d of %0d reads: the offer was not taken at its first edge", offers, reads));
+      end
+      if (load_refusals != 0 || action_refusals != 0) begin
+        fail($sformatf("LOAD refused %0d times and ACTION0 %0d times while the offer waited", load_refusals,
+                       action_refusals));
+      end
+      wait_commit_done(0);
+      expect_lookup(k3, 1'b1, 1'b0, 32'h0000_3333, "K3 after the stream");
+    endtask
+
+    // ----------------------------------------------------------------------
+    // test=commit_release_fifth_write: action writes spread by reads of the kept bank's SRAM
+
+    task test_commit_release_fifth_write();
+      key_t x0;
+      key_t x1;
+      key_t ky[$];
+      key_t pool[$];
+      rule_t rules[ENTRIES];
+      bit old_hit[ENTRIES];
+      logic [31:0] old_action[ENTRIES];
+      logic [31:0] new_action;
+      longint switched_at[ENTRIES];
+      longint t_from;
+      longint t_to;
+      bit error;
+      int kept;
+
+      bring_up();
+      x0 = find_key(60, -1, random_key(), '1);
+      x1 = find_key(61, -1, random_key(), '1);
+      single_rule_row(rules, 0, x0, 2, 32'h0000_00A0);
+      commit_rules(0, 60, rules, rows_word(1, 2, 0));
+      single_rule_row(rules, 0, x1, 2, 32'h0000_00A1);
+      commit_rules(0, 61, rules, rows_word(3, 4, 1));
+      bucket_keys(40, ENTRIES, ky);
+      for (int e = 0; e < ENTRIES; e++) begin
+        old_hit[e] = 1'b0;
+        old_action[e] = 32'h0;
+        pool.push_back(x0);
+        pool.push_back(x1);
+        pool.push_back(ky[e]);
+      end
+
+      for (int run = 0; run < 6; run++) begin
+        for (int e = 0; e < ENTRIES; e++) begin
+          rules[e] = exact_rule(ky[e], 20 + e, 32'h0000_C000 + (run << 8) + e);
+        end
+        load_row(0, rules);
+        stage_actions(rules);
+        write_register(ADDR_COMMIT_ROWS, run == 0 ? 32'h012A_0129 : free_commit_rows(0, 0));
+
+        // X0, X1 and a KY in turn, one key every cycle
+        result_log = {};
+        log_results = 1'b1;
+        start_traffic(pool, ORDER_SEQUENTIAL);
+        wait_cycles(60 + run);
+        write_timed(ADDR_COMMAND, command_word(OP_COMMIT, 0, 0, 0, 40), error, t_from, t_to);
+        if (error) begin
+          fail("COMMIT of bucket 40 got ERROR");
+        end
+        wait_cycles(60);
+        drain();
+        log_results = 1'b0;
+        wait_commit_done(0);
+        last_bank_of(0, kept);
+
+        for (int e = 0; e < ENTRIES; e++) begin
+          new_action = 32'h0000_C000 + (run << 8) + e;
+          judge_switch(ky[e], old_hit[e], old_action[e], new_action, t_to, $sformatf("run %0d KY%0d", run, e),
+                       switched_at[e]);
+          old_hit[e] = 1'b1;
+          old_action[e] = new_action;
+        end
+        note($sformatf("run %0d: kept in bank %0d, COMMIT transfer from cycle %0d to %0d, KY0 to KY4 new from cycles %0d %0d %0d %0d %0d",
+                       run, kept, t_from, t_to, switched_at[0], switched_at[1], switched_at[2], switched_at[3],
+                       switched_at[4]));
+      end
+      expect_counter(ACTION_CORRECTED, 0, "action errors corrected");
+      expect_counter(ACTION_UNCORRECTABLE, 0, "action errors uncorrectable");
+    endtask
+
+    // ----------------------------------------------------------------------
+    // test=inject_during_action_wait: INJECT written while the action writes wait
+
+    task test_inject_during_action_wait();
+      key_t x0;
+      key_t x1;
+      key_t keys[$];
+      key_t pool[$];
+      rule_t rules[ENTRIES];
+      logic [31:0] corrected;
+      longint t_from;
+      longint t_to;
+      bit error;
+      int kept;
+      int found;
+
+      bring_up();
+      x0 = find_key(60, -1, random_key(), '1);
+      x1 = find_key(61, -1, random_key(), '1);
+      single_rule_row(rules, 0, x0, 2, 32'h0000_00A0);
+      commit_rules(0, 60, rules, rows_word(1, 2, 0));
+      bucket_keys(40, ENTRIES, keys);
+      for (int i = 0; i < 15; i++) begin
+        pool.push_back(x0);
+      end
+      pool.push_back(x1);
+
+      // Bank 0 takes the offer only when its first edge meets X1, so try until two runs do.
+      found = 0;
+      for (int attempt = 0; attempt < 64 && found < 2; attempt++) begin
+        for (int e = 0; e < ENTRIES; e++) begin
+          rules[e] = exact_rule(keys[e], 10 + e, 32'h0C40_0000 + (attempt << 8) + e);
+        end
+        load_row(0, rules);
+        stage_actions(rules);
+        write_register(ADDR_COMMIT_ROWS, free_commit_rows(0, 1));
+        start_traffic(pool, ORDER_SEQUENTIAL);
+        wait_cycles(20 + attempt % 16);
+        write_timed(ADDR_COMMAND, command_word(OP_COMMIT, 0, 0, 0, 40), error, t_from, t_to);
+        if (error) begin
+          fail("COMMIT of bucket 40 got ERROR");
+        end
+        write_register(ADDR_INJECT, 32'h0100_0003);
+        wait_commit_done(0, 400);
+        write_register(ADDR_INJECT, 32'h0);
+        drain();
+        last_bank_of(0, kept);
+        if (kept != 0) begin
+          continue;
+        end
+
+        found++;
+        clear_counters();
+        for (int e = 0; e < ENTRIES; e++) begin
+          expect_lookup(keys[e], 1'b1, 1'b0, rules[e].action, $sformatf("attempt %0d key of slot %0d", attempt, e));
+        end
+        read_unchecked(ADDR_COUNTERS + 4 * ACTION_CORRECTED, corrected);
+        note($sformatf("attempt %0d: bank 0 kept the row, ACTION_CORRECTED counts %0d of %0d keys", attempt,
+                       corrected, ENTRIES));
+        if (corrected == 0) begin
+          fail($sformatf("attempt %0d: INJECT written while the action writes waited flipped no action", attempt));
+        end
+        clear_counters();
+      end
+      if (found == 0) begin
+        fail("no attempt had its offer taken by bank 0, so the case was not reached");
+      end
+    endtask
+
+    // ----------------------------------------------------------------------
+    // test=action_write_during_fill: staged-action writes while a fill runs
+
+    task test_action_write_during_fill();
+      logic [31:0] value;
+      int partitions[$];
+
+      bring_up();
+      partitions = {0, 2};
+      foreach (partitions[i]) begin
+        note($sformatf("repeat fill of row 5 on u_bank%0d", partitions[i]));
+        write_register(ADDR_ACTION, 32'h0);
+        write_register(ADDR_FILL_RANGE, 32'h0005_0005);
+        write_expect(ADDR_COMMAND, command_word(OP_FILL, 0, 0, 1 << partitions[i], 0, 1'b1), 1'b0, "repeat FILL");
+        expect_status_bits(32'h100 << partitions[i], 32'h100 << partitions[i], "repeat fill runs");
+        write_expect(ADDR_ACTION, 32'h1234_5678, 1'b0, "ACTION0 write during a fill");
+        read_register(ADDR_ACTION, value);
+        if (value != 32'h1234_5678) begin
+          fail($sformatf("ACTION0 reads %08h after a write during a fill on u_bank%0d", value, partitions[i]));
+        end
+        write_expect(ADDR_COMMAND, command_word(OP_STOP, 0, 0, 1 << partitions[i]), 1'b0, "STOP");
+        wait_status(32'hF00, 32'h0, 20, "fill stop");
+      end
+    endtask
+
+    // ----------------------------------------------------------------------
+    // test=bring_up: pointers over unwritten rows, filled rows without actions, and B0
+
+    task test_bring_up();
+      key_t keys[$];
+      rule_t all;
+      int hits;
+      int errors;
+      int bad;
+      logic [31:0] actions[$];
+
+      note("(a) pointers initialized over rows that nothing wrote");
+      write_expect(ADDR_COMMAND, command_word(OP_POINTER_INIT, 0), 1'b0, "POINTER_INIT 0");
+      write_expect(ADDR_COMMAND, command_word(OP_POINTER_INIT, 1), 1'b0, "POINTER_INIT 1");
+      wait_status(32'h3000, 32'h0, 100, "pointer initialization");
+      write_register(ADDR_CONTROL, 32'h1);
+      for (int i = 0; i < 64; i++) begin
+        keys.push_back(random_key());
+      end
+      result_log = {};
+      log_results = 1'b1;
+      observing = 1'b1;
+      probe(keys);
+      observing = 1'b0;
+      hits = 0;
+      errors = 0;
+      foreach (result_log[i]) begin
+        hits += result_log[i].hit === 1'b1;
+        errors += result_log[i].error === 1'b1;
+      end
+      note($sformatf("(a) %0d results for %0d keys: %0d hits, %0d with the error bit (no result is specified)",
+                     result_log.size(), keys.size(), hits, errors));
+
+      note("(b) a match-all rule filled into every row of pair A, then pointers");
+      all = masked_rule('0, '1, 1, 32'h0);
+      for (int e = 0; e < ENTRIES; e++) begin
+        load_entry(0, e, all);
+      end
+      fill(4'b0011, 0, 255, 1'b0, 1'b1);
+      write_expect(ADDR_COMMAND, command_word(OP_POINTER_INIT, 0), 1'b0, "POINTER_INIT 0");
+      wait_status(32'h3000, 32'h0, 100, "pointer initialization");
+      result_log = {};
+      observing = 1'b1;
+      probe(keys);
+      observing = 1'b0;
+      log_results = 1'b0;
+      hits = 0;
+      errors = 0;
+      foreach (result_log[i]) begin
+        hits += result_log[i].hit === 1'b1;
+        errors += result_log[i].error === 1'b1;
+        if (actions.size() == 0 || actions[actions.size() - 1] != result_log[i].action) begin
+          actions.push_back(result_log[i].action);
+        end
+      end
+      note($sformatf("(b) %0d results: %0d hits, %0d with the error bit, %0d changes of action, the first %08h",
+                     result_log.size(), hits, errors, actions.size(), actions.size() != 0 ? actions[0] : 32'h0));
+      if (result_log.size() != keys.size() || hits != keys.size()) begin
+        fail($sformatf("(b) %0d of %0d keys hit; every key should hit a rule that no commit gave an action", hits,
+                       keys.size()));
+      end
+
+      note("(c) bring-up B0, then 1,000 random keys");
+      bring_up();
+      write_register(ADDR_DEFAULT_ACTION, 32'hDEF0_0006);
+      keys = {};
+      for (int i = 0; i < 1000; i++) begin
+        keys.push_back(random_key());
+      end
+      result_log = {};
+      log_results = 1'b1;
+      probe(keys);
+      log_results = 1'b0;
+      bad = 0;
+      foreach (result_log[i]) begin
+        if ($isunknown({result_log[i].hit, result_log[i].error, result_log[i].action}) || result_log[i].hit !== 1'b0 ||
+            result_log[i].error !== 1'b0 || result_log[i].action !== 32'hDEF0_0006) begin
+          bad++;
+          if (bad <= 3) begin
+            fail($sformatf("(c) key sampled at cycle %0d got hit %0d error %0d action %08h", result_log[i].sampled,
+                           result_log[i].hit, result_log[i].error, result_log[i].action));
+          end
+        end
+      end
+      note($sformatf("(c) %0d results, %0d not a clean miss with DEFAULT_ACTION", result_log.size(), bad));
+      if (result_log.size() != keys.size()) begin
+        fail($sformatf("(c) %0d results for %0d keys", result_log.size(), keys.size()));
+      end
+      for (int c = 0; c < COUNTERS; c++) begin
+        expect_counter(c, 0, "(c) counter after B0 and 1,000 keys");
+      end
+    endtask
+
+    // ----------------------------------------------------------------------
+    // test=row_buffer_stale_slot: slots not loaded keep the last bucket's rules
+
+    task test_row_buffer_stale_slot();
+      key_t ks;
+      key_t kz;
+      rule_t rules[ENTRIES];
+
+      bring_up();
+      ks = find_key(10, -1, random_key(), '1);
+      kz = find_key(10, -1, random_key(), '1);
+      empty_row(rules);
+      rules[3] = masked_rule('0, '1, 50, 32'h0000_00D3);
+      commit_rules(0, 8, rules, free_commit_rows(0, 0));
+
+      note("LOAD slot 0 alone, write ACTION0 and commit bucket 10");
+      load_entry(0, 0, exact_rule(ks, 10, 32'h0000_00E0));
+      write_register(ADDR_ACTION, 32'h0000_00E0);
+      commit(0, 10, free_commit_rows(0, 0));
+      wait_commit_done(0);
+      expect_lookup(kz, 1'b1, 1'b0, 32'h0000_00D3, "KZ, which RS does not match");
+      expect_lookup(ks, 1'b1, 1'b0, 32'h0000_00E0, "KS");
+    endtask
+
+    // ----------------------------------------------------------------------
+    // test=fill_over_live_row: a fill range that holds a live row
+
+    task test_fill_over_live_row();
+      key_t k2;
+      rule_t rules[ENTRIES];
+
+      bring_up();
+      k2 = find_key(2, -1, random_key(), '1);
+      single_rule_row(rules, 0, k2, 2, 32'h0000_0202);
+      commit_rules(0, 2, rules, rows_word(3, 4, 0));
+      expect_lookup(k2, 1'b1, 1'b0, 32'h0000_0202, "K2 before the fill");
+
+      note("fill rows 1 to 5 of u_bank0 with invalid entries");
+      empty_row(rules);
+      load_row(0, rules);
+      fill(4'b0001, 1, 5, 1'b0, 1'b1);
+      expect_lookup(k2, 1'b0, 1'b0, 32'h0, "K2 after the fill over its row 3");
+    endtask
+
+    // ----------------------------------------------------------------------
+    // test=pointer_init_drain: a commit accepted right after POINTER_INIT reuses a row that
+    // keys with the old pointer may still read. K255 is judged by the review's rule alone (F5
+    // or a miss), because the model takes a named row as unread from the COMMIT on, which is
+    // the assumption under test.
+
+    task test_pointer_init_drain();
+      key_t k255;
+      rule_t rules255[ENTRIES];
+      rule_t rules9[ENTRIES];
+      longint edges[$];
+      int rows[$];
+      longint t_from;
+      longint t_to;
+      longint write_edge;
+      bit error;
+      int attempts;
+      int first_attempts;
+      int late_reads;
+      int nearest;
+      int run_nearest;
+      int stale;
+      int other;
+
+      if (!watch_built("pointer_init_drain")) begin
+        return;
+      end
+      bring_up();
+      k255 = find_key(255, -1, random_key(), '1);
+      single_rule_row(rules255, 0, k255, 5, 32'h0000_00F5);
+      empty_row(rules9);
+      rules9[0] = masked_rule('0, '1, 1, 32'h0000_0099);
+      result_log = {};
+      log_results = 1'b1;
+      observing = 1'b1;
+      first_attempts = 0;
+      late_reads = 0;
+      nearest = 1000;
+
+      // four phases of K255 against twelve arrival offsets of the COMMIT
+      for (int run = 0; run < 48; run++) begin
+        if (run > 0) begin
+          write_expect(ADDR_COMMAND, command_word(OP_POINTER_INIT, 0), 1'b0, "POINTER_INIT 0");
+          wait_status(32'h1000, 32'h0, 100, "pointer initialization");
+        end
+        commit_rules(0, 255, rules255, rows_word(101, 100, 0));
+        load_row(0, rules9);
+        stage_actions(rules9);
+        write_register(ADDR_COMMIT_ROWS, rows_word(101, 254, 0));
+
+        // K255 every four cycles
+        start_traffic({k255}, ORDER_RANDOM);
+        traffic_gap = 4;
+        wait_cycles(20 + run % 4);
+        watch_start();
+        write_timed(ADDR_COMMAND, command_word(OP_POINTER_INIT, 0), error, t_from, t_to);
+        if (error) begin
+          fail("POINTER_INIT of table 0 got ERROR");
+        end
+
+        // the first attempt arrives about when the 256 pointer writes end
+        while (cycle < t_to + 241 + run / 4) begin
+          @(negedge bus.clk);
+        end
+        attempts = 0;
+        error = 1'b1;
+        while (error && attempts < 40) begin
+          ahb_write(ADDR_COMMAND, command_word(OP_COMMIT, 0, 0, 0, 9), error);
+          attempts++;
+        end
+        if (error) begin
+          fail("COMMIT of bucket 9 was refused 40 times after POINTER_INIT");
+        end
+        first_attempts += attempts == 1;
+        wait_commit_done(0);
+        wait_cycles(40);
+        drain();
+        watch_stop();
+
+        // reads of u_bank0 row 101 against the commit's write of it
+        row_writes(0, edges, rows);
+        write_edge = -1;
+        foreach (edges[i]) begin
+          if (rows[i] == 101 && write_edge < 0) begin
+            write_edge = edges[i];
+          end
+        end
+        run_nearest = 1000;
+        foreach (port_samples[i]) begin
+          if (write_edge >= 0 && port_samples[i].bank == 0 && port_samples[i].kind == PORT_LOOKUP &&
+              port_samples[i].row == 101) begin
+            if (port_samples[i].clock_edge + 1 > write_edge) begin
+              late_reads++;
+            end else if (write_edge - port_samples[i].clock_edge - 1 < run_nearest) begin
+              run_nearest = write_edge - port_samples[i].clock_edge - 1;
+            end
+          end
+        end
+        if (run_nearest < nearest) begin
+          nearest = run_nearest;
+        end
+        note($sformatf("run %0d: COMMIT accepted at attempt %0d, row 101 written at edge %0d, last read with the old pointer %0d edges before",
+                       run, attempts, write_edge, run_nearest));
+      end
+      log_results = 1'b0;
+      observing = 1'b0;
+
+      stale = 0;
+      other = 0;
+      foreach (result_log[i]) begin
+        if (result_log[i].hit === 1'b1 && result_log[i].error === 1'b0 && result_log[i].action === 32'h0000_00F5) begin
+          continue;
+        end
+        if (result_log[i].hit === 1'b0 && result_log[i].error === 1'b0 && result_log[i].action === 32'h0) begin
+          continue;
+        end
+        if (result_log[i].action === 32'h0000_0099) begin
+          stale++;
+        end else begin
+          other++;
+        end
+        if (stale + other <= 3) begin
+          fail($sformatf("K255 sampled at cycle %0d got hit %0d error %0d action %08h", result_log[i].sampled,
+                         result_log[i].hit, result_log[i].error, result_log[i].action));
+        end
+      end
+      note($sformatf("%0d K255 results in 48 runs, COMMIT accepted at its first attempt in %0d; last read of u_bank0 row 101 with the old pointer %0d edges before its new write at the nearest, %0d reads after it; %0d results with action 99, %0d other wrong results",
+                     result_log.size(), first_attempts, nearest, late_reads, stale, other));
+      if (late_reads != 0 || stale != 0 || other != 0) begin
+        fail($sformatf("%0d lookups read u_bank0 row 101 after the commit of bucket 9 wrote it, %0d K255 results returned bucket 9's action and %0d others were wrong",
+                       late_reads, stale, other));
+      end
+    endtask
+
+    // ----------------------------------------------------------------------
+    // test=pending_tag_other_pair: a pair B winner whose {bank, row} equals pair A's tag
+
+    task test_pending_tag_other_pair();
+      key_t kb;
+      key_t ka;
+      rule_t rules[ENTRIES];
+      int kept;
+      int count;
+      int wrong;
+
+      bring_up();
+      kb = find_key(45, 50, random_key(), '1);
+      single_rule_row(rules, 0, kb, 7, 32'h0000_00B7);
+      commit_rules(1, 50, rules, rows_word(17, 18, 0));
+      expect_lookup(kb, 1'b1, 1'b0, 32'h0000_00B7, "KB before the commit of pair A");
+
+      ka = find_key(44, -1, random_key(), '1);
+      for (int e = 0; e < ENTRIES; e++) begin
+        rules[e] = exact_rule(ka ^ 112'(e), 3 + e, 32'h0000_00A3 + (e << 8));
+      end
+      load_row(0, rules);
+      stage_actions(rules);
+      write_register(ADDR_COMMIT_ROWS, rows_word(17, 20, 0));
+
+      note("KB in every cycle while pair A commits bucket 44 into u_bank0 row 17");
+      result_log = {};
+      log_results = 1'b1;
+      start_traffic({kb}, ORDER_RANDOM);
+      wait_cycles(40);
+      write_expect(ADDR_COMMAND, command_word(OP_COMMIT, 0, 0, 0, 44), 1'b0, "COMMIT");
+      wait_commit_done(0);
+      wait_cycles(40);
+      drain();
+      log_results = 1'b0;
+      last_bank_of(0, kept);
+      if (kept != 0) begin
+        fail("u_bank0 should take the offer while KB probes u_bank1 in every cycle");
+      end
+      count = 0;
+      wrong = 0;
+      foreach (result_log[i]) begin
+        if (result_log[i].key == kb) begin
+          count++;
+          if (result_log[i].hit !== 1'b1 || result_log[i].error !== 1'b0 || result_log[i].action !== 32'h0000_00B7) begin
+            wrong++;
+            if (wrong <= 3) begin
+              fail($sformatf("KB sampled at cycle %0d got hit %0d error %0d action %08h", result_log[i].sampled,
+                             result_log[i].hit, result_log[i].error, result_log[i].action));
+            end
+          end
+        end
+      end
+      note($sformatf("%0d KB results around the commit, %0d not B7", count, wrong));
+    endtask
+
+    // ----------------------------------------------------------------------
+    // test=commit_reuse_at_done_e5: the old row committed again as soon as done is read
+
+    task test_commit_reuse_at_done_e5();
+      key_t keys[$];
+      rule_t rules[ENTRIES];
+      int free0[$];
+      int free1[$];
+      int old_row;
+      int kept;
+      int reused;
+      int wrong;
+      int x;
+      int z;
+
+      bring_up();
+      result_log = {};
+      log_results = 1'b1;
+      reused = 0;
+      for (int run = 0; run < 8; run++) begin
+        x = 20 + run;
+        z = 120 + run;
+        bucket_keys(x, ENTRIES, keys);
+        for (int e = 0; e < ENTRIES; e++) begin
+          rules[e] = exact_rule(keys[e], 20 + e, 32'h0000_0010 + (run << 8) + e);
+        end
+        model.free_rows(0, 0, 255, free0);
+        model.free_rows(1, 0, 255, free1);
+        old_row = free0[$urandom_range(free0.size() - 1)];
+        commit_rules(0, x, rules, rows_word(old_row, free1[$urandom_range(free1.size() - 1)], 0));
+
+        // new actions for X while its keys probe the old row's bank in every cycle
+        for (int e = 0; e < ENTRIES; e++) begin
+          rules[e].action = 32'h0000_0020 + (run << 8) + e;
+        end
+        stage_actions(rules);
+        write_register(ADDR_COMMIT_ROWS, free_commit_rows(0, 0));
+        start_traffic(keys, ORDER_SEQUENTIAL);
+        wait_cycles(30 + run);
+        write_expect(ADDR_COMMAND, command_word(OP_COMMIT, 0, 0, 0, x), 1'b0, "COMMIT of X");
+        wait_status(32'h4, 32'h0, 20, "offer of X taken");
+
+        // Z keeps X's rules in the row buffer with actions 3x, in X's old row
+        for (int e = 0; e < ENTRIES; e++) begin
+          write_register(ADDR_ACTION + 4 * e, 32'h0000_0030 + (run << 8) + e);
+        end
+        model.free_rows(1, 0, 255, free1);
+        write_register(ADDR_COMMIT_ROWS, rows_word(old_row, free1[$urandom_range(free1.size() - 1)], 0));
+        wait_commit_done(0);
+        write_expect(ADDR_COMMAND, command_word(OP_COMMIT, 0, 0, 0, z), 1'b0, "COMMIT of Z");
+        wait_commit_done(0);
+        wait_cycles(100);
+        drain();
+        last_bank_of(0, kept);
+        reused += kept == 0;
+        note($sformatf("run %0d: X in bucket %0d left bank 0 row %0d, Z kept in bank %0d", run, x, old_row, kept));
+      end
+      log_results = 1'b0;
+
+      wrong = 0;
+      foreach (result_log[i]) begin
+        if (result_log[i].action[7:0] >= 8'h30 && result_log[i].action[7:0] <= 8'h34 && result_log[i].action[31:12] == 0) begin
+          wrong++;
+          if (wrong <= 3) begin
+            fail($sformatf("key of X sampled at cycle %0d returned Z's action %08h", result_log[i].sampled,
+                           result_log[i].action));
+          end
+        end
+      end
+      note($sformatf("%0d results of X's keys, %0d with Z's action; Z reused X's old row in %0d of 8 runs", result_log.size(),
+                     wrong, reused));
+      if (reused == 0) begin
+        fail("Z never took X's old row, so the reuse was not tested");
+      end
+    endtask
+
+    // ----------------------------------------------------------------------
+    // test=pointer_neighbour_half: commits into the other half of a table row
+
+    task test_pointer_neighbour_half();
+      key_t k41;
+      key_t k168;
+      key_t other;
+      rule_t rules[ENTRIES];
+      int buckets[$];
+      int count;
+      int wrong;
+
+      bring_up();
+      k41 = find_key(41, -1, random_key(), '1);
+      k168 = find_key(168, -1, random_key(), '1);
+      single_rule_row(rules, 0, k41, 4, 32'h4100_0041);
+      commit_rules(0, 41, rules, free_commit_rows(0, 0));
+      single_rule_row(rules, 0, k168, 4, 32'h1680_0168);
+      commit_rules(0, 168, rules, free_commit_rows(0, 1));
+      clear_counters();
+
+      note("K41 and K168 in turn while buckets 40 and 169 are committed");
+      result_log = {};
+      log_results = 1'b1;
+      start_traffic({k41, k168}, ORDER_SEQUENTIAL);
+      buckets = {40, 169};
+      foreach (buckets[i]) begin
+        wait_cycles(30);
+        other = find_key(buckets[i], -1, random_key(), '1);
+        single_rule_row(rules, 0, other, 4, 32'h5000_0000 + buckets[i]);
+        commit_rules(0, buckets[i], rules, free_commit_rows(0, $urandom_range(1)));
+      end
+      wait_cycles(30);
+      drain();
+      log_results = 1'b0;
+      count = 0;
+      wrong = 0;
+      foreach (result_log[i]) begin
+        count++;
+        if (result_log[i].hit !== 1'b1 || result_log[i].error !== 1'b0 ||
+            result_log[i].action !== (result_log[i].key == k41 ? 32'h4100_0041 : 32'h1680_0168)) begin
+          wrong++;
+          if (wrong <= 3) begin
+            fail($sformatf("K%0d sampled at cycle %0d got hit %0d error %0d action %08h",
+                           result_log[i].key == k41 ? 41 : 168, result_log[i].sampled, result_log[i].hit,
+                           result_log[i].error, result_log[i].action));
+          end
+        end
+      end
+      note($sformatf("%0d results of K41 and K168, %0d wrong", count, wrong));
+      expect_counter(POINTER_CORRECTED, 0, "pointer errors corrected");
+      expect_counter(POINTER_UNCORRECTABLE, 0, "pointer errors uncorrectable");
+    endtask
+
+    // ----------------------------------------------------------------------
+    // test=e5_slot_map: entry slot 4 and the register map at five entries
+
+    task test_e5_slot_map();
+      key_t keys[$];
+      key_t other;
+      rule_t rules[ENTRIES];
+      rule_t stray;
+      logic [31:0] value;
+      int unmapped[$];
+      bit error;
+
+      bring_up();
+      read_register(ADDR_ID, value);
+      if (value != 32'hAC1E_0105) begin
+        fail($sformatf("ID reads %08h, expected AC1E0105", value));
+      end
+      write_expect(ADDR_ACTION + 16, 32'h4444_0004, 1'b0, "ACTION4 write");
+      read_register(ADDR_ACTION + 16, value);
+      if (value != 32'h4444_0004) begin
+        fail($sformatf("ACTION4 reads %08h", value));
+      end
+
+      note("offsets 0x064 to 0x06C are unmapped");
+      for (int e = 0; e < ENTRIES; e++) begin
+        write_register(ADDR_ACTION + 4 * e, 32'hA000_0000 + e);
+      end
+      write_register(ADDR_DEFAULT_ACTION, 32'hDEF0_0014);
+      unmapped = {'h064, 'h068, 'h06C};
+      foreach (unmapped[i]) begin
+        write_expect(unmapped[i], 32'hFFFF_FFFF, 1'b1, "write beyond ACTION4");
+        ahb_read(unmapped[i], value, error);
+        if (!error) begin
+          fail($sformatf("read of %03h was accepted", unmapped[i]));
+        end
+      end
+      for (int e = 0; e < ENTRIES; e++) begin
+        read_register(ADDR_ACTION + 4 * e, value);
+        if (value != 32'hA000_0000 + e) begin
+          fail($sformatf("ACTION%0d reads %08h after the unmapped writes", e, value));
+        end
+      end
+      read_register(ADDR_DEFAULT_ACTION, value);
+      if (value != 32'hDEF0_0014) begin
+        fail($sformatf("DEFAULT_ACTION reads %08h after the unmapped writes", value));
+      end
+
+      note("LOAD of slots 5 to 7 is refused and leaves slots 0 to 4");
+      bucket_keys(70, ENTRIES + 1, keys);
+      for (int e = 0; e < ENTRIES; e++) begin
+        rules[e] = exact_rule(keys[e], 10 + e, 32'h5100_0000 + e);
+      end
+      load_row(0, rules);
+      stage_actions(rules);
+      stray = exact_rule(keys[ENTRIES], 1, 32'h0);
+      stage_entry(stray);
+      for (int slot = 5; slot < 8; slot++) begin
+        write_expect(ADDR_COMMAND, command_word(OP_LOAD, 0, slot), 1'b1, $sformatf("LOAD slot %0d", slot));
+      end
+      commit(0, 70, free_commit_rows(0, 0));
+      wait_commit_done(0);
+      for (int e = 0; e < ENTRIES; e++) begin
+        expect_lookup(keys[e], 1'b1, 1'b0, 32'h5100_0000 + e, $sformatf("key of slot %0d", e));
+      end
+      expect_lookup(keys[ENTRIES], 1'b0, 1'b0, 32'hDEF0_0014, "key of the refused entry");
+
+      note("a rule in slot 4 alone, and a tie between slots 3 and 4");
+      other = find_key(71, -1, random_key(), '1);
+      single_rule_row(rules, 4, other, 9, 32'h0000_0044);
+      commit_rules(0, 71, rules, free_commit_rows(0, 0));
+      expect_lookup(other, 1'b1, 1'b0, 32'h0000_0044, "rule in slot 4");
+      other = find_key(72, -1, random_key(), '1);
+      single_rule_row(rules, 4, other, 9, 32'h0000_0044);
+      rules[3] = exact_rule(other, 9, 32'h0000_0033);
+      commit_rules(0, 72, rules, free_commit_rows(0, 0));
+      expect_lookup(other, 1'b1, 1'b0, 32'h0000_0033, "tie between slots 3 and 4");
+
+      note("slot 4 loaded with two flipped bits");
+      other = find_key(73, -1, random_key(), '1);
+      single_rule_row(rules, 4, other, 9, 32'h0000_0044);
+      for (int e = 0; e < ENTRIES - 1; e++) begin
+        load_entry(0, e, rules[e]);
+      end
+      write_register(ADDR_INJECT, 32'h0301_0001);
+      load_entry(0, ENTRIES - 1, rules[ENTRIES - 1]);
+      write_register(ADDR_INJECT, 32'h0);
+      stage_actions(rules);
+      commit(0, 73, free_commit_rows(0, 0));
+      wait_commit_done(0);
+      clear_counters();
+      for (int i = 0; i < 3; i++) begin
+        expect_lookup(other, 1'b0, 1'b1, 32'hDEF0_0014, "key of the uncorrectable slot 4");
+      end
+      expect_counter(ENTRY_UNCORRECTABLE, 3, "uncorrectable row reads");
+
+      note("one flipped action bit during the commit");
+      bucket_keys(74, ENTRIES, keys);
+      for (int e = 0; e < ENTRIES; e++) begin
+        rules[e] = exact_rule(keys[e], 10 + e, 32'h7400_0000 + e);
+      end
+      load_row(0, rules);
+      stage_actions(rules);
+      write_register(ADDR_INJECT, 32'h0100_0003);
+      commit(0, 74, free_commit_rows(0, 0));
+      wait_commit_done(0);
+      write_register(ADDR_INJECT, 32'h0);
+      clear_counters();
+      for (int e = 0; e < ENTRIES; e++) begin
+        expect_lookup(keys[e], 1'b1, 1'b0, 32'h7400_0000 + e, $sformatf("key of slot %0d after the action error", e));
+      end
+      expect_counter(ACTION_CORRECTED, ENTRIES, "corrected action reads");
+    endtask
+
+    // ----------------------------------------------------------------------
+    // test=review: the review's cases for sign-off's run list. Cases 1 and 9 need the partition
+    // watch, case 2 fails on the RTL as it stands, and case 15 takes as long as test=capacity.
+
+    task test_review();
+      test_commit_release_fifth_write();
+      test_inject_during_action_wait();
+      test_action_write_during_fill();
+      test_bring_up();
+      test_row_buffer_stale_slot();
+      test_fill_over_live_row();
+      test_pending_tag_other_pair();
+      test_commit_reuse_at_done_e5();
+      test_pointer_neighbour_half();
+      test_e5_slot_map();
+    endtask
+
+    // ----------------------------------------------------------------------
     // run control
 
     task run();
@@ -3028,6 +4256,8 @@ module acl_engine_tb;
       results_seen = 0;
       first_key_cycle = -1;
       first_result_cycle = -1;
+      log_results = 1'b0;
+      observing = 1'b0;
       ahb_transfers = 0;
       ahb_resets = 0;
       reset_request = 1'b1;
@@ -3058,6 +4288,21 @@ module acl_engine_tb;
         "reset_core": test_reset_core();
         "reset_ahb": test_reset_ahb();
         "protocol": test_protocol();
+        "review": test_review();
+        "offer_alternating_banks": test_offer_alternating_banks();
+        "offer_single_bank_held_rows": test_offer_single_bank_held_rows();
+        "commit_release_fifth_write": test_commit_release_fifth_write();
+        "inject_during_action_wait": test_inject_during_action_wait();
+        "action_write_during_fill": test_action_write_during_fill();
+        "bring_up": test_bring_up();
+        "row_buffer_stale_slot": test_row_buffer_stale_slot();
+        "fill_over_live_row": test_fill_over_live_row();
+        "pointer_init_drain": test_pointer_init_drain();
+        "pending_tag_other_pair": test_pending_tag_other_pair();
+        "commit_reuse_at_done_e5": test_commit_reuse_at_done_e5();
+        "pointer_neighbour_half": test_pointer_neighbour_half();
+        "e5_slot_map": test_e5_slot_map();
+        "capacity_full": test_capacity(1'b1);
         default: fail($sformatf("unknown test %s", test_name));
       endcase
 

@@ -33,6 +33,42 @@ package acl_tb_pkg;
     end
   endfunction
 
+  // partition port samples, kept by the partition watch that make sim binds into acl_bank
+  localparam int PORT_LOOKUP = 0;
+  localparam int PORT_OFFER = 1;
+  localparam int PORT_WROTE = 2;
+
+  typedef struct {
+    int bank;
+    int kind;
+    longint clock_edge;
+    int row;
+  } port_sample_t;
+
+  int watch_count = 0;
+  bit watch_on = 1'b0;
+  port_sample_t port_samples[$];
+
+  // bank number from an instance path such as acl_engine_tb.dut.u_bank2.u_watch
+  function automatic int watch_register(string name);
+    watch_count++;
+    for (int i = 0; i + 6 < name.len(); i++) begin
+      if (name.substr(i, i + 5) == "u_bank") begin
+        return name[i + 6] - "0";
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic void watch_sample(int bank, int kind, longint clock_edge, int row);
+    port_sample_t sample;
+    sample.bank = bank;
+    sample.kind = kind;
+    sample.clock_edge = clock_edge;
+    sample.row = row;
+    port_samples.push_back(sample);
+  endfunction
+
   // rule of one entry slot
   typedef struct packed {
     logic [111:0] value;
