@@ -9,9 +9,14 @@ set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4-$max_routing_layer 0.15
 
+# Route on each layer's resistance where the level asks for it, which keeps the top's long spine
+# nets off M2 and M3
+set route_options {}
+if {[info exists groute_resistance_aware] && $groute_resistance_aware} { lappend route_options -resistance_aware }
+
 # Route, to time the tree on global-route parasitics before repair
 pin_access
-global_route -allow_congestion
+global_route -allow_congestion {*}$route_options
 
 # Read the constraints again with the tree built, so the port budgets count from the mean
 # arrival on global-route parasitics. Parasitics are estimated again after the SDC because
@@ -33,6 +38,24 @@ proc legalize {} {
   }
 }
 
+# Repair hold with the kit's delay cells freed
+proc repair_hold {} {
+  global groute_hold_margin hold_buffer_percent
+  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+  repair_timing -hold -hold_margin $groute_hold_margin -max_buffer_percent $hold_buffer_percent
+  set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+}
+
+# Legalise and route again from scratch
+proc route_again {} {
+  global build route_options
+  legalize
+  tee -variable ::route_log [list global_route -congestion_report_file $build/groute.congestion.rpt \
+    -allow_congestion -verbose {*}$route_options]
+  check_placement
+  estimate_parasitics -global_routing
+}
+
 # Repair slew, capacitance, setup and hold on placement parasitics, then legalise and route again
 # from scratch. On global-route parasitics the repair of the top's 865 failing endpoints made no
 # progress in 25 minutes, and legalising inside an incremental route crashed the router.
@@ -42,14 +65,17 @@ estimate_parasitics -placement
 # its 320 ps slew limit once extracted.
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin $groute_hold_margin -max_buffer_percent $hold_buffer_percent
-set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-legalize
-tee -variable route_log [list global_route -congestion_report_file $build/groute.congestion.rpt \
-  -allow_congestion -verbose]
-check_placement
-estimate_parasitics -global_routing
+repair_hold
+route_again
+
+# Repair hold once more where global-route parasitics show a miss that placement parasitics hid
+# (the top lost about 60 ps of hold between them in run 14)
+set hold_routed [slack_ps min fast]
+if {$hold_routed < 0} {
+  puts "groute: hold WNS fast $hold_routed ps on global-route parasitics, repairing again"
+  repair_hold
+  route_again
+}
 write_guides $build/groute.guide
 write_db $build/groute.odb
 stage_report groute

@@ -56,7 +56,7 @@ $(eval $(call openroad_stage,bank,acl_bank,repair,place,flow/repair.tcl,,$(BANK_
 $(eval $(call openroad_stage,bank,acl_bank,cts,repair,flow/cts.tcl,flow/clock_balance.tcl,$(BANK_SETTINGS),repair.odb))
 $(eval $(call openroad_stage,bank,acl_bank,groute,cts,flow/groute.tcl,,$(BANK_SETTINGS),cts.odb))
 $(eval $(call openroad_stage,bank,acl_bank,droute,groute,flow/droute.tcl,flow/finish.tcl,$(BANK_SETTINGS),groute.odb))
-$(eval $(call finish_stages,bank,acl_bank,$(BANK_SETTINGS),,droute))
+$(eval $(call finish_stages,bank,acl_bank,$(BANK_SETTINGS),,eco))
 
 bank-check: bank-repair
 	LEVEL=acl_bank $(OPENROAD) scripts/check_floorplan.tcl
@@ -91,7 +91,7 @@ top-synth: bank-abstract
 
 $(eval $(call openroad_stage,top,acl_engine,floorplan,synth,flow/acl_engine/floorplan.tcl,flow/pins.tcl,$(TOP_SETTINGS),synth.v))
 $(eval $(call openroad_stage,top,acl_engine,pdn,floorplan,flow/acl_engine/pdn.tcl,,$(TOP_SETTINGS),floorplan.odb))
-$(eval $(call openroad_stage,top,acl_engine,place,pdn,flow/place.tcl,flow/scan.tcl,$(TOP_SETTINGS),pdn.odb))
+$(eval $(call openroad_stage,top,acl_engine,place,pdn,flow/place.tcl,flow/scan.tcl flow/acl_engine/anchors.tcl,$(TOP_SETTINGS),pdn.odb))
 $(eval $(call openroad_stage,top,acl_engine,repair,place,flow/repair.tcl,,$(TOP_SETTINGS),place.odb))
 $(eval $(call openroad_stage,top,acl_engine,cts,repair,flow/acl_engine/cts.tcl,flow/clock_balance.tcl,$(TOP_SETTINGS),repair.odb))
 $(eval $(call openroad_stage,top,acl_engine,groute,cts,flow/groute.tcl,,$(TOP_SETTINGS),cts.odb))

@@ -54,6 +54,16 @@ set min_clock_layer M4
 # Placement
 set place_density 0.55
 
+# Anchors, held only during global placement (run 13). The edge 11 registers of each half stand
+# 150 um from the centre toward its action SRAMs, and the edge 12 and 13 registers 150 um from
+# their SRAM's pin channel toward the centre, so that edges 11 and 13 carry part of the legs of
+# edges 12 and 14. Rows are in um from the die's south edge, outer SRAMs first.
+set anchor_edge11 {150 58}
+set anchor_edge13 {150 {20 50}}
+set anchor_command {-55 40}
+set anchor_channel_inset 5.0
+set anchor_buffer BUFx16f_ASAP7_75t_R
+
 # Scan: the top's own chains, three on clk and one on hclk, on scan ports 16 to 19
 set scan_chains {clk 3 hclk 1}
 set scan_first_port 16
@@ -65,8 +75,11 @@ set max_wire_length 100
 set hold_margin 10
 set hold_buffer_percent 40
 
-# Margins of the repair at global route: none beyond the hold margin of the other repairs yet
-set setup_margin 0
+# Margins of the repair before global route. It repairs on placement parasitics, which run 13
+# found up to 100 ps kinder than a global route to the long spine nets. The resistance-aware route
+# keeps those nets off M2 and M3.
+set setup_margin 100
+set groute_resistance_aware 1
 set groute_hold_margin $hold_margin
 
 # Clock tree: the insertion delay of each hardened partition's own tree at each corner, in ps, by
