@@ -149,15 +149,15 @@ You run one case with ``make sim RUN=name`` and all of them with ``make sim-revi
    * - 1
      - The kept bank must be known before the slot answer can return, because the pending-action register is loaded at the row write and the pointer is written one edge later. An engine that keeps offering until ``slot_wrote`` returns lets the other named bank write as well.
      - Moderate
-     - The engine keeps ``wr_commit`` high until the registered slot answer is back, four edges in all, so each named bank writes in every one of those edges in which it has no lookup. The bank that wrote first is kept and the pointer names it, so no result is wrong, but the unkept named row is written after the offer was taken. Open: either the Update protocol states that the unkept row may be written until the offer drops, or the RTL offers for one edge only. Either needs its own decision.
+     - The engine keeps ``wr_commit`` high until the registered slot answer is back, four edges in all, so each named bank writes in every one of those edges in which it has no lookup. The bank that wrote first is kept and the pointer names it, so no result is wrong, but the unkept named row is written after the offer was taken. Fixed in the RTL after this review: a bank samples the offer with the probe that its indirection table sends at the same edge, so the pair now tells the writing banks from its own ``bank_commit`` and the probes and drops the offer at that edge. The pending-action register loads at the row write and the pointer is written one edge later, as the Update protocol states, and ``slot_wrote`` is left open at the top.
      - ``test=offer_alternating_banks``: keys probe the two banks of pair A in alternate cycles during eight commits, each shifted by one cycle, then one commit without keys
-     - Fails. In all eight runs ``slot_wrote`` pulsed 4 times (twice on each bank, on alternate edges), against once expected. ``LAST_BANK_A`` always named the bank idle at the first offer edge (0 in four runs, 1 in four) and the new rule hit. Without keys both banks wrote 4 times from the same edge and ``LAST_BANK_A`` was 0
+     - Failed on the frozen RTL: in all eight runs ``slot_wrote`` pulsed 4 times (twice on each bank, on alternate edges), against once expected. Passes after the fix: each run wrote exactly once, at the edge after the first offer, ``LAST_BANK_A`` took both values over the eight runs, and without keys both banks wrote at the same edge with ``LAST_BANK_A`` 0
    * - 2
      - Rows that software holds after done are neither live nor free, so a bank can be full while the other still has live rows. A commit that names that other bank alone is then legal, and keys of its live rows hold the offer off for as long as they come.
      - Moderate
-     - Open. The Update protocol must replace the rule with one that software can keep: name a bank alone only when it holds no live row, or free the old and the unkept rows before the next commit to the pair. It must also state that such an offer waits for a cycle in which the named bank has no lookup.
+     - Fixed in the specification, not the RTL: a bank cannot be written in a cycle in which its lookup launches, and the pipes have no back-pressure, so the engine could keep the bound only by dropping a key. The Interface and the Update protocol now require software to free the old row and the unkept named row before the next commit to the pair, qualify the 20-cycle bound by that rule, and state what happens when it is broken: the offer waits for a cycle with no lookup on the named bank, ``OFFER`` reads 1, and ``LOAD`` and ``ACTION`` writes are refused meanwhile. The RTL already behaves so.
      - ``test=offer_single_bank_held_rows``: 127 commits leave bank 1 with one held row, then a commit names bank 0 alone while keys of bucket 0 probe bank 0 in every cycle for 2,000 cycles
-     - Fails. ``OFFER_A`` read 1 at 11 of 11 reads during the stream, and ``LOAD`` and the ``ACTION0`` write got ERROR 11 times each. The rule took effect only after the stream ended
+     - Fails, and stays in as a listed miss: the run breaks the new software rule and checks the unqualified bound. ``OFFER_A`` read 1 at 11 of 11 reads during the stream, and ``LOAD`` and the ``ACTION0`` write got ERROR 11 times each. The rule took effect only after the stream ended, which is the outcome the specification now gives for that sequence; no run yet checks the qualified bound
    * - 3
      - At E = 5 the pending-action register may be released only at the fifth action write. The pipeline model has one entry per row, so a release at the first write or a count that stops at four would pass it.
      - Moderate
@@ -197,9 +197,9 @@ You run one case with ``make sim RUN=name`` and all of them with ``make sim-revi
    * - 9
      - ``POINTER_INIT`` has no drain. A key that read the old pointer just before the last pointer write still reads that row and its action, and a commit accepted at the first edge after the initialization can already reuse the row.
      - Moderate
-     - Open, and it needs an RTL decision. Either hold ``POINTER_INIT_BUSY`` and the commit refusal for 12 edges after the last pointer write, or refuse ``POINTER_INIT`` while ``LOOKUP_ENABLE`` is 1. The RTL writes the buckets in order from 0 to 255, one a cycle, which the Interface should state. The reference model, like the specification, takes a named row as unread from the COMMIT on, so the test judges K255 by the review's rule alone.
+     - Fixed in the RTL after this review: ``POINTER_INIT_BUSY``, and with it the commit refusal, stays set for 12 edges after the last pointer write, the same wait a commit has before done. The RTL writes the buckets in order from 0 to 255, one a cycle, which the Interface should state. The reference model, like the specification, takes a named row as unread from the COMMIT on, so the test judges K255 by the review's rule alone.
      - ``test=pointer_init_drain``: R255 kept in ``u_bank0`` row 101, K255 every fourth cycle, ``POINTER_INIT`` of table 0, then a commit of a match-all rule (action 99) for bucket 9 into row 101, repeated in 48 runs over four key phases and twelve arrival offsets of the COMMIT
-     - Fails. 16 of 4,507 K255 results returned bucket 9's action 99. In 3 of them the lookup read row 101 after the commit had written it (seen at the partition ports), and the others hit R255 there but took their action from the pending-action register or from the action word that the commit had already rewritten. The COMMIT was accepted at its first attempt in 46 runs
+     - Failed on the frozen RTL: 16 of 4,507 K255 results returned bucket 9's action 99. In 3 of them the lookup read row 101 after the commit had written it (seen at the partition ports), and the others hit R255 there but took their action from the pending-action register or from the action word that the commit had already rewritten. Passes after the fix: 4,742 K255 results, none wrong; the closest read of row 101 with the old pointer came 19 edges before its new write
    * - 10
      - Both pairs can hold a pending commit, and their tags use a bank bit local to the pair. A compare of each winner against both registers would serve pair A's action to a pair B winner.
      - Low

@@ -277,7 +277,7 @@ Pair A is ``u_bank0`` (its first bank) and ``u_bank1``, with table 0. Pair B is 
      - Ends the fill of each named partition after the row that it is writing
      - never
    * - ``POINTER_INIT``
-     - Writes pointer L = {valid, bank L[0], row L} for every logical bucket L of the table, one bucket a cycle, so each bank starts with 128 live and 128 free rows
+     - Writes pointer L = {valid, bank L[0], row L} for every logical bucket L of the table, one bucket a cycle from bucket 0 to 255, so each bank starts with 128 live and 128 free rows. ``POINTER_INIT_BUSY`` stays set for 12 cycles after the last pointer write, until every lookup that read an old pointer has read its action
      - a pointer initialization runs on that table; a commit of the table's pair is not done
 
 A write to an ``ACTION`` register while the pair's offer is untaken is refused for either pair, because a commit copies the staged actions when its row is written. Every other register write is taken at any time.
@@ -285,11 +285,13 @@ A write to an ``ACTION`` register while the pair's offer is untaken is refused f
 Commit
 ~~~~~~
 
-A commit names a row in each bank of its pair (``COMMIT_ROWS``), each with a valid bit, and a preferred bank. The engine offers the row write to every named bank in each cycle until a bank takes it. A bank takes the offer in a cycle in which it has no lookup at its address launch. If both banks take it, the preferred bank's copy is used. Software must name a free row in every bank that has one; the offer is then taken in its first cycle, because at most one bank of a pair is probed in a cycle.
+A commit names a row in each bank of its pair (``COMMIT_ROWS``), each with a valid bit, and a preferred bank. The engine offers the row write to every named bank in each cycle until a bank takes it. A bank takes the offer in a cycle in which it has no lookup at its address launch, and the offer ends in that cycle, so each named bank writes at most once. If both banks take it, the preferred bank's copy is used.
+
+Software must name a free row in every bank that has one. After a commit is done, it must free the old row and the named row that was not kept before it commits to the same pair again. The pair then holds 256 free rows at every commit, so a bank is named alone only when the other bank holds every live row. Because at most one bank of a pair is probed in a cycle, the offer is then taken in its first cycle. If software names a bank alone while that bank holds live rows, the offer waits for a cycle in which no lookup probes that bank. ``OFFER`` reads 1 while it waits, ``LOAD`` on the pair and ``ACTION`` writes are refused, and the new rule takes effect only after the offer is taken.
 
 In the cycle of the row write, the E staged actions are copied into the pair's pending-action register, tagged with the new {bank, row}. The engine then writes the bucket's new pointer {valid 1, bank, row} at once. A lookup whose winner lies in the tagged row takes its action from the pending-action register and reads no action SRAM. The engine writes the E actions into the action SRAM in cycles in which no lookup reads it, and then releases the register. It waits 12 more cycles, so that every lookup that read the old pointer has read its action, and then clears ``COMMIT_BUSY`` and sets ``LAST_BANK``. Software may reuse the old row only after that.
 
-A new rule takes effect within 20 cycles of the commit's acceptance, whatever the traffic. The done report, and the next commit to the same pair, can wait without bound: a run of keys that win in other rows of the same bank in every cycle delays the action writes, because each bank partition has its own action SRAM. ``ACTION_WAIT`` shows that wait.
+While software keeps the rule above, a new rule takes effect within 20 cycles of the commit's acceptance, whatever the traffic. A recommit after an AHB reset is the exception, because software still holds the rows of the commit that it cannot judge (see "Update protocol", Commit sequence). The done report, and the next commit to the same pair, can wait without bound: a run of keys that win in other rows of the same bank in every cycle delays the action writes, because each bank partition has its own action SRAM. ``ACTION_WAIT`` shows that wait.
 
 Error injection
 ~~~~~~~~~~~~~~~
@@ -343,7 +345,7 @@ Where requests meet
    * - Two commits to one pair
      - The second is refused until the first is done
    * - ``POINTER_INIT`` and a commit on one table
-     - Whichever arrives second is refused
+     - Whichever arrives second is refused, a commit until ``POINTER_INIT_BUSY`` clears
    * - Any AHB access while a command runs
      - Register reads and writes are served, subject to the refusals above
    * - AHB access while the core is in reset
@@ -414,4 +416,4 @@ Bank partition ports
      - in, out
      - Test ports: four scan chains
 
-A lookup sampled at edge m presents its result after edge m + 5. While ``res_valid`` is low, ``res_hit``, ``res_priority``, ``res_entry`` and both error flags are 0, except in the first cycle of a core reset, so the top may OR the results of the two banks of a pair. A commit offer sampled at edge m in a cycle with no lookup writes the row at edge m + 1, and ``slot_wrote`` is high in the following cycle. A load sampled at edge m is in the row buffer for an offer or fill sampled at edge m + 1 or later. A commit offer takes precedence over a fill, although the top never sends both to one partition.
+A lookup sampled at edge m presents its result after edge m + 5. While ``res_valid`` is low, ``res_hit``, ``res_priority``, ``res_entry`` and both error flags are 0, except in the first cycle of a core reset, so the top may OR the results of the two banks of a pair. A commit offer sampled at edge m in a cycle with no lookup writes the row at edge m + 1, and ``slot_wrote`` is high in the following cycle. The top leaves ``slot_wrote`` unconnected, because it tells from the ``key_valid`` that it sends with the offer whether the bank writes. A load sampled at edge m is in the row buffer for an offer or fill sampled at edge m + 1 or later. A commit offer takes precedence over a fill, although the top never sends both to one partition.

@@ -50,9 +50,9 @@ A commit is accepted when the core half answers it with OKAY. The sequence then 
    * - Step
      - What happens
    * - Offer
-     - From the first edge after acceptance, the row write is offered to every named bank at each edge. A bank takes it at an edge at which no lookup launches its address there (edge 5 of that lookup). The lookup always wins.
-   * - Slot answer
-     - The slot port reports which banks wrote. If both wrote, the preferred bank's copy is kept. The other copy is a dead row that nothing points to.
+     - From the first edge after acceptance, the row write is offered to every named bank at each edge. A bank takes it at an edge at which no lookup launches its address there (edge 5 of that lookup). The lookup always wins. A bank samples the offer at the same edge as the probe of a lookup (edge 4), and both come from top registers, so the engine knows at that edge which banks write at the next one and ends the offer there. Each named bank therefore writes at most once.
+   * - Kept bank
+     - If both banks wrote at that edge, the preferred bank's copy is kept. The other copy is a dead row that nothing points to. The slot port (``slot_wrote``) reports a write one cycle after it, too late for the next two steps, so the engine does not use it.
    * - Pending-action register
      - Loaded at the edge of the row write with the E staged actions, tagged with the kept {bank, row}.
    * - Pointer write
@@ -62,7 +62,7 @@ A commit is accepted when the core half answers it with OKAY. The sequence then 
    * - Drain
      - 12 edges after the last action write, ``COMMIT_BUSY`` clears and ``LAST_BANK`` is set (done).
    * - Row reuse
-     - After software has seen done, it may free the old row and the named row that was not kept.
+     - After software has seen done, it frees the old row and the named row that was not kept, before its next commit to the pair.
 
 Each bank partition has its own action SRAM (``u_act``\ N for ``u_bank``\ N), so a lookup that wins in the other bank of the pair does not hold off the action writes. Only keys that win in other rows of the kept bank can delay them.
 
@@ -70,7 +70,14 @@ A lookup compares its winner's {bank, row} with the pending-action register at e
 
 When the offer is taken at the first edge, a key sampled two or more cycles after the edge of acceptance reads the new pointer and returns the new rule, whatever the traffic. The model also checks that no key sampled earlier returns a rule that was never live for its bucket while it was in flight. Only done, and with it the next commit to the pair, waits for the action writes.
 
-Software must name a free row in every bank that has one. At most one bank of a pair is probed at an edge, so when both banks are named the offer is taken at its first edge. A single named bank is possible only when the other bank has no free row. In normal operation that bank then holds every live row of the pair and the named bank is never probed. After a core reset it can also be full of rows that software holds for a recommit. Lookups are then disabled, so no key probes either bank, and the recommit is again taken at its first edge.
+Software must name a free row in every bank that has one, and must free the old row and the unkept named row of a commit before it commits to the pair again. At most one bank of a pair is probed at an edge, so when both banks are named the offer is taken at its first edge. With the rows freed, a pair holds 256 live and 256 free rows at every commit. A bank with no free row then holds 256 live rows, so the other bank holds none, and the bank named alone is never probed. The engine cannot keep the bound by itself, because the lookup always wins and the pipes have no back-pressure. Rows that software still holds after done are neither live nor free, and without the rule they let one bank be full while the other bank still holds live rows.
+
+If software names a bank alone while that bank holds live rows, the offer waits for an edge at which no lookup probes that bank, and keys of those rows can hold it off without bound. ``OFFER`` then reads 1, ``LOAD`` on the pair and every write of the staged actions are refused, and the new rule is not in effect until the offer is taken. Two cases leave held rows at a commit. After a core reset, software holds rows for the recommit, but lookups are disabled until it is done, so no key probes either bank and the recommit is taken at its first edge. After an AHB reset, lookups stay enabled and software holds up to three rows of the commit it cannot judge, so the recommit of that bucket is the one commit that can wait as above.
+
+Pointer initialization
+----------------------
+
+``POINTER_INIT`` writes the 256 pointers of a table one a cycle, from bucket 0 to bucket 255. A lookup that reads a pointer at the edge of the last write still reads the old row 3 edges later and its action 10 edges later. ``POINTER_INIT_BUSY`` therefore stays set for 12 edges after the last pointer write, as a commit waits before done, and a commit to the table's pair is refused until it clears. A commit can then write a row that the initialization left free only after every lookup that read an old pointer has read its action.
 
 Resets
 ------
@@ -84,7 +91,7 @@ An AHB reset (``hresetn``) clears the request and ends the transfer on the bus w
 Decisions
 ---------
 
-The first four decisions were made for the plan and are checked by the models. The others were needed to write the models, and the RTL must follow them.
+The first four decisions were made for the plan and are checked by the models. Decisions 5 to 11 were needed to write the models, and decisions 12 to 14 came from the third design review. The RTL must follow all of them.
 
 .. list-table::
    :header-rows: 1
@@ -126,6 +133,15 @@ The first four decisions were made for the plan and are checked by the models. T
    * - 11
      - Software needs a free row in some bank for every recommit. At this size two resets in one commit can use them all, so the message model allows at most two resets per run.
      - Each core reset in a commit holds up to two more rows until the recommit is done.
+   * - 12
+     - The engine tells the banks that take an offer from the probes that it sends at the offer edge, ends the offer at that edge, and loads the pending-action register at the row write without waiting for ``slot_wrote``.
+     - Design review, third review, case 1: an engine that offered until the slot answer returned let the unkept bank write as well.
+   * - 13
+     - Software frees the old row and the unkept named row of a commit before its next commit to the pair.
+     - Design review, third review, case 2: rows held after done let a bank named alone be probed, which breaks the 20-cycle bound.
+   * - 14
+     - ``POINTER_INIT_BUSY``, and with it the commit refusal, is held for 12 edges after the last pointer write.
+     - Design review, third review, case 9: a commit accepted at the edge after the initialization could rewrite a row that lookups with the old pointer still read.
 
 Models
 ------
@@ -162,7 +178,7 @@ It checks:
 - order: every stage advances at every edge, so each result leaves after exactly 14 edges and the pipes see their results in order. A key sampled one or more edges after the offer's edge returns the new rule, and the offer is taken at its first edge;
 - deadlock freedom is left to the message model, because the liveness search did not finish here within the time limit. The offer check above stands in for it, and the action writes can wait without bound by design.
 
-It leaves out: a second tracked lookup, fills, pair B, more than one entry per row and ECC errors.
+Its engine tells the writing banks from the probes at the offer edge (decision 12), and its software frees rows at done (decision 13), so the offer check holds only under that rule. It leaves out: a second tracked lookup, fills, ``POINTER_INIT``, pair B, more than one entry per row and ECC errors. The drain after ``POINTER_INIT`` (decision 14) is checked by the testbench case ``pointer_init_drain`` only.
 
 Results
 -------

@@ -92,7 +92,6 @@ module acl_engine
   logic [3:0]                         bank_fill_stop;
   logic                               bank_fill_repeat;
   logic [ROW_W-1:0]                   bank_fill_last;
-  logic [3:0]                         bank_wrote;
   logic [3:0]                         bank_fill_busy;
   logic [1:0]                         pending_valid;
   logic [1:0]                         pending_bank;
@@ -176,6 +175,8 @@ module acl_engine
   );
 
   // probe one bank of each pair, edges 4 to 9 (pair A is u_bank0 and u_bank1)
+  // The slot answers are left open, because the update engine tells from the probes
+  // which bank takes an offer before an answer could return.
   acl_bank u_bank0 (
     .clk               (clk),
     .rst_n             (rst_n_sync),
@@ -191,7 +192,7 @@ module acl_engine
     .wr_fill_stop      (bank_fill_stop[0]),
     .wr_fill_repeat    (bank_fill_repeat),
     .wr_fill_last      (bank_fill_last),
-    .slot_wrote        (bank_wrote[0]),
+    .slot_wrote        (),
     .slot_fill_busy    (bank_fill_busy[0]),
     .res_valid         (res_valid[0]),
     .res_hit           (res_hit[0]),
@@ -220,7 +221,7 @@ module acl_engine
     .wr_fill_stop      (bank_fill_stop[1]),
     .wr_fill_repeat    (bank_fill_repeat),
     .wr_fill_last      (bank_fill_last),
-    .slot_wrote        (bank_wrote[1]),
+    .slot_wrote        (),
     .slot_fill_busy    (bank_fill_busy[1]),
     .res_valid         (res_valid[1]),
     .res_hit           (res_hit[1]),
@@ -249,7 +250,7 @@ module acl_engine
     .wr_fill_stop      (bank_fill_stop[2]),
     .wr_fill_repeat    (bank_fill_repeat),
     .wr_fill_last      (bank_fill_last),
-    .slot_wrote        (bank_wrote[2]),
+    .slot_wrote        (),
     .slot_fill_busy    (bank_fill_busy[2]),
     .res_valid         (res_valid[2]),
     .res_hit           (res_hit[2]),
@@ -278,7 +279,7 @@ module acl_engine
     .wr_fill_stop      (bank_fill_stop[3]),
     .wr_fill_repeat    (bank_fill_repeat),
     .wr_fill_last      (bank_fill_last),
-    .slot_wrote        (bank_wrote[3]),
+    .slot_wrote        (),
     .slot_fill_busy    (bank_fill_busy[3]),
     .res_valid         (res_valid[3]),
     .res_hit           (res_hit[3]),
@@ -416,7 +417,7 @@ module acl_engine
     .bank_fill_stop              (bank_fill_stop),
     .bank_fill_repeat            (bank_fill_repeat),
     .bank_fill_last              (bank_fill_last),
-    .bank_wrote                  (bank_wrote),
+    .bank_probe                  (probe),
     .bank_fill_busy              (bank_fill_busy),
     .pending_valid               (pending_valid),
     .pending_bank                (pending_bank),

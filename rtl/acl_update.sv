@@ -52,7 +52,7 @@ module acl_update
   output logic [3:0]                         bank_fill_stop,
   output logic                               bank_fill_repeat,
   output logic [ROW_W-1:0]                   bank_fill_last,
-  input  logic [3:0]                         bank_wrote,
+  input  logic [3:0]                         bank_probe,
   input  logic [3:0]                         bank_fill_busy,
 
   // merge
@@ -166,7 +166,7 @@ module acl_update
     .bank_fill_stop              (bank_fill_stop),
     .bank_fill_repeat            (bank_fill_repeat),
     .bank_fill_last              (bank_fill_last),
-    .bank_wrote                  (bank_wrote),
+    .bank_probe                  (bank_probe),
     .bank_fill_busy              (bank_fill_busy),
     .pending_valid               (pending_valid),
     .pending_bank                (pending_bank),

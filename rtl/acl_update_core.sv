@@ -38,7 +38,7 @@ module acl_update_core
   output logic [3:0]                          bank_fill_stop,
   output logic                                bank_fill_repeat,
   output logic [ROW_W-1:0]                    bank_fill_last,
-  input  logic [3:0]                          bank_wrote,
+  input  logic [3:0]                          bank_probe,
   input  logic [3:0]                          bank_fill_busy,
 
   // merge
@@ -437,7 +437,7 @@ module acl_update_core
       .inject_action        (inject_kind == 2'd3),
       .inject_flips         (inject_flips[ACTION_CODE_W-1:0]),
       .bank_commit          (bank_commit[2*p +: 2]),
-      .bank_wrote           (bank_wrote[2*p +: 2]),
+      .bank_probe           (bank_probe[2*p +: 2]),
       .pointer_write        (pointer_write[p]),
       .pointer_bucket       (pointer_bucket[p]),
       .pointer_code         (pointer_code[p]),

@@ -25,7 +25,7 @@ module acl_update_pair
 
   // both banks of the pair
   output logic [1:0]                  bank_commit,
-  input  logic [1:0]                  bank_wrote,
+  input  logic [1:0]                  bank_probe,
 
   // indirection table
   output logic                        pointer_write,
@@ -56,42 +56,30 @@ module acl_update_pair
 
   // hold the command
   logic [BUCKET_W-1:0]   bucket;
-  logic [1:0]            named;
   logic [1:0][ROW_W-1:0] row;
   logic                  preferred;
 
   always_ff @(posedge clk) begin
     if (commit_start) begin
       bucket <= commit_bucket;
-      named <= commit_named;
       row <= commit_row;
       preferred <= commit_preferred;
     end
   end
 
-  // register the slot answer at the spine
-  logic [1:0] wrote;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      wrote <= 2'b00;
-    end else begin
-      wrote <= bank_wrote;
-    end
-  end
-
-  // keep the preferred copy when both banks wrote
+  // A bank samples the offer with the probe that the indirection table sends it at the
+  // same edge, and writes at the next edge only if that probe was low. Tell the banks
+  // that write from the probes, and end the offer at that edge, so that no bank writes
+  // twice and the pending actions and the pointer need not wait for the slot answer.
+  logic [1:0]       claim;
   logic [1:0]       took;
   logic             taken;
   logic             kept;
   logic [ROW_W-1:0] kept_row;
 
-  assign took = wrote & named;
-  assign taken = offer & (took != 2'b00);
-  assign kept = took[preferred] ? preferred : ~preferred;
-  assign kept_row = row[kept];
+  assign claim = bank_commit & ~bank_probe;
 
-  // offer to every named bank until one takes it
+  // offer to every named bank until an edge at which one has no lookup
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       offer <= 1'b0;
@@ -99,11 +87,24 @@ module acl_update_pair
     end else if (commit_start) begin
       offer <= 1'b1;
       bank_commit <= commit_named;
-    end else if (taken) begin
+    end else if (claim != 2'b00) begin
       offer <= 1'b0;
       bank_commit <= 2'b00;
     end
   end
+
+  // banks writing the row at this edge, the preferred copy kept when both write
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      took <= 2'b00;
+    end else begin
+      took <= claim;
+    end
+  end
+
+  assign taken = took != 2'b00;
+  assign kept = took[preferred] ? preferred : ~preferred;
+  assign kept_row = row[kept];
 
   // step through the action writes
   logic               ack;
@@ -231,31 +232,48 @@ module acl_update_pair
 
   // walk every bucket of the table for a pointer initialization
   logic [BUCKET_W-1:0] init_bucket;
+  logic                init_walk;
+  logic [3:0]          init_drain;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      init_busy <= 1'b0;
+      init_walk <= 1'b0;
     end else if (init_start) begin
-      init_busy <= 1'b1;
+      init_walk <= 1'b1;
     end else if (init_bucket == '1) begin
-      init_busy <= 1'b0;
+      init_walk <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (init_start) begin
       init_bucket <= '0;
-    end else if (init_busy) begin
+    end else if (init_walk) begin
       init_bucket <= init_bucket + 1'b1;
     end
   end
 
-  // write the pointer in the cycle after the row write is seen
+  // Stay busy, and so refuse a commit, until lookups that read a pointer before the
+  // last one was written have read their actions. The count starts one edge before
+  // that pointer write, so it is one longer than a commit's drain.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      init_drain <= 4'd0;
+    end else if (init_walk & (init_bucket == '1)) begin
+      init_drain <= DRAIN_CYCLES + 4'd1;
+    end else if (init_drain != 4'd0) begin
+      init_drain <= init_drain - 4'd1;
+    end
+  end
+
+  assign init_busy = init_walk | (init_drain != 4'd0);
+
+  // write the pointer at the edge after the row write
   logic [POINTER_DATA_W-1:0] pointer_data;
   logic [POINTER_CODE_W-1:0] pointer_encoded;
   logic [POINTER_CODE_W-1:0] pointer_injected;
 
-  assign pointer_data = init_busy ? {1'b1, init_bucket[0], init_bucket} : {1'b1, kept, kept_row};
+  assign pointer_data = init_walk ? {1'b1, init_bucket[0], init_bucket} : {1'b1, kept, kept_row};
 
   acl_secded_enc #(
     .DATA_W  (POINTER_DATA_W),
@@ -271,13 +289,13 @@ module acl_update_pair
     if (!rst_n) begin
       pointer_write <= 1'b0;
     end else begin
-      pointer_write <= taken | init_busy;
+      pointer_write <= taken | init_walk;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (taken | init_busy) begin
-      pointer_bucket <= init_busy ? init_bucket : bucket;
+    if (taken | init_walk) begin
+      pointer_bucket <= init_walk ? init_bucket : bucket;
       pointer_code <= pointer_injected;
     end
   end
