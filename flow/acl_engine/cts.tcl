@@ -219,6 +219,12 @@ foreach inst [$block getInsts] {
   lassign [$inst getLocation] x y
   set tap [pick_tap $x $y [expr {$behind + $gate_offset}] $target]
   lassign [$tap getLocation] tx ty
+
+  # Keep the drive buffer inside the core. The tree builder can leave a buffer below the die's
+  # south edge until legalisation, near the clock port.
+  set core [$block getCoreArea]
+  set tx [expr {min(max($tx, [$core xMin]), [$core xMax])}]
+  set ty [expr {min(max($ty, [$core yMin]), [$core yMax])}]
   incr hung
   $clock_pin disconnect
   $clock_pin connect [[$tap findITerm Y] getNet]
