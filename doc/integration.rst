@@ -1,42 +1,14 @@
 Integration
 ===========
 
-The engine is delivered as one hard block, ``acl_engine``, which you place four times in the switch, once for each pipe pair. The block contains its four bank partitions, its SRAMs and its own clock trees and power grid up to M9. It has no parameters. E is fixed at synthesis, and the ``ID`` register reports it. Ports, registers and reset behaviour are given in "Interface", and the outline, grid and port budgets in "Floorplan".
+The engine is delivered as one hard block, ``acl_engine``, which you place four times in the switch, once for each pipe pair. The block contains its four bank partitions, its SRAMs, its own clock trees and its power grid up to M9, and it has no parameters. E is fixed at synthesis (5), and the ``ID`` register reports it. Ports, registers and the behaviour at the ports are specified in "Interface", and the outline and grid in "Floorplan".
 
-Hand-off views
---------------
-
-``make handoff`` runs every flow stage that is out of date and writes the views to ``build/handoff/``. Nothing under ``build/`` is committed, so you rebuild the views with the same command.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 60
-
-   * - View
-     - File
-   * - Layout
-     - ``acl_engine.gds``
-   * - Abstract
-     - ``acl_engine.lef``
-   * - Timing model at SS (0.63 V, 100 C)
-     - ``acl_engine_ss.lib``
-   * - Timing model at FF (0.77 V, 0 C)
-     - ``acl_engine_ff.lib``
-   * - Timing model at TT (0.7 V, 25 C)
-     - ``acl_engine_tt.lib``
-   * - Netlists of the top and the partition
-     - ``acl_engine.v``, ``acl_bank.v``
-   * - Parasitics of the top and the partition
-     - ``acl_engine.spef``, ``acl_bank.spef``
-   * - Constraints by mode
-     - ``acl_engine_func.sdc``, ``acl_engine_shift.sdc``
-
-The timing models and parasitics include the kit's fake SRAM models, so SRAM access, setup and power in them are estimates.
+The figures on this page come from the top of run 14 and the partition of run 15 (``runs/``), and each names its run. They will be replaced by those of the closing run. The block is not signed off yet, and "Open items" at the end lists what that means for you.
 
 Instantiation
 -------------
 
-Each instance serves two pipes. Connect the lower pipe of the pair to ``p0`` and the upper to ``p1``. Every instance has its own AHB-Lite slave port, 4 KB of address space decoded on ``ahb_haddr[11:0]``. The example shows the first pair.
+Each instance serves two pipes. Connect the lower pipe of the pair to ``p0`` and the upper to ``p1``. Every instance has its own AHB-Lite slave port, with 4 KB of address space decoded on ``ahb_haddr[11:0]``. The example shows the first pair.
 
 .. code-block:: systemverilog
 
@@ -75,55 +47,314 @@ Each instance serves two pipes. Connect the lower pipe of the pair to ``p0`` and
      .scan_out       (acl0_scan_out)
    );
 
-Clocks and resets
------------------
-
-You provide two clocks:
-
-- ``clk`` at 888.8 ps (1.125 GHz), the clock of the pipes' key and result buses.
-- ``hclk`` at 2.0 ns, the AHB-Lite fabric clock, asynchronous to ``clk``.
-
-In scan shift both clocks run at 10 ns. The block's insertion delay from each clock port is given in its timing models.
-
-``rst_n`` may be asserted and released at any time, because it is synchronized inside. ``hresetn`` may be asserted at any time but must be released synchronously to ``hclk``, because the AHB-Lite address-phase capture takes it directly and the constraints time it as an ``hclk`` input. Neither reset needs the other. After a core reset, software restores the registers and sets ``LOOKUP_ENABLE``, as described in "Interface". Hold ``scan_en`` and ``test_mode`` at 0 in functional operation.
+Hold ``scan_en`` and ``test_mode`` at 0 in functional operation.
 
 Pins
 ----
 
-Both pipes' key and result buses are on the south edge around the centre, in the pipes' pin order, which "Specification" records under RTL freeze: pipe 0's key valid, key bits 0 to 111, result valid, hit, error and action bits 0 to 31, then ``clk`` and ``rst_n``, then pipe 1 in the same order, west to east. ``clk`` and ``rst_n`` enter at the south centre. The AHB-Lite port, ``hclk``, ``hresetn`` and the scan ports are on the west edge. Pin coordinates are in the LEF.
+The pin order was recorded at RTL freeze ("Specification", RTL freeze). Both pipes' key and result buses stand on the south edge in M5 around the centre. From west to east they are pipe 0's key valid, key bits 0 to 111, result valid, hit, error and action bits 0 to 31, then ``clk`` and ``rst_n``, then pipe 1 in the same order. ``hclk``, ``hresetn``, the AHB-Lite port and the test ports stand on the west edge in M4, from ``hclk`` in the north to ``scan_out[19]`` in the south. The south pins skip the M5 tracks under the spine's supply straps, so their pitch varies.
 
-Scan chains
------------
+The table below is generated from the block's LEF of run 14 by ``make handoff-pins``. Every pin is 0.192 um long, and the LEF gives its exact shape.
 
-The block has 20 scan chains, numbered on ``scan_in[19:0]`` and ``scan_out[19:0]`` as given in "Interface". Every chain holds flops of one clock and at most 1,500 of them, and every flop inverts its bit. In shift, hold ``scan_en`` and ``test_mode`` at 1 and run both clocks at 10 ns.
+.. include:: acl_engine_pins.inc
+
+Clocks
+------
+
+You provide two clocks, each to its own pin:
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 18 48
+   :widths: 12 22 22 44
+
+   * - Clock
+     - Functional period
+     - Shift period
+     - Domain
+   * - ``clk``
+     - 888.8 ps (1.125 GHz)
+     - 10 ns
+     - everything but the AHB-Lite slave, the partitions included
+   * - ``hclk``
+     - 2.0 ns
+     - 10 ns
+     - the AHB-Lite slave and its half of the handshake
+
+The two clocks are asynchronous to each other, and every path between them passes the handshake's synchronizers. Each clock reaches the block's registers through the block's own tree. The insertion from the pin to the registers' clock pins, measured in the functional mode on the top of run 14 with the sign-off derates, is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 16 20 20 20
+
+   * - Clock
+     - Corner
+     - Registers
+     - Mean (ps)
+     - Earliest (ps)
+     - Latest (ps)
+   * - ``clk``
+     - SS
+     - 3,108
+     - 798.5
+     - 719.4
+     - 859.9
+   * - ``clk``
+     - TT
+     - 3,108
+     - 600.2
+     - 536.4
+     - 663.3
+   * - ``clk``
+     - FF
+     - 3,108
+     - 489.4
+     - 434.2
+     - 553.5
+   * - ``hclk``
+     - SS
+     - 90
+     - 137.0
+     - 134.0
+     - 141.8
+   * - ``hclk``
+     - TT
+     - 90
+     - 99.9
+     - 98.2
+     - 102.8
+   * - ``hclk``
+     - FF
+     - 90
+     - 79.4
+     - 78.3
+     - 81.4
+
+These are the top's own registers. Each register's figure is the mean of its early and late arrival, as the port budgets count it, and the hand-off writes the same table to ``acl_engine_insertion.txt`` for every build. The partitions' registers are clocked from the same pin through the top's tree and their own, and they come out 60 to 100 ps before the top's registers at SS in run 14 (see "Open items").
+
+The port budgets below count from the mean. Your tree should therefore deliver the edge to the block's ``clk`` pin one mean insertion before it reaches your own registers on the pipe buses, and likewise for ``hclk``.
+
+Resets
+------
+
+Each reset has its own pin and may be asserted without the other. Both pass through two-flop synchronizers inside the block, which ``test_mode`` bypasses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Reset
+     - What a reset of this domain alone does
+     - First transfer taken after it
+   * - ``rst_n``, at least three ``clk`` cycles low, asserted and released at any time
+     - Discards every lookup in flight and drops keys while it lasts. Stops every fill, aborts every command, returns every register to its reset value (``LOOKUP_ENABLE`` to 0) and keeps the contents of every SRAM. Every AHB transfer that reaches the core meanwhile ends with ERROR and no effect.
+     - If ``rst_n`` is sampled high at ``clk`` edge n and stays high, the first key accepted is the one sampled at edge n + 2. Its result has hit 0 and error 1 until software sets ``LOOKUP_ENABLE`` again. An AHB transfer that reaches the core while it leaves reset ends either with ERROR and no effect or with OKAY and its effect.
+   * - ``hresetn``, at least three ``hclk`` cycles low, asserted at any time and released synchronously to ``hclk``
+     - Returns both halves of the update handshake to idle and changes no register. A command that the core had already accepted finishes without an answer.
+     - A transfer whose address phase is sampled at the first ``hclk`` edge with ``hresetn`` high is captured, held with ``ahb_hreadyout`` low until the slave's reset synchronizer and 6 more ``hclk`` cycles have passed, and then executed.
+
+``hresetn`` must be released synchronously because the slave's data-phase registers take it directly, and the constraints time it like an AHB-Lite input. After a core reset, software restores the registers, commits again any bucket whose commit the reset interrupted, and then sets ``LOOKUP_ENABLE``. "Interface", Resets, gives the whole behaviour, and the bench runs ``reset_core`` and ``reset_ahb`` test each reset alone in mid-traffic.
+
+Port budgets and timing exceptions
+----------------------------------
+
+The block meets these budgets at its pins in the functional mode. Each delay counts from the mean clock arrival at the block's registers (the insertion above), so the skew between your registers and the block's is yours. Every input is timed as driven by ``BUFx4_ASAP7_75t_R`` and every output as loaded with 5 fF, in both modes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 16 16 16
+
+   * - Ports
+     - Clock
+     - Input delay, max
+     - Output delay, max
+     - Min
+   * - ``p0_key*``, ``p1_key*`` (keys and their valid)
+     - ``clk``
+     - 400 ps
+     -
+     - 0
+   * - ``p0_res*``, ``p1_res*`` (results)
+     - ``clk``
+     -
+     - 445 ps
+     - 0
+   * - AHB-Lite inputs and ``hresetn``
+     - ``hclk``
+     - 800 ps
+     -
+     - 0
+   * - ``ahb_hrdata``, ``ahb_hreadyout``, ``ahb_hresp``
+     - ``hclk``
+     -
+     - 800 ps
+     - 0
+
+In shift mode the same budgets apply against the 10 ns clocks. The scan pins of chains 0 to 18 then get 400 ps in and 445 ps out against ``clk``, those of chain 19 get 800 ps each way against ``hclk``, and ``scan_en`` and ``test_mode`` are timed against both clocks. Measured at the pins, with T the period and L the mean insertion at a corner, an input of budget B may change from L to B + L after an edge at the block's clock pin. An output of budget B is held until L after the edge that launches it and is valid by T + L - B after that edge. ``acl_engine_integration.sdc`` in the hand-off states exactly that for each corner.
+
+Every exception of the constraints, with its reason:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 12 56
+
+   * - Exception
+     - Mode
+     - Reason
+   * - ``rst_n``: a bound of one clock period (888.8 ps, 10 ns in shift) without clock latency, and no hold check
+     - both
+     - The core reset is asynchronous to ``clk`` up to its synchronizer. The bound only keeps its wire short. In shift, ``test_mode`` bypasses the synchronizer and the pin reaches every register, within one shift period.
+   * - Paths between ``clk`` and ``hclk``: a bound of 888.8 ps (10 ns in shift) without clock latency, and no hold check
+     - both
+     - The handshake holds its address and data while the request or the answer is high, and the far side samples them only after two synchronizer stages. The bound lets each bit settle before the synchronized level uses it. The clocks are asynchronous, so a hold check between them has no meaning.
+   * - ``scan_en`` and ``test_mode`` held at 0
+     - func
+     - Held by case analysis, because functional operation has no shift and no test mode.
+   * - ``scan_en`` and ``test_mode`` held at 1
+     - shift
+     - Held by case analysis, so that every register shifts, every clock gate passes the clock and the reset synchronizers are bypassed.
+   * - No path from ``scan_in`` or to ``scan_out``
+     - func
+     - The scan data pins carry data only in shift, which times them at 10 ns. The partitions' timing views keep their scan arcs, which ``scan_en`` = 0 would otherwise cut.
+   * - SRAM arcs derated by 10% early and late, instead of 5%
+     - both
+     - The SRAM models have a typical view only.
+
+The flow's own constraints leave ``scan_en`` and ``test_mode`` free, so that the scan paths and the registers behind clock gates get hold repair, and drop only the setup checks of the test pins. The hand-off's constraints are those of sign-off, with the test pins held as above. Sign-off also lists eight AHB-Lite inputs that the slave ignores by design (``ahb_hburst``, ``ahb_hprot``, ``ahb_htrans[0]``) and the partitions' scan inputs in the functional mode, both with their reasons in ``signoff/acl_engine.toml``.
+
+Scan
+----
+
+The block has 20 scan chains. Hold ``scan_en`` and ``test_mode`` at 1 and run both clocks at 10 ns to shift them. Every chain holds registers of one clock only, at most 1,500 of them, and every scan flop (``SDFHx1``) inverts its bit, so a chain of odd length inverts the data.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 12 14 14
 
    * - Chains
+     - Ports
      - Clock
-     - Length in flops
-   * - 0 to 15, four in each partition
+     - Length
+     - Data out
+   * - 0 to 15, chain c of ``u_bank``\ b is 4b + c
+     - ``scan_in[15:0]``, ``scan_out[15:0]``
      - ``clk``
-     - 1,105, 1,105, 1,105 and 1,106 in each partition
-   * - 16 to 18, top
+     - 1,105 (c = 0 to 2), 1,106 (c = 3)
+     - inverted (c = 0 to 2), as is (c = 3)
+   * - 16 to 18, the top's
+     - ``scan_in[18:16]``, ``scan_out[18:16]``
      - ``clk``
-     - 1,017 each
-   * - 19, top
+     - 1,036 each
+     - as is
+   * - 19, the top's
+     - ``scan_in[19]``, ``scan_out[19]``
      - ``hclk``
      - 90
+     - as is
 
-The lengths are those of the placed databases of the current trial runs (``runs/``). They will be recorded again from the final netlists, and no scan shift simulation has been run yet.
+The lengths are traced in the final netlists of run 14, whose partition holds 4,421 scan registers, as does that of run 15, and ``make scan-shift`` shifts a pattern through every chain in simulation. The stock ASAP7 clock gate passes no clock in OpenSTA while ``test_mode`` holds its test enable at 1, so if you time shift mode in OpenSTA, mend its enabled fall arc as ``scripts/flat_timing.tcl`` does, or the registers behind the gates go untimed.
 
 Power
 -----
 
-The block has one supply, VDD, and one ground, VSS. Its power pins are its M9 straps, described with the grid in "Floorplan". The top's M8 and M9 straps feed M7 straps that land on the partitions' M6 straps. The block's IR drop is to be analysed with VDD and VSS bumps in a checkerboard on a 50 um pitch landing on the M9 straps, so your bumps, or a chip grid no weaker than that, must cover the whole block.
+The block has one supply, ``VDD``, and one ground, ``VSS``. The power pins in the LEF are the block's M7, M8 and M9 supply straps where they reach the die edge. The grid inside the block is built for package bumps in a checkerboard on a 50 um pitch directly above it:
 
-The block takes the whole static IR-drop limit from its power pins to its cells. At 1.25 times the power-virus current that is 3% on each rail, and at the virus current it is 2.4%, of which 1.6% is in the top's grid and 0.8% in a partition. The analysis treats the bumps as ideal sources. Any drop before the block's pins, in the package, the bumps or a chip grid, adds to the block's own and must come out of the chip's budget. The virus current will be recorded with the power analysis in ``runs/``; no power or IR-drop analysis has been run yet.
+- The M9 straps run north to south, 1.6 um wide, in VDD and VSS pairs every 25 um. VDD lies on x = 26.8 + 25k um and VSS on x = 23.2 + 25k um.
+- The M8 straps run west to east in the same pairs, VDD on y = 26.8 + 25k um and VSS on y = 23.2 + 25k um.
+- The bumps stand on a 50 um grid starting 25 um from the lower left corner, VDD and VSS alternating in each row and column. In the row at y = 25 um the VDD bumps lie on x = 25, 125, 225 um and so on, and VSS on x = 75, 175 um and so on. The next row swaps them. Each bump lands on the M9 strap of its net beside it, 48 bumps for each net.
 
-Known limitations
------------------
+Your bumps, or a chip grid no weaker than them, must cover the whole block in this pattern. Sign-off's drop analysis of the block takes these 96 bumps as ideal sources (``signoff/acl_engine.sources.toml``).
 
-The SRAM timing and power figures rest on the kit's fake SRAM models and are estimates. The block is not signed off. Both levels reach GDS and a whole sign-off run in the first pass, and every miss stands in ``signoff/pending`` with its figure; the README lists what is open. The views that ``make handoff`` writes come from that pass and are not fit for chip timing until the misses are closed.
+The block takes the whole static drop limit from its bumps to its cells. That limit is 3% on each rail at 1.25 times the power-virus current, or 2.4% at the virus current itself, of which 1.6% is in the top's grid and 0.8% in a partition. Any drop ahead of the bumps, in the package, the bumps or a chip grid, adds to the block's own and must come out of the chip's budget, so you must deliver the supply at the bumps without drop. In run 14 the virus draws 187.3 mW (132.0 mW of it the SRAM estimates), and the block drops 4.89% on VDD and 5.99% on VSS at 1.25 times that current, over the limit (see "Open items"). The partition of run 15, fed where the top's M7 straps land on it, drops 0.342% on VDD and 0.293% on VSS at the virus current (40.5 mW).
+
+Hand-off views
+--------------
+
+``make handoff`` builds both levels to GDS if they are out of date and then writes the views to ``build/handoff/``, one folder for the top and one for the partition as placed in it. ``make handoff-views`` writes them from the final databases already built. Nothing under ``build/`` is committed, so you rebuild the views with the same command. The files of ``acl_engine/`` are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - File
+     - How it is made
+   * - ``acl_engine.gds``
+     - The final layout, with the partition's layout merged in.
+   * - ``acl_engine.lef``
+     - The abstract of the final database (``write_abstract_lef``, occupied layers bloated).
+   * - ``acl_engine_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - Timing views at SS (0.63 V, 100 C), TT and FF, each written in an OpenROAD session that has loaded that corner alone, from the final database and its parasitics, with the functional constraints as sign-off reads them. The port drivers are left out, because ``write_timing_model`` would add a driver's delay to every arc.
+   * - ``acl_engine.v``
+     - The final netlist, fillers, decaps and taps removed. It instantiates ``acl_bank`` four times.
+   * - ``acl_engine_ss.spef``, ``_tt.spef``, ``_ff.spef``
+     - The parasitics of the final database. The kit has one set of extraction rules, so the three files are the same extraction under three names. They equal what sign-off extracts for each of its corners apart from the hierarchy divider (compared on run 14).
+   * - ``acl_engine_func.sdc``, ``acl_engine_shift.sdc``
+     - The constraints of each mode as sign-off reads them on the final database, written by the timer. Every port budget names the register whose clock arrival lies nearest the mean, so these files go with the netlist and parasitics.
+   * - ``acl_engine_integration.sdc``
+     - The functional budgets at the pins, for the timing views. These are the same constraints with every budget moved from that register to the clock pin by the mean insertion of the corner whose view is loaded. It takes the corner from the view's library name, or from ``acl_engine_corner`` if you set it.
+   * - ``acl_engine_insertion.txt``
+     - The clock insertion table above, in the functional mode.
+
+``acl_bank/`` holds the same files for the partition, except the integration constraints. The timing views carry only the functional mode. Time the shift mode on the netlists and parasitics with the shift constraints.
+
+``write_timing_model`` gives every arc the delays without the 5% derates. Its delay arcs are kept as written, because your own derates reach them. Its setup and hold arcs are not reached by derates, so the hand-off replaces each of them by the margin of the worst path into the block with the derates, from the same session. Before it does so, the same paths without derates must reproduce the written arcs within 0.5 ps, and for the top of run 14 and the partition of run 09 they matched within 0.01 ps at every corner. The derates raised the top's setup and hold arcs by 9.9 to 53.6 ps at SS.
+
+``make handoff-check`` times the top's ports from ``acl_engine_ss.lib`` and ``acl_engine_ff.lib`` with the integration constraints, each in a fresh OpenSTA session, and compares every port's worst setup and hold slack with the flat routed top (both levels' final netlists and parasitics, read as ``make flat-timing`` reads them). The flat figures are first put on the view's footing. They are taken without reconvergence credit, which the view cannot carry to your launch clock, and each budget is moved from the flat session's reference register to the mean insertion. The tolerance is 10 ps at every port. ``make handoff-check-wrong-view`` gives the check the FF view in place of the SS one and passes only if the check then fails on the port figures.
+
+The check on run 14 gives, as the largest difference of view slack minus flat slack at any port of the group (positive where the view is optimistic):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Ports
+     - Setup, SS
+     - Hold, SS
+     - Setup, FF
+     - Hold, FF
+   * - ``p0_key*`` (113)
+     - 1.0 ps
+     - 2.5 ps
+     - 7.4 ps
+     - -7.2 ps
+   * - ``p1_key*`` (113)
+     - 0.9 ps
+     - 3.2 ps
+     - 7.3 ps
+     - -7.2 ps
+   * - ``p0_res*`` (35)
+     - 6.6 ps
+     - 20.2 ps
+     - -5.4 ps
+     - 18.2 ps
+   * - ``p1_res*`` (35)
+     - 6.5 ps
+     - 19.1 ps
+     - -5.3 ps
+     - 17.9 ps
+   * - AHB-Lite inputs and ``hresetn`` (52 with a path)
+     - -1.2 ps
+     - 4.2 ps
+     - -0.2 ps
+     - 1.5 ps
+   * - AHB-Lite outputs (34)
+     - 8.1 ps
+     - 6.2 ps
+     - 3.2 ps
+     - 3.5 ps
+
+Every input and every setup figure agrees within the tolerance, and the check fails at both corners on the hold of the result outputs. Each output arc of the view holds one delay table, which your early derate scales by 0.95, and the flat top's early paths to the result pins come out up to 20.2 ps faster than that. Until the view carries the difference, add 20 ps to the hold requirement of ``p0_res*`` and ``p1_res*`` when you time with the views, or time their hold on the netlist and parasitics. ``rst_n`` is not compared, because its bound is a path delay and not a budget. Given the FF view in place of the SS one, the check fails in all twelve groups, by 23.2 to 407.5 ps.
+
+Compared the same way at SS, the views that the flow itself writes for the top (``make top-abstract``) were up to 57.1 ps optimistic on the key inputs, because they have no derates in their setup and hold arcs, and 253.5 ps pessimistic on ``hresetn``, because they are written with the test pins free and so include the path through the reset synchronizer's test bypass.
+
+Open items
+----------
+
+The block is not signed off, and the views are not fit for chip timing until the misses below are closed. Every miss stands in ``signoff/pending`` with its figure, and the README lists what is open.
+
+- Timing inside the block (run 14): setup misses by 433.9 ps at SS and hold by 70.1 ps at FF. The top's clock tree puts the partitions' registers 60 to 100 ps before its own, and the skew across the hierarchy is 223.9 ps at SS against 100 ps.
+- Drop (run 14): 4.89% on VDD and 5.99% on VSS at 1.25 times the virus current against 3%, worst in the top's spine centre.
+- The hand-off of run 14 carries the partition of run 09, which that top was built on, not that of run 15. Both levels are rebuilt together for the closing run.
+- The LEF's power pins are only the straps' ends at the die edge. The M9 straps under the bumps are in the layout but not pins along their length, so a router that connects to pins alone reaches only their ends.
+- The result outputs' hold is up to 20.2 ps optimistic in the timing views at SS (18.2 ps at FF), as "Hand-off views" describes.
+- The flow's own partition views, which the top is built and signed off on, have no derates in their setup and hold arcs either. The hand-off's derated views of the partition of run 09 raise those arcs by 6.2 to 23.2 ps at SS, so the top's own timing of the partition ports is optimistic by up to that much. Flat timing is not affected.
+- SRAM timing and power in every view rest on the kit's fake SRAM models, which have a typical view only, and are estimates.

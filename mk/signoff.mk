@@ -14,19 +14,113 @@ top-abstract: top-final
 	    -- $(OPENROAD) flow/abstract.tcl; \
 	done
 
-# Collect what chip integration needs: GDS, LEF, Liberty at three corners, netlist, SPEF and SDC
-handoff: top-gds top-abstract
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)
-	cp $(TOP)/final.gds $(HANDOFF)/acl_engine.gds
-	cp $(TOP)/views/acl_engine.lef $(TOP)/views/acl_engine_*.lib $(HANDOFF)/
-	cp $(TOP)/final.v $(HANDOFF)/acl_engine.v
-	cp $(TOP)/final.spef $(HANDOFF)/acl_engine.spef
-	cp $(TOP)/final.sdc $(HANDOFF)/acl_engine.sdc
-	mkdir -p $(HANDOFF)/acl_bank
-	cp $(BANK)/final.v $(HANDOFF)/acl_bank/acl_bank.v
-	cp $(BANK)/final.spef $(HANDOFF)/acl_bank/acl_bank.spef
-	@echo "handoff: $$(ls $(HANDOFF) | wc -l) files in $(HANDOFF)"
+# What chip integration needs, for the top and for the partition as placed in it
+handoff: top-gds top-abstract bank-abstract
+	$(MAKE) --no-print-directory handoff-views
+
+# Collect the views of both levels from their final databases. The kit has one set of extraction
+# rules, so the SPEF of every corner is the final stage's extraction.
+HANDOFF_THREADS ?= 2
+HANDOFF_OPENROAD = openroad -no_init -exit -threads $(HANDOFF_THREADS)
+HANDOFF_LEVELS = acl_engine acl_bank
+HANDOFF_CORNERS = ss:slow tt:typical ff:fast
+HANDOFF_MODES = func shift
+HANDOFF_INPUTS = build/$(1)/final.odb build/$(1)/final.spef build/$(1)/kit.tcl $(wildcard constraints/$(1)_*.sdc)
+
+.PHONY: handoff-views handoff-files handoff-pins
+handoff-views: handoff-files \
+  $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)/$(level)_$(firstword $(subst :, ,$(corner))).lib)) \
+  $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(level)/$(level)_$(mode).sdc))
+	@echo "handoff: $$(find $(HANDOFF) -type f ! -path '*/logs/*' ! -name '*.nominal' | wc -l) files in $(HANDOFF)"
+
+handoff-files:
+	for level in $(HANDOFF_LEVELS); do \
+	  folder=$(HANDOFF)/$$level; \
+	  mkdir -p $$folder; \
+	  echo "handoff: $$level layout, abstract, netlist and parasitics"; \
+	  cp build/$$level/final.gds $$folder/$$level.gds; \
+	  cp build/$$level/views/$$level.lef $$folder/$$level.lef; \
+	  cp build/$$level/final.v $$folder/$$level.v; \
+	  for corner in $(HANDOFF_CORNERS); do cp build/$$level/final.spef $$folder/$${level}_$${corner%:*}.spef; done; \
+	done
+
+# Timing view of a level at a corner, in a session of its own: level, short and full corner name
+define handoff_view
+$(HANDOFF)/$(1)/$(1)_$(2).lib: scripts/handoff_liberty.tcl $(call HANDOFF_INPUTS,$(1))
+	@mkdir -p $$(@D) $(HANDOFF)/logs
+	@echo "handoff: $(1) timing view at $(3)"
+	@LEVEL=$(1) HANDOFF_CORNER=$(3) HANDOFF_VIEW=$$@ HANDOFF_THREADS=$(HANDOFF_THREADS) \
+	  $(HANDOFF_OPENROAD) scripts/handoff_liberty.tcl > $(HANDOFF)/logs/$(1)_$(2).log 2>&1 || \
+	  { tail -n 20 $(HANDOFF)/logs/$(1)_$(2).log; exit 1; }
+	@grep "^handoff: " $(HANDOFF)/logs/$(1)_$(2).log
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_view,$(level),$(firstword $(subst :, ,$(corner))),$(lastword $(subst :, ,$(corner)))))))
+
+# Constraints of a level in a mode as sign-off reads them, the clock arrival at its registers, and
+# for the top's functional mode the budgets at its pins: level, mode
+define handoff_constraints
+$(HANDOFF)/$(1)/$(1)_$(2).sdc: scripts/handoff_constraints.tcl $(call HANDOFF_INPUTS,$(1))
+	@mkdir -p $$(@D) $(HANDOFF)/logs
+	@echo "handoff: $(1) $(2) constraints"
+	@LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_OUT=$$(@D) HANDOFF_THREADS=$(HANDOFF_THREADS) \
+	  $(HANDOFF_OPENROAD) scripts/handoff_constraints.tcl > $(HANDOFF)/logs/$(1)_$(2).log 2>&1 || \
+	  { tail -n 20 $(HANDOFF)/logs/$(1)_$(2).log; exit 1; }
+	@grep -E "^handoff: wrote|^(clk|hclk) " $(HANDOFF)/logs/$(1)_$(2).log
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_constraints,$(level),$(mode)))))
+
+# Refresh the integration notes' pin table from the top's hand-off LEF
+handoff-pins:
+	python3 scripts/handoff_pin_table.py $(HANDOFF)/acl_engine/acl_engine.lef doc/acl_engine_pins.inc
+
+# Time the top's ports from its hand-off view with the integration constraints, and compare them
+# port by port with the flat routed top at SS and FF. The flat figures are put on the same footing
+# as the view's: no reconvergence credit, and budgets moved from the flat reference register to
+# the mean insertion of the integration constraints.
+HANDOFF_CHECK = build/handoff_check
+HANDOFF_STA = sta -no_init -no_splash -exit
+HANDOFF_TOLERANCE = 10
+HANDOFF_CHECK_CORNERS = slow:ss fast:ff
+
+.PHONY: handoff-check handoff-check-wrong-view
+handoff-check: $(HANDOFF)/acl_engine/acl_engine_ss.lib $(HANDOFF)/acl_engine/acl_engine_ff.lib \
+               $(HANDOFF)/acl_engine/acl_engine_func.sdc
+	@mkdir -p $(HANDOFF_CHECK)
+	@status=0; \
+	for corner in $(HANDOFF_CHECK_CORNERS); do \
+	  name=$${corner%:*}; \
+	  echo "handoff-check: flat port timing at $$name"; \
+	  FLAT_CORNER=$$name FLAT_THREADS=$(HANDOFF_THREADS) FLAT_OUT=$(HANDOFF_CHECK)/flat_$$name \
+	    HANDOFF_FLAT_FIGURES=$(HANDOFF_CHECK)/flat_$$name.txt \
+	    $(HANDOFF_STA) scripts/handoff_flat_ports.tcl > $(HANDOFF_CHECK)/flat_$$name.log 2>&1 || status=1; \
+	  grep -E "budgets count from|^(PASS|FAIL) " $(HANDOFF_CHECK)/flat_$$name.log; \
+	  echo "handoff-check: view at $$name"; \
+	  HANDOFF_CHECK_CORNER=$$name HANDOFF_CHECK_VIEW=$(HANDOFF)/acl_engine/acl_engine_$${corner#*:}.lib \
+	    HANDOFF_CHECK_SDC=$(HANDOFF)/acl_engine/acl_engine_integration.sdc \
+	    HANDOFF_CHECK_FLAT=$(HANDOFF_CHECK)/flat_$$name.txt HANDOFF_CHECK_OUT=$(HANDOFF_CHECK)/view_$$name \
+	    HANDOFF_CHECK_TOLERANCE=$(HANDOFF_TOLERANCE) \
+	    $(HANDOFF_STA) scripts/handoff_check.tcl > $(HANDOFF_CHECK)/view_$$name.log 2>&1 || status=1; \
+	  sed -n '/^Port timing/,/^$$/p' $(HANDOFF_CHECK)/view_$$name.log; \
+	  grep -E "^(PASS|FAIL) " $(HANDOFF_CHECK)/view_$$name.log; \
+	done; \
+	exit $$status
+
+# Give the check the fast view as the slow one, after handoff-check has written the flat figures.
+# It must fail on the port figures, so the target fails if the check passes or fails for another reason.
+handoff-check-wrong-view:
+	@echo "handoff-check: fast view given as the slow one"
+	@if HANDOFF_CHECK_CORNER=slow HANDOFF_CHECK_VIEW=$(HANDOFF)/acl_engine/acl_engine_ff.lib \
+	    HANDOFF_CHECK_SDC=$(HANDOFF)/acl_engine/acl_engine_integration.sdc \
+	    HANDOFF_CHECK_FLAT=$(HANDOFF_CHECK)/flat_slow.txt HANDOFF_CHECK_OUT=$(HANDOFF_CHECK)/wrong_view \
+	    HANDOFF_CHECK_TOLERANCE=$(HANDOFF_TOLERANCE) \
+	    $(HANDOFF_STA) scripts/handoff_check.tcl > $(HANDOFF_CHECK)/wrong_view.log 2>&1; then \
+	  echo "FAIL handoff-check-wrong-view: the check passed"; exit 1; fi
+	@sed -n '/^Port timing/,/^$$/p' $(HANDOFF_CHECK)/wrong_view.log
+	@grep -E "^FAIL " $(HANDOFF_CHECK)/wrong_view.log | cut -c1-200
+	@if grep -q -E "^handoff-check: failure: .* differs by" $(HANDOFF_CHECK)/wrong_view.log; then \
+	  echo "PASS handoff-check-wrong-view"; \
+	else echo "FAIL handoff-check-wrong-view: no failure on the port figures"; exit 1; fi
 
 # Every level to GDS, the whole sign-off of each, and the project's own checks. Each item runs
 # whatever the one before gave, and the target fails at the end if any item failed.

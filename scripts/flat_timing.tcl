@@ -1,36 +1,12 @@
 # Flat timing of the lookup engine
 
-set started [clock seconds]
-set failures {}
+set check_name flat
+source [file join [file dirname [info script]] check_report.tcl]
 
 # Read a setting from the environment
 proc setting {name default} {
   if {[info exists ::env(FLAT_$name)] && $::env(FLAT_$name) ne ""} { return $::env(FLAT_$name) }
   return $default
-}
-
-# Print a progress line with the time since the start
-proc progress {text} {
-  puts [format "flat: %4ds  %s" [expr {[clock seconds] - $::started}] $text]
-  flush stdout
-}
-
-# Record a failure and carry on, so that one run lists them all
-proc failure {text} {
-  lappend ::failures $text
-  puts "flat: failure: $text"
-  flush stdout
-}
-
-# Print the verdict and leave with its status
-proc finish {name} {
-  puts ""
-  if {[llength $::failures]} {
-    puts "FAIL $name ([llength $::failures] failures: [join $::failures {; }])"
-    exit 1
-  }
-  puts "PASS $name"
-  exit 0
 }
 
 # Run a command and return its messages, failing on any warning or error that matches a pattern
