@@ -1,5 +1,9 @@
 # Supply sources for the drop analysis
 
+# Time the power at the workload's sustained virus window, whose edges its run prints,
+# rather than over the whole run with its set-up and drain
+set virus_window "from_ns = \"window_start_ns\"\nto_ns = \"window_end_ns\""
+
 source flow/common.tcl
 set database [expr {[info exists ::env(ODB)] ? $::env(ODB) : "$build/pdn.odb"}]
 read_db $database
@@ -41,6 +45,7 @@ for {set y $bump_offset} {$y < [microns [$die yMax]]} {set y [expr {$y + $bump_p
 set file [open $build/sources.toml w]
 puts $file "# Bump sources of $level, written by scripts/bump_sources.tcl from $database"
 puts $file "\[power\]"
+puts $file $virus_window
 dict for {net points} $sources { puts $file "sources.$net = \[[join $points {, }]\]" }
 close $file
 dict for {net points} $sources { puts "sources: $level $net: [llength $points] bumps" }
@@ -71,6 +76,7 @@ set file [open build/$partition_master/sources.toml w]
 puts $file "# Sources of $partition_master where the top's M7 straps land, the same in every copy,"
 puts $file "# written by scripts/bump_sources.tcl from $database"
 puts $file "\[power\]"
+puts $file $virus_window
 foreach net {VDD VSS} {
   set points [landing_points [$block findInst [lindex $partitions 0]] $net]
   foreach partition [lrange $partitions 1 end] {
