@@ -22,6 +22,8 @@ set eco_passes 4
 set faster {R L L SL}
 
 # The global router follows every swap, and crashes on one unless its incremental mode is open.
+# Ending that mode would route the swapped cells' nets again and take their wires off, so it
+# stays open until the database is written.
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4-$max_routing_layer 0.15
@@ -37,10 +39,18 @@ proc hold_through {inst} {
   return $worst
 }
 
+# Print of a net's detailed wire: its id and the number of its entries and of its shapes
+proc wire_print {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} { return none }
+  return [list [$wire getId] [$wire length] [$wire count]]
+}
+
 # Speed up the cells of every path under the margin by one flavour a pass, and give a swap back
 # where it leaves a hold path through the cell under the hold margin
 set swaps {}
 set kept {}
+set wires {}
 for {set pass 1} {$pass <= $eco_passes} {incr pass} {
   set ends [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
     -slack_max $eco_setup_margin]
@@ -58,6 +68,11 @@ for {set pass 1} {$pass <= $eco_passes} {incr pass} {
   foreach inst [dict keys $cells] {
     set master [[$inst getMaster] getName]
     if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem flavour]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [dict exists $wires $net]} continue
+      dict set wires $net [wire_print $net]
+    }
     replace_cell [$inst getName] $stem[dict get $faster $flavour]
     lappend changed [list $inst $master]
   }
@@ -76,8 +91,18 @@ for {set pass 1} {$pass <= $eco_passes} {incr pass} {
   }
   puts "eco: pass $pass, [llength $ends] paths under $eco_setup_margin ps, [llength $changed] cells swapped, $restored given back for hold, setup WNS slow [slack_ps max slow] ps"
 }
-global_route -end_incremental -allow_congestion
 foreach swap $swaps { puts "eco: [join $swap { }]" }
+
+# Stop where the wire of a swapped cell's net has changed
+set changed_wires {}
+dict for {net print} $wires {
+  set now [wire_print $net]
+  if {$now ne $print} { lappend changed_wires "[$net getName] ($print to $now)" }
+}
+if {[llength $changed_wires]} {
+  error "eco: [llength $changed_wires] wires of swapped cells changed: [lrange $changed_wires 0 4]"
+}
+puts "eco: the wires of [dict size $wires] nets of swapped cells are as routed"
 
 # Write the database before extraction, as the final stage does
 write_db $build/eco.odb
