@@ -177,6 +177,16 @@ Each row is a run that decided something, failed runs included. Timing is setup 
      - 0
      - 0
      - 26,661, 53.1%
+   * - 16
+     - acl_bank
+     - ECO, GDS, sign-off PASS
+     - 5, 14
+     - +5.7
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 26,661, 53.1%
 
 Records:
 
@@ -197,5 +207,6 @@ Records:
    13-top-timing-study
    14-top-routed
    15-bank-rebuilt
+   16-bank-eco
 
 The layout pictures are ``acl_bank_repair.png`` and ``acl_engine_repair.png``, drawn by ``scripts/layout_boxes.tcl`` and ``scripts/layout_picture.py`` from the repaired databases of runs 06 and 07, ``acl_bank_final.png`` from the partition's final database of run 15 and ``acl_engine_final.png`` from the top's of run 14, one colour for each unit, grey for the SRAMs and light grey for fillers.

@@ -11,8 +11,8 @@ acl_bank,excepted_endpoints,0
 acl_bank,exceptions,4
 acl_bank,hold_slack_ns,0.010291
 acl_bank,period_ns,0.8888
-acl_bank,power_mw,40.5299
-acl_bank,setup_slack_ns,-0.006892
+acl_bank,power_mw,46.6097
+acl_bank,setup_slack_ns,0.005922
 acl_bank,synth_cells,13832
 acl_bank,timed_endpoints,20408
 acl_bank,wire_length_um,244278

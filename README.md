@@ -4,13 +4,13 @@ A dual-pipe algorithmic ACL lookup engine for one pipe pair of a switch ASIC, in
 
 ![Top after detailed route (run 14): partitions and SRAMs in grey, fillers in light grey, one colour a unit](runs/acl_engine_final.png)
 
-![Partition after detailed route (run 15), one colour a unit](runs/acl_bank_final.png)
+![Partition after detailed route (run 15; run 16 differs only in 18 cells' threshold voltage), one colour a unit](runs/acl_bank_final.png)
 
-**Status: not signed off.** Both levels are through a first pass to GDS. The top (`acl_engine`) is routed with no router violations, and its first whole sign-off run ends SIGNOFF FAIL with 22 groups passed, DRC, LVS, routing, equivalence, bench and gate simulation among them. It misses setup by 433.9 ps and hold by 70.1 ps on extracted parasitics, with clock skew and slew, slew and capacitance limits, and its share of the drop. Run 13 traced the setup misses to placement (a leg to an action SRAM left unrepeated over a partition, and registers placed away from their SRAMs), to long nets routed on M2 and M3, and to the part of the clock tree that launch and capture do not share, and lists the fixes for the next top run. The partition (`acl_bank`), rebuilt with balanced gated branches, straps in its SRAM channels and routing margins (runs 12 and 15), passes 25 sign-off groups, its clock, drop, hold and electrical limits among them, and misses setup by 6.9 ps on two port paths. The top was built on the partition of run 09, before those fixes, so both levels must be rebuilt together for the next whole run. Every miss stands in `signoff/pending` with its figure, and the RTL is frozen (see "Specification", RTL freeze).
+**Status: not signed off.** Both levels are through a first pass to GDS. The top (`acl_engine`) is routed with no router violations, and its first whole sign-off run ends SIGNOFF FAIL with 22 groups passed, DRC, LVS, routing, equivalence, bench and gate simulation among them. It misses setup by 433.9 ps and hold by 70.1 ps on extracted parasitics, with clock skew and slew, slew and capacitance limits, and its share of the drop. Run 13 traced the setup misses to placement (a leg to an action SRAM left unrepeated over a partition, and registers placed away from their SRAMs), to long nets routed on M2 and M3, and to the part of the clock tree that launch and capture do not share, and lists the fixes for the next top run. The partition (`acl_bank`) is signed off: run 16, built from an empty `build/` at `18df9b6` with its ECO stage, ends `SIGNOFF PASS acl_bank: 28 passed` (+5.9 ps setup at SS, +10.3 ps hold at FF, die 35,220 um2 against the frozen 35,221). The top was built on the partition of run 09, so it must be rebuilt on run 16's views for its next whole run. Every miss stands in `signoff/pending` with its figure, and the RTL is frozen (see "Specification", RTL freeze).
 
 ## Targets and results
 
-Top figures come from run 14: the stages as committed in `964a451` (clock tree to GDS, on the global route of run 11) and the partition of run 09, with the sign-off configuration of that commit; the two configuration entries added after it (unread AHB-Lite inputs, partition scan inputs) were checked with `--only structure,crossings`. The hand-off's typical view needed the top's typical Liberty list, added to `flow/acl_engine/config.mk` after that commit; synthesis with it gave the same netlist. The global route's repair has gained margins since, so a clean build of the top gives other figures. Partition figures come from run 15: `make bank-gds bank-abstract` at the pinned 8 threads with the stages of `8b2830f`, and its whole sign-off with `--record` (`runs/signoff.csv`). Bench, coverage and mutant figures come from the RTL, which last changed in `daa6b49`. `runs/index.rst` has the run table and records.
+Top figures come from run 14: the stages as committed in `964a451` (clock tree to GDS, on the global route of run 11) and the partition of run 09, with the sign-off configuration of that commit; the two configuration entries added after it (unread AHB-Lite inputs, partition scan inputs) were checked with `--only structure,crossings`. The hand-off's typical view needed the top's typical Liberty list, added to `flow/acl_engine/config.mk` after that commit; synthesis with it gave the same netlist. The global route's repair has gained margins since, so a clean build of the top gives other figures. Partition figures come from run 16: `make bank-gds bank-abstract` at the pinned 8 threads with the stages of `18df9b6` from an empty `build/`, and its whole sign-off with `--record` (`runs/signoff.csv`). Bench, coverage and mutant figures come from the RTL, which last changed in `6a4e81a`. `runs/index.rst` has the run table and records.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
@@ -19,17 +19,18 @@ Top figures come from run 14: the stages as committed in `964a451` (clock tree t
 | Bank SRAM activity under the virus | every SRAM read or written every cycle | all 40, 4,000-cycle window | `test=workload` | met on RTL |
 | Bench, gate simulation | all runs pass on RTL and both netlists | 11 of 11 on RTL; every run on both netlists of each level | `signoff run` (bench, gatesim), runs 14 and 15 | met |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff run` (coverage) | met |
-| Mutants | 26 of 30, 14 of 20 in control | top 30 of 30 and 19 of 20; partition 27 of 30 and 20 of 20 | `signoff run` (mutants) | met |
+| Mutants | 26 of 30, 14 of 20 in control | top 29 of 30 and 19 of 20; partition 27 of 30 and 19 of 20 (run 16); seven survivors need better tests (see "Open items") | `signoff run` (mutants) | met, survivors open |
 | Cells at synthesis | partition 48,000, top 24,000 (locked) | partition 13,832; top 17,124 with the partitions as macros | sign-off size, run 01 | met |
-| Partition utilization | 52% on the routed database | 53.1% | final stage report, run 15 | met within the floorplan's 3% tolerance |
+| Partition utilization | 52% on the routed database | 53.1% | final stage report, run 16 | met within the floorplan's 3% tolerance |
+| Partition outline | die at most 35,221 um2 (frozen) | 35,220 um2 (258.822 x 136.080 um) | sign-off goals, run 16 | met |
 | Channels between partitions | at most 10 um | 9.978 um | top floorplan | met by construction |
 | SLVT share | at most 32% of instances | top 13.5%, partition 15.3%, routed | runs 14 and 15 | met |
-| Partition setup, extracted | 0 | -6.9 ps at SS on 2 port paths into `fill_first_q` | sign-off, run 15 | open |
-| Partition hold, extracted | 0 | +10.3 ps at FF | sign-off, run 15 | met |
-| Partition clocks | port skew 5% of the period, slew 60 ps at TT | port skew 22.3 ps (limit 44.4), slew 41.2 ps | sign-off, run 15 | met |
-| Partition drop at the workload | 0.8% | 0.342% VDD, 0.293% VSS at 40.5 mW | sign-off, run 15 | met |
-| Partition electrical | Liberty and SDC limits | worst slew 300.1 ps (limit 320) | sign-off, run 15 | met |
-| Partition DRC, LVS, routing, equivalence | clean | clean; 0 router violations | sign-off, run 15 | met |
+| Partition setup, extracted | 0 | +5.9 ps at SS (`wr_load` into `u_entry_gate`), after the ECO's 18 flavour swaps | sign-off, run 16 | met |
+| Partition hold, extracted | 0 | +10.3 ps at FF | sign-off, run 16 | met |
+| Partition clocks | port skew 5% of the period, slew 60 ps at TT | port skew 22.3 ps (limit 44.4), slew 41.2 ps | sign-off, run 16 | met |
+| Partition drop at the virus window | 0.8% | 0.441% VDD, 0.416% VSS at 46.6 mW | sign-off, run 16 | met |
+| Partition electrical | Liberty and SDC limits | 0 pins over; worst slew 300.1 ps (limit 320), capacitance 12.3 fF (limit 23.0) | sign-off, run 16 | met |
+| Partition DRC, LVS, routing, equivalence | clean | clean; 0 router violations | sign-off, run 16 | met |
 | Top setup and hold, extracted | 0 | -433.9 ps setup at SS (693 endpoints), -70.1 ps hold at FF (568 endpoints) | sign-off, run 14 | open |
 | Top clocks | port skew 44.4 ps, slew 60 ps at TT | port skew 74.2 ps at SS, clock slew 204.9 ps at TT | sign-off, run 14 | open |
 | Top electrical | Liberty and SDC limits | 141 pins over their slew limit at SS (worst 1.586 ns, the leg to `u_act0`), 5 over their capacitance limit | sign-off, run 14 | open |
@@ -45,11 +46,10 @@ Top figures come from run 14: the stages as committed in `964a451` (clock tree t
 
 Each open item stands in `signoff/pending` with its figure. In order of the work they need:
 
-- Close the partition's last 6.9 ps of setup (two port paths into `fill_first_q`), by the ECO stage or a smaller hold margin on those paths, and rebuild the top from synthesis on the partition's new views.
+- Rebuild the top from synthesis on the partition's run 16 views.
 - Top setup: the changes that run 13 lists, in this order: a resistance-aware global route, a setup margin of 100 ps in the repair before it, fixed positions for the merge and handshake registers during global placement, fixed buffers at the foot of each action SRAM's pin channel, and a shallower clock tree. On copies of run 11 the first two took global route from -278.6 to -23.3 ps.
 - Top hold (-70.1 ps at FF on the table write enables, scan paths up to -63.2 ps at SS) and the clock skew across the hierarchy: the partitions' registers are clocked 60 to 100 ps before the top's.
 - Top drop: its grid in the spine centre, where the update core and table clock buffers sit, drops 7.43% on VSS against its 1.6% share.
-- The ECO stage, whose detailed route does not yet finish on the partition (DRT-1231 on an untouched pin after two full passes).
 - The top's detailed route takes about two and a half hours on 8 threads, most of it in the first two passes.
 
 ## Building and testing
@@ -66,7 +66,7 @@ You need the machine's tools: the `signoff` command (the project's sign-off), Op
 | `make signoff` | both levels to GDS, `signoff run` on each, and the project's own checks: floorplan and scan targets on both routed databases, scan shift and four-state reset simulations (`scan-shift`, `reset-x`), flat timing and skew (`flat-timing`, `flat-skew`) and flat drop (`flat-ir`) |
 | `make bank-check`, `make top-check` | the floorplan and scan targets on a placed level |
 
-A flow stage is redone only when the content of its scripts, settings or inputs changes. The ECO stage (`make bank-eco`, `make top-eco`) exists but is not yet in either level's path to its final database; see "Open items".
+A flow stage is redone only when the content of its scripts, settings or inputs changes. The partition's final database comes from its ECO stage (`make bank-eco`), which swaps threshold voltage flavours on the routed database and fails if any swapped cell's wire changes; the top's still comes from detailed route.
 
 ## Where things are
 
