@@ -46,7 +46,7 @@ Review of the plan
      - A core reset after a commit's pointer write aborted the command. Software took the new row as free and reused it for another bucket, and two buckets then shared a row without any error.
      - Serious
      - The pointer is then either old or new. Software keeps the old row and both named rows in use, and commits the bucket again before it frees any of them.
-     - ``test=reset_core``: a core reset at each step of a commit, then a recommit, with lookups checked against the model. ``make model``
+     - ``test=reset_core``: a core reset at each step of a commit, and on each pair while an offer that names only the probed bank waits, then a recommit, with lookups checked against the model. ``make model``
      - Passes
    * - 6
      - A fill never ended while one bank of a pair was probed in every cycle. The single-command engine stalled, the other pair's idle banks were never written, and the virus kept only 16 of 32 bank SRAMs busy.
@@ -161,7 +161,7 @@ You run one case with ``make sim RUN=name`` and all of them with ``make sim-revi
    * - 3
      - At E = 5 the pending-action register may be released only at the fifth action write. The pipeline model has one entry per row, so a release at the first write or a count that stops at four would pass it.
      - Moderate
-     - Its test catches both faults on copies of the RTL with the release at the first write and with the count stopping at four. The pipeline model still holds one entry per row, so the Update protocol should say that the model does not check the release at E > 1. No mutant was added to the models.
+     - Its test catches both faults on copies of the RTL with the release at the first write and with the count stopping at four. The pipeline model still holds one entry per row, and the Update protocol now says that it does not check the release at E > 1. No mutant was added to the models.
      - ``test=commit_release_fifth_write``: keys X0, X1 and KY0 to KY4 in turn around six commits of five rules, so that reads of the kept bank's action SRAM spread the five writes
      - Passes. The commit was kept in bank 1 in four runs and in bank 0 in two. Every KY switched once to its new action and never back, no KY sampled after the OKAY returned the old result, and both action counters read 0
    * - 4
@@ -173,25 +173,25 @@ You run one case with ``make sim RUN=name`` and all of them with ``make sim-revi
    * - 5
      - The Interface takes an ``ACTION`` write during a fill, while decision 2 of the Update protocol and the note in its message model refuse it.
      - Low
-     - The RTL follows the Interface, because a fill never reads the staged actions. Open: decision 2 and the message model's note must be brought in line with the Interface.
+     - The RTL follows the Interface, because a fill never reads the staged actions. Decision 2 of the Update protocol now refuses a write of the staged actions only while either pair has an untaken offer and takes it during a fill, the message model's note says that its ``LOAD`` stands for row buffer writes alone and why the difference changes nothing it checks, and the Interface states the case among its command rules and in "Where requests meet".
      - ``test=action_write_during_fill``: a repeat fill of row 5 on ``u_bank0`` and then on ``u_bank2``, with an ``ACTION0`` write and read during each
      - Passes. Both writes got OKAY and ``ACTION0`` read 12345678 both times
    * - 6
      - No bring-up order is given. ``POINTER_INIT`` makes every bucket live on rows that nothing has written, and a fill of valid entries creates rules that no commit gave actions.
      - Moderate
-     - Open. The Interface must give the bring-up order B0 (resets, the staged entry cleared and loaded into every slot, a fill of every row, ``POINTER_INIT`` of both tables, then ``LOOKUP_ENABLE``) and state that a fill writes no action words. The bench's runs start from an equivalent order.
+     - The Interface now gives the bring-up order B0 in its section "Bring-up" (resets, the staged entry cleared and loaded into every slot, a fill of every row, ``POINTER_INIT`` of both tables, then ``LOOKUP_ENABLE``), and states there and under "Fill" that a fill writes no action words, so that only invalid entries may be filled. The bench's runs start from an equivalent order.
      - ``test=bring_up``: (a) ``POINTER_INIT`` over unwritten rows, (b) a match-all rule filled into every row of pair A, then ``POINTER_INIT``, (c) B0 and 1,000 random keys
      - Passes. (a) has no specified result and is only observed: 64 keys gave 0 hits and 0 errors with the SRAMs starting at 0, and 64 errors with a random start (``+verilator+rand+reset+2``). A four-state run was not made. (b) All 64 keys hit an entry that no commit wrote, with action 00000000 from a zero start and with the error bit and ``DEFAULT_ACTION`` from a random start. (c) All 1,000 keys were clean misses with ``DEFAULT_ACTION`` and the seven counters read 0
    * - 7
      - The specification does not say that the row buffer and the staged actions keep their contents, so software that loads only its own rules commits the previous bucket's rules in the other slots.
      - Low
-     - Open. The Interface must state the retention and that software writes all E slots, with valid 0 where a slot is unused and E read from ``ID``.
+     - The Interface now states under "Row buffer and staged actions" that both keep their contents until software writes them, that a commit writes all E slots and copies all E staged actions, and that software loads every slot before a commit, with valid 0 where a slot is unused and E read from ``ID``. It also states that a core reset returns the staged actions to 0 and leaves the row buffers as they were. The second fact had to be decided and is the RTL's present behaviour, because the row buffer flops have no reset.
      - ``test=row_buffer_stale_slot``: a match-all rule in slot 3 of bucket 8, then a commit of bucket 10 after loading slot 0 alone
      - Passes. A key of bucket 10 that the new rule does not match hit the retained slot 3 with action D3
    * - 8
      - After ``POINTER_INIT`` live and free rows alternate in each bank, so any fill range longer than one row covers live rows.
      - Low
-     - Open. The Interface should give the fill range that software may use. The workload's repeat fill of rows 128 to 255 covers rows that ``POINTER_INIT`` points buckets 128 to 255 at. Those rows hold only invalid entries and are rewritten with the same, so no result changes, but a workload check that fails on a live row in the range would fail the workload as it stands. That check was not added.
+     - The Interface now gives the range under "Fill": outside bring-up only rows that no pointer names and that software does not hold for a commit, which after ``POINTER_INIT`` is a single row until commits move buckets. It also states that a fill that rewrites a live row with the entries it already holds changes no result. The workload's repeat fill of rows 128 to 255 covers rows that ``POINTER_INIT`` points buckets 128 to 255 at. Those rows hold only invalid entries and are rewritten with the same, so no result changes, but a workload check that fails on a live row in the range would fail the workload as it stands. That check was not added.
      - ``test=fill_over_live_row``: a rule kept in row 3 of ``u_bank0``, then a fill of rows 1 to 5 with invalid entries
      - Passes, and shows the hazard. The rule hit before the fill and missed after it
    * - 9
@@ -203,15 +203,15 @@ You run one case with ``make sim RUN=name`` and all of them with ``make sim-revi
    * - 10
      - Both pairs can hold a pending commit, and their tags use a bank bit local to the pair. A compare of each winner against both registers would serve pair A's action to a pair B winner.
      - Low
-     - The RTL compares each winner with its own pair's register. Open: the Update protocol must say so.
+     - The RTL compares each winner with its own pair's register. The Update protocol now says so under "Commit sequence", and that the bank bit of a tag is local to its pair.
      - ``test=pending_tag_other_pair``: a pair B rule kept in ``u_bank2`` row 17, its key in every cycle while pair A commits into ``u_bank0`` row 17
      - Passes. All 131 results around the commit were B7 and ``LAST_BANK_A`` read 0. On a copy of the merge that also compares a pair B winner with pair A's tag, 10 results returned A3
    * - 11
      - Size figures were not carried over to E = 5: the partition leg of 545 um, the partition outline and height, and the count of about 950 horizontal wires in the spine, which had one action SRAM at each end.
      - Low
-     - The floorplan check holds the partition to its frozen die and core (258.822 x 136.080 um and 254.502 x 131.760 um). It failed on a copy 2.16 um taller and passes on run 15, and the Floorplan page now derives those sizes and a height of 136 um. The Plan page still gives 545 um for the partition leg, where the Floorplan page gives about 560 um. The partition legs miss on the routed top, as run 14's flat timing shows for the broadcast write registers (-273.8 ps into ``u_bank3``).
+     - The floorplan check holds the partition to its frozen die and core (258.822 x 136.080 um and 254.502 x 131.760 um). It failed on a copy 2.16 um taller and passes on run 15, and the Floorplan page now derives those sizes and a height of 136 um. The Plan page now gives about 560 um for the partition leg at E = 5, the Floorplan page's figure from the frozen outlines, in place of 545 um. The partition legs miss on the routed top, as run 14's flat timing shows for the broadcast write registers (-273.8 ps into ``u_bank3``).
      - Run ``floorplan_figures``: the floorplan check on the routed partition, and a count on the routed top of run 14 (its final DEF) of the signal nets whose horizontal wires cross a vertical cut in the spine
-     - Outline passes. The Plan page's 545 um is not updated. In the spine, at most 877 nets cross a cut under ``u_bank1`` or ``u_bank2`` outside the centre (at x = 500 um), and up to 1,453 cross a cut at x = 555 um, where the update core, the tables and the merge sit. The top's detailed route closed with 0 violations (run 14). The counting script is not kept in the repository
+     - Outline passes. In the spine, at most 877 nets cross a cut under ``u_bank1`` or ``u_bank2`` outside the centre (at x = 500 um), and up to 1,453 cross a cut at x = 555 um, where the update core, the tables and the merge sit. The top's detailed route closed with 0 violations (run 14). The counting script is not kept in the repository
    * - 12
      - The drain at E = 5: a key that reads the old pointer at P reads its action at P + 10, and done comes at least 16 edges after P.
      - None

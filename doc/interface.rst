@@ -280,7 +280,32 @@ Pair A is ``u_bank0`` (its first bank) and ``u_bank1``, with table 0. Pair B is 
      - Writes pointer L = {valid, bank L[0], row L} for every logical bucket L of the table, one bucket a cycle from bucket 0 to 255, so each bank starts with 128 live and 128 free rows. ``POINTER_INIT_BUSY`` stays set for 12 cycles after the last pointer write, until every lookup that read an old pointer has read its action
      - a pointer initialization runs on that table; a commit of the table's pair is not done
 
-A write to an ``ACTION`` register while the pair's offer is untaken is refused for either pair, because a commit copies the staged actions when its row is written. Every other register write is taken at any time.
+A write to an ``ACTION`` register is refused while either pair has an untaken offer, because both pairs share the staged actions and a commit copies them when its row is written. A fill never reads the staged actions, so they can be written while a fill runs. Every other register write is taken at any time.
+
+Row buffer and staged actions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each pair has a row buffer of E entry slots, held in both partitions of the pair, and the two pairs share the E staged actions (``ACTION0`` to ``ACTION``\ (E-1)). Both keep their contents until software writes them. A slot changes only with a ``LOAD`` of that slot to that pair, and a staged action only with a write of its register. A commit writes all E slots of the row buffer and copies all E staged actions, and a fill writes all E slots, so a slot that software did not load for the new bucket still holds what it held for the previous one.
+
+Before each commit, read E from ``ID`` and load every slot from 0 to E-1, with valid 0 in each slot that the bucket does not use, and write the action of every slot that holds a valid entry. A core reset returns the staged actions to 0 and does not clear the row buffers, so load every slot again after a reset.
+
+Fill
+~~~~
+
+A fill writes the row buffer into every row of its range in each named partition, whether a bucket points at the row or not, and it writes no action word. A fill over a live row replaces that bucket's rules, so outside bring-up the range must hold only rows that no pointer names and that software does not hold for a commit. After ``POINTER_INIT`` the live rows of the first bank of a pair are the even rows and those of the second bank the odd rows, so until commits move buckets such a range is a single row. Writing a live row with exactly the entries that it holds changes no result. The repeat fill of the power-virus workload relies on that. It writes invalid entries into rows 128 to 255, which hold only invalid entries.
+
+Bring-up
+~~~~~~~~
+
+The bank SRAMs, the action SRAMs and the indirection tables start undefined, and neither reset clears them. Bring the engine up in this order:
+
+1. Assert ``rst_n`` and ``hresetn`` for at least their minimum widths (see Resets), then release them.
+2. With ``VALUE``, ``MASK`` and ``PRIORITY`` at 0, their reset values, ``LOAD`` every slot from 0 to E-1 of both pairs, so that both row buffers hold invalid entries.
+3. Write ``FILL_RANGE`` with first row 0 and last row 255, ``FILL`` all four partitions, and wait until ``FILL_BUSY`` reads 0.
+4. ``POINTER_INIT`` table 0 and table 1, and wait until both ``POINTER_INIT_BUSY`` bits read 0.
+5. Write ``DEFAULT_ACTION`` and the hash masks, then set ``LOOKUP_ENABLE``.
+
+Every key then returns a miss with ``DEFAULT_ACTION`` and no error, and rules are added by commits. The fill comes before ``POINTER_INIT``, because a pointer to a row that nothing has written gives an undefined result. Fill only invalid entries. A fill writes no action word, so a valid entry written by a fill would be a rule whose action is whatever its action SRAM word holds.
 
 Commit
 ~~~~~~
@@ -342,6 +367,8 @@ Where requests meet
      - Served from the pending-action register until the row's actions are written
    * - ``LOAD`` and an untaken offer on one pair
      - ``LOAD`` is refused
+   * - ``ACTION`` write and an untaken offer of either pair
+     - The write is refused. During a fill it is taken, because a fill never reads the staged actions
    * - Two commits to one pair
      - The second is refused until the first is done
    * - ``POINTER_INIT`` and a commit on one table

@@ -145,7 +145,7 @@ Transport legs
 Each transport between the spine centre and a partition or an action SRAM has a cycle of its own. The lengths follow from the outlines in "Floorplan".
 
 Partition legs (edges 4 and 10)
-   At E = 4 the four partitions, about 205 um wide with 10 um channels, span 4 x 205 + 3 x 10 = 850 um centred on the spine. The far end of an outer partition is 425 um from the centre, and its ports lie about 25 um from the centre's logic across the spine. The leg is therefore at most about 450 um, or about 270 ps of repeated wire. After clock to output, setup, uncertainty and skew, about 380 ps of the period would be left for the merge compare in the same cycle. At E = 5 each partition gains one column group (two 16.72 um SRAMs and a 14 um channel, 47.4 um), each end moves out by about 95 um, and the leg grows to about 545 um.
+   At E = 4 the four partitions, about 205 um wide with 10 um channels, span 4 x 205 + 3 x 10 = 850 um centred on the spine. The far end of an outer partition is 425 um from the centre, and its ports lie about 25 um from the centre's logic across the spine. The leg is therefore at most about 450 um, or about 270 ps of repeated wire. After clock to output, setup, uncertainty and skew, about 380 ps of the period would be left for the merge compare in the same cycle. At E = 5 each partition gains one column group, and the outlines frozen with the RTL put the farthest partition port about 560 um from the spine centre, as derived in "Floorplan" (section "Port budgets"). That length, not the E = 4 estimate, sets the partition port budgets.
 
 Action SRAM legs (edges 12 and 14)
    ``u_act0`` stands at the west end of the 925 um top with its pins facing east, so its pin edge is about 462 - 20 = 442 um from the centre. Its address, enable and clock pins lie 140 to 165 um up that edge, which gives about 442 + 165, or 610 um. At E = 5 the ends move out by about 95 um, and the leg is about 700 um. ``u_act1`` stands beside ``u_act0``, and ``u_act2`` and ``u_act3`` are the mirror image at the east end.

@@ -66,7 +66,9 @@ A commit is accepted when the core half answers it with OKAY. The sequence then 
 
 Each bank partition has its own action SRAM (``u_act``\ N for ``u_bank``\ N), so a lookup that wins in the other bank of the pair does not hold off the action writes. Only keys that win in other rows of the kept bank can delay them.
 
-A lookup compares its winner's {bank, row} with the pending-action register at edge 11, using the register's value before that edge. On a match it carries the register's action down the pipeline and reads no action SRAM. An action write and the release at the same edge therefore cannot leave a lookup without its action: a lookup that compares at that edge still sees the register, and one that compares later reads the SRAM written at that edge.
+A lookup compares its winner's {bank, row} with the pending-action register of the winner's own pair at edge 11, using the register's value before that edge. On a match it carries the register's action down the pipeline and reads no action SRAM. An action write and the release at the same edge therefore cannot leave a lookup without its action: a lookup that compares at that edge still sees the register, and one that compares later reads the SRAM written at that edge.
+
+Each pair has its own pending-action register, and the bank bit of its tag is local to the pair (0 for the first bank). The two tags can therefore hold the same {bank, row} while both pairs commit, and a winner is never compared with the other pair's tag.
 
 When the offer is taken at the first edge, a key sampled two or more cycles after the edge of acceptance reads the new pointer and returns the new rule, whatever the traffic. The model also checks that no key sampled earlier returns a rule that was never live for its bucket while it was in flight. Only done, and with it the next commit to the pair, waits for the action writes.
 
@@ -104,8 +106,8 @@ The first four decisions were made for the plan and are checked by the models. D
      - A core reset clears ``LOOKUP_ENABLE``. While it is 0 every key returns a miss with the error bit set and probes no bank. Software sets it after recommitting every bucket whose commit a reset interrupted.
      - The pending-action register is lost with the reset, so a new row can lack its actions.
    * - 2
-     - A commit to a pair whose previous commit is not done is refused with ERROR. ``LOAD``, ``COMMIT`` and a write of the staged actions are refused while a fill or an untaken offer uses the pair's row buffer. ``FILL`` is refused on a partition that is filling or whose pair has an untaken offer.
-     - The row buffer and the staged actions are what the offer writes.
+     - A commit to a pair whose previous commit is not done is refused with ERROR. ``LOAD`` and ``COMMIT`` are refused while a fill or an untaken offer uses the pair's row buffer. A write of the staged actions is refused while either pair has an untaken offer, and taken while a fill runs. ``FILL`` is refused on a partition that is filling or whose pair has an untaken offer.
+     - The row buffer is what a fill or an offer writes. The staged actions, shared by both pairs, are what an offer copies at its row write, and a fill never reads them.
    * - 3
      - An AHB reset clears only the request. The address and data registers have no reset and load only while the request and answer are both low. The core half keeps its answer, status and read data through a core reset until the request drops.
      - A core reset must not replay or lose an answer.
@@ -162,7 +164,7 @@ It checks:
 - handshake: every transfer ends with the answer to its own request, no request is executed twice, and OKAY is given only for an executed command;
 - deadlock freedom: from every state, every transfer, commit and fill can end and the handshake can return to idle. Once the reset budget is spent this has to happen without a further reset.
 
-The action write may wait any number of steps for its SRAM, so the model does not depend on which lookups hold it off. It leaves out: the pipeline timing (the pipeline model has it), repeat fills and ``STOP``, ``POINTER_INIT``, error injection, pair B and any second command to another pair. ``LOAD`` stands for every write of the row buffer or the staged actions, which are refused under the same conditions.
+The action write may wait any number of steps for its SRAM, so the model does not depend on which lookups hold it off. It leaves out: the pipeline timing (the pipeline model has it), repeat fills and ``STOP``, ``POINTER_INIT``, error injection, pair B and any second command to another pair. ``LOAD`` stands for every write of the row buffer. Writes of the staged actions are not modeled apart. The engine refuses them under an untaken offer, as it refuses ``LOAD``, but takes them during a fill, where the model's ``LOAD`` is refused. A fill never reads the staged actions, so that difference cannot change what the model checks.
 
 Pipeline model
 ~~~~~~~~~~~~~~
@@ -178,7 +180,7 @@ It checks:
 - order: every stage advances at every edge, so each result leaves after exactly 14 edges and the pipes see their results in order. A key sampled one or more edges after the offer's edge returns the new rule, and the offer is taken at its first edge;
 - deadlock freedom is left to the message model, because the liveness search did not finish here within the time limit. The offer check above stands in for it, and the action writes can wait without bound by design.
 
-Its engine tells the writing banks from the probes at the offer edge (decision 12), and its software frees rows at done (decision 13), so the offer check holds only under that rule. It leaves out: a second tracked lookup, fills, ``POINTER_INIT``, pair B, more than one entry per row and ECC errors. The drain after ``POINTER_INIT`` (decision 14) is checked by the testbench case ``pointer_init_drain`` only.
+Its engine tells the writing banks from the probes at the offer edge (decision 12), and its software frees rows at done (decision 13), so the offer check holds only under that rule. It leaves out: a second tracked lookup, fills, ``POINTER_INIT``, pair B, more than one entry per row and ECC errors. With one entry a row it has one action write per commit, so it does not check that the pending-action register is released only at the E-th write. The testbench case ``commit_release_fifth_write`` checks that at E = 5. The drain after ``POINTER_INIT`` (decision 14) is checked by the testbench case ``pointer_init_drain`` only.
 
 Results
 -------

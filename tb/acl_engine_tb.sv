@@ -1576,6 +1576,30 @@ module acl_engine_tb;
       probe_keys.push_back(gap_key);
     endtask
 
+    // Check each refusal while the pair's offer is untaken, then a LOAD to the other pair
+    task untaken_offer_refusals(int pair, int fill_partitions, logic [31:0] fill_range);
+      logic [31:0] data;
+      expect_status_bits(32'h15 << pair, 32'h05 << pair, $sformatf("pair %0d offer held by lookups", pair));
+      write_expect(ADDR_COMMAND, command_word(OP_LOAD, pair, 0), 1'b1,
+                   $sformatf("LOAD to pair %0d with an untaken offer", pair));
+      for (int e = 0; e < ENTRIES; e++) begin
+        write_expect(ADDR_ACTION + 4 * e, 32'h7300_0000 + e, 1'b1,
+                     $sformatf("ACTION%0d write with pair %0d's offer untaken", e, pair));
+      end
+      for (int e = 0; e < ENTRIES; e++) begin
+        read_register(ADDR_ACTION + 4 * e, data);
+      end
+      write_expect(ADDR_COMMAND, command_word(OP_COMMIT, pair, 0, 0, 5), 1'b1,
+                   $sformatf("COMMIT to pair %0d with an untaken offer", pair));
+      write_expect(ADDR_COMMAND, command_word(OP_POINTER_INIT, pair), 1'b1,
+                   $sformatf("POINTER_INIT of table %0d with an untaken offer", pair));
+      write_if_changed(ADDR_FILL_RANGE, fill_range, model.fill_range);
+      write_expect(ADDR_COMMAND, command_word(OP_FILL, 0, 0, fill_partitions), 1'b1,
+                   $sformatf("FILL of partitions %04b with pair %0d's offer untaken", fill_partitions[3:0], pair));
+      write_expect(ADDR_COMMAND, command_word(OP_LOAD, 1 - pair, 0), 1'b0, "LOAD to the other pair");
+      expect_status_bits(32'h15 << pair, 32'h05 << pair, $sformatf("pair %0d offer still held", pair));
+    endtask
+
     task test_pending();
       key_t stream[$];
       key_t held_key;
@@ -1636,20 +1660,7 @@ module acl_engine_tb;
       rows = free_commit_rows(0, probed_bank, 0, 255, probed_bank);
       commit(0, held_bucket, rows);
       wait_cycles(100);
-      expect_status_bits(32'h15, 32'h05, "offer held by lookups");
-      write_expect(ADDR_COMMAND, command_word(OP_LOAD, 0, 0), 1'b1, "LOAD with an untaken offer");
-      for (int e = 0; e < ENTRIES; e++) begin
-        write_expect(ADDR_ACTION + 4 * e, 32'h7300_0000 + e, 1'b1, $sformatf("ACTION%0d write with an untaken offer", e));
-      end
-      for (int e = 0; e < ENTRIES; e++) begin
-        read_register(ADDR_ACTION + 4 * e, status);
-      end
-      write_expect(ADDR_COMMAND, command_word(OP_COMMIT, 0, 0, 0, 5), 1'b1, "COMMIT with an untaken offer");
-      write_expect(ADDR_COMMAND, command_word(OP_POINTER_INIT, 0), 1'b1, "POINTER_INIT with an untaken offer");
-      write_if_changed(ADDR_FILL_RANGE, 32'h00FF_00F0, model.fill_range);
-      write_expect(ADDR_COMMAND, command_word(OP_FILL, 0, 0, 1 << probed_bank), 1'b1, "FILL with an untaken offer");
-      write_expect(ADDR_COMMAND, command_word(OP_LOAD, 1, 0), 1'b0, "LOAD to the other pair");
-      expect_status_bits(32'h15, 32'h05, "offer still held");
+      untaken_offer_refusals(0, 1 << probed_bank, 32'h00FF_00F0);
       drain();
       wait_commit_done(0, 20);
       read_status(status);
@@ -2319,6 +2330,71 @@ module acl_engine_tb;
       join
     endtask
 
+    // Hold a commit's offer with keys that all probe the one bank it names, check the
+    // refusals of an untaken offer, then reset the core under the same keys. The keys
+    // look up bucket 0 and the commit writes bucket 7, because the effect bound holds
+    // only for an offer that software names as the Interface requires.
+    task offer_held_reset(int pair, key_t pool[$]);
+      rule_t rules[ENTRIES];
+      key_t key;
+      int bank_bit;
+      int row;
+      int other_free[$];
+
+      // send every key to bucket 0 of the pair
+      set_hash_mask(pair, '0);
+      set_hash_mask(1 - pair, '1);
+      model.pointer_target(pair, 0, bank_bit, row);
+      if (bank_bit < 0) begin
+        fail($sformatf("pair %0d bucket 0 has no known row", pair));
+        return;
+      end
+      note($sformatf("pair %0d: commit naming only bank %0d, which every key probes, then a core reset", pair,
+                     bank_bit));
+      for (int e = 0; e < ENTRIES; e++) begin
+        rules[e] = masked_rule('0, '1, 20 + e, 32'hA000_0000 + (pair << 16) + e);
+      end
+      start_traffic(pool, ORDER_RANDOM);
+      wait_cycles(30);
+
+      // commit with the offer held by the keys
+      load_row(pair, rules);
+      stage_actions(rules);
+      commit(pair, 7, free_commit_rows(pair, bank_bit, 0, 255, bank_bit));
+      wait_cycles(20);
+      model.free_rows(2 * pair + 1 - bank_bit, 0, 255, other_free);
+      untaken_offer_refusals(pair, 4'b0011 << (2 * pair), {8'b0, 8'(other_free[0]), 8'b0, 8'(other_free[0])});
+
+      // reset the core under the keys
+      core_reset(6);
+      wait_cycles(10);
+      expect_status_bits(32'hFFFF, 32'h0, $sformatf("status after a core reset during pair %0d's offer", pair));
+      restore_after_core_reset(pair == 0 ? '0 : '1, pair == 0 ? '1 : '0);
+
+      // recommit the bucket, enable lookups, then look it up
+      for (int e = 0; e < ENTRIES; e++) begin
+        rules[e].action = rules[e].action ^ 32'h0F00_0000;
+      end
+      write_bucket(pair, 7, rules, bank_bit);
+      write_register(ADDR_CONTROL, 32'h1);
+      wait_cycles(60);
+      drain();
+      set_hash_mask(pair, '1);
+      key = find_key(pair == 0 ? 7 : -1, pair == 1 ? 7 : -1, random_key(), '1);
+      probe({key});
+    endtask
+
+    // test=offer_held_reset: the reset case above alone, from a fresh start
+    task test_offer_held_reset();
+      key_t pool[$];
+      init_engine();
+      for (int i = 0; i < 16; i++) begin
+        pool.push_back(random_key());
+      end
+      offer_held_reset(0, pool);
+      offer_held_reset(1, pool);
+    endtask
+
     task test_reset_core();
       key_t pool[$];
       key_t stream[$];
@@ -2414,6 +2490,10 @@ module acl_engine_tb;
         probe_keys.push_back(held_key);
       end
       drain();
+
+      note("core reset while a commit's offer waits");
+      offer_held_reset(0, pool);
+      offer_held_reset(1, pool);
 
       note("core reset at each step of a commit");
       set_hash_mask(0, '1);
@@ -4286,6 +4366,7 @@ module acl_engine_tb;
         "ecc": test_ecc();
         "ahb": test_ahb();
         "reset_core": test_reset_core();
+        "offer_held_reset": test_offer_held_reset();
         "reset_ahb": test_reset_ahb();
         "protocol": test_protocol();
         "review": test_review();
