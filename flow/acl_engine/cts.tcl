@@ -1,101 +1,160 @@
-# Top clock tree: register tree balanced by pads, partitions and SRAMs on buffers of their own
+# Top clock tree: trunks along the spine with matched taps
 
 source flow/common.tcl
 source flow/clock_balance.tcl
 open_stage repair
 estimate_parasitics -placement
 
-# Take the macro clock pins off the clock net. The tree builder would put them on a macro tree of
-# their own, clocked well before the registers, so each SRAM gets its own buffer on the register
-# tree afterwards, and each hardened partition its own buffers from the clock port.
-if {![info exists macro_insertion]} { set macro_insertion {} }
 set block [ord::get_db_block]
+set microns [$block getDbUnitsPerMicron]
 set clock_port [$block findBTerm clk]
 set clock_net [$clock_port getNet]
-set sram_pins {}
-set partition_pins {}
-foreach iterm [$clock_net getITerms] {
-  set master [[$iterm getInst] getMaster]
-  if {![$master isBlock]} continue
-  if {[dict exists $macro_insertion [$master getName]]} {
-    lappend partition_pins $iterm
-  } else {
-    lappend sram_pins $iterm
-  }
-  $iterm disconnect
-}
-puts "cts: [llength $sram_pins] SRAM clock pins taken off [$clock_net getName]"
-if {[llength $partition_pins]} {
-  puts "cts: [llength $partition_pins] partition clock pins taken off [$clock_net getName]"
-}
-
-# Build the tree from clk with BUFx12 only
-set clock_buffer BUFx12_ASAP7_75t_L
-clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
-  -sink_clustering_enable -repair_clock_nets
-
-# Note the loads of the clock port, the roots of the register tree
-set tree_roots {}
-foreach iterm [$clock_net getITerms] {
-  lappend tree_roots [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-}
-
-# Trace a buffer back to the clock port through buffers only, so that no gated branch is used
-proc on_free_tree {inst clock_net} {
-  while {1} {
-    set net [[$inst findITerm A] getNet]
-    if {$net eq "NULL"} { return 0 }
-    if {$net eq $clock_net} { return 1 }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} { return 0 }
-    set inst [$driver getInst]
-    if {![string match BUF* [[$inst getMaster] getName]]} { return 0 }
-  }
-}
-
-# Time the tree as built
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-
-# Rising arrival of the tree's clock at a pin at one corner, in ps, or nothing where it does not reach
 set clock_name [$clock_port getName]
-proc arrival {pin corner} {
-  global clock_name
-  sta::worst_slack_cmd max
-  set vertex [lindex [$pin vertices] 0]
-  dict for {key time} [::clock_arrival::edges $vertex rise max] {
-    lassign $key clock at edge
-    if {$clock eq $clock_name && $at eq $corner && $edge eq "rise"} { return [expr {$time * 1e12}] }
-  }
-  return ""
+set started [clock seconds]
+
+# Print a line of progress with the minutes since the stage began
+proc progress {text} {
+  puts [format "cts: %5.1f min  %s" [expr {([clock seconds] - $::started) / 60.0}] $text]
+  flush stdout
 }
 
-# Rising clock arrival of a pin at the slow corner, in ps
+# Insertion delay of a hardened block's own tree at a corner, in ps: midway between the earliest
+# and the latest rising clock tree path of its timing view, or nothing for a macro without them.
+# The view is read as a file, because with two corners loaded the timer gives the slow view's
+# paths at the fast corner too.
+proc view_insertion {master corner} {
+  global view_insertions
+  if {[info exists view_insertions($master,$corner)]} { return $view_insertions($master,$corner) }
+  set found ""
+  foreach library $::env([string toupper $corner]_LIB_FILES) {
+    if {[file extension $library] eq ".gz"} continue
+    set handle [open $library]
+    set text [read $handle]
+    close $handle
+    set start [string first "cell (\"$master\")" $text]
+    if {$start < 0} continue
+    if {![regexp {time_unit\s*:\s*"1ps"} $text]} { error "cts: $library does not give its times in ps" }
+    set paths {}
+    foreach {match side value} [regexp -all -inline \
+      {timing_type : (min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.eE+]+)"\)} \
+      [string range $text $start end]] {
+      if {![dict exists $paths $side]} { dict set paths $side $value }
+    }
+    if {[dict size $paths] == 2} { set found [expr {([dict get $paths min] + [dict get $paths max]) / 2.0}] }
+    break
+  }
+  set view_insertions($master,$corner) $found
+  return $found
+}
+
+# Rising clock arrival at a pin at a corner, midway between early and late as flat timing reads
+# it, in ps, or nothing where the clock does not reach
+proc arrival {pin {corner slow}} {
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if {![dict exists $times $::clock_name $corner]} { return "" }
+  return [expr {[dict get $times $::clock_name $corner] * 1e12}]
+}
 proc slow_arrival {pin} {
   set time [arrival $pin slow]
   if {$time eq ""} { error "cts: no slow arrival at [get_full_name $pin]" }
   return $time
 }
+proc iterm_pin {iterm} { return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] }
 
-# Mean and latest arrival at the register clock pins, leaving out the macros, in ps
-set macro_masters {}
-foreach library [[ord::get_db] getLibs] {
-  foreach master [$library getMasters] {
-    if {[$master isBlock]} { lappend macro_masters [$master getName] }
+# Location of an instance terminal or an instance, in um
+proc location {object} {
+  if {[string match *dbITerm* $object]} {
+    lassign [$object getAvgXY] found x y
+  } else {
+    lassign [$object getLocation] x y
   }
-}
-proc register_arrival {{corner slow}} {
-  global macro_masters
-  set times {}
-  foreach pin [sta::all_registers -clock_pins] {
-    if {[[[$pin instance] cell] name] in $macro_masters} continue
-    set time [arrival $pin $corner]
-    if {$time ne ""} { lappend times $time }
-  }
-  return [list [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [tcl::mathfunc::max {*}$times]]
+  return [list [microns $x] [microns $y]]
 }
 
-# Point at a distance along a path given by its corners, all in um
+# Sort the sinks and take them all off the clock net
+set partition_pins {}
+set sram_pins {}
+set gates {}
+set registers {}
+foreach iterm [$clock_net getITerms] {
+  set master [[$iterm getInst] getMaster]
+  if {[$master isBlock]} {
+    if {[view_insertion [$master getName] slow] eq ""} {
+      lappend sram_pins $iterm
+    } elseif {[view_insertion [$master getName] fast] eq ""} {
+      error "cts: [$master getName] has a slow view with clock tree paths and a fast one without"
+    } else {
+      lappend partition_pins $iterm
+    }
+  } elseif {[string match ICG* [$master getName]]} {
+    lappend gates [$iterm getInst]
+  } else {
+    lappend registers $iterm
+  }
+  $iterm disconnect
+}
+progress "[llength $partition_pins] partition pins, [llength $sram_pins] SRAM pins, [llength $gates] clock gates\
+  and [llength $registers] registers taken off $clock_name"
+foreach iterm $partition_pins {
+  set master [[[$iterm getInst] getMaster] getName]
+  progress [format "%s: its view gives %.1f ps at SS and %.1f ps at FF" [[$iterm getInst] getName] \
+    [view_insertion $master slow] [view_insertion $master fast]]
+}
+
+# Macro outlines with their halo, and the core, in um
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  lappend macro_boxes [list [expr {[microns [$box xMin]] - $macro_halo}] [expr {[microns [$box yMin]] - $macro_halo}] \
+    [expr {[microns [$box xMax]] + $macro_halo}] [expr {[microns [$box yMax]] + $macro_halo}]]
+}
+set core [$block getCoreArea]
+set core_box [list [microns [$core xMin]] [microns [$core yMin]] [microns [$core xMax]] [microns [$core yMax]]]
+
+# Move a point out of any macro and its halo, the shortest way that stays in the core
+proc clear_point {x y} {
+  lassign $::core_box core_x0 core_y0 core_x1 core_y1
+  foreach box $::macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
+    set best ""
+    foreach {next_x next_y} [list [expr {$x0 - 1}] $y [expr {$x1 + 1}] $y $x [expr {$y0 - 1}] $x [expr {$y1 + 1}]] {
+      if {$next_x < $core_x0 || $next_x > $core_x1 || $next_y < $core_y0 || $next_y > $core_y1} continue
+      set distance [expr {abs($next_x - $x) + abs($next_y - $y)}]
+      if {$best eq "" || $distance < $best} {
+        set best $distance
+        set moved [list $next_x $next_y]
+      }
+    }
+    if {$best ne ""} { lassign $moved x y }
+  }
+  return [list [expr {min(max($x, $core_x0), $core_x1 - 2)}] [expr {min(max($y, $core_y0), $core_y1 - 1)}]]
+}
+
+# New clock buffer at a point in um, driving a net of its own. The net's name differs from the
+# instance's, since a parasitics reader takes a node of a net named like an instance for a pin.
+proc add_buffer {master name x y} {
+  lassign [clear_point $x $y] x y
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [expr {round($x * $::microns)}] [expr {round($y * $::microns)}]
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_out]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  return $inst
+}
+proc output_net {inst} { return [[$inst findITerm Y] getNet] }
+
+# Length of a path of corners, and the point at a distance along it, in um
+proc path_length {path} {
+  set length 0.0
+  foreach {x y} [lrange $path 0 end-2] {next_x next_y} [lrange $path 2 end] {
+    set length [expr {$length + abs($next_x - $x) + abs($next_y - $y)}]
+  }
+  return $length
+}
 proc along {path distance} {
   lassign $path x y
   foreach {next_x next_y} [lrange $path 2 end] {
@@ -111,377 +170,335 @@ proc along {path distance} {
   return [list $x $y]
 }
 
-# Insertion delay of a macro's own tree at a corner, in ps: nothing for an SRAM
-proc insertion {iterm {corner slow}} {
-  global macro_insertion
-  set master [[[$iterm getInst] getMaster] getName]
-  if {![dict exists $macro_insertion $master]} { return 0.0 }
-  return [dict get $macro_insertion $master $corner]
+# Lay repeaters along a path from a net, evenly at most trunk_step um apart, the last at the path's
+# end. With start set, the first stands at the path's start, so that the net that drives it
+# carries no long wire. Returns the repeaters in order.
+proc lay_repeaters {net path name master {start 0}} {
+  set length [path_length $path]
+  set count [expr {max(1, int(ceil($length / $::trunk_step - 1e-6)))}]
+  set repeaters {}
+  for {set index [expr {$start ? 0 : 1}]} {$index <= $count} {incr index} {
+    lassign [along $path [expr {$index * $length / $count}]] x y
+    set inst [add_buffer $master ${name}_$index $x $y]
+    [$inst findITerm A] connect $net
+    set net [output_net $inst]
+    lappend repeaters $inst
+  }
+  return $repeaters
 }
 
-# Sta pin of a macro clock pin, and the arrival at the registers behind it: its own for an SRAM
-proc macro_pin {iterm} { return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] }
-proc macro_arrival {iterm {corner slow}} {
-  return [expr {[arrival [macro_pin $iterm] $corner] + [insertion $iterm $corner]}]
+# Find the spine below the partition row and the port
+set spine_top [tcl::mathfunc::min {*}[lmap iterm $partition_pins { lindex [location [$iterm getInst]] 1 }]]
+lassign $core_box core_x0 core_y0 core_x1 core_y1
+set register_y [expr {($core_y0 + $spine_top) / 2}]
+set partition_y [expr {$spine_top - $macro_halo - $partition_trunk_inset}]
+set port_box [$clock_port getBBox]
+set port_x [microns [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
+set port_y [expr {min(max([microns [$port_box yMin]], $core_y0), $core_y1)}]
+progress [format "port at (%.1f, %.1f) um, register trunk at y = %.1f um, partition trunk at y = %.1f um" \
+  $port_x $port_y $register_y $partition_y]
+
+# Drive the root buffer alone from the port
+set root [add_buffer $trunk_buffer clk_root $port_x $port_y]
+[$root findITerm A] connect $clock_net
+set root_net [output_net $root]
+set trunk_buffers [list $root]
+
+# Partition trunk: a stem from the root to a branch point on each side of the port, midway
+# between that side's outermost pins, and arms of equal length from there to each pin. Every
+# sink group has a pad point, where pads delay it and nothing else.
+set pad_points {}
+set group_sinks {}
+foreach side {west east} {
+  set pins {}
+  foreach iterm $partition_pins {
+    if {($side eq "west") == ([lindex [location $iterm] 0] < $port_x)} { lappend pins $iterm }
+  }
+  if {![llength $pins]} continue
+  set xs [lmap iterm $pins { lindex [location $iterm] 0 }]
+  set branch_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set stem [lay_repeaters $root_net [list $port_x $port_y $port_x $partition_y $branch_x $partition_y] \
+    clk_partition_$side $trunk_buffer]
+  lappend trunk_buffers {*}$stem
+  lappend pad_points [list [lindex $stem 0] [lmap iterm $pins { [$iterm getInst] getName }]]
+  foreach iterm $pins {
+    lassign [location $iterm] x y
+    set id [[$iterm getInst] getName]
+    regsub -all {[^A-Za-z0-9]+} $id _ base
+    set arm [lay_repeaters [output_net [lindex $stem end]] \
+      [list $branch_x $partition_y $x $partition_y $x [expr {$y - $macro_halo - 1}]] clk_$base $trunk_buffer]
+    $iterm connect [output_net [lindex $arm end]]
+    lappend trunk_buffers {*}$arm
+    lappend pad_points [list [lindex $arm 0] [list $id]]
+    dict set group_sinks $id [list $iterm]
+  }
 }
 
-# Mean arrival at the loads of every tree buffer, where a new buffer's input would be
-proc load_times {} {
-  global tree_buffers
-  set found {}
-  foreach inst $tree_buffers {
-    set times {}
-    foreach load [[[$inst findITerm Y] getNet] getITerms] {
-      if {[$load isInputSignal] || [[$load getMTerm] getSigType] eq "CLOCK" || [$load isClocked]} {
-        lappend times [slow_arrival [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]]
+# Group the top's free registers along the spine. A group ends at a gap of group_gap um or where
+# it would span more than group_span um.
+set groups {}
+set group {}
+foreach item [lsort -real -index 1 [lmap iterm $registers { list $iterm [lindex [location $iterm] 0] }]] {
+  lassign $item iterm x
+  if {[llength $group] && ($x - $last > $group_gap || $x - $first > $group_span)} {
+    lappend groups $group
+    set group {}
+  }
+  if {![llength $group]} { set first $x }
+  lappend group $iterm
+  set last $x
+}
+if {[llength $group]} { lappend groups $group }
+
+# Register trunk: a root beside the port and arms along the spine to the outermost sinks, with a
+# repeater at least every trunk_step um. A tap buffer beside the root and each repeater drives
+# the sinks near it, so that the arm's own net stays short and the sinks at a tap share its pads.
+set sink_xs [concat [lmap iterm $registers { lindex [location $iterm] 0 }] \
+  [lmap inst $gates { lindex [location $inst] 0 }] [lmap iterm $sram_pins { lindex [location $iterm] 0 }]]
+set register_root [add_buffer $trunk_buffer clk_register_root $port_x $register_y]
+[$register_root findITerm A] connect $root_net
+lappend trunk_buffers $register_root
+set repeaters [list [list $register_root hub 0]]
+foreach {side end} [list west [tcl::mathfunc::min {*}$sink_xs] east [tcl::mathfunc::max {*}$sink_xs]] {
+  if {abs($end - $port_x) < $trunk_step / 2} continue
+  set arm [lay_repeaters [output_net $register_root] [list $port_x $register_y $end $register_y] \
+    clk_register_$side $trunk_buffer]
+  lappend trunk_buffers {*}$arm
+  set index 0
+  foreach inst $arm { lappend repeaters [list $inst $side [incr index]] }
+}
+set taps {}
+foreach item $repeaters {
+  lassign $item inst side index
+  lassign [location $inst] x y
+  set tap [add_buffer $trunk_buffer clk_tap_$side$index $x [expr {$y + 1.08}]]
+  [$tap findITerm A] connect [output_net $inst]
+  lappend trunk_buffers $tap
+  lappend taps [list $tap $x $side $index $inst]
+}
+
+# Give each group a root buffer at its centre, on the tap nearest along the spine
+set attached {}
+set group_nets {}
+set count 0
+foreach group $groups {
+  set x [mean [lmap iterm $group { lindex [location $iterm] 0 }]]
+  set y [mean [lmap iterm $group { lindex [location $iterm] 1 }]]
+  set tap [lindex [lsort -real -index 0 [lmap tap $taps { list [expr {abs([lindex $tap 1] - $x)}] $tap }]] 0 1]
+  set id group[incr count]
+  set inst [add_buffer $tap_buffer clk_$id $x $y]
+  [$inst findITerm A] connect [output_net [lindex $tap 0]]
+  foreach iterm $group { $iterm connect [output_net $inst] }
+  dict set group_sinks $id $group
+  lappend attached [list $tap $id $inst]
+  lappend group_nets [[output_net $inst] getName]
+  lappend trunk_buffers $inst
+}
+progress "[llength $groups] register groups on [llength $taps] taps: [join [lmap item $attached {
+  format "%d at x = %.0f" [llength [dict get $group_sinks [lindex $item 1]]] [lindex [location [lindex $item 2]] 0] }] {, }]"
+
+# Build the trees below the group roots and the clock gates, and the whole tree of every other
+# clock. Only the nets listed get a tree, and the trunks above are left as laid.
+set tree_nets $group_nets
+foreach inst $gates { lappend tree_nets [[[$inst findITerm GCLK] getNet] getName] }
+foreach clock [all_clocks] {
+  set port_name [get_full_name [get_property $clock sources]]
+  if {$port_name eq $clock_name} continue
+  set net [[$block findBTerm $port_name] getNet]
+  lappend tree_nets [$net getName]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} { lappend tree_nets [[[$inst findITerm GCLK] getNet] getName] }
+  }
+}
+
+# The net names are joined by hand: the tree builder splits its list at spaces, and a Tcl list
+# would wrap the names that hold brackets in braces.
+clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf $tap_buffer -buf_list $tap_buffer \
+  -sink_clustering_enable -sink_clustering_size $cluster_size \
+  -sink_clustering_max_diameter $cluster_diameter -repair_clock_nets
+set_propagated_clock [all_clocks]
+progress "trees built below [llength $tree_nets] nets"
+
+# The tree builder may clone a clock gate whose registers lie far apart. The clone copies the
+# clock pin of its original, which is still off the clock net, so it is hung like the others.
+# Its registers get no tree, so a buffer beside them drives them.
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || [[$inst findITerm CLK] getNet] ne "NULL"} continue
+  if {$inst in $gates} continue
+  lappend gates $inst
+  set loads {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} { lappend loads [$iterm getInst] }
+  }
+  own_leaf $loads $tap_buffer clk_clone_leaf[llength $gates]
+  progress "[$inst getName] cloned by the tree builder for [llength $loads] registers"
+}
+
+# Split the leaves whose registers would come near sign-off's clock slew limit once routed
+set leaves_split [split_leaves $tap_buffer $leaf_slew_limit 2]
+
+# Hang each clock gate and SRAM pin on the nearest tap: a buffer beside the tap, repeaters every
+# trunk_step um and the last beside the sink
+proc chain_length {tap iterm} {
+  lassign [location $tap] tap_x tap_y
+  lassign [location $iterm] x y
+  return [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
+}
+set count 0
+foreach iterm [concat [lmap inst $gates { $inst findITerm CLK }] $sram_pins] {
+  set tap [lindex [lsort -real -index 0 [lmap tap $taps { list [chain_length [lindex $tap 0] $iterm] $tap }]] 0 1]
+  lassign [location [lindex $tap 0]] tap_x tap_y
+  lassign [location $iterm] x y
+  set chain [lay_repeaters [output_net [lindex $tap 0]] [list $tap_x $tap_y $x $tap_y $x $y] \
+    clk_hang[incr count] $tap_buffer 1]
+  $iterm connect [output_net [lindex $chain end]]
+  set id [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  dict set group_sinks $id [list $iterm]
+  lappend attached [list $tap $id [lindex $chain 0]]
+}
+progress "[llength $gates] clock gates and [llength $sram_pins] SRAM pins hung on the register trunk"
+
+# Pad points of the register trunk, parents first: its root, each arm's repeaters from the port
+# outward, each tap, then each group's root and each hung sink's chain
+lappend pad_points [list $register_root [lmap item $attached { lindex $item 1 }]]
+foreach side {west east} {
+  foreach tap [lsort -integer -index 3 [lmap tap $taps { if {[lindex $tap 2] ne $side} continue; set tap }]] {
+    set behind {}
+    foreach item $attached {
+      lassign [lindex $item 0] inst x item_side index
+      if {$item_side eq $side && $index >= [lindex $tap 3]} { lappend behind [lindex $item 1] }
+    }
+    if {[llength $behind]} { lappend pad_points [list [lindex $tap 4] $behind] }
+  }
+}
+foreach tap $taps {
+  set here [lmap item $attached { if {[lindex $item 0 0] ne [lindex $tap 0]} continue; lindex $item 1 }]
+  if {[llength $here]} { lappend pad_points [list [lindex $tap 0] $here] }
+}
+foreach item $attached { lappend pad_points [list [lindex $item 2] [list [lindex $item 1]]] }
+
+# Mean arrival at the registers behind a clock gate at a corner, through its tree's buffers, in ps
+proc gated_arrival {gate corner} {
+  set times {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} continue
+      set inst [$load getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend nets [output_net $inst]
+      } elseif {[$load isClocked]} {
+        set time [arrival [iterm_pin $load] $corner]
+        if {$time ne ""} { lappend times $time }
       }
     }
-    if {[llength $times]} { dict set found $inst [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] }
   }
+  if {![llength $times]} { return "" }
+  return [mean $times]
+}
+
+# Mean arrival of a sink group at a corner, in ps: registers at their clock pins, a clock gate at
+# its registers, a partition at its pin plus its view's insertion delay
+proc sink_arrival {sinks {corner slow}} {
+  set times {}
+  foreach iterm $sinks {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[string match ICG* [$master getName]]} {
+      set time [gated_arrival $inst $corner]
+      if {$time eq ""} { error "cts: no $corner arrival behind [$inst getName]" }
+      lappend times $time
+      continue
+    }
+    set time [arrival [iterm_pin $iterm] $corner]
+    if {$time eq ""} { error "cts: no $corner arrival at [$inst getName]" }
+    if {[$master isBlock] && [view_insertion [$master getName] $corner] ne ""} {
+      set time [expr {$time + [view_insertion [$master getName] $corner]}]
+    }
+    lappend times $time
+  }
+  return [mean $times]
+}
+
+# Arrival of every sink group at the slow corner, in ps
+proc measure_groups {} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set found {}
+  dict for {id sinks} $::group_sinks { dict set found $id [sink_arrival $sinks] }
   return $found
 }
 
-# Buffers of the register tree: those between the clock port and a register, through buffers alone
-proc register_tree_buffers {} {
-  global clock_net
-  set found {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
-    set net [[$inst findITerm CLK] getNet]
-    set chain {}
-    while {$net ne "NULL" && $net ne $clock_net} {
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL"} { set chain {}; break }
-      set buffer [$driver getInst]
-      if {![string match BUF* [[$buffer getMaster] getName]]} { set chain {}; break }
-      if {[dict exists $found $buffer]} break
-      lappend chain $buffer
-      set net [[$buffer findITerm A] getNet]
+# Pad the sink groups up to the target, parents first. A pad point takes as many pads as the
+# earliest group behind it lacks, less what its parents took. A shared point rounds down, and a
+# group's own point to the nearest pad.
+set pad_step 25.0
+set pads_added 0
+proc balance_round {target times {own_only 0}} {
+  global pad_points pad_step pads_added pad_buffer
+  set added {}
+  set inserted {}
+  foreach point $pad_points {
+    lassign $point inst groups
+    if {$own_only && [llength $groups] > 1} continue
+    set need ""
+    foreach group $groups {
+      set short [expr {$target - [dict get $times $group] - ([dict exists $added $group] ? [dict get $added $group] : 0)}]
+      if {$need eq "" || $short < $need} { set need $short }
     }
-    foreach buffer $chain { dict set found $buffer 1 }
-  }
-  return [dict keys $found]
-}
-
-# Take the registers' mean arrival as the target, and the register tree's nets as the taps
-set microns [$block getDbUnitsPerMicron]
-set tree_buffers [register_tree_buffers]
-lassign [register_arrival] target latest
-puts [format "cts: register arrival mean %.1f ps, latest %.1f ps, %d tree buffers" $target $latest [llength $tree_buffers]]
-set tree_times [load_times]
-
-# Pick a free tree net whose load arrival plus the delay of the SRAM's buffers comes closest to
-# the target. Each micron from the pin to the net's driver costs 0.1 ps in the choice. Where no
-# tree net lies within reach, the nets up to 50 um further than the nearest are the candidates.
-set tap_reach 150
-proc pick_tap {x y offset aim {reach ""}} {
-  global tree_times microns tap_reach
-  if {$reach eq ""} { set reach $tap_reach }
-  set best ""
-  dict for {inst time} $tree_times {
-    lassign [$inst getLocation] bx by
-    set distance [expr {(abs($bx - $x) + abs($by - $y)) / double($microns)}]
-    if {$distance > $reach} continue
-    set cost [expr {abs($time + $offset - $aim) + 0.1 * $distance}]
-    if {$best eq "" || $cost < $best_cost} {
-      set best $inst
-      set best_cost $cost
-    }
-  }
-  if {$best eq "" && $reach == $tap_reach} {
-    set nearest [tcl::mathfunc::min {*}[lmap inst [dict keys $tree_times] {
-      lassign [$inst getLocation] bx by
-      expr {(abs($bx - $x) + abs($by - $y)) / double($microns)}
-    }]]
-    return [pick_tap $x $y $offset $aim [expr {$nearest + 50}]]
-  }
-  if {$best eq ""} { error "cts: no free tree net found" }
-  return $best
-}
-
-
-# Hang each clock gate of clk on the register tree, on a buffer beside it driven from a second one
-# beside the tapped net, chosen so that the gate's registers meet the target. The tree builder
-# clocks the gates from a tree of its own whose delay buffers have little wire, so that its branch
-# moves apart from the registers' between the slow and fast corners.
-set gate_buffer BUFx12_ASAP7_75t_L
-set gate_offset 60.0
-set hung 0
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} continue
-  set clock_pin [$inst findITerm CLK]
-  set net [$clock_pin getNet]
-  if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} continue
-  if {![on_free_tree [[$net getFirstOutput] getInst] $clock_net]} continue
-  set times [gated_times $inst]
-  if {![llength $times]} continue
-  set behind [expr {[mean $times] - [slow_arrival [get_pins [$inst getName]/CLK]]}]
-  lassign [$inst getLocation] x y
-  set tap [pick_tap $x $y [expr {$behind + $gate_offset}] $target]
-  lassign [$tap getLocation] tx ty
-
-  # Keep the drive buffer inside the core. The tree builder can leave a buffer below the die's
-  # south edge until legalisation, near the clock port.
-  set core [$block getCoreArea]
-  set tx [expr {min(max($tx, [$core xMin]), [$core xMax])}]
-  set ty [expr {min(max($ty, [$core yMin]), [$core yMax])}]
-  incr hung
-  $clock_pin disconnect
-  $clock_pin connect [[$tap findITerm Y] getNet]
-  estimate_parasitics -placement
-  insert_buffer -buffer_cell $gate_buffer -load_pins [get_pins [$inst getName]/CLK] \
-    -location [list [microns $x] [microns $y]] -buffer_name clk_gate_own$hung -net_name clk_gate_own$hung
-  set own_buffer [[[$clock_pin getNet] getFirstOutput] getInst]
-  estimate_parasitics -placement
-  insert_buffer -buffer_cell $gate_buffer -load_pins [get_pins [$own_buffer getName]/A] \
-    -location [list [microns $tx] [microns $ty]] -buffer_name clk_gate_drive$hung -net_name clk_gate_wire$hung
-}
-
-# Remove the gates' old tree, whose buffers now drive nothing
-set removed 0
-while {1} {
-  set dead {}
-  foreach inst [$block getInsts] {
-    if {![string match BUF* [[$inst getMaster] getName]]} continue
-    set net [[$inst findITerm Y] getNet]
-    if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && ![llength [$net getBTerms]])} { lappend dead $inst }
-  }
-  if {![llength $dead]} break
-  foreach inst $dead {
-    set net [[$inst findITerm Y] getNet]
-    odb::dbInst_destroy $inst
-    if {$net ne "NULL"} { odb::dbNet_destroy $net }
-    incr removed
-  }
-}
-puts "cts: $hung clock gates hung on the register tree, $removed buffers of their old tree removed"
-
-# Balance the registers' leaves. The tree builder spreads the registers' arrival over about 200 ps
-# along the die's width.
-set balance_pads [balance_registers BUFx4_ASAP7_75t_L BUFx12_ASAP7_75t_L 20 4]
-set tree_buffers [register_tree_buffers]
-lassign [register_arrival] target latest
-puts [format "cts: balanced register arrival mean %.1f ps, latest %.1f ps" $target $latest]
-set tree_times [load_times]
-
-# Drive a macro clock pin from the clock port through buffers of its own: the one beside the pin,
-# and repeaters every max_wire_length um back along the spine to the port
-set microns [$block getDbUnitsPerMicron]
-set core [$block getCoreArea]
-set port_box [$clock_port getBBox]
-set port_x [expr {min(max(([$port_box xMin] + [$port_box xMax]) / 2, [$core xMin]), [$core xMax]) / double($microns)}]
-set port_y [expr {min(max(([$port_box yMin] + [$port_box yMax]) / 2, [$core yMin]), [$core yMax]) / double($microns)}]
-proc drive_from_port {iterm own_buffer base} {
-  global clock_net clock_buffer max_wire_length port_x port_y
-  lassign [$own_buffer getLocation] x y
-  set x [microns $x]
-  set y [microns $y]
-  set middle [expr {($y + $port_y) / 2}]
-  set path [list $x $y $x $middle $port_x $middle $port_x $port_y]
-  set length [expr {abs($x - $port_x) + abs($y - $port_y)}]
-  [$own_buffer findITerm A] connect $clock_net
-  set load $own_buffer
-  for {set stage 1} {$stage * $max_wire_length < $length} {incr stage} {
-    estimate_parasitics -placement
-    insert_buffer -buffer_cell $clock_buffer -load_pins [get_pins [$load getName]/A] \
-      -location [along $path [expr {$stage * $max_wire_length}]] \
-      -buffer_name ${base}_clkrepeat$stage -net_name ${base}_clkwire$stage
-    set load [[[[$load findITerm A] getNet] getFirstOutput] getInst]
-  }
-  puts "cts: [[$iterm getInst] getName] [[$iterm getMTerm] getName] driven from the port through $stage buffers over [format %.0f $length] um"
-}
-
-# Pad a macro driven from the port beside its own buffer until its registers reach the target
-proc pad_to_target {iterm own_buffer base} {
-  global clock_buffer target
-  lassign [$own_buffer getLocation] x y
-  set location [list [microns $x] [microns $y]]
-  set pads 0
-  set step 0.0
-  set time [macro_arrival $iterm]
-  while {$time + $step / 2 < $target} {
-    if {$pads >= 40} { error "cts: 40 pad buffers do not bring [[$iterm getInst] getName] to the registers" }
-
-    # Add as many pads as the last one's delay says are missing, one after the first
-    set count [expr {$step > 0 ? max(1, round(($target - $time) / $step)) : 1}]
-    set before $time
-    estimate_parasitics -placement
+    set count [expr {[llength $groups] > 1 ? int(floor($need / $pad_step)) : int(floor($need / $pad_step + 0.5))}]
+    if {$count < 1} continue
+    lassign [location $inst] x y
+    set names {}
     for {set pad 0} {$pad < $count} {incr pad} {
-      incr pads
-      insert_buffer -buffer_cell $clock_buffer -load_pins [get_pins [$own_buffer getName]/A] \
-        -location $location -buffer_name ${base}_clkpad$pads -net_name ${base}_clkpadded$pads
+      incr pads_added
+      insert_buffer -buffer_cell $pad_buffer -load_pins [get_pins [$inst getName]/A] \
+        -location [list $x $y] -buffer_name clk_pad$pads_added -net_name clk_padded$pads_added
+      lappend names [[[[[$inst findITerm A] getNet] getFirstOutput] getInst] getName]
     }
-    estimate_parasitics -placement
-    set time [macro_arrival $iterm]
-    set step [expr {($time - $before) / $count}]
-  }
-  puts [format "cts: %s %s %d pad buffers, registers at %.1f ps" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] $pads $time]
-}
-
-# Give each partition a buffer beside its pin, driven from the port. Its registers must be clocked
-# its own insertion delay after the pin, and the top's tree gives no tap that early near the pins
-# at the ends of the row.
-set port_buffers {}
-foreach iterm $partition_pins {
-  set name [[$iterm getInst] getName]
-  set pin [[$iterm getMTerm] getName]
-  regsub -all {[^A-Za-z0-9]+} [string map {\\ ""} $name] _ base
-  lassign [$iterm getAvgXY] found x y
-  $iterm connect $clock_net
-  estimate_parasitics -placement
-  insert_buffer -buffer_cell $clock_buffer -load_pins [get_pins $name/$pin] \
-    -location [list [microns $x] [microns $y]] -buffer_name ${base}_clkbuf -net_name ${base}_clk
-  set own_buffer [[[$iterm getNet] getFirstOutput] getInst]
-  [$own_buffer findITerm A] disconnect
-  drive_from_port $iterm $own_buffer ${base}
-  dict set port_buffers $iterm $own_buffer
-}
-
-# Delay the register tree at its root until the registers' mean arrival reaches the latest
-# partition's registers. The tree builder ignores clock latency, so the delay is built as buffers
-# between the port and the roots that it made.
-if {[llength $partition_pins]} {
-  estimate_parasitics -placement
-  set latest_partition [tcl::mathfunc::max {*}[lmap iterm $partition_pins { macro_arrival $iterm }]]
-  puts [format "cts: latest partition registers at %.1f ps" $latest_partition]
-  set root_loads $tree_roots
-  set root_delays 0
-  set step 0.0
-  while {$target + $step / 2 < $latest_partition} {
-    if {$root_delays == 40} { error "cts: 40 root delay buffers do not reach the partitions" }
-    incr root_delays
-    estimate_parasitics -placement
-    insert_buffer -buffer_cell $clock_buffer -load_pins [get_pins $root_loads] \
-      -location [list $port_x $port_y] -buffer_name clk_root_delay$root_delays \
-      -net_name clk_root_delayed$root_delays
-    set root_net [[sta::sta_to_db_pin [get_pins [lindex $root_loads 0]]] getNet]
-    set root_loads [[[$root_net getFirstOutput] getInst] getName]/A
-    estimate_parasitics -placement
-    set before $target
-    lassign [register_arrival] target latest
-    set step [expr {$target - $before}]
-  }
-  puts [format "cts: %d root delay buffers, register arrival mean %.1f ps" $root_delays $target]
-
-  # Pad the earlier partitions beside their pins until their registers reach the top's mean
-  dict for {iterm own_buffer} $port_buffers {
-    regsub -all {[^A-Za-z0-9]+} [string map {\\ ""} [[$iterm getInst] getName]] _ base
-    pad_to_target $iterm $own_buffer $base
-  }
-  set tree_times [load_times]
-}
-
-# Give each SRAM clock pin a buffer of its own beside the pin, and drive that from a second buffer
-# beside the tapped tree buffer. The SRAM clock pins stand 50 um or more from the tree, and that
-# wire hung on a tree net delayed the net's registers by up to 25 ps.
-set sram_buffer BUFx12_ASAP7_75t_L
-set sram_offset 65.0
-set sram_taps {}
-set sram_drivers {}
-foreach iterm $sram_pins {
-  lassign [$iterm getAvgXY] found x y
-  set tap [pick_tap $x $y $sram_offset $target]
-  lassign [$tap getLocation] tx ty
-  set name [[$iterm getInst] getName]
-  set pin [[$iterm getMTerm] getName]
-  regsub -all {[^A-Za-z0-9]+} [string map {\\ ""} $name] _ base
-  set stem [expr {$pin eq "clk" ? "${base}_clk" : "${base}_$pin"}]
-  $iterm connect [[$tap findITerm Y] getNet]
-  estimate_parasitics -placement
-  insert_buffer -buffer_cell $sram_buffer -load_pins [get_pins $name/$pin] \
-    -location [list [expr {$x / double($microns)}] [expr {$y / double($microns)}]] \
-    -buffer_name ${stem}buf -net_name ${stem}
-  set own_buffer [[[$iterm getNet] getFirstOutput] getInst]
-  estimate_parasitics -placement
-  insert_buffer -buffer_cell $sram_buffer -load_pins [get_pins [$own_buffer getName]/A] \
-    -location [list [expr {$tx / double($microns)}] [expr {$ty / double($microns)}]] \
-    -buffer_name ${stem}drive -net_name ${stem}wire
-  dict set sram_taps $name/$pin $tap
-  set driver [[[[$own_buffer findITerm A] getNet] getFirstOutput] getInst]
-  if {$driver eq $tap} { error "cts: no driver buffer inserted for $name $pin" }
-  dict set sram_drivers $name/$pin $driver
-}
-
-# Measure the delay of each SRAM's buffers from its tap, and move the tap while another net fits
-# better
-for {set round 1} {$round <= 3} {incr round} {
-  estimate_parasitics -placement
-  set moved 0
-  foreach iterm $sram_pins {
-    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    set tap [dict get $sram_taps $name]
-    set arrival [slow_arrival [get_pins $name]]
-    if {abs($arrival - $target) < 5} continue
-    set offset [expr {$arrival - [dict get $tree_times $tap]}]
-    lassign [$iterm getAvgXY] found x y
-    set better [pick_tap $x $y $offset $target]
-    if {$better ne $tap} {
-      set driver [dict get $sram_drivers $name]
-      set input [$driver findITerm A]
-      $input disconnect
-      $input connect [[$better findITerm Y] getNet]
-      lassign [$better getLocation] tx ty
-      $driver setLocation $tx $ty
-      dict set sram_taps $name $better
-      incr moved
+    foreach group $groups {
+      dict set added $group [expr {([dict exists $added $group] ? [dict get $added $group] : 0) + $count * $pad_step}]
     }
+    lappend inserted [list $inst $count $groups $names]
   }
-  puts "cts: round $round moved $moved SRAM taps"
-  if {!$moved} break
+  return $inserted
 }
 
-# Drive from the port every SRAM that its tap still clocks more than 30 ps late, as at the ends of
-# the row, where only leaf nets lie within reach
-estimate_parasitics -placement
-set late_pins {}
-foreach iterm $sram_pins {
-  set name [[$iterm getInst] getName]
-  set pin [[$iterm getMTerm] getName]
-  if {[slow_arrival [get_pins $name/$pin]] < $target + 30} continue
-  set own_buffer [[[$iterm getNet] getFirstOutput] getInst]
-  set wire [[$own_buffer findITerm A] getNet]
-  [$own_buffer findITerm A] disconnect
-  odb::dbInst_destroy [dict get $sram_drivers $name/$pin]
-  odb::dbNet_destroy $wire
-  regsub -all {[^A-Za-z0-9]+} [string map {\\ ""} $name] _ base
-  set base [expr {$pin eq "clk" ? $base : "${base}_$pin"}]
-  drive_from_port $iterm $own_buffer $base
-  lappend late_pins $iterm $own_buffer $base
-}
-foreach {iterm own_buffer base} $late_pins {
-  pad_to_target $iterm $own_buffer $base
-}
-set sram_pins [lmap iterm $sram_pins { if {$iterm in $late_pins} continue; set iterm }]
+# Aim at the latest group as built. The first round pads the shared points too, the later ones
+# each group's own point alone. The target stays where it is, so that a group that one pad took
+# past it does not draw the others after it.
+set built [measure_groups]
+set times $built
+set target [tcl::mathfunc::max {*}[dict values $times]]
+progress [format "groups as built from %.1f to %.1f ps at SS" [tcl::mathfunc::min {*}[dict values $times]] $target]
+for {set round 1} {$round <= 4} {incr round} {
+  set inserted [balance_round $target $times [expr {$round > 1}]]
+  if {![llength $inserted]} break
+  set times [measure_groups]
 
-# Report where each SRAM is clocked
-estimate_parasitics -placement
-foreach iterm $sram_pins {
-  set name [[$iterm getInst] getName]
-  set tap [dict get $sram_taps $name/[[$iterm getMTerm] getName]]
-  lassign [$iterm getAvgXY] found x y
-  lassign [$tap getLocation] bx by
-  set pin [get_pins $name/[[$iterm getMTerm] getName]]
-  puts [format "cts: %s %s %.1f ps (target %.1f), slew %.1f ps, on %s %.1f um away, loads at %.1f ps" \
-    $name [[$iterm getMTerm] getName] [slow_arrival $pin] $target [get_property $pin slew_max] [$tap getName] \
-    [expr {(abs($bx - $x) + abs($by - $y)) / double($microns)}] [dict get $tree_times $tap]]
+  # Take a pad's delay from the chains of two or more, where each pad drives the next
+  set gains {}
+  foreach item $inserted {
+    set names [lindex $item 3]
+    if {[llength $names] < 2} continue
+    set first [arrival [get_pins [lindex $names 0]/A]]
+    set last [arrival [get_pins [lindex $names end]/A]]
+    lappend gains [expr {($last - $first) / ([llength $names] - 1)}]
+  }
+  if {[llength $gains]} { set pad_step [mean $gains] }
+  progress [format "round %d: %d pads at %d points, %.1f ps a pad, groups from %.1f to %.1f ps, target %.1f ps" \
+    $round [tcl::mathop::+ {*}[lmap item $inserted { lindex $item 1 }]] [llength $inserted] $pad_step \
+    [tcl::mathfunc::min {*}[dict values $times]] [tcl::mathfunc::max {*}[dict values $times]] $target]
 }
-lassign [register_arrival] mean latest
-puts [format "cts: register arrival with the SRAMs on the tree: mean %.1f ps, latest %.1f ps" $mean $latest]
+dict for {id sinks} $group_sinks {
+  progress [format "%-54s %4d sinks, as built %6.1f ps, now %6.1f ps at SS and %6.1f ps at FF" $id [llength $sinks] \
+    [dict get $built $id] [dict get $times $id] [sink_arrival $sinks fast]]
+}
 
-# Pad every macro that the last steps left early, since the registers moved with the macros' loads
-# on the tree
-set target $mean
-foreach iterm [concat $partition_pins $sram_pins [lmap {iterm buffer base} $late_pins { set iterm }]] {
-  set own_buffer [[[$iterm getNet] getFirstOutput] getInst]
-  regsub -all {[^A-Za-z0-9]+} [string map {\\ ""} [[$iterm getInst] getName]_[[$iterm getMTerm] getName]] _ base
-  pad_to_target $iterm $own_buffer ${base}_late
-}
-foreach iterm $partition_pins {
-  puts [format "cts: %s %s %.1f ps, its registers at %.1f ps" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] [slow_arrival [macro_pin $iterm]] [macro_arrival $iterm]]
-}
-# Legalise the tree and SRAM buffers
+# Legalise the tree
 estimate_parasitics -placement
 detailed_placement
 
@@ -510,7 +527,8 @@ estimate_parasitics -placement
 write_db $build/cts.odb
 stage_report cts
 
-# Earliest and latest arrival of the rising clock at each group of sinks, in ps
+# Earliest and latest arrival of the rising clock at each group of sinks, midway between early
+# and late, in ps. A partition's registers are its pin plus its view's insertion delay.
 proc clock_arrivals {} {
   sta::worst_slack_cmd max
   set pins [concat [sta::all_registers -clock_pins] \
@@ -518,45 +536,38 @@ proc clock_arrivals {} {
   set groups {}
   foreach pin $pins {
     set name [[[$pin instance] cell] name]
-    if {[dict exists $::macro_insertion $name]} {
+    if {[view_insertion $name slow] ne ""} {
       set group partition
-    } elseif {$name in $::macro_masters} {
+    } elseif {[[[ord::get_db] findMaster $name] isBlock]} {
       set group SRAM
     } elseif {[string match ICG* $name]} {
       set group gate
     } else {
       set group register
     }
-    set vertex [lindex [$pin vertices] 0]
-    foreach side {min max} {
-      dict for {key time} [::clock_arrival::edges $vertex rise $side] {
-        lassign $key clock corner edge
-        if {$edge ne "rise"} continue
+    dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] {
+      dict for {corner time} $corners {
         set key [expr {$clock eq $::clock_name ? $group : "$clock $group"}]
-        dict lappend groups "$corner $key $side" [expr {$time * 1e12}]
+        dict lappend groups "$corner $key" [expr {$time * 1e12}]
         if {$group eq "partition"} {
-          set insertion [dict get $::macro_insertion $name $corner]
-          dict lappend groups "$corner partition registers $side" [expr {$time * 1e12 + $insertion}]
+          dict lappend groups "$corner partition registers" [expr {$time * 1e12 + [view_insertion $name $corner]}]
         }
       }
     }
   }
-  set order {register SRAM gate partition "partition registers"}
-  foreach key [dict keys $groups] {
-    set group [lrange $key 1 end-1]
-    if {$group ni $order} { lappend order $group }
-  }
   set lines {}
   foreach corner {slow fast} {
-    foreach group $order {
-      if {![dict exists $groups "$corner $group max"]} continue
-      set early [dict get $groups "$corner $group min"]
-      set late [dict get $groups "$corner $group max"]
-      lappend lines [format "clock %-4s %-8s pins %4d  insertion %6.1f to %6.1f ps  skew %5.1f ps  mean %6.1f ps" \
-        $corner $group [llength $late] [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late] \
-        [expr {[tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$late]}] \
-        [expr {[tcl::mathop::+ {*}$late] / [llength $late]}]]
+    set sinks {}
+    foreach key [lsort [dict keys $groups "$corner *"]] {
+      set times [dict get $groups $key]
+      set group [lrange $key 1 end]
+      lappend lines [format "clock %-4s %-20s pins %4d  insertion %6.1f to %6.1f ps  skew %5.1f ps  mean %6.1f ps" \
+        $corner $group [llength $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
+        [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}] [mean $times]]
+      if {$group in {register SRAM "partition registers"}} { lappend sinks {*}$times }
     }
+    lappend lines [format "clock %-4s %-20s pins %4d  spread %5.1f ps" $corner "$::clock_name sinks" [llength $sinks] \
+      [expr {[tcl::mathfunc::max {*}$sinks] - [tcl::mathfunc::min {*}$sinks]}]]
   }
   return $lines
 }
@@ -566,8 +577,8 @@ proc clock_slews {} {
   set slews {}
   foreach pin [sta::all_registers -clock_pins] {
     set name [[[$pin instance] cell] name]
-    if {[dict exists $::macro_insertion $name]} continue
-    set group [expr {$name in $::macro_masters ? "SRAM" : "register"}]
+    if {[view_insertion $name slow] ne ""} continue
+    set group [expr {[[[ord::get_db] findMaster $name] isBlock] ? "SRAM" : "register"}]
     dict lappend slews $group [get_property $pin slew_max]
   }
   set lines {}
@@ -579,10 +590,14 @@ proc clock_slews {} {
   return $lines
 }
 
-# Add the tree's arrivals and slews and the hold buffers to the stage report
+# Add the tree's arrivals, slews and cells and the hold buffers to the stage report
 set lines [concat [clock_arrivals] [clock_slews]]
+lappend lines "clock trunk and tap buffers [llength $trunk_buffers]"
+lappend lines "clock register groups [llength $groups]"
+lappend lines "clock gates and SRAM pins hung [expr {[llength $gates] + [llength $sram_pins]}]"
+lappend lines "clock pad cells added $pads_added"
+lappend lines "clock leaves split $leaves_split"
 lappend lines "hold cells added $hold_added"
-lappend lines "clock pad cells added $balance_pads"
 set handle [open $build/cts.rpt a]
 puts $handle [join $lines \n]
 close $handle

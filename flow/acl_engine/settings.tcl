@@ -82,10 +82,24 @@ set setup_margin 100
 set groute_resistance_aware 1
 set groute_hold_margin $hold_margin
 
-# Clock tree: the insertion delay of each hardened partition's own tree at each corner, in ps, by
-# which its clock pin leads the top's registers. Each figure is the mean late rising arrival at the
-# partition's registers in its cts database, the mean on the register lines of its cts report.
-set macro_insertion {acl_bank {slow 285 fast 167}}
+# Clock tree: a root buffer at the clk port, a trunk to the partitions' clock pins and another
+# along the spine to the register groups, clock gates and SRAMs. Each partition's own insertion
+# delay is read from its timing view. The partition trunk runs 5.4 um below the row's halo, clear
+# of the register trunk in the middle of the spine.
+set trunk_buffer BUFx16f_ASAP7_75t_L
+set tap_buffer BUFx12_ASAP7_75t_L
+set pad_buffer BUFx4_ASAP7_75t_L
+set trunk_step 100.0
+set partition_trunk_inset 5.4
+
+# Register groups along the spine, and the leaves of the trees below them: registers in a cluster,
+# its largest diameter in um, and the clock slew at SS above which a leaf is split, so that it
+# stays under sign-off's 60 ps at TT once routed
+set group_gap 40.0
+set group_span 120.0
+set cluster_size 16
+set cluster_diameter 40
+set leaf_slew_limit 45
 
 # Checks on the placed database
 set pin_band 10.8
