@@ -2545,6 +2545,8 @@ module acl_engine_tb;
       end
 
       reset_in_test_mode(keys, pool);
+      row_buffer_after_test_mode();
+      short_reset_in_test_mode(pool);
     endtask
 
     // drive test_mode from the next negedge, with scan_en kept low
@@ -2592,6 +2594,124 @@ module acl_engine_tb;
       restore_after_core_reset('1, '1);
       write_register(ADDR_CONTROL, 32'h1);
       probe(keys);
+    endtask
+
+    // Every register behind a clock gate loads in each cycle of test mode, so the row
+    // buffers lose what was loaded before it. Load a rule of its own into every slot of
+    // both pairs, pass through test mode with no load, leave it through a core reset and
+    // commit both buffers unloaded: none of the rules may be found any more. The model
+    // does not know the buffers after the reset, so the bench judges the results itself.
+    task row_buffer_after_test_mode();
+      rule_t rules[ENTRIES];
+      key_t probes[$];
+      int buckets[2];
+
+      note("test mode: the row buffers lose the rules loaded before it");
+      for (int pair = 0; pair < 2; pair++) begin
+        buckets[pair] = bucket_now(random_key(), pair);
+        for (int e = 0; e < ENTRIES; e++) begin
+          key_t key;
+          key = find_key(pair == 0 ? buckets[0] : -1, pair == 1 ? buckets[1] : -1, random_key(), '1);
+          rules[e] = exact_rule(key, 10 + e, 32'h7E00_0000 + e);
+          probes.push_back(key);
+        end
+        load_row(pair, rules);
+      end
+
+      // pass through test mode and leave it through a core reset
+      set_test_mode(1'b1);
+      wait_cycles(10);
+      set_test_mode(1'b0);
+      core_reset(4);
+      wait_cycles(10);
+
+      // commit both buffers as they are, with the actions that the rules had
+      stage_actions(rules);
+      for (int pair = 0; pair < 2; pair++) begin
+        commit(pair, buckets[pair], free_commit_rows(pair, $urandom_range(1)));
+        wait_commit_done(pair);
+      end
+      write_register(ADDR_CONTROL, 32'h1);
+
+      // Look up every rule's key. Rows of other buckets may still match a key, so only
+      // a hit with one of the staged actions shows a slot that kept its rule.
+      result_log = {};
+      log_results = 1'b1;
+      observing = 1'b1;
+      probe(probes);
+      observing = 1'b0;
+      log_results = 1'b0;
+      if (result_log.size() != probes.size()) begin
+        fail($sformatf("row buffers after test mode: %0d results for %0d keys", result_log.size(), probes.size()));
+      end
+      foreach (result_log[i]) begin
+        foreach (probes[p]) begin
+          if (probes[p] == result_log[i].key && result_log[i].hit === 1'b1 &&
+              result_log[i].action[31:8] == 24'h7E0000 && result_log[i].action[7:0] < ENTRIES) begin
+            fail($sformatf("key of slot %0d of pair %0d hits with action %08h after test mode: a slot kept its rule",
+                           p % ENTRIES, p / ENTRIES, result_log[i].action));
+          end
+        end
+      end
+      note($sformatf("row buffers after test mode: %0d keys looked up, %0d results", probes.size(),
+                     result_log.size()));
+    endtask
+
+    // In test mode rst_n acts at every edge that samples it low, so a pulse of two cycles
+    // is a whole core reset. Every row holds entries with a corrected error while keys run
+    // in every cycle, so each lookup in flight at the reset has an error to count. The
+    // reset discards those lookups and clears the counters, and no key follows it, so
+    // every counter must read 0 afterwards.
+    task short_reset_in_test_mode(key_t pool[$]);
+      rule_t empty[ENTRIES];
+      logic [31:0] value;
+
+      note("test mode: a two-cycle rst_n pulse with corrected entry errors in flight");
+      empty_row(empty);
+      inject(1, 40, -1);
+      load_row(0, empty);
+      load_row(1, empty);
+      inject(0, -1, -1);
+      fill(4'hF, 0, 255, 1'b0, 1'b1);
+      start_traffic(pool, ORDER_RANDOM);
+      wait_cycles(30);
+      read_counter(ENTRY_CORRECTED, value);
+      note($sformatf("%0d row reads with a corrected entry error before test mode", value));
+      if (value == 0) begin
+        fail("no corrected entry error counted before the pulse: the rows hold no planted error");
+      end
+      set_test_mode(1'b1);
+      wait_cycles(20);
+
+      // Time the pulse from rising edges, so that it covers exactly two of them. The keys
+      // stop with it.
+      @(posedge bus.clk);
+      reset_request = 1'b1;
+      traffic_on = 1'b0;
+      repeat (2) @(posedge bus.clk);
+      reset_request = 1'b0;
+      wait_cycles(LATENCY + 10);
+      for (int c = 0; c < COUNTERS; c++) begin
+        expect_counter(c, 0, "after a two-cycle rst_n pulse in test mode");
+      end
+
+      // leave test mode through a core reset
+      set_test_mode(1'b0);
+      core_reset(4);
+      wait_cycles(10);
+      restore_after_core_reset('1, '1);
+      write_register(ADDR_CONTROL, 32'h1);
+    endtask
+
+    // test=test_mode: the two test-mode cases above alone, from a fresh start
+    task test_test_mode();
+      key_t pool[$];
+      init_engine();
+      for (int i = 0; i < 16; i++) begin
+        pool.push_back(random_key());
+      end
+      row_buffer_after_test_mode();
+      short_reset_in_test_mode(pool);
     endtask
 
     // ----------------------------------------------------------------------
@@ -4367,6 +4487,7 @@ module acl_engine_tb;
         "ahb": test_ahb();
         "reset_core": test_reset_core();
         "offer_held_reset": test_offer_held_reset();
+        "test_mode": test_test_mode();
         "reset_ahb": test_reset_ahb();
         "protocol": test_protocol();
         "review": test_review();
