@@ -177,6 +177,26 @@ Each row is a run that decided something, failed runs included. Timing is setup 
      - 0
      - 0
      - 26,661, 53.1%
+   * - 17
+     - acl_engine
+     - global route, run 14's tree
+     - 5, 14
+     - -34.5
+     - -269.8
+     - +3.8
+     - 0
+     - 
+     - 43,090, 67.1%
+   * - 17
+     - acl_engine
+     - global route, trunk tree
+     - 5, 14
+     - -16.4
+     - -81.1
+     - +6.6
+     - 0
+     - 
+     - 41,092, 67.0%
    * - 16
      - acl_bank
      - ECO, GDS, sign-off PASS
@@ -208,5 +228,6 @@ Records:
    14-top-routed
    15-bank-rebuilt
    16-bank-eco
+   17-top-trunk-tree
 
 The layout pictures are ``acl_bank_repair.png`` and ``acl_engine_repair.png``, drawn by ``scripts/layout_boxes.tcl`` and ``scripts/layout_picture.py`` from the repaired databases of runs 06 and 07, ``acl_bank_final.png`` from the partition's final database of run 15 and ``acl_engine_final.png`` from the top's of run 14, one colour for each unit, grey for the SRAMs and light grey for fillers.

@@ -1,0 +1,67 @@
+17: top on the signed-off partition, two clock trees at global route
+=====================================================================
+
+``make top-groute`` at 8 threads with the stages of ``18df9b6`` on the partition views of run 16, then the trunk tree of ``ba2a9db`` on a copy of the same repaired database, its clock tree and global route run at 3 threads by hand. Both trees start from one database, so the difference below is the tree's. The flow carries every fix that run 13 justified: fixed buffers at the foot of each action SRAM's pin channel and along the spine (``flow/acl_engine/anchors.tcl``, 52 inputs buffered at each), 241 merge, edge and handshake registers fixed by their macros during global placement, a resistance-aware global route, and a setup margin of 100 ps in the repair before it.
+
+The repair on placement parasitics ended at +78.5 ps setup and +9.9 ps hold, against -433.9 ps at sign-off in run 14.
+
+Clock tree
+----------
+
+The tree of run 14's flow builds the registers' tree with the tree builder, then pads each leaf and each partition clock pin to the latest arrival. Its partitions' registers reach their clock at 808 to 893 ps at SS, and the top's at 759 to 932 ps, through 987 pads. The trunk tree drives a root buffer at the ``clk`` port, a trunk along the partition row to each partition's clock pin, and a trunk along the spine with taps for eight register groups, 38 clock gates and the SRAMs. It reads each partition's own insertion from its timing view (259.4 ps at SS, 158.4 ps at FF) and pads at points on the trunks, parents first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - After the tree's repair
+     - Run 14's tree
+     - Trunk tree
+   * - Register insertion at SS
+     - 759 to 932 ps, mean 885
+     - 538 to 602 ps, mean 570
+   * - Partition registers at SS (pin and view)
+     - 808 to 893 ps
+     - 551 to 554 ps
+   * - Spread of all ``clk`` sinks at SS, FF
+     - about 170 ps
+     - 64.1 ps, 53.8 ps
+   * - Pads, hold cells
+     - 987, 2,738
+     - 183, 1,574
+   * - Worst register clock slew at SS
+     - 150.1 ps
+     - 110.6 ps
+   * - Setup, hold after the tree's repair
+     - -27.4 ps, +8.6 ps
+     - -90.1 ps, +8.0 ps
+   * - Setup, hold at global route before its repair
+     - -88.9 ps, +0.4 ps
+     - -95.0 ps, -3.9 ps
+   * - Setup (TNS), hold at global route
+     - -34.5 ps (-269.8), +3.8 ps
+     - -16.4 ps (-81.1), +6.6 ps
+   * - Overflow
+     - 0
+     - 0
+
+The trunk tree is the flow's tree from ``ba2a9db``. Its worst path at global route is a broadcast write register of the update core into ``u_bank3``, whose leg runs about 500 um through six buffers (607 ps of data):
+
+.. code-block:: text
+
+   u_update/u_core/bank_entry[165]/CLK            617.5   (9 pads at the register root, then the entry gate's tree)
+   u_bank3/wr_entry[165]                         1234.2
+   u_bank3/clk                                   1139.1   (six trunk buffers from the root)
+   library setup time of the view                 103.4
+   slack                                          -16.4
+
+With run 14's tree the same class of path misses by 34.5 ps, and its partition pins carry chains of up to eight pads.
+
+Early views
+-----------
+
+A first try of both trees on views written from the placed partition (``BANK_VIEW_SOURCE=place``) gave meaningless results: that view's clock pin carries the whole partition clock net without a tree (2,171 fF), and its clock tree paths read 2.4 ns. The trunk tree there reached the partitions 1.3 ns after the port and missed setup by 2.9 ns. Trees must be judged on views of a partition with its own tree.
+
+Not checked
+-----------
+
+The trunk tree's figures come from one run at 3 threads; ``make top-droute`` at 8 threads from ``ba2a9db`` was started after this record and builds the tree again. The worst clock slew at SS (110.6 ps) suggests that some leaves will break sign-off's 60 ps at TT once routed; the tree's 7 split leaves did not cover them. Neither tree was routed in detail or taken through sign-off here, so hold, skew and drop at sign-off are not known.
