@@ -6,20 +6,20 @@ A dual-pipe algorithmic ACL lookup engine for one pipe pair of a switch ASIC, in
 
 ![Partition after detailed route (run 15; run 16 differs only in 18 cells' threshold voltage), one colour a unit](runs/acl_bank_final.png)
 
-**Status: not signed off.** Both levels are through a first pass to GDS. The top (`acl_engine`) is routed with no router violations, and its first whole sign-off run ends SIGNOFF FAIL with 22 groups passed, DRC, LVS, routing, equivalence, bench and gate simulation among them. It misses setup by 433.9 ps and hold by 70.1 ps on extracted parasitics, with clock skew and slew, slew and capacitance limits, and its share of the drop. Run 13 traced the setup misses to placement (a leg to an action SRAM left unrepeated over a partition, and registers placed away from their SRAMs), to long nets routed on M2 and M3, and to the part of the clock tree that launch and capture do not share, and lists the fixes for the next top run. The partition (`acl_bank`) is signed off: run 16, built from an empty `build/` at `18df9b6` with its ECO stage, ends `SIGNOFF PASS acl_bank: 28 passed` (+5.9 ps setup at SS, +10.3 ps hold at FF, die 35,220 um2 against the frozen 35,221). The top was built on the partition of run 09, so it must be rebuilt on run 16's views for its next whole run. Every miss stands in `signoff/pending` with its figure, and the RTL is frozen (see "Specification", RTL freeze).
+**Status: the partition is signed off, the top is not.** The partition (`acl_bank`) was built from an empty `build/` at `18df9b6` with its ECO stage (run 16), and its whole sign-off ends `SIGNOFF PASS acl_bank: 28 passed` (+5.9 ps setup at SS, +10.3 ps hold at FF, die 35,220 um2 against the frozen 35,221). The top (`acl_engine`) has been rebuilt on run 16's views with every fix that run 13 justified and a new clock tree of trunks from the port (run 17). At global route it misses setup by 16.4 ps (TNS 81.1 ps) with +6.6 ps of hold and no overflow, against -278.6 ps in run 11, and its clock sinks, the partitions' registers included, spread over 64 ps at SS where run 14 had about 170. It has not yet been routed in detail or signed off on these fixes, so the top's sign-off figures below are still those of run 14, its first whole run, which ended SIGNOFF FAIL with 22 groups passed. Every miss stands in `signoff/pending` with its figure, and the RTL is frozen (see "Specification", RTL freeze).
 
 ## Targets and results
 
-Top figures come from run 14: the stages as committed in `964a451` (clock tree to GDS, on the global route of run 11) and the partition of run 09, with the sign-off configuration of that commit; the two configuration entries added after it (unread AHB-Lite inputs, partition scan inputs) were checked with `--only structure,crossings`. The hand-off's typical view needed the top's typical Liberty list, added to `flow/acl_engine/config.mk` after that commit; synthesis with it gave the same netlist. The global route's repair has gained margins since, so a clean build of the top gives other figures. Partition figures come from run 16: `make bank-gds bank-abstract` at the pinned 8 threads with the stages of `18df9b6` from an empty `build/`, and its whole sign-off with `--record` (`runs/signoff.csv`). Bench, coverage and mutant figures come from the RTL, which last changed in `6a4e81a`. `runs/index.rst` has the run table and records.
+Top sign-off figures come from run 14: the stages as committed in `964a451` (clock tree to GDS, on the global route of run 11) and the partition of run 09, with the sign-off configuration of that commit; the two configuration entries added after it (unread AHB-Lite inputs, partition scan inputs) were checked with `--only structure,crossings`. The hand-off's typical view needed the top's typical Liberty list, added to `flow/acl_engine/config.mk` after that commit; synthesis with it gave the same netlist. The top's flow has changed since (run 17 has its global route), so a clean build of the top gives other figures. Partition figures come from run 16: `make bank-gds bank-abstract` at the pinned 8 threads with the stages of `18df9b6` from an empty `build/`, and its whole sign-off with `--record` (`runs/signoff.csv`). Bench, coverage and mutant figures come from the RTL, which last changed in `6a4e81a`. `runs/index.rst` has the run table and records.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
 | Throughput | 1 result a cycle | 1.0 | `test=workload`, `FIGURE results_per_cycle` | met on RTL |
 | Key-to-action latency | at most 15 cycles | 14 | `test=workload`, `FIGURE latency_cycles` | met on RTL |
 | Bank SRAM activity under the virus | every SRAM read or written every cycle | all 40, 4,000-cycle window | `test=workload` | met on RTL |
-| Bench, gate simulation | all runs pass on RTL and both netlists | 11 of 11 on RTL; every run on both netlists of each level | `signoff run` (bench, gatesim), runs 14 and 15 | met |
+| Bench, gate simulation | all runs pass on RTL and both netlists | sign-off's 12 runs pass on RTL and on both netlists of the partition (run 16) and of the top (run 14); `make sim` 27 of 28 with one listed miss | `signoff run` (bench, gatesim), `make sim` | met, one listed miss |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff run` (coverage) | met |
-| Mutants | 26 of 30, 14 of 20 in control | top 29 of 30 and 19 of 20; partition 27 of 30 and 19 of 20 (run 16); seven survivors need better tests (see "Open items") | `signoff run` (mutants) | met, survivors open |
+| Mutants | 26 of 30, 14 of 20 in control | top 30 of 30 and 19 of 20 (bench of `2ced7e5`); partition 29 of 30 and 19 of 20 (bench of `2a48619`; run 16's whole sign-off, on the bench before, had 27 of 30) | `signoff run --only design,bench,coverage,mutants` | met, three survivors open |
 | Cells at synthesis | partition 48,000, top 24,000 (locked) | partition 13,832; top 17,124 with the partitions as macros | sign-off size, run 01 | met |
 | Partition utilization | 52% on the routed database | 53.1% | final stage report, run 16 | met within the floorplan's 3% tolerance |
 | Partition outline | die at most 35,221 um2 (frozen) | 35,220 um2 (258.822 x 136.080 um) | sign-off goals, run 16 | met |
@@ -32,25 +32,29 @@ Top figures come from run 14: the stages as committed in `964a451` (clock tree t
 | Partition electrical | Liberty and SDC limits | 0 pins over; worst slew 300.1 ps (limit 320), capacitance 12.3 fF (limit 23.0) | sign-off, run 16 | met |
 | Partition DRC, LVS, routing, equivalence | clean | clean; 0 router violations | sign-off, run 16 | met |
 | Top setup and hold, extracted | 0 | -433.9 ps setup at SS (693 endpoints), -70.1 ps hold at FF (568 endpoints) | sign-off, run 14 | open |
+| Top setup and hold at global route | 0 | -16.4 ps setup at SS (TNS 81.1 ps), +6.6 ps hold at FF, 0 overflow, on the trunk tree | flow's own report, run 17 | open |
 | Top clocks | port skew 44.4 ps, slew 60 ps at TT | port skew 74.2 ps at SS, clock slew 204.9 ps at TT | sign-off, run 14 | open |
 | Top electrical | Liberty and SDC limits | 141 pins over their slew limit at SS (worst 1.586 ns, the leg to `u_act0`), 5 over their capacitance limit | sign-off, run 14 | open |
 | Top drop, its share at the workload | 1.6% | 2.48% VDD, 7.43% VSS, at the indirection table clock buffers in the spine centre | sign-off, run 14 | open |
 | Top DRC, LVS, routing, equivalence | clean | clean (DRC on 504 of 2,520 windows); 0 router violations | sign-off, run 14 | met |
 | Flat timing, both modes | 0 | func: -433.9 ps setup at SS, -70.1 ps hold at FF; shift: hold -70.1 ps at FF | `make flat-timing`, run 14 | open |
-| Core-clock skew across the hierarchy | 100 ps | 223.9 ps at SS, 169.1 ps at FF; partitions 60 to 100 ps before the top's registers at SS | `make flat-skew`, run 14 | open |
+| Core-clock skew across the hierarchy | 100 ps | 223.9 ps at SS, 169.1 ps at FF; partitions 60 to 100 ps before the top's registers at SS (run 14). The trunk tree's sinks spread over 64.1 ps at SS and 53.8 ps at FF after the tree (run 17, placement parasitics, partitions through their views) | `make flat-skew`, run 14; tree report, run 17 | open |
 | Scan chains | every chain shifts | 4 partition chains, all 20 top chains through the partitions | `make scan-shift`, run 14 | met |
 | Control outputs after reset | never unknown | 8 of 8 known | `make reset-x`, run 14 | met |
 | Static IR drop, flat, 1.25x virus | 3% | 4.89% VDD, 5.99% VSS at 1.25 times the 187.3 mW virus, worst in the top's spine centre; inside the partitions up to 2.96% and 4.23% | `make flat-ir`, run 14 | open |
 
 ## Open items
 
-Each open item stands in `signoff/pending` with its figure. In order of the work they need:
+Each open item of the sign-off stands in `signoff/pending` with its figure. In order of the work they need:
 
-- Rebuild the top from synthesis on the partition's run 16 views.
-- Top setup: the changes that run 13 lists, in this order: a resistance-aware global route, a setup margin of 100 ps in the repair before it, fixed positions for the merge and handshake registers during global placement, fixed buffers at the foot of each action SRAM's pin channel, and a shallower clock tree. On copies of run 11 the first two took global route from -278.6 to -23.3 ps.
-- Top hold (-70.1 ps at FF on the table write enables, scan paths up to -63.2 ps at SS) and the clock skew across the hierarchy: the partitions' registers are clocked 60 to 100 ps before the top's.
-- Top drop: its grid in the spine centre, where the update core and table clock buffers sit, drops 7.43% on VSS against its 1.6% share.
-- The top's detailed route takes about two and a half hours on 8 threads, most of it in the first two passes.
+- Route the top of run 17 in detail (`make top-droute`, about two and a half hours on 8 threads in run 14, most of it in the first two passes), then its whole sign-off with `--record` and the project's flat checks, on which every top figure below depends.
+- Top setup: the broadcast write registers of the update core into `u_bank3` (-16.4 ps at global route in run 17), whose leg runs about 500 um through six buffers, and the output path of the handshake's answer register into the AHB-Lite response.
+- Top clock slew: the trunk tree's worst register clock slew is 110.6 ps at SS after the tree (limit 60 ps at TT once routed).
+- Top hold at FF and in shift mode, and the hand-off's result-output hold view, which is 18 to 20 ps optimistic against flat timing (limit 10 ps) on run 14's top; the flow's own partition views carry no timing derates, so the top's flow reads partition ports up to 23 ps kinder than sign-off.
+- Top drop: the top's share of the drop was 2.48% on VDD and 7.43% on VSS in run 14 (limit 1.6%), and the flat drop at 1.25 times the virus 4.89% and 5.99% (limit 3%).
+- Mutant survivors that no test through the engine's ports can reach: the partition's `slot_wrote` stuck at 1 (left open at the top) and a corrected data bit that only a three-bit error shows (`INJECT` plants two); the top's `fill_go` inverted for `bank_fill_last`, which shows only in test mode. A partition-level bench would be needed for the first two.
+- A one-edge `rst_n` pulse in test mode still lets the lookup discarded at that edge count a corrected error (`ENTRY_CORRECTED` read 2 where the Interface has the counters cleared); pulses of two to four edges clear them. No test covers it yet, and either the Interface or the merge's event register must change.
+- The review case `offer_single_bank_held_rows` fails and stays in `make sim` as a listed miss.
 
 ## Building and testing
 
@@ -60,9 +64,12 @@ You need the machine's tools: the `signoff` command (the project's sign-off), Op
 |---|---|
 | `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants` on both levels, beside the partition flow through global placement, the floorplan check and `signoff run --early` on the placed partition and the top's netlist |
 | `make sim` | every testbench run in Verilator (`make sim RUN=workload` for one) |
+| `make sim-review` | the third review's cases alone |
 | `make model` | the Murphi models of the update protocol (about 5 minutes, outside CI) |
-| `make bank-gds`, `make top-gds` | a level from synthesis through floorplan, grid, placement with scan, repair, clock tree, global and detailed route to its final database, SPEF and GDS |
+| `make bank-gds`, `make top-gds` | a level from synthesis through floorplan, grid, placement with scan, repair, clock tree, global and detailed route (and the partition's ECO stage) to its final database, SPEF and GDS |
 | `make handoff` | the top's GDS, LEF, Liberty at three corners (one corner a session), netlist, SPEF and SDC, and the partition's netlist and SPEF, in `build/handoff/` |
+| `make handoff-check` | the hand-off's top view and integration SDC against flat timing of both netlists at the ports, at SS and FF (`handoff-check-wrong-view` must fail) |
+| `make virus-activity`, `virus-power`, `virus-ir` | the power virus's activity on each final netlist, power by unit, and drop maps by rail from sign-off's and `flat-ir`'s analyses (`virus-bad` must fail) |
 | `make signoff` | both levels to GDS, `signoff run` on each, and the project's own checks: floorplan and scan targets on both routed databases, scan shift and four-state reset simulations (`scan-shift`, `reset-x`), flat timing and skew (`flat-timing`, `flat-skew`) and flat drop (`flat-ir`) |
 | `make bank-check`, `make top-check` | the floorplan and scan targets on a placed level |
 
