@@ -64,4 +64,4 @@ A first try of both trees on views written from the placed partition (``BANK_VIE
 Not checked
 -----------
 
-The trunk tree's figures come from one run at 3 threads; ``make top-droute`` at 8 threads from ``ba2a9db`` was started after this record and builds the tree again. The worst clock slew at SS (110.6 ps) suggests that some leaves will break sign-off's 60 ps at TT once routed; the tree's 7 split leaves did not cover them. Neither tree was routed in detail or taken through sign-off here, so hold, skew and drop at sign-off are not known.
+The trunk tree's figures come from one run at 3 threads. ``make top-droute`` at 8 threads from ``ba2a9db`` built the tree again and gave the same stage report, every figure equal. The worst clock slew at SS (110.6 ps) is on 5 pins of two leaves of the update core's pair 1 pending clock (``pending_row[2,3,5,6,7]``); no other register clock pin is over 60 ps at SS on placement parasitics. Those leaves may break sign-off's 60 ps at TT once routed, and the tree's 7 split leaves did not cover them. Neither tree was routed in detail or taken through sign-off here, so hold, skew and drop at sign-off are not known.

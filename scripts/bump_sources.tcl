@@ -23,21 +23,37 @@ proc straps {net_name layer} {
   return $boxes
 }
 
-# Top: one source a bump, on the M9 strap of its net nearest the bump centre
+# Top: one source a bump, where the M9 and M8 straps of its net cross nearest the bump centre.
+# Each bump row lies between the two straps of an M8 pair. A source left at the bump's y misses the
+# V8 array of its net, and the drop analysis then fed every VSS bump through 23 um of M9.
+set bump_reach 8.0
+set strap_cache {}
+proc nearest_strap {net layer along across} {
+  if {![dict exists $::strap_cache $net,$layer]} { dict set ::strap_cache $net,$layer [straps $net $layer] }
+  set best ""
+  foreach wire [dict get $::strap_cache $net,$layer] {
+    if {[$wire getDX] < [$wire getDY]} {
+      set centre [expr {([$wire xMin] + [$wire xMax]) / 2.0 / $::dbu}]
+      if {$across * $::dbu < [$wire yMin] || $across * $::dbu > [$wire yMax]} continue
+    } else {
+      set centre [expr {([$wire yMin] + [$wire yMax]) / 2.0 / $::dbu}]
+      if {$across * $::dbu < [$wire xMin] || $across * $::dbu > [$wire xMax]} continue
+    }
+    if {$best eq "" || abs($centre - $along) < abs($best - $along)} { set best $centre }
+  }
+  return $best
+}
 set sources {VDD {} VSS {}}
 set row 0
 for {set y $bump_offset} {$y < [microns [$die yMax]]} {set y [expr {$y + $bump_pitch}]} {
   set column 0
   for {set x $bump_offset} {$x < [microns [$die xMax]]} {set x [expr {$x + $bump_pitch}]} {
     set net [expr {($row + $column) % 2 ? "VSS" : "VDD"}]
-    set best ""
-    foreach wire [straps $net M9] {
-      set centre [expr {([$wire xMin] + [$wire xMax]) / 2.0 / $dbu}]
-      if {$y * $dbu < [$wire yMin] || $y * $dbu > [$wire yMax]} continue
-      if {$best eq "" || abs($centre - $x) < abs($best - $x)} { set best $centre }
-    }
-    if {$best eq "" || abs($best - $x) > 8.0} { error "sources: no $net M9 strap under the bump at $x $y" }
-    dict lappend sources $net [format {["M9", %.3f, %.3f]} $best $y]
+    set strap_x [nearest_strap $net M9 $x $y]
+    if {$strap_x eq "" || abs($strap_x - $x) > $bump_reach} { error "sources: no $net M9 strap under the bump at $x $y" }
+    set strap_y [nearest_strap $net M8 $y $strap_x]
+    if {$strap_y eq "" || abs($strap_y - $y) > $bump_reach} { error "sources: no $net M8 strap under the bump at $x $y" }
+    dict lappend sources $net [format {["M9", %.3f, %.3f]} $strap_x $strap_y]
     incr column
   }
   incr row

@@ -339,16 +339,22 @@ source $kit(acl_engine,rc)
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
 
-# Bumps: a checkerboard from the die corner, each on the nearest M9 strap of its net
+# Bumps: a checkerboard from the die corner, each where the M9 and M8 straps of its net cross
+# nearest the bump centre, as in the sign-off sources. A bump row lies between the two M8 straps
+# of a pair, so a source left at the bump's y would miss its net's vias.
 set die [$block getDieArea]
-set straps {VDD {} VSS {}}
+set straps {VDD,M9 {} VSS,M9 {} VDD,M8 {} VSS,M8 {}}
 foreach net {VDD VSS} {
   foreach swire [[$block findNet $net] getSWires] {
     foreach wire [$swire getWires] {
-      if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M9"} { dict lappend straps $net $wire }
+      if {[$wire isVia]} continue
+      set layer [[$wire getTechLayer] getName]
+      if {$layer in {M8 M9}} { dict lappend straps $net,$layer $wire }
     }
   }
-  if {[llength [dict get $straps $net]] == 0} { error "flat_ir: no M9 strap on $net" }
+  foreach layer {M8 M9} {
+    if {[llength [dict get $straps $net,$layer]] == 0} { error "flat_ir: no $layer strap on $net" }
+  }
 }
 set left_out {}
 if {[info exists ::env(IR_DROP_BUMPS)] && $::env(IR_DROP_BUMPS) ne ""} {
@@ -368,7 +374,7 @@ for {set y $bump_offset} {$y < [$die yMax] / double($dbu)} {set y [expr {$y + $b
       if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} { incr dropped; continue }
     }
     set best ""
-    foreach wire [dict get $straps $net] {
+    foreach wire [dict get $straps $net,M9] {
       if {$y * $dbu < [$wire yMin] || $y * $dbu > [$wire yMax]} continue
       set centre [expr {([$wire xMin] + [$wire xMax]) / 2.0 / $dbu}]
       if {$best eq "" || abs($centre - $x) < abs($best - $x)} {
@@ -377,7 +383,14 @@ for {set y $bump_offset} {$y < [$die yMax] / double($dbu)} {set y [expr {$y + $b
       }
     }
     if {$best eq "" || abs($best - $x) > 8.0} { error "flat_ir: no $net M9 strap under the bump at ($x, $y)" }
-    dict lappend bumps $net [list $best $y $strap_width]
+    set best_y ""
+    foreach wire [dict get $straps $net,M8] {
+      if {$best * $dbu < [$wire xMin] || $best * $dbu > [$wire xMax]} continue
+      set centre [expr {([$wire yMin] + [$wire yMax]) / 2.0 / $dbu}]
+      if {$best_y eq "" || abs($centre - $y) < abs($best_y - $y)} { set best_y $centre }
+    }
+    if {$best_y eq "" || abs($best_y - $y) > 8.0} { error "flat_ir: no $net M8 strap under the bump at ($x, $y)" }
+    dict lappend bumps $net [list $best $best_y $strap_width]
   }
   incr row
 }

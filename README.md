@@ -51,7 +51,7 @@ Each open item of the sign-off stands in `signoff/pending` with its figure. In o
 - Top setup: the broadcast write registers of the update core into `u_bank3` (-16.4 ps at global route in run 17), whose leg runs about 500 um through six buffers, and the output path of the handshake's answer register into the AHB-Lite response.
 - Top clock slew: the trunk tree's worst register clock slew is 110.6 ps at SS after the tree (limit 60 ps at TT once routed).
 - Top hold at FF and in shift mode, and the hand-off's result-output hold view, which is 18 to 20 ps optimistic against flat timing (limit 10 ps) on run 14's top; the flow's own partition views carry no timing derates, so the top's flow reads partition ports up to 23 ps kinder than sign-off.
-- Top drop: the top's share of the drop was 2.48% on VDD and 7.43% on VSS in run 14 (limit 1.6%), and the flat drop at 1.25 times the virus 4.89% and 5.99% (limit 3%).
+- Top drop: the top's share of the drop was 2.48% on VDD and 7.43% on VSS in run 14 (limit 1.6%), and the flat drop at 1.25 times the virus 4.89% and 5.99% (limit 3%). Run 18 traced the VSS excess to the bump sources, which stood 1.8 um off their net's M8 straps; at the crossings the VSS median on a placed top fell from 7.31% to 1.51%, level with VDD's 1.44%. Both rails still exceed the top's share there, most of it in the partition pins and the spine centre, and sign-off has not yet measured the routed top with the new sources.
 - Mutant survivors that no test through the engine's ports can reach: the partition's `slot_wrote` stuck at 1 (left open at the top) and a corrected data bit that only a three-bit error shows (`INJECT` plants two); the top's `fill_go` inverted for `bank_fill_last`, which shows only in test mode. A partition-level bench would be needed for the first two.
 - A one-edge `rst_n` pulse in test mode still lets the lookup discarded at that edge count a corrected error (`ENTRY_CORRECTED` read 2 where the Interface has the counters cleared); pulses of two to four edges clear them. No test covers it yet, and either the Interface or the merge's event register must change.
 - The review case `offer_single_bank_held_rows` fails and stays in `make sim` as a listed miss.
