@@ -31,6 +31,7 @@ Top sign-off figures come from run 14: the stages as committed in `964a451` (clo
 | Partition drop at the virus window | 0.8% | 0.441% VDD, 0.416% VSS at 46.6 mW | sign-off, run 16 | met |
 | Partition electrical | Liberty and SDC limits | 0 pins over; worst slew 300.1 ps (limit 320), capacitance 12.3 fF (limit 23.0) | sign-off, run 16 | met |
 | Partition DRC, LVS, routing, equivalence | clean | clean; 0 router violations | sign-off, run 16 | met |
+| Partition floorplan and scan targets | frozen outline, pins, keep-outs, scan chains, SLVT share, routing layers | all passed on the final database (4 chains of 1,105 and 1,106 registers, 4,421 of 4,421 on a chain) | `scripts/check_floorplan.tcl` (`check-bank-final`), run 16 | met |
 | Top setup and hold, extracted | 0 | -433.9 ps setup at SS (693 endpoints), -70.1 ps hold at FF (568 endpoints) | sign-off, run 14 | open |
 | Top setup and hold at global route | 0 | -16.4 ps setup at SS (TNS 81.1 ps), +6.6 ps hold at FF, 0 overflow, on the trunk tree | flow's own report, run 17 | open |
 | Top clocks | port skew 44.4 ps, slew 60 ps at TT | port skew 74.2 ps at SS, clock slew 204.9 ps at TT | sign-off, run 14 | open |
