@@ -74,7 +74,7 @@ You need the machine's tools: the `signoff` command (the project's sign-off), Op
 | `make signoff` | both levels to GDS, `signoff run` on each, and the project's own checks: floorplan and scan targets on both routed databases, scan shift and four-state reset simulations (`scan-shift`, `reset-x`), flat timing and skew (`flat-timing`, `flat-skew`) and flat drop (`flat-ir`) |
 | `make bank-check`, `make top-check` | the floorplan and scan targets on a placed level |
 
-A flow stage is redone only when the content of its scripts, settings or inputs changes. The partition's final database comes from its ECO stage (`make bank-eco`), which swaps threshold voltage flavours on the routed database and fails if any swapped cell's wire changes; the top's still comes from detailed route.
+A flow stage is redone only when the content of its scripts, settings or inputs changes. Its command, thread count included, counts too: the flow is pinned to 8 threads (`NUM_CORES`), at which it repeats exactly, and another count on the command line rebuilds every stage that make reaches. The partition's final database comes from its ECO stage (`make bank-eco`), which swaps threshold voltage flavours on the routed database and fails if any swapped cell's wire changes; the top's still comes from detailed route.
 
 ## Where things are
 
