@@ -2546,7 +2546,7 @@ module acl_engine_tb;
 
       reset_in_test_mode(keys, pool);
       row_buffer_after_test_mode();
-      short_reset_in_test_mode(pool);
+      short_reset_in_test_mode(pool, 2);
     endtask
 
     // drive test_mode from the next negedge, with scan_en kept low
@@ -2657,16 +2657,18 @@ module acl_engine_tb;
                      result_log.size()));
     endtask
 
-    // In test mode rst_n acts at every edge that samples it low, so a pulse of two cycles
-    // is a whole core reset. Every row holds entries with a corrected error while keys run
-    // in every cycle, so each lookup in flight at the reset has an error to count. The
-    // reset discards those lookups and clears the counters, and no key follows it, so
-    // every counter must read 0 afterwards.
-    task short_reset_in_test_mode(key_t pool[$]);
+    // In test mode rst_n acts at every edge that samples it low, so a pulse that covers
+    // any number of edges is a whole core reset. Every row holds entries with a corrected
+    // error while keys run in every cycle, so each lookup in flight at the reset has an
+    // error to count. The reset discards those lookups and clears the counters, and no key
+    // follows it, so every counter must read 0 afterwards.
+    task short_reset_in_test_mode(key_t pool[$], int edges);
       rule_t empty[ENTRIES];
       logic [31:0] value;
+      string pulse;
 
-      note("test mode: a two-cycle rst_n pulse with corrected entry errors in flight");
+      pulse = $sformatf("%0d-edge rst_n pulse", edges);
+      note($sformatf("test mode: a %s with corrected entry errors in flight", pulse));
       empty_row(empty);
       inject(1, 40, -1);
       load_row(0, empty);
@@ -2683,16 +2685,18 @@ module acl_engine_tb;
       set_test_mode(1'b1);
       wait_cycles(20);
 
-      // Time the pulse from rising edges, so that it covers exactly two of them. The keys
-      // stop with it.
+      // Time the pulse from rising edges, so that it covers exactly that many of them. The
+      // keys stop with it.
       @(posedge bus.clk);
       reset_request = 1'b1;
       traffic_on = 1'b0;
-      repeat (2) @(posedge bus.clk);
+      repeat (edges) @(posedge bus.clk);
       reset_request = 1'b0;
       wait_cycles(LATENCY + 10);
+
+      note($sformatf("reading the %0d counters after the %s", COUNTERS, pulse));
       for (int c = 0; c < COUNTERS; c++) begin
-        expect_counter(c, 0, "after a two-cycle rst_n pulse in test mode");
+        expect_counter(c, 0, $sformatf("after a %s in test mode", pulse));
       end
 
       // leave test mode through a core reset
@@ -2703,15 +2707,16 @@ module acl_engine_tb;
       write_register(ADDR_CONTROL, 32'h1);
     endtask
 
-    // test=test_mode: the two test-mode cases above alone, from a fresh start
-    task test_test_mode();
+    // test=test_mode (a pulse of two edges) and test=test_mode_one_edge_reset: the two
+    // test-mode cases above alone, from a fresh start
+    task test_test_mode(int edges);
       key_t pool[$];
       init_engine();
       for (int i = 0; i < 16; i++) begin
         pool.push_back(random_key());
       end
       row_buffer_after_test_mode();
-      short_reset_in_test_mode(pool);
+      short_reset_in_test_mode(pool, edges);
     endtask
 
     // ----------------------------------------------------------------------
@@ -4487,7 +4492,8 @@ module acl_engine_tb;
         "ahb": test_ahb();
         "reset_core": test_reset_core();
         "offer_held_reset": test_offer_held_reset();
-        "test_mode": test_test_mode();
+        "test_mode": test_test_mode(2);
+        "test_mode_one_edge_reset": test_test_mode(1);
         "reset_ahb": test_reset_ahb();
         "protocol": test_protocol();
         "review": test_review();

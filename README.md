@@ -17,7 +17,7 @@ Top sign-off figures come from run 14: the stages as committed in `964a451` (clo
 | Throughput | 1 result a cycle | 1.0 | `test=workload`, `FIGURE results_per_cycle` | met on RTL |
 | Key-to-action latency | at most 15 cycles | 14 | `test=workload`, `FIGURE latency_cycles` | met on RTL |
 | Bank SRAM activity under the virus | every SRAM read or written every cycle | all 40, 4,000-cycle window | `test=workload` | met on RTL |
-| Bench, gate simulation | all runs pass on RTL and both netlists | sign-off's 12 runs pass on RTL and on both netlists of the partition (run 16) and of the top (run 14); `make sim` 27 of 28 with one listed miss | `signoff run` (bench, gatesim), `make sim` | met, one listed miss |
+| Bench, gate simulation | all runs pass on RTL and both netlists | sign-off's 12 runs pass on RTL and on both netlists of the partition (run 16) and of the top (run 14); `make sim` 27 of 29 with two listed misses | `signoff run` (bench, gatesim), `make sim` | met, two listed misses |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff run` (coverage) | met |
 | Mutants | 26 of 30, 14 of 20 in control | top 30 of 30 and 19 of 20 (bench of `2ced7e5`); partition 29 of 30 and 19 of 20 (bench of `2a48619`; run 16's whole sign-off, on the bench before, had 27 of 30) | `signoff run --only design,bench,coverage,mutants` | met, three survivors open |
 | Cells at synthesis | partition 48,000, top 24,000 (locked) | partition 13,832; top 17,124 with the partitions as macros | sign-off size, run 01 | met |
@@ -54,7 +54,7 @@ Each open item of the sign-off stands in `signoff/pending` with its figure. In o
 - Top hold at FF and in shift mode, and the hand-off's result-output hold view, which is 18 to 20 ps optimistic against flat timing (limit 10 ps) on run 14's top; the flow's own partition views carry no timing derates, so the top's flow reads partition ports up to 23 ps kinder than sign-off.
 - Top drop: the top's share of the drop was 2.48% on VDD and 7.43% on VSS in run 14 (limit 1.6%), and the flat drop at 1.25 times the virus 4.89% and 5.99% (limit 3%). Run 18 traced the VSS excess to the bump sources, which stood 1.8 um off their net's M8 straps; at the crossings the VSS median on a placed top fell from 7.31% to 1.51%, level with VDD's 1.44%. Both rails still exceed the top's share there, most of it in the partition pins and the spine centre, and sign-off has not yet measured the routed top with the new sources.
 - Mutant survivors that no test through the engine's ports can reach: the partition's `slot_wrote` stuck at 1 (left open at the top) and a corrected data bit that only a three-bit error shows (`INJECT` plants two); the top's `fill_go` inverted for `bank_fill_last`, which shows only in test mode. A partition-level bench would be needed for the first two.
-- A one-edge `rst_n` pulse in test mode still lets the lookup discarded at that edge count a corrected error (`ENTRY_CORRECTED` read 2 where the Interface has the counters cleared); pulses of two to four edges clear them. No test covers it yet, and either the Interface or the merge's event register must change.
+- `test=test_mode_one_edge_reset` fails and stays in `make sim` as a listed miss. With corrected entry errors in flight and keys stopped at the pulse, a `rst_n` pulse that covers one edge in test mode leaves `ENTRY_CORRECTED` at 2, one for each pair, where the Interface has every counter cleared. The lookups themselves are discarded, and the same case with a pulse of two edges (`test=test_mode`) leaves all seven counters at 0. The merge registers each pair's corrected flag without a reset, so the flag of a lookup discarded at that edge reaches the event register at the next one. The uncorrectable flag takes the same path, and no run checks it. Either the Interface or the merge's event register must change.
 - The review case `offer_single_bank_held_rows` fails and stays in `make sim` as a listed miss.
 
 ## Building and testing
