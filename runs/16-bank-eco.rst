@@ -94,6 +94,8 @@ The whole run took 38 minutes on 4 threads, most of it in mutants, DRC (73 of 36
 
 The floorplan check on the final database (``scripts/check_floorplan.tcl``) passed every target: the frozen die and core, utilization 53.1%, SLVT 15.3%, pins, keep-outs, four scan chains holding all 4,421 scan registers, and no route above M6.
 
+A release run on the same databases (``signoff run signoff/acl_bank.toml --release -j 4`` at ``29cbfff``, whose bench had gained the cases for survivors 2 and 7 and the top's new cases) ended ``SIGNOFF PASS acl_bank: 29 passed``, with mutants at 29 of 30 and 19 of 20 and every recorded figure within its tolerance.
+
 The power and drop figures differ because sign-off's power is now taken over the virus window of the bench, not the whole run. The mutant run left four survivors, each of which needs a better partition test: the scan enable of ``u_entry_gate`` stuck at 0, the reset value of ``u_select.res_valid`` stuck at 1, the corrected data bit of entry 3 stuck at 1, and ``slot_wrote`` stuck at 1 (in control).
 
 Not checked

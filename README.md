@@ -6,7 +6,7 @@ A dual-pipe algorithmic ACL lookup engine for one pipe pair of a switch ASIC, in
 
 ![Partition after detailed route (run 15; run 16 differs only in 18 cells' threshold voltage), one colour a unit](runs/acl_bank_final.png)
 
-**Status: the partition is signed off, the top is not.** The partition (`acl_bank`) was built from an empty `build/` at `18df9b6` with its ECO stage (run 16), and its whole sign-off ends `SIGNOFF PASS acl_bank: 28 passed` (+5.9 ps setup at SS, +10.3 ps hold at FF, die 35,220 um2 against the frozen 35,221). The top (`acl_engine`) has been rebuilt on run 16's views with every fix that run 13 justified and a new clock tree of trunks from the port (run 17). At global route it misses setup by 16.4 ps (TNS 81.1 ps) with +6.6 ps of hold and no overflow, against -278.6 ps in run 11, and its clock sinks, the partitions' registers included, spread over 64 ps at SS where run 14 had about 170. It has not yet been routed in detail or signed off on these fixes, so the top's sign-off figures below are still those of run 14, its first whole run, which ended SIGNOFF FAIL with 22 groups passed. Every miss stands in `signoff/pending` with its figure, and the RTL is frozen (see "Specification", RTL freeze).
+**Status: the partition is signed off, the top is not.** The partition (`acl_bank`) was built from an empty `build/` at `18df9b6` with its ECO stage (run 16), and its whole sign-off ends `SIGNOFF PASS acl_bank: 28 passed` (+5.9 ps setup at SS, +10.3 ps hold at FF, die 35,220 um2 against the frozen 35,221). Its release run (`signoff run signoff/acl_bank.toml --release` at `29cbfff`, on the same databases with the newer bench) ends `SIGNOFF PASS acl_bank: 29 passed`, its record compare included. The top (`acl_engine`) has been rebuilt on run 16's views with every fix that run 13 justified and a new clock tree of trunks from the port (run 17). At global route it misses setup by 16.4 ps (TNS 81.1 ps) with +6.6 ps of hold and no overflow, against -278.6 ps in run 11, and its clock sinks, the partitions' registers included, spread over 64 ps at SS where run 14 had about 170. It has not yet been routed in detail or signed off on these fixes, so the top's sign-off figures below are still those of run 14, its first whole run, which ended SIGNOFF FAIL with 22 groups passed. Every miss stands in `signoff/pending` with its figure, and the RTL is frozen (see "Specification", RTL freeze).
 
 ## Targets and results
 
@@ -19,7 +19,7 @@ Top sign-off figures come from run 14: the stages as committed in `964a451` (clo
 | Bank SRAM activity under the virus | every SRAM read or written every cycle | all 40, 4,000-cycle window | `test=workload` | met on RTL |
 | Bench, gate simulation | all runs pass on RTL and both netlists | sign-off's 12 runs pass on RTL and on both netlists of the partition (run 16) and of the top (run 14); `make sim` 27 of 29 with two listed misses | `signoff run` (bench, gatesim), `make sim` | met, two listed misses |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff run` (coverage) | met |
-| Mutants | 26 of 30, 14 of 20 in control | top 30 of 30 and 19 of 20 (bench of `2ced7e5`); partition 29 of 30 and 19 of 20 (bench of `2a48619`; run 16's whole sign-off, on the bench before, had 27 of 30) | `signoff run --only design,bench,coverage,mutants` | met, three survivors open |
+| Mutants | 26 of 30, 14 of 20 in control | top 30 of 30 and 19 of 20 (bench of `2ced7e5`, `--only design,bench,coverage,mutants`); partition 29 of 30 and 19 of 20 (release run at `29cbfff`; run 16's whole sign-off, on the bench before, had 27 of 30) | `signoff run` (mutants) | met, three survivors open |
 | Cells at synthesis | partition 48,000, top 24,000 (locked) | partition 13,832; top 17,124 with the partitions as macros | sign-off size, run 01 | met |
 | Partition utilization | 52% on the routed database | 53.1% | final stage report, run 16 | met within the floorplan's 3% tolerance |
 | Partition outline | die at most 35,221 um2 (frozen) | 35,220 um2 (258.822 x 136.080 um) | sign-off goals, run 16 | met |
