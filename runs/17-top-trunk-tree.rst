@@ -1,5 +1,5 @@
-17: top on the signed-off partition, two clock trees at global route
-=====================================================================
+17: top on the signed-off partition, two clock trees, routed
+============================================================
 
 ``make top-groute`` at 8 threads with the stages of ``18df9b6`` on the partition views of run 16, then the trunk tree of ``ba2a9db`` on a copy of the same repaired database, its clock tree and global route run at 3 threads by hand. Both trees start from one database, so the difference below is the tree's. The flow carries every fix that run 13 justified: fixed buffers at the foot of each action SRAM's pin channel and along the spine (``flow/acl_engine/anchors.tcl``, 52 inputs buffered at each), 241 merge, edge and handshake registers fixed by their macros during global placement, a resistance-aware global route, and a setup margin of 100 ps in the repair before it.
 
@@ -56,6 +56,59 @@ The trunk tree is the flow's tree from ``ba2a9db``. Its worst path at global rou
 
 With run 14's tree the same class of path misses by 34.5 ps, and its partition pins carry chains of up to eight pads.
 
+Detailed route and final database
+---------------------------------
+
+``make top-droute`` and then ``make top-gds`` at 8 threads from ``ba2a9db`` rebuilt the tree and the global route with the same figures and routed the trunk tree's top in 101.9 minutes, against 148 in run 14, with 0 violations at the end:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Time
+     - Violations after it
+   * - 0
+     - 27.5 min
+     - 8,360
+   * - 1
+     - 38.8 min
+     - 1,363
+   * - 2
+     - 16.0 min
+     - 840
+   * - 3
+     - 9.8 min
+     - 41
+   * - 4 to 7
+     - about 9 min
+     - 2, 1, 1, 0
+
+The first pass's violations are mostly end-of-line keep-outs (2,422, of which 1,401 on M2 and 686 on M4), rechecks (2,104), shorts (1,648: 533 on M4, 366 on M2, 359 on M6), metal spacing (1,246), cut spacing (486) and end-of-line spacing (454). The route has 775 mm of wire.
+
+The final stage's extracted timing, from the flow's own report:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Setup WNS SS
+     - TNS
+     - Hold WNS FF
+   * - global route, trunk tree
+     - -16.4 ps
+     - -81.1 ps
+     - +6.6 ps
+   * - final, extracted
+     - +15.5 ps
+     - 0
+     - -10.1 ps
+   * - run 14, final, extracted
+     - -433.9 ps
+     - -61.8 ns
+     - -71.2 ps
+
+Setup is met at SS on the flow's extraction, the worst path being the broadcast ``bank_entry[143]`` into ``u_bank3``. Hold misses by 10.1 ps at FF from ``pending_actions[126]`` to ``upcoming_word[30]`` in the update core's pair 1, whose pending clock has the two leaves of the highest clock slew. The layout picture ``acl_engine_final.png`` comes from this final database.
+
 Early views
 -----------
 
@@ -64,4 +117,4 @@ A first try of both trees on views written from the placed partition (``BANK_VIE
 Not checked
 -----------
 
-The trunk tree's figures come from one run at 3 threads. ``make top-droute`` at 8 threads from ``ba2a9db`` built the tree again and gave the same stage report, every figure equal. The worst clock slew at SS (110.6 ps) is on 5 pins of two leaves of the update core's pair 1 pending clock (``pending_row[2,3,5,6,7]``); no other register clock pin is over 60 ps at SS on placement parasitics. Those leaves may break sign-off's 60 ps at TT once routed, and the tree's 7 split leaves did not cover them. Neither tree was routed in detail or taken through sign-off here, so hold, skew and drop at sign-off are not known.
+The trunk tree's figures come from one run at 3 threads. ``make top-droute`` at 8 threads from ``ba2a9db`` built the tree again and gave the same stage report, every figure equal. The worst clock slew at SS (110.6 ps) is on 5 pins of two leaves of the update core's pair 1 pending clock (``pending_row[2,3,5,6,7]``); no other register clock pin is over 60 ps at SS on placement parasitics. Those leaves may break sign-off's 60 ps at TT once routed, and the tree's 7 split leaves did not cover them. Sign-off, flat timing, flat skew and the drop on the routed top were started after this record and are not part of it, so sign-off's figures for the top are not known here. The hold miss needs buffers, which the flavour-swap ECO stage does not add.

@@ -197,6 +197,16 @@ Each row is a run that decided something, failed runs included. Timing is setup 
      - 0
      - 
      - 41,092, 67.0%
+   * - 17
+     - acl_engine
+     - GDS, trunk tree
+     - 5, 14
+     - +15.5
+     - 0
+     - -10.1
+     - 0
+     - 0
+     - 41,092, 67.0%
    * - 16
      - acl_bank
      - ECO, GDS, sign-off PASS
@@ -231,4 +241,4 @@ Records:
    17-top-trunk-tree
    18-top-supply-sources
 
-The layout pictures are ``acl_bank_repair.png`` and ``acl_engine_repair.png``, drawn by ``scripts/layout_boxes.tcl`` and ``scripts/layout_picture.py`` from the repaired databases of runs 06 and 07, ``acl_bank_final.png`` from the partition's final database of run 15 and ``acl_engine_final.png`` from the top's of run 14, one colour for each unit, grey for the SRAMs and light grey for fillers.
+The layout pictures are ``acl_bank_repair.png`` and ``acl_engine_repair.png``, drawn by ``scripts/layout_boxes.tcl`` and ``scripts/layout_picture.py`` from the repaired databases of runs 06 and 07, ``acl_bank_final.png`` from the partition's final database of run 15 and ``acl_engine_final.png`` from the top's of run 17, one colour for each unit, grey for the SRAMs and light grey for fillers.

@@ -2,11 +2,11 @@
 
 A dual-pipe algorithmic ACL lookup engine for one pipe pair of a switch ASIC, in ASAP7 at 1.125 GHz (888.8 ps). Each pipe sends a 112-bit key in alternate cycles, and the engine returns the 32-bit action of the highest-priority matching rule 14 cycles later, one result a cycle. Rules live in SEC-DED protected SRAM buckets chosen by two CRC hashes of the masked key, through indirection tables that let software rewrite a bucket in a shadow row and switch it in with one pointer write over AHB-Lite. The block has two levels: the bank partition `acl_bank` (ten 256x128 SRAMs, row buffer, ECC correction, ternary compare, priority select), hardened once and placed four times, and the top `acl_engine` (front end, indirection tables, merge, four action SRAMs, update engine). ENTRIES_PER_ROW is 5, so the engine holds 5,120 rule slots, 2,560 of them live, in 46 SRAMs.
 
-![Top after detailed route (run 14): partitions and SRAMs in grey, fillers in light grey, one colour a unit](runs/acl_engine_final.png)
+![Top after detailed route (run 17, `ba2a9db`): partitions and SRAMs in grey, fillers in light grey, the top's cells in shades of red along the spine](runs/acl_engine_final.png)
 
 ![Partition after detailed route (run 15; run 16 differs only in 18 cells' threshold voltage), one colour a unit](runs/acl_bank_final.png)
 
-**Status: the partition is signed off, the top is not.** The partition (`acl_bank`) was built from an empty `build/` at `18df9b6` with its ECO stage (run 16), and its whole sign-off ends `SIGNOFF PASS acl_bank: 28 passed` (+5.9 ps setup at SS, +10.3 ps hold at FF, die 35,220 um2 against the frozen 35,221). Its release run (`signoff run signoff/acl_bank.toml --release` at `29cbfff`, on the same databases with the newer bench) ends `SIGNOFF PASS acl_bank: 29 passed`, its record compare included. The top (`acl_engine`) has been rebuilt on run 16's views with every fix that run 13 justified and a new clock tree of trunks from the port (run 17). At global route it misses setup by 16.4 ps (TNS 81.1 ps) with +6.6 ps of hold and no overflow, against -278.6 ps in run 11, and its clock sinks, the partitions' registers included, spread over 64 ps at SS where run 14 had about 170. It has not yet been routed in detail or signed off on these fixes, so the top's sign-off figures below are still those of run 14, its first whole run, which ended SIGNOFF FAIL with 22 groups passed. Every miss stands in `signoff/pending` with its figure, and the RTL is frozen (see "Specification", RTL freeze).
+**Status: the partition is signed off, the top is not.** The partition (`acl_bank`) was built from an empty `build/` at `18df9b6` with its ECO stage (run 16), and its whole sign-off ends `SIGNOFF PASS acl_bank: 28 passed` (+5.9 ps setup at SS, +10.3 ps hold at FF, die 35,220 um2 against the frozen 35,221). Its release run (`signoff run signoff/acl_bank.toml --release` at `29cbfff`, on the same databases with the newer bench) ends `SIGNOFF PASS acl_bank: 29 passed`, its record compare included. The top (`acl_engine`) has been rebuilt on run 16's views with every fix that run 13 justified and a new clock tree of trunks from the port (run 17). At global route it missed setup by 16.4 ps (TNS 81.1 ps) with +6.6 ps of hold and no overflow, against -278.6 ps in run 11, and its clock sinks, the partitions' registers included, spread over 64 ps at SS where run 14 had about 170. Routed in 102 minutes with 0 violations, its final database meets setup at SS by +15.5 ps on the flow's own extraction and misses hold at FF by 10.1 ps (run 14: -433.9 ps and -71.2 ps). It has not been signed off on these fixes yet, so the top's sign-off figures below are still those of run 14, its first whole run, which ended SIGNOFF FAIL with 22 groups passed. Every miss stands in `signoff/pending` with its figure, and the RTL is frozen (see "Specification", RTL freeze).
 
 ## Targets and results
 
@@ -34,6 +34,7 @@ Top sign-off figures come from run 14: the stages as committed in `964a451` (clo
 | Partition floorplan and scan targets | frozen outline, pins, keep-outs, scan chains, SLVT share, routing layers | all passed on the final database (4 chains of 1,105 and 1,106 registers, 4,421 of 4,421 on a chain) | `scripts/check_floorplan.tcl` (`check-bank-final`), run 16 | met |
 | Top setup and hold, extracted | 0 | -433.9 ps setup at SS (693 endpoints), -70.1 ps hold at FF (568 endpoints) | sign-off, run 14 | open |
 | Top setup and hold at global route | 0 | -16.4 ps setup at SS (TNS 81.1 ps), +6.6 ps hold at FF, 0 overflow, on the trunk tree | flow's own report, run 17 | open |
+| Top setup and hold, final, flow's extraction | 0 | +15.5 ps setup at SS, -10.1 ps hold at FF (update core pair 1), 0 router violations | flow's own report, run 17 | setup met, hold open; sign-off not run |
 | Top clocks | port skew 44.4 ps, slew 60 ps at TT | port skew 74.2 ps at SS, clock slew 204.9 ps at TT | sign-off, run 14 | open |
 | Top electrical | Liberty and SDC limits | 141 pins over their slew limit at SS (worst 1.586 ns, the leg to `u_act0`), 5 over their capacitance limit | sign-off, run 14 | open |
 | Top drop, its share at the workload | 1.6% | 2.48% VDD, 7.43% VSS, at the indirection table clock buffers in the spine centre | sign-off, run 14 | open |
@@ -48,8 +49,9 @@ Top sign-off figures come from run 14: the stages as committed in `964a451` (clo
 
 Each open item of the sign-off stands in `signoff/pending` with its figure. In order of the work they need:
 
-- Route the top of run 17 in detail (`make top-droute`, about two and a half hours on 8 threads in run 14, most of it in the first two passes), then its whole sign-off with `--record` and the project's flat checks, on which every top figure below depends.
-- Top setup: the broadcast write registers of the update core into `u_bank3` (-16.4 ps at global route in run 17), whose leg runs about 500 um through six buffers, and the output path of the handshake's answer register into the AHB-Lite response.
+- Sign the top of run 17 off (`make top-gds` is built; its whole sign-off takes about 1 hour 45 minutes, most of it DRC), with `--record`, and run the project's flat checks and the hand-off check on it. Every top sign-off figure here still comes from run 14.
+- Top hold: -10.1 ps at FF on the final database of run 17, from `pending_actions` to `upcoming_word` in the update core's pair 1. Hold buffers on a routed database need an ECO that routes them, which the flavour-swap stage does not do.
+- Top setup: the broadcast write registers of the update core into `u_bank3` are the worst class (-16.4 ps at global route, +15.5 ps on the final database of run 17), on a leg of about 500 um through six buffers; sign-off's derates and extraction decide.
 - Top clock slew: the trunk tree's worst register clock slew is 110.6 ps at SS after the tree (limit 60 ps at TT once routed).
 - Top hold at FF and in shift mode, and the hand-off's result-output hold view, which is 18 to 20 ps optimistic against flat timing (limit 10 ps) on run 14's top; the flow's own partition views carry no timing derates, so the top's flow reads partition ports up to 23 ps kinder than sign-off.
 - Top drop: the top's share of the drop was 2.48% on VDD and 7.43% on VSS in run 14 (limit 1.6%), and the flat drop at 1.25 times the virus 4.89% and 5.99% (limit 3%). Run 18 traced the VSS excess to the bump sources, which stood 1.8 um off their net's M8 straps; at the crossings the VSS median on a placed top fell from 7.31% to 1.51%, level with VDD's 1.44%. Both rails still exceed the top's share there, most of it in the partition pins and the spine centre, and sign-off has not yet measured the routed top with the new sources.
