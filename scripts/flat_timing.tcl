@@ -9,8 +9,9 @@ proc setting {name default} {
   return $default
 }
 
-# Run a command and return its messages, failing on any warning or error that matches a pattern
-proc run_checked {label pattern command} {
+# Run a command and return its messages, failing on any warning or error that matches a pattern,
+# except those that an optional proc explains
+proc run_checked {label pattern command {explained ""}} {
   sta::redirect_string_begin
   set status [catch {uplevel #0 $command} message]
   set text [sta::redirect_string_end]
@@ -18,6 +19,10 @@ proc run_checked {label pattern command} {
   set bad 0
   foreach line [split $text \n] {
     if {[regexp -nocase $pattern $line]} {
+      if {$explained ne "" && [$explained $line]} {
+        puts "  $label: $line (the top leaves this partition port open)"
+        continue
+      }
       incr bad
       if {$bad <= 20} { puts "  $label: $line" }
     }
@@ -124,6 +129,17 @@ set status [catch {
   set leaf_cells [llength [get_cells -hierarchical * -filter "is_hierarchical == 0"]]
   progress "linked acl_engine: partitions $banks, $leaf_cells leaf cells"
 
+  # A partition's parasitics name its ports. A port that the top leaves open has no net in the
+  # flat design, which the reader reports; that warning is explained only for an output pin of
+  # a partition instance that has no net.
+  proc open_partition_port {line} {
+    if {![regexp {Warning 1655: .* (\S+) not connected to net (\S+)\.} $line -> port net]} { return 0 }
+    set pin [lindex [get_pins -quiet $net] 0]
+    if {$pin eq "" || ![$pin is_hierarchical] || [get_property $pin direction] ne "output"} { return 0 }
+    if {[get_property [$pin instance] ref_name] ne "acl_bank"} { return 0 }
+    return [expr {[$pin net] eq "NULL"}]
+  }
+
   # Read the top's parasitics and each partition's, under its instance path
   proc read_parasitics {file path} {
     set divider [lindex [exec grep -m1 {^\*DIVIDER} $file] 1]
@@ -133,7 +149,7 @@ set status [catch {
     } else {
       set command [list read_spef -path $path $file]
     }
-    run_checked "read_spef $path" {^(Error|Warning)} $command
+    run_checked "read_spef $path" {^(Error|Warning)} $command [expr {$path eq "" ? "" : "open_partition_port"}]
     sta::set_path_divider /
   }
   proc read_all_parasitics {} {
