@@ -50,7 +50,7 @@ Top sign-off figures come from run 14: the stages as committed in `964a451` (clo
 Each open item of the sign-off stands in `signoff/pending` with its figure. In order of the work they need:
 
 - Sign the top of run 17 off (`make top-gds` is built; its whole sign-off takes about 1 hour 45 minutes, most of it DRC), with `--record`, and run the project's flat checks and the hand-off check on it. Every top sign-off figure here still comes from run 14.
-- `make flat-timing` stops on the routed top of run 17 before timing anything: reading the partition's parasitics under each instance warns that `slot_wrote` is not connected (Warning 1655), because the top leaves that port open since `6a4e81a`, and the check fails on any reader warning. The check must explain exactly that warning (an output pin of a partition with no net above it) and nothing else; until then flat timing and flat skew of the new top are not measured.
+- Flat timing of run 17's top (both final netlists and SPEF files): in the functional mode at SS, setup -27.9 ps and hold -0.9 ps (run 14: -433.9 ps and -63.2 ps). The check had stopped on the SPEF reader's warning for the partition port `slot_wrote`, which the top leaves open since `6a4e81a`; it now explains that warning for an output pin of a partition with no net above it, and nothing else. The other modes and corners and flat skew were started after this line was written.
 - Top hold: -10.1 ps at FF on the final database of run 17, from `pending_actions` to `upcoming_word` in the update core's pair 1. Hold buffers on a routed database need an ECO that routes them, which the flavour-swap stage does not do.
 - Top setup: the broadcast write registers of the update core into `u_bank3` are the worst class (-16.4 ps at global route, +15.5 ps on the final database of run 17), on a leg of about 500 um through six buffers; sign-off's derates and extraction decide.
 - Top clock slew: the trunk tree's worst register clock slew is 110.6 ps at SS after the tree (limit 60 ps at TT once routed).
