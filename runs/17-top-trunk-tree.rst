@@ -109,6 +109,23 @@ The final stage's extracted timing, from the flow's own report:
 
 Setup is met at SS on the flow's extraction, the worst path being the broadcast ``bank_entry[143]`` into ``u_bank3``. Hold misses by 10.1 ps at FF from ``pending_actions[126]`` to ``upcoming_word[30]`` in the update core's pair 1, whose pending clock has the two leaves of the highest clock slew. The layout picture ``acl_engine_final.png`` comes from this final database.
 
+Sign-off without DRC
+--------------------
+
+``signoff run signoff/acl_engine.toml -j 6 --only lock,placement,grid,macros,routing,lvs,parasitics,slack,corners,clocks,electrical,power,ir,levels,goals,sdc,constrained,exceptions,structure,size`` at ``b05f19e`` on this final database ended ``SIGNOFF FAIL`` with 14 groups passed, routing and LVS among them. ``goals`` could not read the bench figures that the groups left out measure, and ``levels`` asked for the pending row that no longer fails to be removed:
+
+.. code-block:: text
+
+   slack      setup met at SS, TT and FF
+              hold/func/FF -0.008599 ns, pending_actions[126] to upcoming_word[30] in u_core pair 1; 21 of 8393 endpoints
+              hold/func/SS -0.000866 ns (2 endpoints), hold/func/TT -0.003188 ns (7 endpoints)
+   clocks     slew/func/TT 101.81 ps (at most 60), pair 1 pending_row[3]/CLK; 5 of 3202 pins over
+   electrical slew/func/SS 40 pins over; worst u_update/u_core/_4036_/B 0.3439 ns (at most 0.32)
+   ir         drop/VDD 2.9963 % (at most 1.6) at (594.7, 35.9); drop/VSS 2.7507 % at (593.5, 65.3)
+   power      218.5 mW on test=workload at TT
+
+``make flat-timing`` on both final netlists: func -27.9 ps setup and -0.9 ps hold at SS, -8.6 ps hold at FF; shift -0.9 ps and -8.6 ps hold.
+
 Early views
 -----------
 
@@ -117,4 +134,4 @@ A first try of both trees on views written from the placed partition (``BANK_VIE
 Not checked
 -----------
 
-The trunk tree's figures come from one run at 3 threads. ``make top-droute`` at 8 threads from ``ba2a9db`` built the tree again and gave the same stage report, every figure equal. The worst clock slew at SS (110.6 ps) is on 5 pins of two leaves of the update core's pair 1 pending clock (``pending_row[2,3,5,6,7]``); no other register clock pin is over 60 ps at SS on placement parasitics. Those leaves may break sign-off's 60 ps at TT once routed, and the tree's 7 split leaves did not cover them. Sign-off, flat timing, flat skew and the drop on the routed top were started after this record and are not part of it, so sign-off's figures for the top are not known here. The hold miss needs buffers, which the flavour-swap ECO stage does not add.
+The trunk tree's figures come from one run at 3 threads. ``make top-droute`` at 8 threads from ``ba2a9db`` built the tree again and gave the same stage report, every figure equal. The worst clock slew at SS (110.6 ps) is on 5 pins of two leaves of the update core's pair 1 pending clock (``pending_row[2,3,5,6,7]``); no other register clock pin is over 60 ps at SS on placement parasitics. Those leaves may break sign-off's 60 ps at TT once routed, and the tree's 7 split leaves did not cover them. DRC, the function groups and a whole run with ``--record`` were not made on this top, and flat skew and flat drop were not read here. The hold miss needs buffers, which the flavour-swap ECO stage does not add.

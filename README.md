@@ -6,7 +6,7 @@ A dual-pipe algorithmic ACL lookup engine for one pipe pair of a switch ASIC, in
 
 ![Partition after detailed route (run 15; run 16 differs only in 18 cells' threshold voltage), one colour a unit](runs/acl_bank_final.png)
 
-**Status: the partition is signed off, the top is not.** The partition (`acl_bank`) was built from an empty `build/` at `18df9b6` with its ECO stage (run 16), and its whole sign-off ends `SIGNOFF PASS acl_bank: 28 passed` (+5.9 ps setup at SS, +10.3 ps hold at FF, die 35,220 um2 against the frozen 35,221). Its release run (`signoff run signoff/acl_bank.toml --release` at `29cbfff`, on the same databases with the newer bench) ends `SIGNOFF PASS acl_bank: 29 passed`, its record compare included. The top (`acl_engine`) has been rebuilt on run 16's views with every fix that run 13 justified and a new clock tree of trunks from the port (run 17). At global route it missed setup by 16.4 ps (TNS 81.1 ps) with +6.6 ps of hold and no overflow, against -278.6 ps in run 11, and its clock sinks, the partitions' registers included, spread over 64 ps at SS where run 14 had about 170. Routed in 102 minutes with 0 violations, its final database meets setup at SS by +15.5 ps on the flow's own extraction and misses hold at FF by 10.1 ps (run 14: -433.9 ps and -71.2 ps). It has not been signed off on these fixes yet, so the top's sign-off figures below are still those of run 14, its first whole run, which ended SIGNOFF FAIL with 22 groups passed. Every miss stands in `signoff/pending` with its figure, and the RTL is frozen (see "Specification", RTL freeze).
+**Status: the partition is signed off, the top is not.** The partition (`acl_bank`) was built from an empty `build/` at `18df9b6` with its ECO stage (run 16), and its whole sign-off ends `SIGNOFF PASS acl_bank: 28 passed` (+5.9 ps setup at SS, +10.3 ps hold at FF, die 35,220 um2 against the frozen 35,221). Its release run (`signoff run signoff/acl_bank.toml --release` at `29cbfff`, on the same databases with the newer bench) ends `SIGNOFF PASS acl_bank: 29 passed`, its record compare included. The top (`acl_engine`) has been rebuilt on run 16's views with every fix that run 13 justified and a new clock tree of trunks from the port (run 17). At global route it missed setup by 16.4 ps (TNS 81.1 ps) with +6.6 ps of hold and no overflow, against -278.6 ps in run 11, and its clock sinks, the partitions' registers included, spread over 64 ps at SS where run 14 had about 170. Routed in 102 minutes with 0 violations, its final database meets setup at SS by +15.5 ps on the flow's own extraction and misses hold at FF by 10.1 ps (run 14: -433.9 ps and -71.2 ps). A sign-off run without DRC and the function groups (`--only`, 14 groups passed) meets setup at SS, TT and FF and misses hold by 8.6 ps at FF on 21 endpoints, clock slew on 5 pins, slew on 40 pins and the top's share of the drop (3.0% and 2.8% against 1.6%); its whole run, with DRC and `--record`, has not been made. Rows marked run 14 below come from the top's first whole run, which ended SIGNOFF FAIL with 22 groups passed. Every miss stands in `signoff/pending` with its figure, and the RTL is frozen (see "Specification", RTL freeze).
 
 ## Targets and results
 
@@ -32,14 +32,14 @@ Top sign-off figures come from run 14: the stages as committed in `964a451` (clo
 | Partition electrical | Liberty and SDC limits | 0 pins over; worst slew 300.1 ps (limit 320), capacitance 12.3 fF (limit 23.0) | sign-off, run 16 | met |
 | Partition DRC, LVS, routing, equivalence | clean | clean; 0 router violations | sign-off, run 16 | met |
 | Partition floorplan and scan targets | frozen outline, pins, keep-outs, scan chains, SLVT share, routing layers | all passed on the final database (4 chains of 1,105 and 1,106 registers, 4,421 of 4,421 on a chain) | `scripts/check_floorplan.tcl` (`check-bank-final`), run 16 | met |
-| Top setup and hold, extracted | 0 | -433.9 ps setup at SS (693 endpoints), -70.1 ps hold at FF (568 endpoints) | sign-off, run 14 | open |
+| Top setup and hold, extracted | 0 | setup met at SS, TT and FF; hold -0.9 ps at SS, -3.2 ps at TT, -8.6 ps at FF (21 endpoints, the update core's pair 1) | sign-off without DRC and function groups, run 17 (run 14: -433.9 ps setup, -70.1 ps hold) | setup met, hold open |
 | Top setup and hold at global route | 0 | -16.4 ps setup at SS (TNS 81.1 ps), +6.6 ps hold at FF, 0 overflow, on the trunk tree | flow's own report, run 17 | open |
 | Top setup and hold, final, flow's extraction | 0 | +15.5 ps setup at SS, -10.1 ps hold at FF (update core pair 1), 0 router violations | flow's own report, run 17 | setup met, hold open; sign-off not run |
-| Top clocks | port skew 44.4 ps, slew 60 ps at TT | port skew 74.2 ps at SS, clock slew 204.9 ps at TT | sign-off, run 14 | open |
-| Top electrical | Liberty and SDC limits | 141 pins over their slew limit at SS (worst 1.586 ns, the leg to `u_act0`), 5 over their capacitance limit | sign-off, run 14 | open |
-| Top drop, its share at the workload | 1.6% | 2.48% VDD, 7.43% VSS, at the indirection table clock buffers in the spine centre | sign-off, run 14 | open |
+| Top clocks | port skew 44.4 ps, slew 60 ps at TT | port skew within the limit; clock slew 101.8 ps at TT on 5 of 3,202 pins (pair 1 pending registers) | sign-off, run 17 (run 14: 74.2 ps port skew, 204.9 ps slew) | open |
+| Top electrical | Liberty and SDC limits | 40 pins over their slew limit at SS, worst 343.9 ps against 320 ps in the update core; capacitance passes | sign-off, run 17 (run 14: 141 slew and 5 capacitance pins) | open |
+| Top drop, its share at the virus window | 1.6% | 2.996% VDD, 2.751% VSS at 218.5 mW, in the spine centre, with the sources at the strap crossings | sign-off, run 17 (run 14: 2.48% and 7.43%) | open |
 | Top DRC, LVS, routing, equivalence | clean | clean (DRC on 504 of 2,520 windows); 0 router violations | sign-off, run 14 | met |
-| Flat timing, both modes | 0 | func: -433.9 ps setup at SS, -70.1 ps hold at FF; shift: hold -70.1 ps at FF | `make flat-timing`, run 14 | open |
+| Flat timing, both modes | 0 | func: -27.9 ps setup and -0.9 ps hold at SS, -8.6 ps hold at FF; shift: hold -0.9 ps at SS and -8.6 ps at FF | `make flat-timing`, run 17 (run 14: -433.9 ps setup, -70.1 ps hold) | open |
 | Core-clock skew across the hierarchy | 100 ps | 223.9 ps at SS, 169.1 ps at FF; partitions 60 to 100 ps before the top's registers at SS (run 14). The trunk tree's sinks spread over 64.1 ps at SS and 53.8 ps at FF after the tree (run 17, placement parasitics, partitions through their views) | `make flat-skew`, run 14; tree report, run 17 | open |
 | Scan chains | every chain shifts | 4 partition chains, all 20 top chains through the partitions | `make scan-shift`, run 14 | met |
 | Control outputs after reset | never unknown | 8 of 8 known | `make reset-x`, run 14 | met |
@@ -50,7 +50,7 @@ Top sign-off figures come from run 14: the stages as committed in `964a451` (clo
 Each open item of the sign-off stands in `signoff/pending` with its figure. In order of the work they need:
 
 - Sign the top of run 17 off (`make top-gds` is built; its whole sign-off takes about 1 hour 45 minutes, most of it DRC), with `--record`, and run the project's flat checks and the hand-off check on it. Every top sign-off figure here still comes from run 14.
-- Flat timing of run 17's top (both final netlists and SPEF files): in the functional mode at SS, setup -27.9 ps and hold -0.9 ps (run 14: -433.9 ps and -63.2 ps). The check had stopped on the SPEF reader's warning for the partition port `slot_wrote`, which the top leaves open since `6a4e81a`; it now explains that warning for an output pin of a partition with no net above it, and nothing else. The other modes and corners and flat skew were started after this line was written.
+- Flat timing of run 17's top: -27.9 ps setup at SS across the hierarchy, where sign-off's top, timing the partitions through the flow's views, meets setup; the views' missing derates are the likely difference and were not measured apart. Hold misses by up to 8.6 ps at FF in both modes. The check had stopped on the SPEF reader's warning for the partition port `slot_wrote`, which the top leaves open since `6a4e81a`, and now explains that warning for an output pin of a partition with no net above it, and nothing else.
 - Top hold: -10.1 ps at FF on the final database of run 17, from `pending_actions` to `upcoming_word` in the update core's pair 1. Hold buffers on a routed database need an ECO that routes them, which the flavour-swap stage does not do.
 - Top setup: the broadcast write registers of the update core into `u_bank3` are the worst class (-16.4 ps at global route, +15.5 ps on the final database of run 17), on a leg of about 500 um through six buffers; sign-off's derates and extraction decide.
 - Top clock slew: the trunk tree's worst register clock slew is 110.6 ps at SS after the tree (limit 60 ps at TT once routed).
