@@ -124,7 +124,7 @@ Sign-off without DRC
    ir         drop/VDD 2.9963 % (at most 1.6) at (594.7, 35.9); drop/VSS 2.7507 % at (593.5, 65.3)
    power      218.5 mW on test=workload at TT
 
-``make flat-timing`` on both final netlists: func -27.9 ps setup and -0.9 ps hold at SS, -8.6 ps hold at FF; shift -0.9 ps and -8.6 ps hold.
+``make flat-timing`` on both final netlists: func -27.9 ps setup and -0.9 ps hold at SS, -8.6 ps hold at FF; shift -0.9 ps and -8.6 ps hold. ``make flat-skew``: 188.6 ps at SS and 128.5 ps at FF over 20,844 pins (limit 100 ps), with the group means of the top, the four partitions and the SRAMs within 29.6 ps and 56.5 ps, so the remaining spread lies within the groups.
 
 Early views
 -----------
@@ -134,4 +134,4 @@ A first try of both trees on views written from the placed partition (``BANK_VIE
 Not checked
 -----------
 
-The trunk tree's figures come from one run at 3 threads. ``make top-droute`` at 8 threads from ``ba2a9db`` built the tree again and gave the same stage report, every figure equal. The worst clock slew at SS (110.6 ps) is on 5 pins of two leaves of the update core's pair 1 pending clock (``pending_row[2,3,5,6,7]``); no other register clock pin is over 60 ps at SS on placement parasitics. Those leaves may break sign-off's 60 ps at TT once routed, and the tree's 7 split leaves did not cover them. DRC, the function groups and a whole run with ``--record`` were not made on this top, and flat skew and flat drop were not read here. The hold miss needs buffers, which the flavour-swap ECO stage does not add.
+The trunk tree's figures come from one run at 3 threads. ``make top-droute`` at 8 threads from ``ba2a9db`` built the tree again and gave the same stage report, every figure equal. The worst clock slew at SS (110.6 ps) is on 5 pins of two leaves of the update core's pair 1 pending clock (``pending_row[2,3,5,6,7]``); no other register clock pin is over 60 ps at SS on placement parasitics. Those leaves may break sign-off's 60 ps at TT once routed, and the tree's 7 split leaves did not cover them. DRC, the function groups and a whole run with ``--record`` were not made on this top, and flat drop was not run here. The hold miss needs buffers, which the flavour-swap ECO stage does not add.

@@ -40,7 +40,7 @@ Top sign-off figures come from run 14: the stages as committed in `964a451` (clo
 | Top drop, its share at the virus window | 1.6% | 2.996% VDD, 2.751% VSS at 218.5 mW, in the spine centre, with the sources at the strap crossings | sign-off, run 17 (run 14: 2.48% and 7.43%) | open |
 | Top DRC, LVS, routing, equivalence | clean | clean (DRC on 504 of 2,520 windows); 0 router violations | sign-off, run 14 | met |
 | Flat timing, both modes | 0 | func: -27.9 ps setup and -0.9 ps hold at SS, -8.6 ps hold at FF; shift: hold -0.9 ps at SS and -8.6 ps at FF | `make flat-timing`, run 17 (run 14: -433.9 ps setup, -70.1 ps hold) | open |
-| Core-clock skew across the hierarchy | 100 ps | 223.9 ps at SS, 169.1 ps at FF; partitions 60 to 100 ps before the top's registers at SS (run 14). The trunk tree's sinks spread over 64.1 ps at SS and 53.8 ps at FF after the tree (run 17, placement parasitics, partitions through their views) | `make flat-skew`, run 14; tree report, run 17 | open |
+| Core-clock skew across the hierarchy | 100 ps | 188.6 ps at SS and 128.5 ps at FF over 20,844 pins; group means (top, four partitions, SRAMs) within 29.6 ps at SS and 56.5 ps at FF | `make flat-skew`, run 17 (run 14: 223.9 ps and 169.1 ps, means 116.3 ps apart) | open |
 | Scan chains | every chain shifts | 4 partition chains, all 20 top chains through the partitions | `make scan-shift`, run 14 | met |
 | Control outputs after reset | never unknown | 8 of 8 known | `make reset-x`, run 14 | met |
 | Static IR drop, flat, 1.25x virus | 3% | 4.89% VDD, 5.99% VSS at 1.25 times the 187.3 mW virus, worst in the top's spine centre; inside the partitions up to 2.96% and 4.23% | `make flat-ir`, run 14 | open |
