@@ -13,7 +13,7 @@ The two grids are alike. Over the core, the straps and cuts of VDD and VSS agree
 Fix
 ---
 
-Each source now stands where the M9 and M8 straps of its net cross nearest the bump centre, 2.5 um from it, and the script stops if either strap is more than 8 um away. Bump pitch, offset and checkerboard are unchanged. ``signoff/acl_engine.sources.toml`` is written again from the script; the partition's sources are unchanged. ``scripts/flat_ir.tcl`` placed its own bumps by the old rule and now snaps them to the same crossings.
+Each source now stands where the M9 and M8 straps of its net cross nearest the bump centre, 2.5 um from it, and the script stops if either strap is more than 8 um away. Bump pitch, offset and checkerboard are unchanged. ``signoff/acl_engine.sources.toml`` is written again from the script; the partition's sources are unchanged. ``scripts/flat_ir.tcl`` placed its own bumps by the old rule; it now reads the top's sign-off sources file, as ``make grid-drop`` and ``make supply-probe`` do, through one reader (``scripts/supply_sources.tcl``).
 
 .. list-table::
    :header-rows: 1
@@ -49,4 +49,4 @@ Each source now stands where the M9 and M8 straps of its net cross nearest the b
 Not checked
 -----------
 
-The top still exceeds its 1.6% share on both rails: the partition pins alone take about 2%, and the spine centre's grid needs work of its own. The power here is vectorless and scaled, on an early placement, so only the comparison between rails and between the two source files stands; sign-off's own figure after the fix waits for the routed top. The partition's grid has no such asymmetry (straps and cuts within 1%, medians 0.152% and 0.160%), and its excess VSS drop in run 14's flat analysis came from the top's sources. The change to ``scripts/flat_ir.tcl`` has not run yet, since it needs a routed top.
+The top still exceeds its 1.6% share on both rails: the partition pins alone take about 2%, and the spine centre's grid needs work of its own. The power here is vectorless and scaled, on an early placement, so only the comparison between rails and between the two source files stands; sign-off's own figure after the fix waits for the routed top. The partition's grid has no such asymmetry (straps and cuts within 1%, medians 0.152% and 0.160%), and its excess VSS drop in run 14's flat analysis came from the top's sources. ``make flat-ir`` on run 17's routed top placed its 48 bumps a rail exactly at the sign-off points, each a 1.6 um square, and ``flat-ir-bad`` left out 44 bumps as before; that run had no sign-off power table in ``build/signoff`` and fell back to vectorless activity (431.3 mW), so its drop figures are not the flat drop result and are not quoted.

@@ -339,22 +339,17 @@ source $kit(acl_engine,rc)
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
 
-# Bumps: a checkerboard from the die corner, each where the M9 and M8 straps of its net cross
-# nearest the bump centre, as in the sign-off sources. A bump row lies between the two M8 straps
-# of a pair, so a source left at the bump's y would miss its net's vias.
-set die [$block getDieArea]
-set straps {VDD,M9 {} VSS,M9 {} VDD,M8 {} VSS,M8 {}}
+# Bumps: the top's sign-off sources, each a square as wide as the M9 strap of its net under it
+source scripts/supply_sources.tcl
+set sources_file [need signoff/acl_engine.sources.toml]
+set straps {VDD {} VSS {}}
 foreach net {VDD VSS} {
   foreach swire [[$block findNet $net] getSWires] {
     foreach wire [$swire getWires] {
-      if {[$wire isVia]} continue
-      set layer [[$wire getTechLayer] getName]
-      if {$layer in {M8 M9}} { dict lappend straps $net,$layer $wire }
+      if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M9"} { dict lappend straps $net $wire }
     }
   }
-  foreach layer {M8 M9} {
-    if {[llength [dict get $straps $net,$layer]] == 0} { error "flat_ir: no $layer strap on $net" }
-  }
+  if {[llength [dict get $straps $net]] == 0} { error "flat_ir: no M9 strap on $net" }
 }
 set left_out {}
 if {[info exists ::env(IR_DROP_BUMPS)] && $::env(IR_DROP_BUMPS) ne ""} {
@@ -363,36 +358,23 @@ if {[info exists ::env(IR_DROP_BUMPS)] && $::env(IR_DROP_BUMPS) ne ""} {
 }
 set bumps {VDD {} VSS {}}
 set dropped 0
-set row 0
-for {set y $bump_offset} {$y < [$die yMax] / double($dbu)} {set y [expr {$y + $bump_pitch}]} {
-  set column 0
-  for {set x $bump_offset} {$x < [$die xMax] / double($dbu)} {set x [expr {$x + $bump_pitch}]} {
-    set net [expr {($row + $column) % 2 ? "VSS" : "VDD"}]
-    incr column
+foreach net {VDD VSS} {
+  if {[catch {supply_sources $sources_file $net} points]} { error "flat_ir: $points" }
+  foreach {layer x y} $points {
+    if {$layer ne "M9"} { error "flat_ir: the $net source at ($x, $y) is on $layer, not M9" }
     if {[llength $left_out] == 4} {
       lassign $left_out x1 y1 x2 y2
       if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} { incr dropped; continue }
     }
-    set best ""
-    foreach wire [dict get $straps $net,M9] {
-      if {$y * $dbu < [$wire yMin] || $y * $dbu > [$wire yMax]} continue
-      set centre [expr {([$wire xMin] + [$wire xMax]) / 2.0 / $dbu}]
-      if {$best eq "" || abs($centre - $x) < abs($best - $x)} {
-        set best $centre
-        set strap_width [expr {[$wire getDX] / double($dbu)}]
-      }
+    set strap_width ""
+    foreach wire [dict get $straps $net] {
+      if {$x * $dbu < [$wire xMin] || $x * $dbu > [$wire xMax] || $y * $dbu < [$wire yMin] || $y * $dbu > [$wire yMax]} continue
+      set strap_width [expr {[$wire getDX] / double($dbu)}]
+      break
     }
-    if {$best eq "" || abs($best - $x) > 8.0} { error "flat_ir: no $net M9 strap under the bump at ($x, $y)" }
-    set best_y ""
-    foreach wire [dict get $straps $net,M8] {
-      if {$best * $dbu < [$wire xMin] || $best * $dbu > [$wire xMax]} continue
-      set centre [expr {([$wire yMin] + [$wire yMax]) / 2.0 / $dbu}]
-      if {$best_y eq "" || abs($centre - $y) < abs($best_y - $y)} { set best_y $centre }
-    }
-    if {$best_y eq "" || abs($best_y - $y) > 8.0} { error "flat_ir: no $net M8 strap under the bump at ($x, $y)" }
-    dict lappend bumps $net [list $best $best_y $strap_width]
+    if {$strap_width eq ""} { error "flat_ir: the $net source at ($x, $y) lies on no $net M9 strap" }
+    dict lappend bumps $net [list $x $y $strap_width]
   }
-  incr row
 }
 if {$dropped} { progress "bad input: $dropped bumps left out in ($left_out)" }
 

@@ -83,21 +83,18 @@ set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
 
 # Sources: each point of the sign-off file as a 0.1 um square
-set handle [open $sources_file]
-set text [read $handle]
-close $handle
+source scripts/supply_sources.tcl
 set_pdnsim_net_voltage -net VDD -voltage $supply
 set_pdnsim_net_voltage -net VSS -voltage 0.0
 foreach net {VDD VSS} {
-  if {![regexp "sources\\.$net = (\[^\n\]*)" $text -> points]} { error "grid_drop: no sources.$net in $sources_file" }
+  if {[catch {supply_sources $sources_file $net} points]} { error "grid_drop: $points" }
   set handle [open $output/$net.sources w]
   set count 0
-  foreach {- layer x y} [regexp -all -inline {\["(\w+)", ([0-9.]+), ([0-9.]+)\]} $points] {
+  foreach {layer x y} $points {
     puts $handle [format "%.3f, %.3f, 0.1, %s" $x $y [expr {$net eq "VDD" ? $supply : 0.0}]]
     incr count
   }
   close $handle
-  if {$count == 0} { error "grid_drop: sources.$net in $sources_file has no point" }
   progress "$net: $count sources"
 }
 

@@ -112,13 +112,11 @@ proc distance_to {net layer x y} {
 
 # Each source: on a strap of its own net on the named layer, on no other net's, and with a via
 # array of its net beneath it when a lower layer is given
-set handle [open $sources_file]
-set text [read $handle]
-close $handle
+source scripts/supply_sources.tcl
 set failures 0
 foreach net {VDD VSS} {
-  if {![regexp "sources\\.$net = (\[^\n\]*)" $text -> points]} {
-    puts "supply_probe: FAIL no sources.$net in $sources_file"
+  if {[catch {supply_sources $sources_file $net} points]} {
+    puts "supply_probe: FAIL $points"
     incr failures
     continue
   }
@@ -128,7 +126,7 @@ foreach net {VDD VSS} {
   set farthest 0.0
   set via_farthest 0.0
   set misses 0
-  foreach {- layer x y} [regexp -all -inline {\["(\w+)", ([0-9.]+), ([0-9.]+)\]} $points] {
+  foreach {layer x y} $points {
     incr count
     set at_x [expr {round($x * $dbu)}]
     set at_y [expr {round($y * $dbu)}]
@@ -163,10 +161,6 @@ foreach net {VDD VSS} {
           $net $x $y $layer $via_distance $via_layer $layer]
       }
     }
-  }
-  if {$count == 0} {
-    puts "supply_probe: FAIL sources.$net in $sources_file has no point"
-    incr failures
   }
   set via_text [expr {$via_layer eq "" ? "" : [format ", %d over a %s via from %s (farthest %.3f um from one)" \
     $over_via $net $via_layer $via_farthest]}]
