@@ -207,6 +207,16 @@ Each row is a run that decided something, failed runs included. Timing is setup 
      - 0
      - 0
      - 41,092, 67.0%
+   * - 18
+     - acl_engine
+     - drop analysis of the placed grid
+     - 5, 14
+     - 
+     - 
+     - 
+     - 
+     - 
+     - VSS median drop 7.31% to 1.51% with the sources at the strap crossings
    * - 16
      - acl_bank
      - ECO, GDS, sign-off PASS

@@ -14,17 +14,17 @@ Top sign-off figures come from run 14: the stages as committed in `964a451` (clo
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Throughput | 1 result a cycle | 1.0 | `test=workload`, `FIGURE results_per_cycle` | met on RTL |
-| Key-to-action latency | at most 15 cycles | 14 | `test=workload`, `FIGURE latency_cycles` | met on RTL |
-| Bank SRAM activity under the virus | every SRAM read or written every cycle | all 40, 4,000-cycle window | `test=workload` | met on RTL |
+| Throughput | 1 result a cycle | 1.0 | `test=workload`, `FIGURE results_per_cycle`, sign-off bench of run 16 | met on RTL |
+| Key-to-action latency | at most 15 cycles | 14 | `test=workload`, `FIGURE latency_cycles`, sign-off bench of run 16 | met on RTL |
+| Bank SRAM activity under the virus | every SRAM read or written every cycle | all 40, 4,000-cycle window | `test=workload`, RTL of `6a4e81a` | met on RTL |
 | Bench, gate simulation | all runs pass on RTL and both netlists | sign-off's 12 runs pass on RTL and on both netlists of the partition (run 16) and of the top (run 14); `make sim` 27 of 29 with two listed misses | `signoff run` (bench, gatesim), `make sim` | met, two listed misses |
-| Coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff run` (coverage) | met |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff run` (coverage): partition in the release run at `29cbfff`, top in the function subset at `2ced7e5` | met |
 | Mutants | 26 of 30, 14 of 20 in control | top 30 of 30 and 19 of 20 (bench of `2ced7e5`, `--only design,bench,coverage,mutants`); partition 29 of 30 and 19 of 20 (release run at `29cbfff`; run 16's whole sign-off, on the bench before, had 27 of 30) | `signoff run` (mutants) | met, three survivors open |
 | Cells at synthesis | partition 48,000, top 24,000 (locked) | partition 13,832; top 17,124 with the partitions as macros | sign-off size, run 01 | met |
 | Partition utilization | 52% on the routed database | 53.1% | final stage report, run 16 | met within the floorplan's 3% tolerance |
 | Partition outline | die at most 35,221 um2 (frozen) | 35,220 um2 (258.822 x 136.080 um) | sign-off goals, run 16 | met |
-| Channels between partitions | at most 10 um | 9.978 um | top floorplan | met by construction |
-| SLVT share | at most 32% of instances | top 13.5%, partition 15.3%, routed | runs 14 and 15 | met |
+| Channels between partitions | at most 10 um | 9.978 um | top floorplan, run 17 | met by construction |
+| SLVT share | at most 32% of instances | top 15.3%, partition 15.3%, routed | final stage reports, runs 17 and 16 | met |
 | Partition setup, extracted | 0 | +5.9 ps at SS (`wr_load` into `u_entry_gate`), after the ECO's 18 flavour swaps | sign-off, run 16 | met |
 | Partition hold, extracted | 0 | +10.3 ps at FF | sign-off, run 16 | met |
 | Partition clocks | port skew 5% of the period, slew 60 ps at TT | port skew 22.3 ps (limit 44.4), slew 41.2 ps | sign-off, run 16 | met |
