@@ -10,7 +10,7 @@ A dual-pipe algorithmic ACL lookup engine for one pipe pair of a switch ASIC, in
 
 ## Targets and results
 
-Top sign-off figures come from run 14: the stages as committed in `964a451` (clock tree to GDS, on the global route of run 11) and the partition of run 09, with the sign-off configuration of that commit; the two configuration entries added after it (unread AHB-Lite inputs, partition scan inputs) were checked with `--only structure,crossings`. The hand-off's typical view needed the top's typical Liberty list, added to `flow/acl_engine/config.mk` after that commit; synthesis with it gave the same netlist. The top's flow has changed since (run 17 has its global route), so a clean build of the top gives other figures. Partition figures come from run 16: `make bank-gds bank-abstract` at the pinned 8 threads with the stages of `18df9b6` from an empty `build/`, and its whole sign-off with `--record` (`runs/signoff.csv`). Bench, coverage and mutant figures come from the RTL, which last changed in `6a4e81a`. `runs/index.rst` has the run table and records.
+Top figures come from run 17: `make top-droute top-gds` at the pinned 8 threads with the stages of `ba2a9db` on the partition of run 16, then `signoff run` at `b05f19e` without DRC and the function groups, and `make flat-timing flat-skew` at `8625196`. Rows that name run 14 come from the top's first whole run (stages of `964a451` on the partition of run 09) and have not been measured again. Partition figures come from run 16: `make bank-gds bank-abstract` at the pinned 8 threads with the stages of `18df9b6` from an empty `build/`, and its whole sign-off with `--record` (`runs/signoff.csv`). Bench, coverage and mutant figures come from the RTL, which last changed in `6a4e81a`. `runs/index.rst` has the run table and records.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
