@@ -14,13 +14,14 @@ $(1)-$(3): $(1)-$(4)
 	  -- $$(OPENROAD) $(5)
 endef
 
-# Timing ECO on the routed database, the final database with its netlist, parasitics and
-# constraints from the ECO or straight from the route, and the GDS with the blocks given merged in
+# ECO on the routed database (its script first, then the scripts it sources), the final database
+# with its netlist, parasitics and constraints from the ECO or straight from the route, and the GDS
+# with the blocks given merged in
 define finish_stages
 $(1)-eco: $(1)-droute
 	LEVEL=$(2) NUM_CORES=$$(NUM_CORES) FLOW_HOME=$$(FLOW_HOME) $$(STAGE) $(2) eco --upstream droute \
-	  --inputs flow/eco.tcl flow/eco_spef.tcl flow/finish.tcl $(3) build/$(2)/droute.odb \
-	  -- $$(OPENROAD) flow/eco.tcl
+	  --inputs $(6) flow/eco_spef.tcl flow/finish.tcl $(3) build/$(2)/droute.odb \
+	  -- $$(OPENROAD) $(firstword $(6))
 
 $(1)-final: $(1)-$(5)
 	LEVEL=$(2) FINAL_SOURCE=$(5) FLOW_HOME=$$(FLOW_HOME) $$(STAGE) $(2) final --upstream $(5) --env FINAL_SOURCE \
@@ -56,7 +57,7 @@ $(eval $(call openroad_stage,bank,acl_bank,repair,place,flow/repair.tcl,,$(BANK_
 $(eval $(call openroad_stage,bank,acl_bank,cts,repair,flow/cts.tcl,flow/clock_balance.tcl,$(BANK_SETTINGS),repair.odb))
 $(eval $(call openroad_stage,bank,acl_bank,groute,cts,flow/groute.tcl,,$(BANK_SETTINGS),cts.odb))
 $(eval $(call openroad_stage,bank,acl_bank,droute,groute,flow/droute.tcl,flow/finish.tcl,$(BANK_SETTINGS),groute.odb))
-$(eval $(call finish_stages,bank,acl_bank,$(BANK_SETTINGS),,eco))
+$(eval $(call finish_stages,bank,acl_bank,$(BANK_SETTINGS),,eco,flow/eco.tcl))
 
 bank-check: bank-repair
 	LEVEL=acl_bank $(OPENROAD) scripts/check_floorplan.tcl
@@ -96,7 +97,7 @@ $(eval $(call openroad_stage,top,acl_engine,repair,place,flow/repair.tcl,,$(TOP_
 $(eval $(call openroad_stage,top,acl_engine,cts,repair,flow/acl_engine/cts.tcl,flow/clock_balance.tcl,$(TOP_SETTINGS),repair.odb))
 $(eval $(call openroad_stage,top,acl_engine,groute,cts,flow/groute.tcl,,$(TOP_SETTINGS),cts.odb))
 $(eval $(call openroad_stage,top,acl_engine,droute,groute,flow/droute.tcl,flow/finish.tcl,$(TOP_SETTINGS),groute.odb))
-$(eval $(call finish_stages,top,acl_engine,$(TOP_SETTINGS),$(BANK)/final.gds,droute))
+$(eval $(call finish_stages,top,acl_engine,$(TOP_SETTINGS),$(BANK)/final.gds,eco,flow/acl_engine/eco.tcl flow/clock_balance.tcl))
 top-gds: bank-gds
 
 top-check: top-repair

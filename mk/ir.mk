@@ -56,21 +56,21 @@ flat-ir-bad: flat-ir-power
 # Supply grid of the top and its bump sources: straps and cuts of each rail, and every source on a
 # strap of its net over that net's M8-M9 vias
 PROBE_OUT = build/checks_probe
-PROBE_DB ?= build/acl_engine/pdn.odb
+PROBE_DB ?= build/acl_engine/final.odb
 PROBE_RUN = LEVEL=acl_engine PROBE_DB=$(PROBE_DB) PROBE_VIA_LAYER=M8 $(IR_OPENROAD) scripts/supply_probe.tcl
 
 .PHONY: supply-probe supply-probe-bad grid-drop grid-drop-bad
 
-supply-probe: top-pdn
+supply-probe: top-final
 	PROBE_SOURCES=signoff/acl_engine.sources.toml $(PROBE_RUN)
 
-# Bad inputs: one VSS source moved 2 um east off its strap, and every source back at its bump's row
-supply-probe-bad: top-pdn
+# Bad inputs: one VSS source moved 1.5 um east off its strap, and every source back at its bump's row
+supply-probe-bad: top-final
 	@mkdir -p $(PROBE_OUT)
 	awk '/^sources.VSS/ { match($$0, /\["M9", [0-9.]+/); x = substr($$0, RSTART + 7, RLENGTH - 7); \
-	  $$0 = substr($$0, 1, RSTART + 6) sprintf("%.3f", x + 2.0) substr($$0, RSTART + RLENGTH) } { print }' \
+	  $$0 = substr($$0, 1, RSTART + 6) sprintf("%.3f", x + 1.5) substr($$0, RSTART + RLENGTH) } { print }' \
 	  signoff/acl_engine.sources.toml > $(PROBE_OUT)/off_strap.toml
-	sed -E 's/([0-9])3\.200\]/\15.000]/g; s/([0-9])6\.800\]/\15.000]/g' signoff/acl_engine.sources.toml \
+	sed -E 's/([0-9])3\.500\]/\15.000]/g; s/([0-9])6\.500\]/\15.000]/g' signoff/acl_engine.sources.toml \
 	  > $(PROBE_OUT)/bump_row.toml
 	@for bad in off_strap bump_row; do \
 	  echo "supply-probe-bad: $$bad"; \
@@ -82,19 +82,19 @@ supply-probe-bad: top-pdn
 	done
 	@echo "supply-probe-bad: PASS, the probe failed on both bad inputs"
 
-# Drop of both rails on the placed top, from the sign-off sources, with the top's cells scaled to
+# Drop of both rails on the final top, from the sign-off sources, with the top's cells scaled to
 # their power at the virus window (22.6 mW in the last virus run)
 GRID_DROP_OUT = build/checks_grid_drop
-GRID_DROP_DB ?= build/acl_engine/repair.odb
+GRID_DROP_DB ?= build/acl_engine/final.odb
 GRID_CELL_MW ?= 22.6
 GRID_DROP_RUN = LEVEL=acl_engine GRID_DB=$(GRID_DROP_DB) GRID_CELL_MW=$(GRID_CELL_MW) NUM_CORES=$(IR_CORES) \
                 $(IR_OPENROAD) scripts/grid_drop.tcl
 
-grid-drop: top-repair
+grid-drop: top-final
 	GRID_SOURCES=signoff/acl_engine.sources.toml GRID_OUT=$(GRID_DROP_OUT) $(GRID_DROP_RUN)
 
 # Bad input: a sources file without the VSS bumps must stop the analysis
-grid-drop-bad: top-repair
+grid-drop-bad: top-final
 	@mkdir -p $(GRID_DROP_OUT)/bad
 	grep -v "^sources.VSS" signoff/acl_engine.sources.toml > $(GRID_DROP_OUT)/bad/no_vss.toml
 	@if GRID_SOURCES=$(GRID_DROP_OUT)/bad/no_vss.toml GRID_OUT=$(GRID_DROP_OUT)/bad $(GRID_DROP_RUN) \

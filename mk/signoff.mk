@@ -137,12 +137,13 @@ signoff: handoff
 
 .PHONY: sources signoff-bank signoff-top
 
-# Supply sources of both levels from the top's grid: bumps at the top, M7 landings at the partition.
-# The sign-off configurations include committed copies, which must equal what the grid gives.
-sources: top-pdn
-	LEVEL=acl_engine ODB=$(TOP)/pdn.odb $(STAGE) acl_engine sources --upstream pdn --env ODB \
+# Supply sources of both levels from the top's final grid, whose bump straps the ECO stage lays:
+# bumps at the top, M7 landings at the partition. The sign-off configurations include committed
+# copies, which must equal what the grid gives.
+sources: top-final
+	LEVEL=acl_engine ODB=$(TOP)/final.odb $(STAGE) acl_engine sources --upstream final --env ODB \
 	  --outputs $(TOP)/sources.toml $(BANK)/sources.toml \
-	  --inputs scripts/bump_sources.tcl $(TOP_SETTINGS) $(TOP)/pdn.odb \
+	  --inputs scripts/bump_sources.tcl $(TOP_SETTINGS) $(TOP)/final.odb \
 	  -- $(OPENROAD) scripts/bump_sources.tcl
 	for level in acl_bank acl_engine; do \
 	  diff -q build/$$level/sources.toml signoff/$$level.sources.toml || \
