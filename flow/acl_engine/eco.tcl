@@ -11,7 +11,6 @@ proc progress {text} { puts "eco: \[[expr {[clock seconds] - $::start}] s\] $tex
 progress "extracting the routed database"
 exec [info nameofexecutable] -no_init -exit -threads $threads flow/eco_spef.tcl >@ stdout 2>@ stderr
 open_stage droute
-time_on_spef $build/eco.before.spef
 
 # Lay the bump layers again with a VDD and a VSS strap of the widest M8 and M9 (2 um) in every
 # 6.25 um, where the grid stage has a pair of 1.6 um straps every 25 um. With these straps, run 17's
@@ -82,6 +81,9 @@ foreach name {VDD VSS} {
 check_power_grid -net VDD
 check_power_grid -net VSS
 progress "bump straps laid again: $removed shapes off, $copies M7 copies off"
+
+# Time the routed top on its parasitics, read after the grid's change, which drops them
+time_on_spef $build/eco.before.spef
 
 # Pins over their slew limit, and the worst clock slew at a register, both at SS
 proc slew_violations {} {
