@@ -147,14 +147,24 @@ proc slack_through {inst kind} {
 # flavour a pass, where setup through the cell keeps its margin at SS
 set slowed {}
 for {set pass 1} {$pass <= 3} {incr pass} {
+
+  # List each path's cells before any swap, since a swap invalidates the paths found
   set paths [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $hold_margin]
-  set count 0
+  set path_cells {}
   foreach path $paths {
+    set cells {}
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
       if {[get_property $pin is_port]} continue
       set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-      if {$inst eq "NULL" || [dict exists $slowed $inst]} continue
+      if {$inst ne "NULL" && $inst ni $cells} { lappend cells $inst }
+    }
+    lappend path_cells $cells
+  }
+  set count 0
+  foreach cells $path_cells {
+    foreach inst $cells {
+      if {[dict exists $slowed $inst]} continue
       set master [[$inst getMaster] getName]
       if {![swap $inst 1]} continue
       set setup [slack_through $inst slack_max]
