@@ -113,6 +113,7 @@ set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4-$max_routing_layer 0.15
 global_route -start_incremental
 set eco_setup_margin 5
+set eco_hold_floor 2
 set flavours {SL L R}
 
 # Swap a cell one flavour along the list, recording its nets' wires first. Return 1 if it moved.
@@ -133,10 +134,10 @@ proc swap {inst step} {
   return 1
 }
 
-# Worst slack of a kind through a cell's pins
+# Worst slack of a kind through a cell's outputs
 proc slack_through {inst kind} {
   set worst ""
-  foreach pin [get_pins -quiet -of_objects [get_cells [$inst getName]]] {
+  foreach pin [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
     set slack [get_property $pin $kind]
     if {$slack ne "" && $slack ne "INF" && ($worst eq "" || $slack < $worst)} { set worst $slack }
   }
@@ -183,7 +184,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
 }
 
 # Slew: speed up the driver of each pin over its limit by one flavour, where hold through the
-# driver keeps its margin
+# driver keeps 2 ps at FF
 set sped {}
 foreach name [slew_pins] {
   set pin [get_pins -quiet $name]
@@ -194,7 +195,7 @@ foreach name [slew_pins] {
     set master [[$inst getMaster] getName]
     if {![swap $inst -1]} continue
     set hold [slack_through $inst slack_min]
-    if {$hold ne "" && $hold < $hold_margin} {
+    if {$hold ne "" && $hold < $eco_hold_floor} {
       replace_cell [$inst getName] $master
       continue
     }
