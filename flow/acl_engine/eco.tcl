@@ -157,7 +157,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
       if {[get_property $pin is_port]} continue
-      set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
       if {$inst ne "NULL" && $inst ni $cells} { lappend cells $inst }
     }
     lappend path_cells $cells
@@ -183,6 +183,40 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   if {$count == 0} break
 }
 
+# Clock leaves of the hold paths still under 0 ps: slow the leaf buffer that clocks each launching
+# register and speed up the one that clocks each capturing register, one flavour each, where
+# setup keeps its margin at SS and hold at FF gets no worse
+proc clock_leaf {pin} {
+  if {[get_property $pin is_port]} { return "" }
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  if {$inst eq "NULL" || $inst eq ""} { return "" }
+  set iterm [$inst findITerm CLK]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getFirstOutput] eq "NULL"} { return "" }
+  set leaf [[[$iterm getNet] getFirstOutput] getInst]
+  return [expr {[string match BUF* [[$leaf getMaster] getName]] ? $leaf : ""}]
+}
+set paths [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max 0]
+set leaf_steps {}
+foreach path $paths {
+  foreach {end step} [list startpoint 1 endpoint -1] {
+    set leaf [clock_leaf [get_property $path $end]]
+    if {$leaf ne "" && ![dict exists $leaf_steps $leaf]} { dict set leaf_steps $leaf $step }
+  }
+}
+set leaves_changed {}
+dict for {leaf step} $leaf_steps {
+  set hold [slack_ps min fast]
+  set master [[$leaf getMaster] getName]
+  if {![swap $leaf $step]} continue
+  if {[slack_ps max slow] < $eco_setup_margin || [slack_ps min fast] < $hold} {
+    replace_cell [$leaf getName] $master
+    continue
+  }
+  dict set leaves_changed $leaf [list $master [[$leaf getMaster] getName]]
+}
+progress "clock leaves: [dict size $leaves_changed] of [dict size $leaf_steps] changed,\
+  hold WNS fast [slack_ps min fast] ps, setup WNS slow [slack_ps max slow] ps"
+
 # Slew: speed up the driver of each pin over its limit by one flavour, where hold through the
 # driver keeps 2 ps at FF
 set sped {}
@@ -190,7 +224,7 @@ foreach name [slew_pins] {
   set pin [get_pins -quiet $name]
   if {$pin eq ""} continue
   foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-    set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
     if {$inst eq "NULL" || [dict exists $sped $inst] || [dict exists $slowed $inst]} continue
     set master [[$inst getMaster] getName]
     if {![swap $inst -1]} continue
@@ -203,7 +237,7 @@ foreach name [slew_pins] {
   }
 }
 progress "slew: [dict size $sped] drivers sped up, [llength [slew_pins]] slew pins left"
-dict for {inst change} [dict merge $slowed $sped] { puts "eco: [$inst getName] [join $change { -> }]" }
+dict for {inst change} [dict merge $slowed $leaves_changed $sped] { puts "eco: [$inst getName] [join $change { -> }]" }
 
 # Stop where the wire of a swapped cell's net has changed
 set changed_wires {}
@@ -233,6 +267,7 @@ foreach label {"setup WNS slow" "hold WNS fast" "hold WNS slow" "slew pins at SS
   puts $handle [format "%-16s %s -> %s ps" $label $old $new]
 }
 puts $handle "cells slowed     [dict size $slowed]"
+puts $handle "clock leaves     [dict size $leaves_changed]"
 puts $handle "cells sped up    [dict size $sped]"
 close $handle
 if {[lindex $after 0] < 0} { error "eco: negative setup slack after the swaps" }
