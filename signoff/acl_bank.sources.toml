@@ -1,5 +1,5 @@
 # Sources of acl_bank where the top's M7 straps land, the same in every copy,
-# written by scripts/bump_sources.tcl from build/acl_engine/pdn.odb
+# written by scripts/bump_sources.tcl from build/acl_engine/final.odb
 [power]
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
