@@ -16,6 +16,7 @@ $(CHECKS)/%.repair.v: build/%/repair.odb scripts/scan/write_netlist.tcl
 
 # Shift through every chain of both levels, the top flat with its four partitions
 scan-shift: $(BANK_NETLIST) $(TOP_NETLIST)
+	@mkdir -p $(CHECKS)
 	@status=0; \
 	python3 scripts/scan_shift.py --level acl_bank --netlist $(BANK_NETLIST) \
 	  --out $(CHECKS)/scan_bank > $(CHECKS)/scan_bank.log 2>&1 & bank=$$!; \
