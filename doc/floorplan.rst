@@ -191,7 +191,7 @@ The channel is chosen so that the partition pitch is a whole number of M7 pitche
 
 AHB-Lite, ``hclk``, ``hresetn`` and the test ports (137 pins) stand on the west edge in M4, 0.144 um apart, below the west action SRAMs, from ``hclk`` in the north to ``scan_out[19]`` in the south. Both pipes' key and result ports (298 pins) stand on the south edge in M5 over 160 um around the centre, pipe 0 west of pipe 1, bit 0 first, with ``clk`` and ``rst_n`` between them, and clear of the spine's M5 straps.
 
-The top's grid has its own M1 and M2 rails and M5 and M6 straps (as in the partition) for the spine, M7 straps over the whole die (0.544 um wide) that land on the partitions' M6 strap pins, and M8 and M9 pairs (1.6 um wide, 25 um pitch). The package bumps form a checkerboard of 50 um pitch starting 25 um from the die corner, and the M8 and M9 pairs are centred under every bump row and column. The vias from M6 to M7 use a cut pitch of 0.078 um and those from M8 to M9 one of 0.114 um, because the default via arrays break the spacing rules there. scripts/bump_sources.tcl writes the sources of the drop analysis from the top's grid: build/acl_engine/sources.toml with one source a bump on the M9 strap of its net, and build/acl_bank/sources.toml with the points where the top's M7 straps cross the partition's M6 straps, in the partition's own coordinates. It stops if those points differ between the copies.
+The top's grid has its own M1 and M2 rails and M5 and M6 straps (as in the partition) for the spine, M7 straps over the whole die (0.544 um wide) that land on the partitions' M6 strap pins, and M8 and M9 straps for the bumps. The package bumps form a checkerboard of 50 um pitch starting 25 um from the die corner. The grid stage lays the M8 and M9 straps in VDD and VSS pairs, 1.6 um wide on a 25 um pitch, and the ECO stage on the routed database lays them again at the widest that the rules allow, 2 um, with a pair every 6.25 um (VSS centred on 23.5 + 6.25k um and VDD on 26.5 + 6.25k um, in x on M9 and in y on M8), so that a pair stays centred under every bump row and column. M8 and M9 carry no signal wire, so the change moves no wire. It was made on the routed database because run 17's sign-off read 3.0% of drop on VDD, and the denser straps brought that to 1.70% on the same database. The vias from M6 to M7 use a cut pitch of 0.078 um and those from M8 to M9 one of 0.114 um, because the default via arrays break the spacing rules there. scripts/bump_sources.tcl writes the sources of the drop analysis from the top's final grid: build/acl_engine/sources.toml with one source a bump on the M9 strap of its net, and build/acl_bank/sources.toml with the points where the top's M7 straps cross the partition's M6 straps, in the partition's own coordinates. It stops if those points differ between the copies.
 
 The top's registers form four chains of their own on ``scan_in[19:16]``: three on ``clk`` and one on ``hclk``. The scan data ports carry data only in shift. Sign-off's functional mode therefore has no path from ``scan_in`` or to ``scan_out`` (the partitions' timing views keep their scan arcs, which ``scan_en`` would otherwise cut), and the flow keeps only their hold checks, because their wires cross the die.
 

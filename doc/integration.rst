@@ -258,8 +258,8 @@ Power
 
 The block has one supply, ``VDD``, and one ground, ``VSS``. The power pins in the LEF are the block's M7, M8 and M9 supply straps where they reach the die edge. The grid inside the block is built for package bumps in a checkerboard on a 50 um pitch directly above it:
 
-- The M9 straps run north to south, 1.6 um wide, in VDD and VSS pairs every 25 um. VDD lies on x = 26.8 + 25k um and VSS on x = 23.2 + 25k um.
-- The M8 straps run west to east in the same pairs, VDD on y = 26.8 + 25k um and VSS on y = 23.2 + 25k um.
+- The M9 straps run north to south, 2 um wide, in VDD and VSS pairs every 6.25 um. VDD lies on x = 26.5 + 6.25k um and VSS on x = 23.5 + 6.25k um.
+- The M8 straps run west to east in the same pairs, VDD on y = 26.5 + 6.25k um and VSS on y = 23.5 + 6.25k um.
 - The bumps stand on a 50 um grid starting 25 um from the lower left corner, VDD and VSS alternating in each row and column. In the row at y = 25 um the VDD bumps lie on x = 25, 125, 225 um and so on, and VSS on x = 75, 175 um and so on. The next row swaps them. Each bump lands on the M9 strap of its net beside it, 48 bumps for each net.
 
 Your bumps, or a chip grid no weaker than them, must cover the whole block in this pattern. Sign-off's drop analysis of the block takes these 96 bumps as ideal sources (``signoff/acl_engine.sources.toml``).
