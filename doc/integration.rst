@@ -3,7 +3,7 @@ Integration
 
 The engine is delivered as one hard block, ``acl_engine``, which you place four times in the switch, once for each pipe pair. The block contains its four bank partitions, its SRAMs, its own clock trees and its power grid up to M9, and it has no parameters. E is fixed at synthesis (5), and the ``ID`` register reports it. Ports, registers and the behaviour at the ports are specified in "Interface", and the outline and grid in "Floorplan".
 
-The figures on this page come from the top of run 14 and the partition of run 15 (``runs/``), and each names its run. They will be replaced by those of the closing run. The block is not signed off yet, and "Open items" at the end lists what that means for you.
+Each figure on this page names its run (``runs/``). The drop and the open items come from run 19, the top of run 17 finished by its ECO stage. The pin table, the clock insertion and the hand-off figures still come from the top of run 14 and the partition of run 15, because the hand-off has not been built again since, and they will be replaced by those of the closing run. The block is not signed off yet, and "Open items" at the end lists what that means for you.
 
 Instantiation
 -------------
@@ -264,7 +264,7 @@ The block has one supply, ``VDD``, and one ground, ``VSS``. The power pins in th
 
 Your bumps, or a chip grid no weaker than them, must cover the whole block in this pattern. Sign-off's drop analysis of the block takes these 96 bumps as ideal sources (``signoff/acl_engine.sources.toml``).
 
-The block takes the whole static drop limit from its bumps to its cells. That limit is 3% on each rail at 1.25 times the power-virus current, or 2.4% at the virus current itself, of which 1.6% is in the top's grid and 0.8% in a partition. Any drop ahead of the bumps, in the package, the bumps or a chip grid, adds to the block's own and must come out of the chip's budget, so you must deliver the supply at the bumps without drop. In run 14 the virus draws 187.3 mW (132.0 mW of it the SRAM estimates), and the block drops 4.89% on VDD and 5.99% on VSS at 1.25 times that current, over the limit (see "Open items"). The partition of run 15, fed where the top's M7 straps land on it, drops 0.342% on VDD and 0.293% on VSS at the virus current (40.5 mW).
+The block takes the whole static drop limit from its bumps to its cells. That limit is 3% on each rail at 1.25 times the power-virus current, or 2.4% at the virus current itself, of which 1.6% is in the top's grid and 0.8% in a partition. Any drop ahead of the bumps, in the package, the bumps or a chip grid, adds to the block's own and must come out of the chip's budget, so you must deliver the supply at the bumps without drop. In run 19 the virus draws 218.5 mW (132.0 mW of it the SRAM estimates). Sign-off reads 1.687% on VDD and 1.620% on VSS in the top's grid at that current, over its 1.6%, and the project's flat analysis reads 5.47% and 4.79% at 1.25 times it, over the 3% (see "Open items"). The partition of run 15, fed where the top's M7 straps land on it, drops 0.342% on VDD and 0.293% on VSS at the virus current (40.5 mW).
 
 Hand-off views
 --------------
@@ -351,8 +351,8 @@ Open items
 
 The block is not signed off, and the views are not fit for chip timing until the misses below are closed. Every miss stands in ``signoff/pending`` with its figure, and the README lists what is open.
 
-- Timing inside the block (run 14): setup misses by 433.9 ps at SS and hold by 70.1 ps at FF. The top's clock tree puts the partitions' registers 60 to 100 ps before its own, and the skew across the hierarchy is 223.9 ps at SS against 100 ps.
-- Drop (run 14): 4.89% on VDD and 5.99% on VSS at 1.25 times the virus current against 3%, worst in the top's spine centre.
+- Timing inside the block (run 19): sign-off meets setup and hold at SS, TT and FF, but flat timing of both levels misses setup by 28.8 ps at SS on 33 paths into the partitions, and the skew across the hierarchy is 182.9 ps at SS against 100 ps. Clock slew (100.4 ps at TT on 5 pins) and slew (37 pins of one net) are over their limits.
+- Drop (run 19): 1.687% on VDD and 1.620% on VSS in the top's grid at the virus current against 1.6%, and 5.47% and 4.79% flat at 1.25 times it against 3%, worst in the top's spine centre.
 - The hand-off of run 14 carries the partition of run 09, which that top was built on, not that of run 15. Both levels are rebuilt together for the closing run.
 - The LEF's power pins are only the straps' ends at the die edge. The M9 straps under the bumps are in the layout but not pins along their length, so a router that connects to pins alone reaches only their ends.
 - The result outputs' hold is up to 20.2 ps optimistic in the timing views at SS (18.2 ps at FF), as "Hand-off views" describes.

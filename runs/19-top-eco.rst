@@ -69,3 +69,59 @@ Result
    cells sped up    2       (the BUFx10 driving the 104-pin select net to SLVT; it stays over the limit)
 
 The report prints its counts with the unit "ps" after them, which is a fault of the report's format and not of the figures. The wires of all 263 swapped cells' nets are as routed.
+
+Sign-off and the project's checks
+---------------------------------
+
+The whole sign-off of the final database ran with ``--record -j 8`` at ``8c2ffe6`` (``signoff run signoff/acl_engine.toml``), with the sources written again from the final grid. Its groups, in the order they ended:
+
+.. code-block:: text
+
+   PASS  slack        setup +15.3 ps at SS, hold +1.1 ps at FF, +12.3 ps at TT, +26.5 ps at SS, both modes
+                      (the group fails only on its pending row, which no longer has a miss under it)
+   OPEN  electrical   37 pins over their slew limit at SS and TT, 57 at FF, worst 335.5 ps at SS (limit 320)
+   OPEN  clocks       clock slew 100.35 ps at TT on 5 of 3,202 pins (limit 60); port skew passes
+   OPEN  ir           drop/VDD 1.6869 % at clk_hang11_0 (595.08, 35.91); drop/VSS 1.62 % (limit 1.6)
+   PASS  lvs, routing, grid, macros, placement, power, parasitics, equiv, corners, crossings, sdc,
+         constrained, exceptions, structure, size, design, rtl, bench, gatesim, coverage
+   PASS  drc          on 504 of 2,520 windows, 5,269 s; the stock blocks' 18 rules aside
+   PASS  mutants      30 of 30, control 19 of 20
+   PASS  levels, goals
+   FAIL  record       18 figures written to runs/signoff.csv; fails only on its pending row
+   SIGNOFF FAIL acl_engine (not signed off): 25 passed; failed: slack, record; open: ir, clocks, electrical
+
+Both pending rows that failed (``acl_engine:slack`` and ``acl_engine:record``) are removed. ``signoff run --only slack`` without the row, with its own output folder, ends ``PASS slack 36 of 36 items passed`` (setup +15.3 ps, hold +1.1 ps).
+
+The project's checks on the same databases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run 17
+     - Run 19
+   * - ``make flat-timing``, func at SS
+     - setup -27.9 ps, hold -0.9 ps
+     - setup -28.8 ps on 33 paths into the partitions (TNS -350.4 ps), hold +24.1 ps
+   * - ``make flat-timing``, func at FF, shift at SS and FF
+     - hold -8.6 ps at FF, -0.9 ps at SS
+     - pass
+   * - ``make flat-skew``
+     - 188.6 ps at SS, 128.5 ps at FF
+     - 182.9 ps at SS, 124.6 ps at FF (limit 100)
+   * - ``make flat-ir``, 1.25 times the virus
+     - not measured (vectorless)
+     - 5.47% VDD, 4.79% VSS at (573.1, 18.1) um; partitions 1.76% and 1.83% (limit 3%)
+   * - ``make scan-shift``, ``make reset-x``, ``make check-top-final``
+     - not run
+     - pass (4 and 20 chains, 8 of 8 outputs known, 3,202 of 3,202 scan registers on a chain)
+   * - ``make supply-probe``, ``make supply-probe-bad``
+     - pass on the grid stage's straps
+     - pass on the final grid; the probe fails on both bad inputs
+
+``make scan-shift`` first stopped before simulating anything, because ``build/checks_scan`` did not exist in this build; the target now makes its folder (``d5783f9``). ``make flat-ir`` read sign-off's power tables of both levels (218.5 mW). Its figure in the spine centre is about 2.6 times sign-off's at the same place: the flat check takes the platform's layer resistances, and sign-off the kit's. The cause of the difference was not traced further, so neither figure is known to be the right one for the flat limit.
+
+Not done
+--------
+
+The hand-off views and ``make handoff-check`` were not built again on run 19. The top's flat setup miss into the partitions, the clock leaves, the select net's slew and the spine centre's grid below M7 need a rebuild of the top, and the bump straps of the ECO belong in the grid stage at that rebuild.

@@ -217,6 +217,16 @@ Each row is a run that decided something, failed runs included. Timing is setup 
      - 
      - 
      - VSS median drop 7.31% to 1.51% with the sources at the strap crossings
+   * - 19
+     - acl_engine
+     - ECO on run 17's route, final, sign-off
+     - 5, 14
+     - +15.3
+     - 0
+     - +1.1 (sign-off)
+     - 
+     - 0, clean
+     - 41,092, 67.0%; drop 1.687% VDD, 1.620% VSS
    * - 16
      - acl_bank
      - ECO, GDS, sign-off PASS
@@ -250,5 +260,6 @@ Records:
    16-bank-eco
    17-top-trunk-tree
    18-top-supply-sources
+   19-top-eco
 
-The layout pictures are ``acl_bank_repair.png`` and ``acl_engine_repair.png``, drawn by ``scripts/layout_boxes.tcl`` and ``scripts/layout_picture.py`` from the repaired databases of runs 06 and 07, ``acl_bank_final.png`` from the partition's final database of run 15 and ``acl_engine_final.png`` from the top's of run 17, one colour for each unit, grey for the SRAMs and light grey for fillers.
+The layout pictures are ``acl_bank_repair.png`` and ``acl_engine_repair.png``, drawn by ``scripts/layout_boxes.tcl`` and ``scripts/layout_picture.py`` from the repaired databases of runs 06 and 07, ``acl_bank_final.png`` from the partition's final database of run 15 and ``acl_engine_final.png`` from the top's of run 19 (run 17's route with the ECO stage), one colour for each unit, grey for the SRAMs and light grey for fillers.
