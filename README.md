@@ -79,7 +79,7 @@ You need the machine's tools: the `signoff` command (the project's sign-off), Op
 | `make signoff` | both levels to GDS, `signoff run` on each, and the project's own checks: floorplan and scan targets on both routed databases, scan shift and four-state reset simulations (`scan-shift`, `reset-x`), flat timing and skew (`flat-timing`, `flat-skew`) and flat drop (`flat-ir`) |
 | `make bank-check`, `make top-check` | the floorplan and scan targets on a placed level |
 
-A flow stage is redone only when the content of its scripts, settings or inputs changes. Its command, thread count included, counts too: the flow is pinned to 8 threads (`NUM_CORES`), at which it repeats exactly, and another count on the command line rebuilds every stage that make reaches. Each level's final database comes from its ECO stage on the routed database. The partition's (`make bank-eco`) swaps threshold voltage flavours and fails if any swapped cell's wire changes. The top's (`make top-eco`) lays the M8 and M9 bump straps again at 2 um every 6.25 um, splits the clock leaves that span more than a cluster, repairs slew and hold on the extracted parasitics, and routes the changed nets again; it fails on a router violation or a negative slack.
+A flow stage is redone only when the content of its scripts, settings or inputs changes. Its command, thread count included, counts too: the flow is pinned to 8 threads (`NUM_CORES`), at which it repeats exactly, and another count on the command line rebuilds every stage that make reaches. Each level's final database comes from its ECO stage on the routed database. The partition's (`make bank-eco`) swaps threshold voltage flavours and fails if any swapped cell's wire changes. The top's (`make top-eco`) lays the M8 and M9 bump straps again, a 2 um VDD and VSS pair every 6.25 um, and then swaps threshold voltage flavours on the extracted parasitics: it slows the cells and clock leaves of hold paths where setup keeps 5 ps, and speeds up the drivers of pins over their slew limit where hold keeps 2 ps. It fails if a swapped cell's wire changes, if setup goes negative or if hold gets worse.
 
 ## Where things are
 
