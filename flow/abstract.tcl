@@ -21,8 +21,12 @@ if {$source eq "final"} {
   estimate_parasitics -placement
 }
 
+# Write the view with the derates on its setup and hold arcs, which write_timing_model leaves out:
+# without them the top met setup into the partitions on views that flat timing missed by 28.8 ps
+# (run 19)
 file mkdir $build/views
-write_timing_model -library_name ${level}_$corner -cell_name $level $build/views/${level}_$corner.lib
+source flow/derated_view.tcl
+write_derated_view $level $corner $build/views/${level}_$corner.lib abstract
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $build/views/$level.lef
 }

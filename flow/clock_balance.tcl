@@ -163,7 +163,9 @@ proc balance_registers {pad_buffer leaf_buffer tolerance rounds} {
 # Split every leaf, gated or free, whose registers see more clock slew than the limit at the slow
 # corner. The half of its registers away from the leaf buffer gets a buffer of its own at their
 # centre, driven from the leaf's input, so that both halves keep about the leaf's delay.
-proc split_leaves {buffer limit rounds} {
+# A leaf of fewer than min_registers registers is left whole, except that one holding a single
+# register far from its buffer (min_registers 1) has its buffer moved beside the register.
+proc split_leaves {buffer limit rounds {min_registers 4}} {
   set split 0
   for {set round 1} {$round <= $rounds} {incr round} {
     estimate_parasitics -placement
@@ -177,12 +179,17 @@ proc split_leaves {buffer limit rounds} {
     }
     set slow {}
     dict for {leaf registers} $leaves {
-      if {[llength $registers] < 4} continue
+      if {[llength $registers] < $min_registers} continue
       set worst [tcl::mathfunc::max {*}[lmap inst $registers { get_property [get_pins [$inst getName]/CLK] slew_max }]]
       if {$worst > $limit} { lappend slow $leaf $registers }
     }
     if {![llength $slow]} break
     foreach {leaf registers} $slow {
+      if {[llength $registers] == 1} {
+        $leaf setLocation {*}[[lindex $registers 0] getLocation]
+        incr split
+        continue
+      }
 
       # Cut along the longer side of the registers' box, and move the half without the leaf buffer
       set xs [lmap inst $registers { lindex [$inst getLocation] 0 }]

@@ -39,13 +39,6 @@ proc hold_through {inst} {
   return $worst
 }
 
-# Print of a net's detailed wire: its id and the number of its entries and of its shapes
-proc wire_print {net} {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} { return none }
-  return [list [$wire getId] [$wire length] [$wire count]]
-}
-
 # Speed up the cells of every path under the margin by one flavour a pass, and give a swap back
 # where it leaves a hold path through the cell under the hold margin
 set swaps {}

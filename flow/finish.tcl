@@ -24,6 +24,13 @@ proc route_violations {stage route_log} {
   return $violations
 }
 
+# Print of a net's detailed wire: its id and the number of its entries and of its shapes
+proc wire_print {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} { return none }
+  return [list [$wire getId] [$wire length] [$wire count]]
+}
+
 # Extract the routed level with the kit's rules into a SPEF file
 proc extract_spef {file} {
   define_process_corner -ext_model_index 0 X

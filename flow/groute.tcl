@@ -61,9 +61,10 @@ proc route_again {} {
 # progress in 25 minutes, and legalising inside an incremental route crashed the router.
 estimate_parasitics -placement
 
-# Repair slew and capacitance with 10% to spare. The partition of run 12 left one pin 0.4 ps over
-# its 320 ps slew limit once extracted.
-repair_design -slew_margin 10 -cap_margin 10
+# Repair slew and capacitance with 10% to spare, or the level's own slew margin. The partition of
+# run 12 left one pin 0.4 ps over its 320 ps slew limit once extracted.
+set margin [expr {[info exists groute_slew_margin] ? $groute_slew_margin : 10}]
+repair_design -slew_margin $margin -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_hold
 route_again

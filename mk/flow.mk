@@ -70,7 +70,7 @@ bank-abstract: bank-$(if $(filter place,$(BANK_VIEW_SOURCE)),place,final)
 	  LEVEL=acl_bank VIEW_CORNER=$$corner VIEW_SOURCE=$(BANK_VIEW_SOURCE) \
 	  $(STAGE) acl_bank abstract_$$corner --upstream $(BANK_VIEW_SOURCE) --env VIEW_CORNER VIEW_SOURCE \
 	    --outputs $(BANK)/views/acl_bank_$$corner.lib $(BANK)/views/acl_bank.lef \
-	    --inputs flow/abstract.tcl $(BANK_SETTINGS) $(BANK)/$(BANK_VIEW_SOURCE).odb \
+	    --inputs flow/abstract.tcl flow/derated_view.tcl $(BANK_SETTINGS) $(BANK)/$(BANK_VIEW_SOURCE).odb \
 	    -- $(OPENROAD) flow/abstract.tcl; \
 	done
 

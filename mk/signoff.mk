@@ -46,7 +46,7 @@ handoff-files:
 
 # Timing view of a level at a corner, in a session of its own: level, short and full corner name
 define handoff_view
-$(HANDOFF)/$(1)/$(1)_$(2).lib: scripts/handoff_liberty.tcl $(call HANDOFF_INPUTS,$(1))
+$(HANDOFF)/$(1)/$(1)_$(2).lib: scripts/handoff_liberty.tcl flow/derated_view.tcl $(call HANDOFF_INPUTS,$(1))
 	@mkdir -p $$(@D) $(HANDOFF)/logs
 	@echo "handoff: $(1) timing view at $(3)"
 	@LEVEL=$(1) HANDOFF_CORNER=$(3) HANDOFF_VIEW=$$@ HANDOFF_THREADS=$(HANDOFF_THREADS) \

@@ -336,7 +336,7 @@ foreach inst [$block getInsts] {
 }
 
 # Split the leaves whose registers would come near sign-off's clock slew limit once routed
-set leaves_split [split_leaves $tap_buffer $leaf_slew_limit 2]
+set leaves_split [split_leaves $tap_buffer $leaf_slew_limit 3 1]
 
 # Hang each clock gate and SRAM pin on the nearest tap: a buffer beside the tap, repeaters every
 # trunk_step um and the last beside the sink

@@ -1,4 +1,4 @@
-# Grid, hold and slew ECO on the routed top
+# Setup, hold and slew ECO on the routed top
 
 source flow/common.tcl
 source flow/finish.tcl
@@ -11,77 +11,7 @@ progress "extracting the routed database"
 exec [info nameofexecutable] -no_init -exit -threads $threads flow/eco_spef.tcl >@ stdout 2>@ stderr
 open_stage droute
 
-# Lay the bump layers again with a VDD and a VSS strap of the widest M8 and M9 (2 um) in every
-# 6.25 um, where the grid stage has a pair of 1.6 um straps every 25 um. With these straps, run 17's
-# final database drops 1.70% on VDD in place of 3.00%. M8 and M9 carry no signal, so no wire moves.
-# The pairs stay centred on the bump rows, 25 um from the die corner.
-set bump_strap {width 2.0 spacing 1.0 pitch 6.25 offset 21.34}
-set block [ord::get_db_block]
-
-# Take the M8 and M9 straps, the vias onto them and their edge pins off both supply nets
-proc via_layers {box} {
-  set via [$box getTechVia]
-  if {$via eq "NULL"} { set via [$box getBlockVia] }
-  return [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
-}
-set removed 0
-foreach name {VDD VSS} {
-  set net [$block findNet $name]
-  foreach swire [$net getSWires] {
-    foreach box [$swire getWires] {
-      set layer [expr {[$box isVia] ? [lindex [via_layers $box] 1] : [[$box getTechLayer] getName]}]
-      if {$layer in {M8 M9}} {
-        odb::dbSBox_destroy $box
-        incr removed
-      }
-    }
-  }
-  foreach bterm [$net getBTerms] {
-    foreach bpin [$bterm getBPins] {
-      if {[lsearch -regexp [lmap box [$bpin getBoxes] { [$box getTechLayer] getName }] {^M[89]$}] >= 0} {
-        odb::dbBPin_destroy $bpin
-      }
-    }
-  }
-}
-
-# Lay the M7 straps again with the new ones, so that pdngen places the cuts between them, and
-# then take the second copy of each M7 strap off
-proc m7_straps {net} {
-  set straps {}
-  foreach swire [$net getSWires] {
-    foreach box [$swire getWires] {
-      if {![$box isVia] && [[$box getTechLayer] getName] eq "M7"} { lappend straps $box }
-    }
-  }
-  return $straps
-}
-set_voltage_domain -name CORE -power VDD -ground VSS
-define_pdn_grid -name bump -voltage_domains CORE
-add_pdn_stripe -grid bump -layer M7 {*}[strap_options $strap_m7] -extend_to_boundary
-add_pdn_stripe -grid bump -layer M8 {*}[strap_options $bump_strap] -extend_to_boundary
-add_pdn_stripe -grid bump -layer M9 {*}[strap_options $bump_strap] -extend_to_boundary
-add_pdn_connect -grid bump -layers {M7 M8}
-add_pdn_connect -grid bump -layers {M8 M9} -cut_pitch 0.114
-pdngen
-set copies 0
-foreach name {VDD VSS} {
-  set seen {}
-  foreach box [m7_straps [$block findNet $name]] {
-    set key [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    if {[dict exists $seen $key]} {
-      odb::dbSBox_destroy $box
-      incr copies
-    } else {
-      dict set seen $key 1
-    }
-  }
-}
-check_power_grid -net VDD
-check_power_grid -net VSS
-progress "bump straps laid again: $removed shapes off, $copies M7 copies off"
-
-# Time the routed top on its parasitics, read after the grid's change, which drops them
+# Time the routed top on its extracted parasitics
 time_on_spef $build/eco.before.spef
 
 # Pins over their slew limit, and the worst clock slew at a register, both at SS
@@ -127,8 +57,7 @@ proc swap {inst step} {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial] || [dict exists $wires $net]} continue
-    set wire [$net getWire]
-    dict set wires $net [expr {$wire eq "NULL" ? "none" : [list [$wire getId] [$wire length] [$wire count]]}]
+    dict set wires $net [wire_print $net]
   }
   replace_cell [$inst getName] $stem[lindex $flavours $index]
   return 1
@@ -144,14 +73,9 @@ proc slack_through {inst kind} {
   return $worst
 }
 
-# Hold: slow the launching register of each path under the hold margin, then its data cells, one
-# flavour a pass, where setup through the cell keeps its margin at SS
-set slowed {}
-for {set pass 1} {$pass <= 3} {incr pass} {
-
-  # List each path's cells before any swap, since a swap invalidates the paths found
-  set paths [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $hold_margin]
-  set path_cells {}
+# Cells of each path, listed before any swap, since a swap invalidates the paths found
+proc path_cells {paths} {
+  set lists {}
   foreach path $paths {
     set cells {}
     foreach point [get_property $path points] {
@@ -160,12 +84,51 @@ for {set pass 1} {$pass <= 3} {incr pass} {
       set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
       if {$inst ne "NULL" && $inst ni $cells} { lappend cells $inst }
     }
-    lappend path_cells $cells
+    lappend lists $cells
   }
+  return $lists
+}
+
+# Setup: speed up every cell of each path under the setup margin at SS by one flavour a pass, and
+# give a swap back where hold through the cell falls under the hold margin at FF. The partition's
+# ECO does the same; the top's setup into the partitions is timed on views with their derates.
+set sped_setup {}
+set kept {}
+for {set pass 1} {$pass <= 4} {incr pass} {
+  set paths [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $eco_setup_margin]
+  if {![llength $paths]} break
   set count 0
-  foreach cells $path_cells {
+  set restored 0
+  foreach cells [path_cells $paths] {
     foreach inst $cells {
-      if {[dict exists $slowed $inst]} continue
+      if {[dict exists $kept $inst] || [dict exists $sped_setup $inst]} continue
+      set master [[$inst getMaster] getName]
+      if {![swap $inst -1]} continue
+      set hold [slack_through $inst slack_min]
+      if {$hold ne "" && $hold < $hold_margin} {
+        replace_cell [$inst getName] $master
+        dict set kept $inst 1
+        incr restored
+        continue
+      }
+      dict set sped_setup $inst [list $master [[$inst getMaster] getName]]
+      incr count
+    }
+  }
+  progress "setup pass $pass: [llength $paths] paths under $eco_setup_margin ps, $count cells sped up,\
+    $restored given back for hold, setup WNS slow [slack_ps max slow] ps, hold WNS fast [slack_ps min fast] ps"
+  if {$count == 0} break
+}
+
+# Hold: slow the launching register of each path under the hold margin, then its data cells, one
+# flavour a pass, where setup through the cell keeps its margin at SS
+set slowed {}
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set paths [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $hold_margin]
+  set count 0
+  foreach cells [path_cells $paths] {
+    foreach inst $cells {
+      if {[dict exists $slowed $inst] || [dict exists $sped_setup $inst]} continue
       set master [[$inst getMaster] getName]
       if {![swap $inst 1]} continue
       set setup [slack_through $inst slack_max]
@@ -237,13 +200,12 @@ foreach name [slew_pins] {
   }
 }
 progress "slew: [dict size $sped] drivers sped up, [llength [slew_pins]] slew pins left"
-dict for {inst change} [dict merge $slowed $leaves_changed $sped] { puts "eco: [$inst getName] [join $change { -> }]" }
+dict for {inst change} [dict merge $sped_setup $slowed $leaves_changed $sped] { puts "eco: [$inst getName] [join $change { -> }]" }
 
 # Stop where the wire of a swapped cell's net has changed
 set changed_wires {}
 dict for {net print} $wires {
-  set wire [$net getWire]
-  set now [expr {$wire eq "NULL" ? "none" : [list [$wire getId] [$wire length] [$wire count]]}]
+  set now [wire_print $net]
   if {$now ne $print} { lappend changed_wires [$net getName] }
 }
 if {[llength $changed_wires]} { error "eco: [llength $changed_wires] wires of swapped cells changed: [lrange $changed_wires 0 4]" }
@@ -263,12 +225,14 @@ progress "after: setup WNS slow [lindex $after 0] ps, hold WNS fast [lindex $aft
 # slew miss that the swaps cannot close stays in the report for sign-off to judge.
 set handle [open $build/eco.rpt w]
 puts $handle "$level eco"
-foreach label {"setup WNS slow" "hold WNS fast" "hold WNS slow" "slew pins at SS" "clock slew SS"} old $before new $after {
-  puts $handle [format "%-16s %s -> %s ps" $label $old $new]
+foreach label {"setup WNS slow" "hold WNS fast" "hold WNS slow" "slew pins at SS" "clock slew SS"} \
+        unit {ps ps ps "" ps} old $before new $after {
+  puts $handle [string trimright [format "%-16s %s -> %s %s" $label $old $new $unit]]
 }
+puts $handle "cells sped up for setup [dict size $sped_setup]"
 puts $handle "cells slowed     [dict size $slowed]"
 puts $handle "clock leaves     [dict size $leaves_changed]"
-puts $handle "cells sped up    [dict size $sped]"
+puts $handle "cells sped up for slew [dict size $sped]"
 close $handle
 if {[lindex $after 0] < 0} { error "eco: negative setup slack after the swaps" }
 if {[lindex $after 1] < [lindex $before 1] || [lindex $after 2] < [lindex $before 2]} { error "eco: hold got worse" }

@@ -34,16 +34,21 @@ set south_span 160.0
 set pin_length 0.192
 
 # Power grid: the top's own rails and M5/M6 straps in the spine, M7 over everything landing on the
-# partitions' M6 straps, M8 and M9 for the bumps. The bumps form a checkerboard of 50 um pitch
-# starting 25 um from the die corner, so an M8 and an M9 VDD/VSS pair is centred under every bump
-# row and column: offset 25 - 2.16 (core margin) - 1.8 (half a pair) = 21.04 um.
+# partitions' M6 straps, M8 and M9 for the bumps.
+# M5: a VDD/VSS pair every 2.7 um, as over the SRAMs. Run 19's top dropped about 1% below M7 in the
+# spine centre with a pair every 5.4 um, where the indirection tables' clock buffers stand.
+# M8 and M9: a VDD and a VSS strap of the widest the rules allow (2 um) in every 6.25 um. Run 19's
+# final database dropped 1.70% on VDD with these straps, and 3.00% with a 1.6 um pair every 25 um.
+# The bumps form a checkerboard of 50 um pitch starting 25 um from the die corner, and a pair stays
+# centred under every bump row and column: offset 25 - 2.16 (core margin) - 1.5 (half a pair's
+# width and spacing) = 21.34 um.
 set rail_width 0.018
 set rail_pitch 0.54
-set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set strap_m5 {width 0.12 spacing 0.072 pitch 2.7 offset 0.3}
 set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 set strap_m7 {width 0.544 spacing 0.192 pitch 10.752 offset 2.0}
-set strap_m8 {width 1.6 spacing 2.0 pitch 25.0 offset 21.04}
-set strap_m9 {width 1.6 spacing 2.0 pitch 25.0 offset 21.04}
+set strap_m8 {width 2.0 spacing 1.0 pitch 6.25 offset 21.34}
+set strap_m9 {width 2.0 spacing 1.0 pitch 6.25 offset 21.34}
 set sram_strap_m5 {width 0.12 spacing 0.072 pitch 2.7 offset 1.2}
 
 # Routing
@@ -81,6 +86,10 @@ set hold_buffer_percent 40
 set setup_margin 100
 set groute_resistance_aware 1
 set groute_hold_margin $hold_margin
+
+# Slew margin of the repair before global route. Run 17's 104-pin select net in the update core
+# met its limit with 10% to spare on placement parasitics and was 7% over it (344 ps) once extracted.
+set groute_slew_margin 25
 
 # Clock tree: a root buffer at the clk port, a trunk to the partitions' clock pins and another
 # along the spine to the register groups, clock gates and SRAMs. Each partition's own insertion

@@ -1,0 +1,99 @@
+# Timing view of the loaded level at one corner, with the session's derates on its setup and hold
+# arcs. Shared by the flow's abstract stage and the hand-off views.
+#
+# write_timing_model leaves the session's derates out of the check arcs, so a top timed on its view
+# sees a partition input with more margin than flat timing gives it. Each setup and hold arc is
+# therefore given the margin of the worst path into the level with the derates, after the margins
+# without them are seen to reproduce the view's own arcs. The delay arcs stay as the timer wrote
+# them, because the top's own derates reach those but not a check arc. The derates are removed from
+# the session on the way.
+
+# Margin of each arc from the worst path into the level: the data path from the pin against the
+# capture clock's latency from its pin, setup or hold time included, with the session's derates
+proc view_arc_margins {arcs} {
+  set margins {}
+  foreach key [dict keys $arcs] {
+    lassign $key pin related type
+    set delay [expr {$type eq "setup_rising" ? "max" : "min"}]
+    foreach edge {rise fall} {
+      set ends [find_timing_paths -${edge}_from [get_ports $pin] -to [get_clocks $related] -path_delay $delay \
+                  -group_path_count 1 -endpoint_path_count 1]
+      if {![llength $ends]} { error "no $delay path from a $edge at $pin to $related" }
+      set path_end [lindex $ends 0]
+      set path [$path_end path]
+      set data [expr {[$path arrival] - [[$path start_path] arrival]}]
+      set clock [$path_end target_clk_delay]
+      set check [$path_end margin]
+      set margin [expr {$delay eq "max" ? $data - $clock + $check : $clock + $check - $data}]
+      dict set margins $key $edge [sta::time_sta_ui $margin]
+    }
+  }
+  return $margins
+}
+
+# Write the view to the file given; tag begins each of its messages
+proc write_derated_view {level corner view tag} {
+  set nominal $view.nominal
+  write_timing_model -library_name ${level}_$corner -cell_name $level $nominal
+
+  # Collect the view's setup and hold arcs: {pin related type} -> {rise value fall value}
+  set handle [open $nominal]
+  set text [read $handle]
+  close $handle
+  set arcs {}
+  lassign {"" "" "" ""} pin related type edge
+  foreach line [split $text \n] {
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} continue
+    if {[regexp {^\s*related_pin\s*:\s*"([^"]+)"} $line -> related]} continue
+    if {[regexp {^\s*timing_type\s*:\s*(\w+)} $line -> type]} continue
+    if {[regexp {^\s*(rise|fall)_constraint} $line -> edge]} continue
+    if {[regexp {^\s*values\("(-?[0-9.]+)"\)} $line -> value] && $type in {setup_rising hold_rising}} {
+      dict set arcs [list $pin $related $type] $edge $value
+    }
+  }
+  if {![dict size $arcs]} { error "$tag: no setup or hold arc in the view of $level at $corner" }
+  puts "$tag: [dict size $arcs] setup and hold arcs in the view"
+
+  # Take the margins with the derates, then without them, where they must equal the view's own
+  set derated [view_arc_margins $arcs]
+  unset_timing_derate
+  set plain [view_arc_margins $arcs]
+  set largest 0.0
+  set worst ""
+  dict for {key edges} $arcs {
+    dict for {edge value} $edges {
+      set difference [expr {abs([dict get $plain $key $edge] - $value)}]
+      if {$difference > $largest} { set largest $difference; set worst "$key $edge" }
+    }
+  }
+  puts [format "%s: margins without derates are within %.2f ps of the view's arcs (worst %s)" $tag $largest $worst]
+  if {$largest > 0.5} { error "$tag: the margins do not reproduce the view's arcs, so the derated ones cannot replace them" }
+
+  # Give every setup and hold arc the margin with the derates
+  set lines {}
+  lassign {"" "" "" ""} pin related type edge
+  set replaced 0
+  set raised {}
+  foreach line [split $text \n] {
+    regexp {^\s*pin\("([^"]+)"\)} $line -> pin
+    regexp {^\s*related_pin\s*:\s*"([^"]+)"} $line -> related
+    regexp {^\s*timing_type\s*:\s*(\w+)} $line -> type
+    regexp {^\s*(rise|fall)_constraint} $line -> edge
+    if {[regexp {^(\s*values\(")(-?[0-9.]+)("\).*)$} $line -> head value tail] && $type in {setup_rising hold_rising}} {
+      set margin [dict get $derated [list $pin $related $type] $edge]
+      lappend raised [expr {$margin - $value}]
+      set line [format "%s%.5f%s" $head $margin $tail]
+      incr replaced
+    }
+    if {[regexp {^(\s*comment\s*:\s*)"";} $line -> head]} {
+      set line "${head}\"written by flow/derated_view.tcl: setup and hold arcs carry the level's derates\";"
+    }
+    lappend lines $line
+  }
+  set handle [open $view w]
+  puts -nonewline $handle [join $lines \n]
+  close $handle
+  file delete $nominal
+  puts [format "%s: wrote %s, %d arcs raised by %.1f to %.1f ps for the derates" $tag $view $replaced \
+    [tcl::mathfunc::min {*}$raised] [tcl::mathfunc::max {*}$raised]]
+}
