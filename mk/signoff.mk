@@ -10,7 +10,7 @@ top-abstract: top-final
 	  LEVEL=acl_engine VIEW_CORNER=$$corner VIEW_SOURCE=final \
 	  $(STAGE) acl_engine abstract_$$corner --upstream final --env VIEW_CORNER VIEW_SOURCE \
 	    --outputs $(TOP)/views/acl_engine_$$corner.lib $(TOP)/views/acl_engine.lef \
-	    --inputs flow/abstract.tcl $(TOP_SETTINGS) $(TOP)/final.odb \
+	    --inputs flow/abstract.tcl flow/derated_view.tcl $(TOP_SETTINGS) $(TOP)/final.odb \
 	    -- $(OPENROAD) flow/abstract.tcl; \
 	done
 

@@ -261,5 +261,6 @@ Records:
    17-top-trunk-tree
    18-top-supply-sources
    19-top-eco
+   20-top-rebuild
 
 The layout pictures are ``acl_bank_repair.png`` and ``acl_engine_repair.png``, drawn by ``scripts/layout_boxes.tcl`` and ``scripts/layout_picture.py`` from the repaired databases of runs 06 and 07, ``acl_bank_final.png`` from the partition's final database of run 15 and ``acl_engine_final.png`` from the top's of run 19 (run 17's route with the ECO stage), one colour for each unit, grey for the SRAMs and light grey for fillers.
