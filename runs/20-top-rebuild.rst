@@ -57,6 +57,22 @@ So the clock slew at the registers is within the limit's margin on the flow's ex
 ``make flat-timing`` on these databases: func at SS fails, setup -31.3 ps (run 19: -28.8 ps). The
 derated views did not close the flat setup miss; its paths were not read in this run.
 
+Top sign-off, as far as it had run
+----------------------------------
+
+``signoff run signoff/acl_engine.toml -j 8 --record`` on run 20's databases, groups ended so far:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36
+   PASS  clocks       but for its pending row, which no longer has a miss under it (removed)
+   PASS  ir           but for its pending row (removed): VDD 1.53%, VSS 1.37% (limit 1.6%; run 19 1.687% and 1.620%)
+   OPEN  electrical   9 slew pins at SS, worst 326.5 ps at u_merge/_3290_/A (limit 320)
+   PASS  lvs, routing, mutants, gatesim, bench, coverage, grid, power, macros, rtl, sdc, and the rest ended
+   DRC had not ended.
+
+CI from a clean clone of ``f7f2642`` with an empty HOME: 49 passed, 0 failed, 11 min 17 s.
+
 Not done in this run at the time of writing
 -------------------------------------------
 
