@@ -21,16 +21,16 @@ acl_engine,bench_latency_cycles,14
 acl_engine,bench_results_per_cycle,1
 acl_engine,bench_window_end_ns,23451.2
 acl_engine,bench_window_start_ns,19899.2
-acl_engine,cell_area_um2,4204.3
+acl_engine,cell_area_um2,4160.97
 acl_engine,core_area_um2,238342
 acl_engine,die_area_um2,244354
 acl_engine,excepted_endpoints,2366
 acl_engine,exceptions,12
-acl_engine,hold_slack_ns,0.001103
+acl_engine,hold_slack_ns,0.001462
 acl_engine,max_delays_ns,10.8888
 acl_engine,period_ns,0.8888
-acl_engine,power_mw,218.461
-acl_engine,setup_slack_ns,0.015254
+acl_engine,power_mw,219.024
+acl_engine,setup_slack_ns,0.005693
 acl_engine,synth_cells,17014
 acl_engine,timed_endpoints,17119
-acl_engine,wire_length_um,775045
+acl_engine,wire_length_um,773521
