@@ -227,6 +227,16 @@ Each row is a run that decided something, failed runs included. Timing is setup 
      - 
      - 0, clean
      - 41,092, 67.0%; drop 1.687% VDD, 1.620% VSS
+   * - 20
+     - both
+     - rebuilt from an empty build/, ECO, final, sign-off (partition PASS, top FAIL on 9 slew pins)
+     - 5, 14
+     - top +5.7 (flow), partition +5.9 (sign-off)
+     - 0
+     - top +0.3 (flow), partition +10.3 (sign-off)
+     - 0
+     - 0, clean
+     - not read; drop 1.53% VDD, 1.37% VSS
    * - 16
      - acl_bank
      - ECO, GDS, sign-off PASS

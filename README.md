@@ -6,7 +6,7 @@ A dual-pipe algorithmic ACL lookup engine for one pipe pair of a switch ASIC, in
 
 ![Partition after detailed route (run 15; run 16 differs only in 18 cells' threshold voltage), one colour a unit](runs/acl_bank_final.png)
 
-**Run 20 (in progress at `fb131c8`):** both levels were rebuilt from an empty `build/` with derated partition views, a denser top grid (M5 every 2.7 um, bump straps in the grid stage), small clock leaves split, a 25% slew margin and a setup pass in the top's ECO (`runs/20-top-rebuild.rst`). The partition again ends `SIGNOFF PASS acl_bank: 28 passed` with run 16's figures. The top's flow reaches +5.7 ps setup at SS, +0.3 ps hold at FF, 40.9 ps register clock slew and 9 slew pins on its own extraction, and its whole sign-off of run 20 (`--record`, DRC on 504 windows passed) ended `SIGNOFF FAIL acl_engine: 26 passed; failed: ir, clocks; open: electrical`. It passes slack (36 of 36), clocks (clock slew and port skew) and the top's drop (1.53% on VDD and 1.37% on VSS against 1.6%), which failed only on their stale pending rows, since removed, and misses slew on 9 pins (326.5 ps at SS against 320); `make flat-timing` still misses setup at SS by 31.3 ps and `make flat-skew` reads 180.8 ps at SS (limit 100). Until it does, the status and the table below are run 19's.
+**Run 20 (stages of `fb131c8`):** both levels were rebuilt from an empty `build/` with derated partition views, a denser top grid (M5 every 2.7 um, bump straps in the grid stage), small clock leaves split, a 25% slew margin and a setup pass in the top's ECO (`runs/20-top-rebuild.rst`). The partition again ends `SIGNOFF PASS acl_bank: 28 passed` with run 16's figures. The top's flow reaches +5.7 ps setup at SS, +0.3 ps hold at FF, 40.9 ps register clock slew and 9 slew pins on its own extraction, and its whole sign-off of run 20 (`--record`, DRC on 504 windows passed) ended `SIGNOFF FAIL acl_engine: 26 passed; failed: ir, clocks; open: electrical`. It passes slack (36 of 36), clocks (clock slew and port skew) and the top's drop (1.53% on VDD and 1.37% on VSS against 1.6%), which failed only on their stale pending rows, since removed, and misses slew on 9 pins (326.5 ps at SS against 320); `make flat-timing` still misses setup at SS by 31.3 ps and `make flat-skew` reads 180.8 ps at SS (limit 100). The status paragraph, the table below and the top's layout picture are still run 19's and were not brought up to run 20 in this session.
 
 **Status: the partition is signed off, the top is not.** The partition (`acl_bank`) was built from an empty `build/` at `18df9b6` with its ECO stage (run 16), and its whole sign-off ends `SIGNOFF PASS acl_bank: 28 passed` (+5.9 ps setup at SS, +10.3 ps hold at FF, die 35,220 um2 against the frozen 35,221). Its release run (`signoff run signoff/acl_bank.toml --release` at `29cbfff`, on the same databases with the newer bench) ends `SIGNOFF PASS acl_bank: 29 passed`, its record compare included. The top (`acl_engine`) is run 17's placement, trunk clock tree and route on run 16's views, finished by the top's new ECO stage (run 19), which lays the M8 and M9 bump straps again, 2 um wide and four times as many, and changes the threshold voltage flavour of 263 cells without moving a wire. Its whole sign-off (`signoff run signoff/acl_engine.toml --record` at `8c2ffe6`) ends `SIGNOFF FAIL acl_engine: 25 passed; failed: slack, record; open: ir, clocks, electrical`. Slack and record failed only because their pending rows were still listed with nothing failing under them, and both rows are gone. The top meets setup and hold at SS, TT and FF, and misses clock slew on 5 pins (100.4 ps at TT against 60), slew on 37 pins of one select net (335.5 ps at SS against 320) and the top's share of the drop (1.687% on VDD and 1.620% on VSS against 1.6%). Flat timing of both levels misses setup at SS by 28.8 ps on 33 paths into the partitions, which the top's sign-off, timing the partitions through the flow's views without derates, does not see. Every miss stands in `signoff/pending` with its figure, and the RTL is frozen (see "Specification", RTL freeze).
 
