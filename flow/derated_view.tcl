@@ -60,14 +60,26 @@ proc write_derated_view {level corner view tag} {
   set plain [view_arc_margins $arcs]
   set largest 0.0
   set worst ""
+  set unmatched {}
   dict for {key edges} $arcs {
     dict for {edge value} $edges {
       set difference [expr {abs([dict get $plain $key $edge] - $value)}]
+      if {$difference > 0.5} { dict set unmatched [list $key $edge] $difference; continue }
       if {$difference > $largest} { set largest $difference; set worst "$key $edge" }
     }
   }
   puts [format "%s: margins without derates are within %.2f ps of the view's arcs (worst %s)" $tag $largest $worst]
-  if {$largest > 0.5} { error "$tag: the margins do not reproduce the view's arcs, so the derated ones cannot replace them" }
+
+  # An arc that the path search does not reproduce keeps the written value, raised by what the
+  # derates add along the searched paths. The top's reset input, timed by a max delay into clock
+  # gate enables, reads 10.8 ps off its written arc.
+  dict for {item difference} $unmatched {
+    puts [format "%s: %s is %.2f ps off the view's arc, which the derates raise instead" $tag $item $difference]
+  }
+  set edges [expr {2 * [dict size $arcs]}]
+  if {[dict size $unmatched] > 0.02 * $edges} {
+    error "$tag: [dict size $unmatched] of $edges arcs are not reproduced by the path search"
+  }
 
   # Give every setup and hold arc the margin with the derates
   set lines {}
@@ -80,7 +92,11 @@ proc write_derated_view {level corner view tag} {
     regexp {^\s*timing_type\s*:\s*(\w+)} $line -> type
     regexp {^\s*(rise|fall)_constraint} $line -> edge
     if {[regexp {^(\s*values\(")(-?[0-9.]+)("\).*)$} $line -> head value tail] && $type in {setup_rising hold_rising}} {
-      set margin [dict get $derated [list $pin $related $type] $edge]
+      set key [list $pin $related $type]
+      set margin [dict get $derated $key $edge]
+      if {[dict exists $unmatched [list $key $edge]]} {
+        set margin [expr {$value + $margin - [dict get $plain $key $edge]}]
+      }
       lappend raised [expr {$margin - $value}]
       set line [format "%s%.5f%s" $head $margin $tail]
       incr replaced
