@@ -3,7 +3,11 @@ Integration
 
 The engine is delivered as one hard block, ``acl_engine``, which you place four times in the switch, once for each pipe pair. The block contains its four bank partitions, its SRAMs, its own clock trees and its power grid up to M9, and it has no parameters. E is fixed at synthesis (5), and the ``ID`` register reports it. Ports, registers and the behaviour at the ports are specified in "Interface", and the outline and grid in "Floorplan".
 
-Each figure on this page names its run (``runs/``). The drop and the open items come from run 19, the top of run 17 finished by its ECO stage. The pin table, the clock insertion and the hand-off figures still come from the top of run 14 and the partition of run 15, because the hand-off has not been built again since, and they will be replaced by those of the closing run. The block is not signed off yet, and "Open items" at the end lists what that means for you.
+Each figure on this page names its run (``runs/``). Run 21 built both levels from an empty ``build/`` and wrote the hand-off views of both from that one build. The pin table, the clock insertion, the derate raises of the timing views, the hand-off check, the scan chain lengths, the virus power, the drop and the open items come from run 21. A few figures are older, because they have not been measured on the build of run 21:
+
+- The offset between the partitions' registers and the top's, the comparison of the SPEF with sign-off's extraction and the comparison of the flow's own top views with flat timing come from run 14.
+
+The block is not signed off yet, and "Open items" at the end lists what that means for you.
 
 Instantiation
 -------------
@@ -54,7 +58,7 @@ Pins
 
 The pin order was recorded at RTL freeze ("Specification", RTL freeze). Both pipes' key and result buses stand on the south edge in M5 around the centre. From west to east they are pipe 0's key valid, key bits 0 to 111, result valid, hit, error and action bits 0 to 31, then ``clk`` and ``rst_n``, then pipe 1 in the same order. ``hclk``, ``hresetn``, the AHB-Lite port and the test ports stand on the west edge in M4, from ``hclk`` in the north to ``scan_out[19]`` in the south. The south pins skip the M5 tracks under the spine's supply straps, so their pitch varies.
 
-The table below is generated from the block's LEF of run 14 by ``make handoff-pins``. Every pin is 0.192 um long, and the LEF gives its exact shape.
+The table below is generated from the block's hand-off LEF of run 21 by ``make handoff-pins``. Every pin is 0.192 um long, and the LEF gives its exact shape.
 
 .. include:: acl_engine_pins.inc
 
@@ -80,7 +84,7 @@ You provide two clocks, each to its own pin:
      - 10 ns
      - the AHB-Lite slave and its half of the handshake
 
-The two clocks are asynchronous to each other, and every path between them passes the handshake's synchronizers. Each clock reaches the block's registers through the block's own tree. The insertion from the pin to the registers' clock pins, measured in the functional mode on the top of run 14 with the sign-off derates, is:
+The two clocks are asynchronous to each other, and every path between them passes the handshake's synchronizers. Each clock reaches the block's registers through the block's own tree. The insertion from the pin to the registers' clock pins, measured in the functional mode on the top of run 21 with the sign-off derates, is:
 
 .. list-table::
    :header-rows: 1
@@ -94,42 +98,42 @@ The two clocks are asynchronous to each other, and every path between them passe
      - Latest (ps)
    * - ``clk``
      - SS
-     - 3,108
-     - 798.5
-     - 719.4
-     - 859.9
+     - 3,112
+     - 558.5
+     - 450.8
+     - 622.3
    * - ``clk``
      - TT
-     - 3,108
-     - 600.2
-     - 536.4
-     - 663.3
+     - 3,112
+     - 415.0
+     - 348.7
+     - 466.0
    * - ``clk``
      - FF
-     - 3,108
-     - 489.4
-     - 434.2
-     - 553.5
+     - 3,112
+     - 332.3
+     - 289.2
+     - 376.8
    * - ``hclk``
      - SS
      - 90
-     - 137.0
-     - 134.0
-     - 141.8
+     - 277.2
+     - 254.4
+     - 295.2
    * - ``hclk``
      - TT
      - 90
-     - 99.9
-     - 98.2
-     - 102.8
+     - 208.7
+     - 196.9
+     - 218.4
    * - ``hclk``
      - FF
      - 90
-     - 79.4
-     - 78.3
-     - 81.4
+     - 170.4
+     - 164.4
+     - 175.6
 
-These are the top's own registers. Each register's figure is the mean of its early and late arrival, as the port budgets count it, and the hand-off writes the same table to ``acl_engine_insertion.txt`` for every build. The partitions' registers are clocked from the same pin through the top's tree and their own, and they come out 60 to 100 ps before the top's registers at SS in run 14 (see "Open items").
+These are the top's own registers. Each register's figure is the mean of its early and late arrival, as the port budgets count it, and the hand-off writes the same table to ``acl_engine_insertion.txt`` for every build. The partitions' registers are clocked from the same pin through the top's tree and their own. ``acl_bank_insertion.txt`` gives the partition's own share, from its clock pin to its 4,421 registers, as 283.7 ps at SS, 210.6 ps at TT and 169.7 ps at FF (means, run 21). In run 14 the partitions' registers came out 60 to 100 ps before the top's at SS. That offset has not been measured on the clock tree of run 21, and the skew across the hierarchy is listed under "Open items".
 
 The port budgets below count from the mean. Your tree should therefore deliver the edge to the block's ``clk`` pin one mean insertion before it reaches your own registers on the pipe buses, and likewise for ``hclk``.
 
@@ -240,10 +244,15 @@ The block has 20 scan chains. Hold ``scan_en`` and ``test_mode`` at 1 and run bo
      - ``clk``
      - 1,105 (c = 0 to 2), 1,106 (c = 3)
      - inverted (c = 0 to 2), as is (c = 3)
-   * - 16 to 18, the top's
-     - ``scan_in[18:16]``, ``scan_out[18:16]``
+   * - 16 and 17, the top's
+     - ``scan_in[17:16]``, ``scan_out[17:16]``
      - ``clk``
-     - 1,036 each
+     - 1,037 each
+     - inverted
+   * - 18, the top's
+     - ``scan_in[18]``, ``scan_out[18]``
+     - ``clk``
+     - 1,038
      - as is
    * - 19, the top's
      - ``scan_in[19]``, ``scan_out[19]``
@@ -251,7 +260,7 @@ The block has 20 scan chains. Hold ``scan_en`` and ``test_mode`` at 1 and run bo
      - 90
      - as is
 
-The lengths are traced in the final netlists of run 14, whose partition holds 4,421 scan registers, as does that of run 15, and ``make scan-shift`` shifts a pattern through every chain in simulation. The stock ASAP7 clock gate passes no clock in OpenSTA while ``test_mode`` holds its test enable at 1, so if you time shift mode in OpenSTA, mend its enabled fall arc as ``scripts/flat_timing.tcl`` does, or the registers behind the gates go untimed.
+The lengths are traced in the hand-off netlists of run 21 (``acl_engine.v`` and ``acl_bank.v``), in which the partition holds 4,421 scan registers and the top 3,202 of its own. They agree with the chains that the placement stage of both levels reported when it stitched them. ``make scan-shift`` shifts a pattern through every chain in simulation. The stock ASAP7 clock gate passes no clock in OpenSTA while ``test_mode`` holds its test enable at 1, so if you time shift mode in OpenSTA, mend its enabled fall arc as ``scripts/flat_timing.tcl`` does, or the registers behind the gates go untimed.
 
 Power
 -----
@@ -264,7 +273,7 @@ The block has one supply, ``VDD``, and one ground, ``VSS``. The power pins in th
 
 Your bumps, or a chip grid no weaker than them, must cover the whole block in this pattern. Sign-off's drop analysis of the block takes these 96 bumps as ideal sources (``signoff/acl_engine.sources.toml``).
 
-The block takes the whole static drop limit from its bumps to its cells. That limit is 3% on each rail at 1.25 times the power-virus current, or 2.4% at the virus current itself, of which 1.6% is in the top's grid and 0.8% in a partition. Any drop ahead of the bumps, in the package, the bumps or a chip grid, adds to the block's own and must come out of the chip's budget, so you must deliver the supply at the bumps without drop. In run 19 the virus draws 218.5 mW (132.0 mW of it the SRAM estimates). Sign-off reads 1.687% on VDD and 1.620% on VSS in the top's grid at that current, over its 1.6%, and the project's flat analysis reads 5.47% and 4.79% at 1.25 times it, over the 3% (see "Open items"). The partition of run 15, fed where the top's M7 straps land on it, drops 0.342% on VDD and 0.293% on VSS at the virus current (40.5 mW).
+The block takes the whole static drop limit from its bumps to its cells. That limit is 3% on each rail at 1.25 times the power-virus current, or 2.4% at the virus current itself, of which 1.6% is in the top's grid and 0.8% in a partition. Any drop ahead of the bumps, in the package, the bumps or a chip grid, adds to the block's own and must come out of the chip's budget, so you must deliver the supply at the bumps without drop. In run 21 the virus draws 219.0 mW by sign-off's power analysis (132.0 mW of it the SRAM estimates). Sign-off reads 1.535% on VDD and 1.366% on VSS in the top's grid at that current, within its 1.6%, and the project's flat analysis of both levels together reads 1.784% and 1.540% at 1.25 times it, within the 3%, worst at the top's clock root in the spine centre. The partition, fed where the top's M7 straps land on it, drops 0.441% on VDD and 0.416% on VSS at its own virus current (46.6 mW) in sign-off's analysis. In the flat analysis a partition's cells see up to 1.14% at 1.25 times the current, the top's grid included.
 
 Hand-off views
 --------------
@@ -296,11 +305,33 @@ Hand-off views
 
 ``acl_bank/`` holds the same files for the partition, except the integration constraints. The timing views carry only the functional mode. Time the shift mode on the netlists and parasitics with the shift constraints.
 
-``write_timing_model`` gives every arc the delays without the 5% derates. Its delay arcs are kept as written, because your own derates reach them. Its setup and hold arcs are not reached by derates, so the hand-off replaces each of them by the margin of the worst path into the block with the derates, from the same session. Before it does so, the same paths without derates must reproduce the written arcs within 0.5 ps, and for the top of run 14 and the partition of run 09 they matched within 0.01 ps at every corner. The derates raised the top's setup and hold arcs by 9.9 to 53.6 ps at SS.
+``write_timing_model`` gives every arc the delays without the 5% derates. Its delay arcs are kept as written, because your own derates reach them. Its setup and hold arcs are not reached by derates, so the hand-off replaces each of them by the margin of the worst path into the block with the derates, from the same session. Before it does so, the same paths without derates must reproduce the written arcs within 0.5 ps. In run 21 they matched within 0.00 ps, as the logs round it, in every view of both levels. The derates raised the setup and hold arcs of the views of run 21 by these amounts (``build/handoff/logs/``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 20 20 20
+
+   * - View
+     - Arcs raised
+     - SS
+     - TT
+     - FF
+   * - ``acl_engine``
+     - 1,114
+     - 17.5 to 44.1 ps
+     - 13.1 to 31.2 ps
+     - 10.5 to 24.0 ps
+   * - ``acl_bank``
+     - 1,584
+     - 8.1 to 24.8 ps
+     - 6.2 to 17.5 ps
+     - 5.1 to 13.4 ps
+
+The flow's own partition views, on which the top of run 21 is built, carry the same derates (1,588 arcs raised by 8.1 to 24.8 ps at SS), so the top's own timing of the partition ports includes them.
 
 ``make handoff-check`` times the top's ports from ``acl_engine_ss.lib`` and ``acl_engine_ff.lib`` with the integration constraints, each in a fresh OpenSTA session, and compares every port's worst setup and hold slack with the flat routed top (both levels' final netlists and parasitics, read as ``make flat-timing`` reads them). The flat figures are first put on the view's footing. They are taken without reconvergence credit, which the view cannot carry to your launch clock, and each budget is moved from the flat session's reference register to the mean insertion. The tolerance is 10 ps at every port. ``make handoff-check-wrong-view`` gives the check the FF view in place of the SS one and passes only if the check then fails on the port figures.
 
-The check on run 14 gives, as the largest difference of view slack minus flat slack at any port of the group (positive where the view is optimistic):
+The check on run 21 gives, as the largest difference of view slack minus flat slack at any port of the group (positive where the view is optimistic):
 
 .. list-table::
    :header-rows: 1
@@ -312,49 +343,47 @@ The check on run 14 gives, as the largest difference of view slack minus flat sl
      - Setup, FF
      - Hold, FF
    * - ``p0_key*`` (113)
-     - 1.0 ps
-     - 2.5 ps
-     - 7.4 ps
-     - -7.2 ps
+     - 0.8 ps
+     - 3.0 ps
+     - 0.4 ps
+     - 1.1 ps
    * - ``p1_key*`` (113)
-     - 0.9 ps
-     - 3.2 ps
-     - 7.3 ps
-     - -7.2 ps
+     - 0.8 ps
+     - 2.9 ps
+     - 0.4 ps
+     - 1.1 ps
    * - ``p0_res*`` (35)
-     - 6.6 ps
-     - 20.2 ps
-     - -5.4 ps
-     - 18.2 ps
+     - 6.3 ps
+     - 20.0 ps
+     - 2.8 ps
+     - 10.0 ps
    * - ``p1_res*`` (35)
-     - 6.5 ps
-     - 19.1 ps
-     - -5.3 ps
-     - 17.9 ps
-   * - AHB-Lite inputs and ``hresetn`` (52 with a path)
-     - -1.2 ps
-     - 4.2 ps
-     - -0.2 ps
-     - 1.5 ps
-   * - AHB-Lite outputs (34)
-     - 8.1 ps
      - 6.2 ps
-     - 3.2 ps
-     - 3.5 ps
+     - 19.6 ps
+     - 2.8 ps
+     - 9.9 ps
+   * - AHB-Lite inputs and ``hresetn`` (52 with a path)
+     - -2.6 ps
+     - 5.6 ps
+     - 1.2 ps
+     - 2.0 ps
+   * - AHB-Lite outputs (34)
+     - 9.6 ps
+     - 6.6 ps
+     - 3.6 ps
+     - 3.7 ps
 
-Every input and every setup figure agrees within the tolerance, and the check fails at both corners on the hold of the result outputs. Each output arc of the view holds one delay table, which your early derate scales by 0.95, and the flat top's early paths to the result pins come out up to 20.2 ps faster than that. Until the view carries the difference, add 20 ps to the hold requirement of ``p0_res*`` and ``p1_res*`` when you time with the views, or time their hold on the netlist and parasitics. ``rst_n`` is not compared, because its bound is a path delay and not a budget. Given the FF view in place of the SS one, the check fails in all twelve groups, by 23.2 to 407.5 ps.
+Every input and every setup figure agrees within the tolerance. At SS the check fails on the hold of the result outputs, so ``make handoff-check`` fails in run 21. At FF the same outputs are up to 10.0 ps optimistic, at the tolerance itself, and the check passes there. Each output arc of the view holds one delay table, which your early derate scales by 0.95, and the flat top's early paths to the result pins come out up to 20.0 ps faster than that at SS. Until the view carries the difference, add 20 ps to the hold requirement of ``p0_res*`` and ``p1_res*`` when you time with the views, or time their hold on the netlist and parasitics. ``rst_n`` is not compared, because its bound is a path delay and not a budget. Given the FF view in place of the SS one, the check fails in all twelve groups, by 87.5 to 394.6 ps, so ``make handoff-check-wrong-view`` passes.
 
-Compared the same way at SS, the views that the flow itself writes for the top (``make top-abstract``) were up to 57.1 ps optimistic on the key inputs, because they have no derates in their setup and hold arcs, and 253.5 ps pessimistic on ``hresetn``, because they are written with the test pins free and so include the path through the reset synchronizer's test bypass.
+Compared the same way at SS in run 14, the views that the flow itself writes for the top (``make top-abstract``) were up to 57.1 ps optimistic on the key inputs, because they had no derates in their setup and hold arcs, and 253.5 ps pessimistic on ``hresetn``, because they are written with the test pins free and so include the path through the reset synchronizer's test bypass. The flow's top views of run 21 carry the derates, and this comparison has not been repeated on them.
 
 Open items
 ----------
 
-The block is not signed off, and the views are not fit for chip timing until the misses below are closed. Every miss stands in ``signoff/pending`` with its figure, and the README lists what is open.
+The block is not signed off, and the views are not fit for chip timing until the misses below are closed. Every miss stands in ``signoff/pending`` with its figure, and the README lists what is open. The figures below come from run 21, the build that the hand-off carries.
 
-- Timing inside the block (run 19): sign-off meets setup and hold at SS, TT and FF, but flat timing of both levels misses setup by 28.8 ps at SS on 33 paths into the partitions, and the skew across the hierarchy is 182.9 ps at SS against 100 ps. Clock slew (100.4 ps at TT on 5 pins) and slew (37 pins of one net) are over their limits.
-- Drop (run 19): 1.687% on VDD and 1.620% on VSS in the top's grid at the virus current against 1.6%, and 5.47% and 4.79% flat at 1.25 times it against 3%, worst in the top's spine centre.
-- The hand-off of run 14 carries the partition of run 09, which that top was built on, not that of run 15. Both levels are rebuilt together for the closing run.
-- The LEF's power pins are only the straps' ends at the die edge. The M9 straps under the bumps are in the layout but not pins along their length, so a router that connects to pins alone reaches only their ends.
-- The result outputs' hold is up to 20.2 ps optimistic in the timing views at SS (18.2 ps at FF), as "Hand-off views" describes.
-- The flow's own partition views, which the top is built and signed off on, have no derates in their setup and hold arcs either. The hand-off's derated views of the partition of run 09 raise those arcs by 6.2 to 23.2 ps at SS, so the top's own timing of the partition ports is optimistic by up to that much. Flat timing is not affected.
+- Timing inside the block: sign-off meets setup and hold at SS, TT and FF, but flat timing of both levels misses setup by 31.3 ps at SS on 32 paths into the partitions, and the skew across the hierarchy is 180.8 ps at SS and 108.2 ps at FF against 100 ps.
+- Slew: 9 pins of one select net in the merge reach 326.5 ps at SS against 320 ps.
+- The LEF's power pins (run 21) are only the straps' ends at the die edge. The M9 straps under the bumps are in the layout but not pins along their length, so a router that connects to pins alone reaches only their ends.
+- The result outputs' hold is up to 20.0 ps optimistic in the timing views at SS and 10.0 ps at FF (run 21), as "Hand-off views" describes.
 - SRAM timing and power in every view rest on the kit's fake SRAM models, which have a typical view only, and are estimates.
