@@ -237,6 +237,16 @@ Each row is a run that decided something, failed runs included. Timing is setup 
      - 0
      - 0, clean
      - not read; drop 1.53% VDD, 1.37% VSS
+   * - 21
+     - both
+     - make signoff from an empty build/ (partition PASS, top OPEN on 9 slew pins; flat timing and skew fail)
+     - 5, 14
+     - top +5.7, partition +5.9 (sign-off)
+     - 0
+     - top +1.5, partition +10.3 (sign-off)
+     - 0
+     - 0, clean
+     - top 40,956, 66.9%; partition 26,661, 53.1%
    * - 16
      - acl_bank
      - ECO, GDS, sign-off PASS
@@ -272,5 +282,6 @@ Records:
    18-top-supply-sources
    19-top-eco
    20-top-rebuild
+   21-make-signoff
 
-The layout pictures are ``acl_bank_repair.png`` and ``acl_engine_repair.png``, drawn by ``scripts/layout_boxes.tcl`` and ``scripts/layout_picture.py`` from the repaired databases of runs 06 and 07, ``acl_bank_final.png`` from the partition's final database of run 15 and ``acl_engine_final.png`` from the top's of run 19 (run 17's route with the ECO stage), one colour for each unit, grey for the SRAMs and light grey for fillers.
+The layout pictures are ``acl_bank_repair.png`` and ``acl_engine_repair.png``, drawn by ``scripts/layout_boxes.tcl`` and ``scripts/layout_picture.py`` from the repaired databases of runs 06 and 07, ``acl_bank_final.png`` and ``acl_engine_final.png`` from the final databases of run 21, one colour for each unit, grey for the SRAMs and light grey for fillers.
