@@ -97,7 +97,7 @@ $(eval $(call openroad_stage,top,acl_engine,repair,place,flow/repair.tcl,,$(TOP_
 $(eval $(call openroad_stage,top,acl_engine,cts,repair,flow/acl_engine/cts.tcl,flow/clock_balance.tcl,$(TOP_SETTINGS),repair.odb))
 $(eval $(call openroad_stage,top,acl_engine,groute,cts,flow/groute.tcl,,$(TOP_SETTINGS),cts.odb))
 $(eval $(call openroad_stage,top,acl_engine,droute,groute,flow/droute.tcl,flow/finish.tcl,$(TOP_SETTINGS),groute.odb))
-$(eval $(call finish_stages,top,acl_engine,$(TOP_SETTINGS),$(BANK)/final.gds,eco,flow/acl_engine/eco.tcl))
+$(eval $(call finish_stages,top,acl_engine,$(TOP_SETTINGS),$(BANK)/final.gds,eco,flow/acl_engine/eco.tcl flow/acl_engine/eco_buffer.tcl flow/acl_engine/eco_route.tcl))
 top-gds: bank-gds
 
 top-check: top-repair

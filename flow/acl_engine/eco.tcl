@@ -9,10 +9,20 @@ proc progress {text} { puts "eco: \[[expr {[clock seconds] - $::start}] s\] $tex
 # database it runs on and drops the router's patches.
 progress "extracting the routed database"
 exec [info nameofexecutable] -no_init -exit -threads $threads flow/eco_spef.tcl >@ stdout 2>@ stderr
-open_stage droute
+# Buffer the nets over their slew limit and route them again, each in a session of its own, then
+# go on from the routed database, or from the detailed route where no net needed a buffer
+file delete -force $build/eco.buffered.odb $build/eco.routed.odb
+exec [info nameofexecutable] -no_init -exit -threads $threads flow/acl_engine/eco_buffer.tcl >@ stdout 2>@ stderr
+set routed_source droute
+if {[file exists $build/eco.buffered.odb]} {
+  exec [info nameofexecutable] -no_init -exit -threads $threads flow/acl_engine/eco_route.tcl >@ stdout 2>@ stderr
+  set routed_source eco.routed
+}
+
+open_stage $routed_source
 
 # Time the routed top on its extracted parasitics
-time_on_spef $build/eco.before.spef
+time_on_spef [expr {$routed_source eq "droute" ? "$build/eco.before.spef" : "$build/eco.routed.spef"}]
 
 # Pins over their slew limit, and the worst clock slew at a register, both at SS
 proc slew_pins {} {
@@ -33,180 +43,14 @@ set before [figures]
 progress "before: setup WNS slow [lindex $before 0] ps, hold WNS fast [lindex $before 1] ps,\
   [lindex $before 3] slew pins, clock slew [lindex $before 4] ps"
 
-# Buffer each net whose loads stay over their slew limit once extracted, and route the changed
-# nets again before any swap. The placement's estimates left run 20's 64-load select net in the
-# merge 2% over the limit, which a faster driver cannot mend. Only the new buffers move, into room
-# cleared of fillers, so the router's other wires stay; the swaps below then time the new route on
-# its own extraction.
-set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M3 0.35
-set_global_routing_layer_adjustment M4-$max_routing_layer 0.15
-set block [ord::get_db_block]
-set slew_buffer BUFx6f_ASAP7_75t_L
-
-# Loads of a net as {distance pin x y}, nearest the driver first, in microns
-proc pin_centre {iterm} {
-  set box [$iterm getBBox]
-  return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
-}
-proc net_loads {net} {
-  lassign [pin_centre [$net getFirstOutput]] driver_x driver_y
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    lassign [pin_centre $iterm] x y
-    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
-    lappend loads [list $distance [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $x $y]
-  }
-  return [lsort -real -index 0 $loads]
-}
-
-# Nets of the pins over their slew limit, clock nets and nets driven by a port left out
-proc slew_nets {} {
-  set nets {}
-  foreach name [slew_pins] {
-    set pin [get_pins -quiet $name]
-    if {$pin eq ""} continue
-    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
-    if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [$net getFirstOutput] eq "NULL"} continue
-    dict lappend nets $net [string map {\\ ""} $name]
-  }
-  return $nets
-}
-
-# Clear the fillers of the rows beside a point, 2.5 um to either side, so that a new cell lands
-# there without moving another
-proc clear_fillers {x y} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  lassign [list [expr {($x - 2.5) * $dbu}] [expr {($y - 0.3) * $dbu}] [expr {($x + 2.5) * $dbu}] [expr {($y + 0.3) * $dbu}]] \
-    left bottom right top
-  set cleared 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} continue
-    set box [$inst getBBox]
-    if {[$box xMax] < $left || [$box xMin] > $right || [$box yMax] < $bottom || [$box yMin] > $top} continue
-    odb::dbInst_destroy $inst
-    incr cleared
-  }
-  return $cleared
-}
-
-# Route the changed nets. Where the router stops on a pin it can no longer reach, take the wire off
-# that pin's net too and route again.
-proc route_changed {} {
-  global build
-  for {set attempt 1} {$attempt <= 3} {incr attempt} {
-    set log $build/eco.route.$attempt.log
-    set failed [catch {tee -file $log [list detailed_route -output_drc $build/eco.drc.rpt -or_seed 42 -verbose 1]} message]
-    set handle [open $log]
-    set text [read $handle]
-    close $handle
-    if {!$failed} { return [route_violations eco $text] }
-    set blocked [regexp -all -inline {Pin (\S+) does not have access point} $text]
-    if {![llength $blocked]} { error "eco: detailed route failed: $message" }
-    foreach {match name} $blocked {
-      set slash [string last / $name]
-      set inst_name [string range $name 0 [expr {$slash - 1}]]
-      set inst [[ord::get_db_block] findInst $inst_name]
-      if {$inst eq "NULL"} { set inst [[ord::get_db_block] findInst [string map {\\ ""} $inst_name]] }
-      if {$inst eq "NULL"} { error "eco: detailed route stopped on $name, which is not in the database" }
-      set net [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]
-      progress "detailed route stopped on $name, taking the wire off [$net getName]"
-      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    }
-  }
-  error "eco: detailed route still stopped after three attempts"
-}
-
-# Lock every placed cell, so that only the new buffers move in legalisation
-set slew_nets [slew_nets]
-set buffered {}
-set slew_routed none
-set locked {}
-if {[dict size $slew_nets]} {
-  global_route -start_incremental
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-}
-dict for {net names} $slew_nets {
-  set loads [net_loads $net]
-
-  # Hand the farther half of the loads, and every load over its limit, to a buffer at their centre,
-  # or halfway to a single far load
-  set half [expr {[llength $loads] / 2}]
-  set pins {}
-  set sum_x 0.0
-  set sum_y 0.0
-  set position 0
-  foreach load $loads {
-    lassign $load distance name x y
-    if {$position >= $half || [string map {\\ ""} $name] in $names} {
-      lappend pins $name
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-    }
-    incr position
-  }
-  set x [expr {$sum_x / [llength $pins]}]
-  set y [expr {$sum_y / [llength $pins]}]
-  if {[llength $pins] == 1} {
-    lassign [pin_centre [$net getFirstOutput]] driver_x driver_y
-    set x [expr {($x + $driver_x) / 2}]
-    set y [expr {($y + $driver_y) / 2}]
-  }
-  set index [dict size $buffered]
-  set cleared [clear_fillers $x $y]
-  insert_buffer -buffer_cell $slew_buffer -load_pins [get_pins $pins] -location [list $x $y] \
-    -buffer_name eco_slew_$index -net_name eco_slew_net_$index
-  dict set buffered [$net getName] [llength $pins]
-  progress [format "buffered %d of %d loads of %s at (%.1f, %.1f) um, %d fillers cleared" \
-    [llength $pins] [llength $loads] [$net getName] $x $y $cleared]
-}
-
-if {[dict size $buffered]} {
-  # Place the new buffers, every other cell locked, then fill the rows again
-  detailed_placement
-  foreach inst $locked { $inst setPlacementStatus PLACED }
-  set fill_cells {}
-  foreach flavour {L R SL} {
-    foreach size {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-      lappend fill_cells ${size}_ASAP7_75t_$flavour
-    }
-  }
-  filler_placement -prefix ECO_FILLER_ $fill_cells
-  check_placement
-  global_connect
-
-  # Take the wires off the changed nets and route them again
-  foreach name [dict keys $buffered] {
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  }
-  global_route -end_incremental
-  set slew_routed [route_changed]
-  if {$slew_routed > 0} { error "eco: $slew_routed router violations after buffering" }
-
-  # Extract the new route in a session of its own and time it
-  write_db $build/eco.routed.odb
-  set handle [open $build/eco_extract.tcl w]
-  puts $handle "source flow/common.tcl\nsource flow/finish.tcl\nread_db $build/eco.routed.odb\nextract_spef $build/eco.routed.spef"
-  close $handle
-  exec [info nameofexecutable] -no_init -exit -threads $threads $build/eco_extract.tcl >@ stdout 2>@ stderr
-  time_on_spef $build/eco.routed.spef
-  set routed [figures]
-  progress "after buffering: setup WNS slow [lindex $routed 0] ps, hold WNS fast [lindex $routed 1] ps,\
-    [lindex $routed 3] slew pins, clock slew [lindex $routed 4] ps"
-}
-
 # Change threshold voltage flavours only. The flavours of a cell share its outline and pins, so no
 # wire moves. Buffers and repair with routing were tried first (run 19): the router stopped in its
 # third pass after 98 minutes on a pin it could no longer reach (DRT-1231). The global router
 # follows every swap and crashes on one unless its incremental mode is open, and ending that mode
 # would route the swapped cells' nets again, so it stays open until the database is written.
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-$max_routing_layer 0.15
 global_route -start_incremental
 set eco_setup_margin 5
 set eco_hold_floor 2
