@@ -53,62 +53,18 @@ proc slew_nets {} {
   return $nets
 }
 
-# Clear the fillers of the rows beside a point, 2.5 um to either side, so that a new cell lands
-# there without moving another
-proc clear_fillers {x y} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  lassign [list [expr {($x - 2.5) * $dbu}] [expr {($y - 0.3) * $dbu}] [expr {($x + 2.5) * $dbu}] [expr {($y + 0.3) * $dbu}]] \
-    left bottom right top
-  set cleared 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} continue
-    set box [$inst getBBox]
-    if {[$box xMax] < $left || [$box xMin] > $right || [$box yMax] < $bottom || [$box yMin] > $top} continue
-    regexp {_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> flavour
-    lappend ::cleared_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$inst getOrient] $flavour]
-    odb::dbInst_destroy $inst
-    incr cleared
-  }
-  return $cleared
-}
-
-# Fill what the new buffers left of the cleared fillers' room with one-site fillers of the same
-# flavour. filler_placement would do it, but leaves this hierarchical database unable to find
-# some instances by name (u_ind0/u_decode/_065_ in run 21), which stopped the detailed router on
-# writing back.
-proc refill {buffers} {
-  set block [ord::get_db_block]
-  set count 0
-  foreach cleared $::cleared_boxes {
-    lassign $cleared x0 y0 x1 y1 orient flavour
-    set master [[ord::get_db] findMaster FILLERxp5_ASAP7_75t_$flavour]
-    set site [$master getWidth]
-    for {set x $x0} {$x + $site <= $x1} {incr x $site} {
-      set taken 0
-      foreach buffer $buffers {
-        set box [$buffer getBBox]
-        if {$x < [$box xMax] && $x + $site > [$box xMin] && $y0 < [$box yMax] && $y1 > [$box yMin]} { set taken 1; break }
-      }
-      if {$taken} continue
-      set filler [odb::dbInst_create $block $master ECO_FILLER_$count]
-      $filler setOrient $orient
-      $filler setLocation $x $y0
-      $filler setPlacementStatus PLACED
-      incr count
-    }
-  }
-  return $count
-}
-
 # Lock every placed cell, so that only the new buffers move in legalisation
 set slew_nets [slew_nets]
 set buffered {}
 set buffered_nets {}
-set cleared_boxes {}
-set slew_routed none
 set locked {}
 if {[dict size $slew_nets]} {
   global_route -start_incremental
+
+  # Take every filler out, since a single odb::dbInst_destroy of a filler left this hierarchical
+  # database unable to find other instances by name (u_ind0/u_decode/_065_ in run 21), which
+  # stopped the detailed router on writing back; remove_fillers and filler_placement keep it whole
+  remove_fillers
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
@@ -143,22 +99,16 @@ dict for {net names} $slew_nets {
     set y [expr {($y + $driver_y) / 2}]
   }
   set index [dict size $buffered]
-  set cleared [clear_fillers $x $y]
   insert_buffer -buffer_cell $slew_buffer -load_pins [get_pins $pins] -location [list $x $y] \
     -buffer_name eco_slew_$index -net_name eco_slew_net_$index
   dict set buffered [$net getName] [llength $pins]
   lappend buffered_nets $net
-  progress [format "buffered %d of %d loads of %s at (%.1f, %.1f) um, %d fillers cleared" \
-    [llength $pins] [llength $loads] [$net getName] $x $y $cleared]
+  progress [format "buffered %d of %d loads of %s at (%.1f, %.1f) um" [llength $pins] [llength $loads] [$net getName] $x $y]
 }
 
 if {[dict size $buffered]} {
   # Place the new buffers, every other cell locked
   detailed_placement
-  set buffers {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} { lappend buffers $inst }
-  }
   foreach inst $locked { $inst setPlacementStatus PLACED }
 
   # Take the wires off the changed nets
@@ -166,10 +116,8 @@ if {[dict size $buffered]} {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
 
-  # Fill the room around the new buffers
-  progress "[refill $buffers] fillers placed around [llength $buffers] new buffers"
-  check_placement
-  global_connect
+  # Fill the rows again
+  fill_rows
   global_route -end_incremental
   write_db $build/eco.buffered.odb
 }
