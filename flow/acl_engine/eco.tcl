@@ -9,10 +9,20 @@ proc progress {text} { puts "eco: \[[expr {[clock seconds] - $::start}] s\] $tex
 # database it runs on and drops the router's patches.
 progress "extracting the routed database"
 exec [info nameofexecutable] -no_init -exit -threads $threads flow/eco_spef.tcl >@ stdout 2>@ stderr
-open_stage droute
+# Buffer the nets over their slew limit and route them again, each in a session of its own, then
+# go on from the routed database, or from the detailed route where no net needed a buffer
+file delete -force $build/eco.buffered.odb $build/eco.routed.odb
+exec [info nameofexecutable] -no_init -exit -threads $threads flow/acl_engine/eco_buffer.tcl >@ stdout 2>@ stderr
+set routed_source droute
+if {[file exists $build/eco.buffered.odb]} {
+  exec [info nameofexecutable] -no_init -exit -threads $threads flow/acl_engine/eco_route.tcl >@ stdout 2>@ stderr
+  set routed_source eco.routed
+}
+
+open_stage $routed_source
 
 # Time the routed top on its extracted parasitics
-time_on_spef $build/eco.before.spef
+time_on_spef [expr {$routed_source eq "droute" ? "$build/eco.before.spef" : "$build/eco.routed.spef"}]
 
 # Pins over their slew limit, and the worst clock slew at a register, both at SS
 proc slew_pins {} {
