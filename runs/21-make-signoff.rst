@@ -76,14 +76,29 @@ spread over 20 by 20 um. On global-route parasitics its driver's slew is 158 ps 
 loads 282 ps at SS, under the 320 ps limit, so the repair before global route, which works on
 placement parasitics with a 25% margin, left it alone. Once extracted it reads 326.5 ps.
 
-An ECO round that buffers such a net on the routed database was written and tried on a copy of
-run 21's routed top at 4 threads (branch ``eco-slew-buffer``, not merged). It gave the 32 farther
-loads a ``BUFx6f`` at their centre, legalised it 0.4 um away with every other cell locked, took
-the net's wire off and routed again. The detailed router went over the whole die, as in run 19,
-printing 418, 326, 325, 2, 2 and 0 violations in turn over 72 minutes, and then stopped on writing
-back with ``[ERROR DRT-0297] inst u_ind0/u_decode/_065_ not found in db``, a cell that the round did
-not touch and that the database holds. The cause was not found in this session, so the slew miss
-stays open.
+An ECO round that buffers such a net on the routed database was then written and tried on a copy
+of run 21's routed top. Its first version cleared the fillers beside the new buffer one by one with
+``odb::dbInst_destroy``, placed the buffer, filled the rows with ``filler_placement`` and routed in
+the same session. The detailed router went over the whole die, printing 418, 326, 325, 2, 2 and 0
+violations in turn over 72 minutes at 4 threads, and then stopped on writing back with
+``[ERROR DRT-0297] inst u_ind0/u_decode/_065_ not found in db``. Probes found that after the fillers
+were destroyed and the rows filled, ``findInst`` no longer found that untouched cell although
+``getInsts`` listed it, and the written database kept the fault. Taking every filler out with
+``remove_fillers`` and putting them back with ``filler_placement`` keeps the database whole. The
+stage of ``32a21b3`` does that, and buffers and routes in sessions of their own before the swaps:
+
+.. code-block:: text
+
+   eco buffer: buffered 32 of 64 loads of u_merge/net17202 at (548.2, 28.0) um
+   route:      418, 326, 325, 2, 2, 0 violations, 38 min at 8 threads
+   after the swaps, flow's extraction:
+   setup WNS slow   -19.6 -> 5.5 ps     (run 21's stage: 5.7)
+   hold WNS fast    -9.8 -> 0.5 ps      (0.3)
+   slew pins at SS  0 -> 0              (15 -> 9; "before" is now after the buffer)
+   stage            43 min              (2.7)
+
+It ran on the copy only. Sign-off has not run on its database, so the slew miss stays open in
+``signoff/pending`` until the next ``make signoff``.
 
 Flat setup into the partitions
 ------------------------------
@@ -132,4 +147,4 @@ Not done
   typical libraries before ``analyze_power_grid``, so it likely counts cell power twice, as
   ``flat-ir`` did.
 - No ``--record`` or ``--release`` run: the top is not signed off, so no release was tagged.
-- The slew ECO round is on the branch ``eco-slew-buffer`` and not in the flow.
+- The slew ECO round landed after run 21 (``32a21b3``) and has not been through ``make signoff``.

@@ -10,7 +10,7 @@ A dual-pipe algorithmic ACL lookup engine for one pipe pair of a switch ASIC, in
 
 ## Targets and results
 
-Level figures come from run 21, sign-off's from its two `signoff run` calls inside `make signoff` (reports in `build/signoff/LEVEL/report.json`), and the project's checks from the same command, all on the databases built from `260d1b8`'s stages (equal at `0d15c6c`). Virus power and the hand-off check were run on the same databases after it (`make virus-activity virus-power virus-ir`, `make handoff-check handoff-check-wrong-view`). `make sim` was last run on the RTL of `6a4e81a`, which has not changed since. `runs/index.rst` has the run table and records.
+Level figures come from run 21, whose top ECO stage is the one before `32a21b3`, sign-off's from its two `signoff run` calls inside `make signoff` (reports in `build/signoff/LEVEL/report.json`), and the project's checks from the same command, all on the databases built from `260d1b8`'s stages (equal at `0d15c6c`). Virus power and the hand-off check were run on the same databases after it (`make virus-activity virus-power virus-ir`, `make handoff-check handoff-check-wrong-view`). `make sim` was last run on the RTL of `6a4e81a`, which has not changed since. `runs/index.rst` has the run table and records.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
@@ -50,7 +50,7 @@ Level figures come from run 21, sign-off's from its two `signoff run` calls insi
 
 Each open item stands in `signoff/pending` with its figure. In order of the work they need:
 
-- Top slew: 9 pins of `u_merge/net17202`, a `BUFx5` driving 64 loads of the merge's select over 20 by 20 um, reach 326.5 ps at SS against 320. On global-route parasitics they read 282 ps, so the repair before routing, which works on placement parasitics with a 25% margin, left the net alone. An ECO round that buffers the net on the routed database and routes it again is on the branch `eco-slew-buffer`: on run 21's routed top it routed clean in 72 minutes at 4 threads and then stopped on writing back (DRT-0297, an untouched cell "not found in db"). Either that write-back must be understood, or the repair must see global-route parasitics before detailed route.
+- Top slew: 9 pins of `u_merge/net17202`, a `BUFx5` driving 64 loads of the merge's select over 20 by 20 um, reach 326.5 ps at SS against 320 in run 21. On global-route parasitics they read 282 ps, so the repair before routing, which works on placement parasitics with a 25% margin, left the net alone. The top's ECO stage now buffers such a net on the routed database and routes it again before its swaps (`32a21b3`, after run 21). Run on a copy of run 21's routed top at the pinned 8 threads, it gave the net a `BUFx6f` on its 32 farther loads, routed in 38 minutes and ended with 0 slew pins, +5.5 ps setup at SS and +0.5 ps hold at FF on the flow's extraction. Sign-off has not run on that database, so the miss stays open until the next `make signoff`.
 - Flat timing: 32 paths from the top into partition inputs miss setup at SS by up to 31.3 ps. The worst crosses a 56.3 fF top wire into `u_bank0`'s `key[76]`, whose slow edge makes the partition's first hold cell (`HB4xp67`) take 368.4 ps with the wire where the partition alone times it at 108.0 ps. The views' setup arcs are scalars taken at the partition's own sharp input edge, so the top's sign-off on the views does not see the difference. The partition keeps 56.2 ps of hold slack at FF on that path after its two hold cells, which its repair before the clock tree added (1,607 hold cells there, 1,510 after the tree). The fix needs a maximum transition at the partitions' input pins that the top's repair meets, views taken at that edge, and hold repair at partition inputs only after the tree, which rebuilds both levels.
 - Core-clock skew across the hierarchy: 180.8 ps at SS and 108.2 ps at FF against 100 ps. The means of the top's, the partitions' and the SRAMs' groups lie within 22.3 ps at SS, so the spread is within the groups, mostly the top's own tree (insertion 450.8 to 622.3 ps at SS).
 - Hand-off views: the top's SS view is 20.0 ps optimistic on the hold of the result outputs against flat timing; the flat hold there is still +80.5 ps.
@@ -76,7 +76,7 @@ You need the machine's tools: the `signoff` command (the project's sign-off), Op
 | `make signoff` | both levels to GDS, `signoff run` on each, and the project's own checks: floorplan and scan targets on both routed databases, scan shift and four-state reset simulations (`scan-shift`, `reset-x`), flat timing and skew (`flat-timing`, `flat-skew`) and flat drop (`flat-ir`) |
 | `make bank-check`, `make top-check` | the floorplan and scan targets on a placed level |
 
-A flow stage is redone only when the content of its scripts, settings or inputs changes. Its command, thread count included, counts too: the flow is pinned to 8 threads (`NUM_CORES`), at which it repeats exactly, and another count on the command line rebuilds every stage that make reaches. Each level's final database comes from its ECO stage on the routed database. The partition's (`make bank-eco`) swaps threshold voltage flavours and fails if any swapped cell's wire changes. The top's (`make top-eco`) swaps threshold voltage flavours on the extracted parasitics: it speeds up the cells of paths under 5 ps of setup at SS where hold keeps its margin, slows the cells and clock leaves of hold paths where setup keeps 5 ps, and speeds up the drivers of pins over their slew limit where hold keeps 2 ps. It fails if a swapped cell's wire changes, if setup goes negative or if hold gets worse.
+A flow stage is redone only when the content of its scripts, settings or inputs changes. Its command, thread count included, counts too: the flow is pinned to 8 threads (`NUM_CORES`), at which it repeats exactly, and another count on the command line rebuilds every stage that make reaches. Each level's final database comes from its ECO stage on the routed database. The partition's (`make bank-eco`) swaps threshold voltage flavours and fails if any swapped cell's wire changes. The top's (`make top-eco`) first buffers each net whose loads are over their slew limit on the extracted parasitics, in a session of its own with every other cell locked, and routes the changed nets again in another (the router goes over the whole die, about 40 minutes). It then swaps threshold voltage flavours on the new extraction: it speeds up the cells of paths under 5 ps of setup at SS where hold keeps its margin, slows the cells and clock leaves of hold paths where setup keeps 5 ps, and speeds up the drivers of pins over their slew limit where hold keeps 2 ps. It fails if a swapped cell's wire changes, if setup goes negative or if hold gets worse.
 
 ## Where things are
 
