@@ -15,8 +15,7 @@ proc slew_pins {} {
 
 # Buffer each net whose loads stay over their slew limit once extracted. The placement's
 # estimates left run 20's 64-load select net in the merge 2% over the limit, which a faster driver
-# cannot mend. Only the new buffers move, into room cleared of fillers, so the router's other
-# wires stay.
+# cannot mend. Only the new buffers move, so the router's other wires stay.
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4-$max_routing_layer 0.15
@@ -53,9 +52,7 @@ proc slew_nets {} {
   return $nets
 }
 
-# Lock every placed cell, so that only the new buffers move in legalisation
 set slew_nets [slew_nets]
-set buffered {}
 set buffered_nets {}
 set locked {}
 if {[dict size $slew_nets]} {
@@ -65,6 +62,8 @@ if {[dict size $slew_nets]} {
   # database unable to find other instances by name (u_ind0/u_decode/_065_ in run 21), which
   # stopped the detailed router on writing back; remove_fillers and filler_placement keep it whole
   remove_fillers
+
+  # Lock every placed cell, so that only the new buffers move in legalisation
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
@@ -98,15 +97,14 @@ dict for {net names} $slew_nets {
     set x [expr {($x + $driver_x) / 2}]
     set y [expr {($y + $driver_y) / 2}]
   }
-  set index [dict size $buffered]
+  set index [llength $buffered_nets]
   insert_buffer -buffer_cell $slew_buffer -load_pins [get_pins $pins] -location [list $x $y] \
     -buffer_name eco_slew_$index -net_name eco_slew_net_$index
-  dict set buffered [$net getName] [llength $pins]
   lappend buffered_nets $net
   progress [format "buffered %d of %d loads of %s at (%.1f, %.1f) um" [llength $pins] [llength $loads] [$net getName] $x $y]
 }
 
-if {[dict size $buffered]} {
+if {[llength $buffered_nets]} {
   # Place the new buffers, every other cell locked
   detailed_placement
   foreach inst $locked { $inst setPlacementStatus PLACED }
@@ -121,4 +119,4 @@ if {[dict size $buffered]} {
   global_route -end_incremental
   write_db $build/eco.buffered.odb
 }
-progress "[dict size $buffered] nets buffered"
+progress "[llength $buffered_nets] nets buffered"
