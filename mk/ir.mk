@@ -59,7 +59,7 @@ PROBE_OUT = build/checks_probe
 PROBE_DB ?= build/acl_engine/final.odb
 PROBE_RUN = LEVEL=acl_engine PROBE_DB=$(PROBE_DB) PROBE_VIA_LAYER=M8 $(IR_OPENROAD) scripts/supply_probe.tcl
 
-.PHONY: supply-probe supply-probe-bad grid-drop grid-drop-bad
+.PHONY: supply-probe supply-probe-bad grid-drop grid-drop-power grid-drop-bad
 
 supply-probe: top-final
 	PROBE_SOURCES=signoff/acl_engine.sources.toml $(PROBE_RUN)
@@ -87,14 +87,19 @@ supply-probe-bad: top-final
 GRID_DROP_OUT = build/checks_grid_drop
 GRID_DROP_DB ?= build/acl_engine/final.odb
 GRID_CELL_MW ?= 22.6
-GRID_DROP_RUN = LEVEL=acl_engine GRID_DB=$(GRID_DROP_DB) GRID_CELL_MW=$(GRID_CELL_MW) NUM_CORES=$(IR_CORES) \
-                $(IR_OPENROAD) scripts/grid_drop.tcl
+GRID_DROP_RUN = LEVEL=acl_engine GRID_DB=$(GRID_DROP_DB) GRID_POWER=$(GRID_DROP_OUT)/acl_engine.power.tsv \
+                GRID_CELL_MW=$(GRID_CELL_MW) NUM_CORES=$(IR_CORES) $(IR_OPENROAD) scripts/grid_drop.tcl
 
-grid-drop: top-final
+grid-drop: grid-drop-power
 	GRID_SOURCES=signoff/acl_engine.sources.toml GRID_OUT=$(GRID_DROP_OUT) $(GRID_DROP_RUN)
 
+# Timer power of the top's instances at the typical corner
+grid-drop-power: top-final
+	@mkdir -p $(GRID_DROP_OUT)
+	GRID_STEP=power $(GRID_DROP_RUN)
+
 # Bad input: a sources file without the VSS bumps must stop the analysis
-grid-drop-bad: top-final
+grid-drop-bad: grid-drop-power
 	@mkdir -p $(GRID_DROP_OUT)/bad
 	grep -v "^sources.VSS" signoff/acl_engine.sources.toml > $(GRID_DROP_OUT)/bad/no_vss.toml
 	@if GRID_SOURCES=$(GRID_DROP_OUT)/bad/no_vss.toml GRID_OUT=$(GRID_DROP_OUT)/bad $(GRID_DROP_RUN) \

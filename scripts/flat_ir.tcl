@@ -331,23 +331,12 @@ progress [format "virus power %.1f mW (cells %.1f, SRAM estimates %.1f), analyse
   [expr {$virus_w * 1e3}] [expr {$cell_total * 1e3}] [expr {$macro_total * 1e3}] $virus_scale \
   [expr {$virus_w * $virus_scale * 1e3}] [expr {$virus_w * $virus_scale / $supply * 1e3}]]
 
-# Wire resistance: the platform's, and the extraction rules' for M8 and M9, which it leaves out.
-# Load no Liberty here, because analyze_power_grid adds its own power estimate to the figure set
-# above for every cell with a Liberty view (174 cells of the top and 46 of each partition in run
-# 21, 50 to 140 uW each). Without a library the units are ohm and metre, so the platform's kohm/um
-# and kohm values are scaled.
+# Wire resistance. Load no Liberty here, because analyze_power_grid adds its own power estimate to
+# the figure set above for every cell with a Liberty view (174 cells of the top and 46 of each
+# partition in run 21, 50 to 140 uW each).
 if {[llength [sta::get_libs -quiet *]]} { error "flat_ir: a Liberty library is loaded, which would add to the cells' power" }
-set handle [open $kit(acl_engine,rc)]
-foreach line [split [read $handle] \n] {
-  if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+)} $line -> layer value]} {
-    set_layer_rc -layer $layer -resistance [expr {$value * 1e9}] -capacitance 1e-10
-  } elseif {[regexp {^set_layer_rc -via (\S+) -resistance (\S+)} $line -> via value]} {
-    set_layer_rc -via $via -resistance [expr {$value * 1e3}]
-  }
-}
-close $handle
-set_layer_rc -layer M8 -resistance 8.4e6 -capacitance 1e-10
-set_layer_rc -layer M9 -resistance 8.9e6 -capacitance 1e-10
+source scripts/grid_resistance.tcl
+grid_resistance $kit(acl_engine,rc)
 
 # Bumps: the top's sign-off sources, each a square as wide as the M9 strap of its net under it
 source scripts/supply_sources.tcl

@@ -10,29 +10,66 @@ set level $::env(LEVEL)
 set threads [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 3}]
 set_thread_count $threads
 set database [need $::env(GRID_DB)]
+set power_table $::env(GRID_POWER)
+source [need build/$level/kit.tcl]
+source flow/$level/settings.tcl
+
+# Timer power of every instance, in a session of its own, because analyze_power_grid adds its
+# own estimate to the set power of cells that have a Liberty view
+if {[info exists ::env(GRID_STEP)] && $::env(GRID_STEP) eq "power"} {
+
+  # Read the typical views: the kit's cells, the SRAM copies without internal power, and the partition at the top
+  suppress_message STA 1212
+  foreach library $::env(TYPICAL_LIB_FILES) { read_liberty [need $library] }
+  if {[info exists partition_master]} { read_liberty [need build/$partition_master/views/${partition_master}_typical.lib] }
+  read_db $database
+  progress "read $database"
+
+  # Set vectorless activity as in the flat analysis: data inputs toggle in half the cycles, resets and scan data stay still
+  set ::env(SIGNOFF_MODE) func
+  read_sdc [need constraints/${level}_func.sdc]
+  source $::env(SET_RC_TCL)
+  estimate_parasitics -placement
+  set_power_activity -input -activity 0.5
+  set_power_activity -input_ports [get_ports -quiet {rst_n hresetn scan_in*}] -activity 0.0
+
+  # Write one row an instance, in watts
+  file mkdir [file dirname $power_table]
+  set table [open $power_table w]
+  puts $table "instance\tcell\ttotal_w"
+  set total 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set watts [lindex [sta::instance_power [sta::find_instance [$inst getName]] [sta::cmd_scene]] 3]
+    puts $table [join [list [$inst getName] [[$inst getMaster] getName] $watts] \t]
+    set total [expr {$total + $watts}]
+  }
+  close $table
+  progress [format "timer power %.1f mW, written to %s" [expr {$total * 1e3}] $power_table]
+  exit 0
+}
+
+# Analyse with no Liberty loaded, so that the grid draws only the power set below
+if {[llength [sta::get_libs -quiet *]]} { error "grid_drop: a Liberty library is loaded, which would add to the cells' power" }
 set sources_file [need $::env(GRID_SOURCES)]
 set output $::env(GRID_OUT)
 file mkdir $output
 set supply 0.7
-
-# Typical views: the kit's cells, the SRAM copies without internal power, and the partition at the top
-source [need build/$level/kit.tcl]
-source flow/$level/settings.tcl
-suppress_message STA 1212
-foreach library $::env(TYPICAL_LIB_FILES) { read_liberty [need $library] }
-if {[info exists partition_master]} { read_liberty [need build/$partition_master/views/${partition_master}_typical.lib] }
 read_db $database
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 progress "read $database"
 
-# Vectorless activity as in the flat analysis: data inputs toggle in half the cycles, resets and scan data stay still
-set ::env(SIGNOFF_MODE) func
-read_sdc [need constraints/${level}_func.sdc]
-source $::env(SET_RC_TCL)
-estimate_parasitics -placement
-set_power_activity -input -activity 0.5
-set_power_activity -input_ports [get_ports -quiet {rst_n hresetn scan_in*}] -activity 0.0
+# Read the timer power table
+set handle [open [need $power_table]]
+if {[gets $handle] ne "instance\tcell\ttotal_w"} { error "grid_drop: $power_table has no instance, cell and total_w columns" }
+array set timer_power {}
+while {[gets $handle line] >= 0} {
+  lassign [split $line \t] name master watts
+  if {![string is double -strict $watts]} { error "grid_drop: $power_table: cannot read the line '$line'" }
+  set timer_power($name) $watts
+}
+close $handle
+progress "read [array size timer_power] instance powers from $power_table"
 
 # SRAM estimates and the drop limit from the level's locked limits
 set macro_mw {}
@@ -57,7 +94,8 @@ foreach inst [$block getInsts] {
     set macro_watts [expr {$partition_mw / 1e3}]
     set watts 0.0
   } else {
-    set watts [lindex [sta::instance_power [sta::find_instance [$inst getName]] [sta::cmd_scene]] 3]
+    if {![info exists timer_power([$inst getName])]} { error "grid_drop: $power_table has no row for [$inst getName]" }
+    set watts $timer_power([$inst getName])
     set macro_watts [expr {[dict exists $macro_mw $master] ? [dict get $macro_mw $master] / 1e3 : 0.0}]
   }
   set cell_total [expr {$cell_total + $watts}]
@@ -78,9 +116,9 @@ set power_text [format "%.1f mW, cells %.1f, partitions and SRAM estimates %.1f,
   $total_mw [expr {$cell_total * 1e3}] [expr {$macro_total * 1e3}] [expr {$total_mw / $supply}]]
 progress "power $power_text"
 
-# M8 and M9 take the extraction rules' resistance, which the platform leaves out
-set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
-set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+# Wire resistance
+source scripts/grid_resistance.tcl
+grid_resistance $::env(SET_RC_TCL)
 
 # Sources: each point of the sign-off file as a 0.1 um square
 source scripts/supply_sources.tcl
