@@ -139,12 +139,66 @@ VDD and 1.540% on VSS at 1.25 times the 219.0 mW virus (1.427% and 1.232% at the
 worst at the top's clock root in the spine centre, where sign-off's own analysis of the top reads
 1.535% at the virus current. Run 19's check read 5.47% and 4.79%.
 
+Grid drop
+---------
+
+``scripts/grid_drop.tcl`` had the same fault on every cell. It loaded the typical libraries to
+take each instance's power from the timer, scaled the top's cells to 22.6 mW, and analysed in the
+same session. In the VDD network that ``write_pg_spice`` writes from that session, the grid drew
+409.8 mA where the script set 314.0 mA (219.8 mW at 0.7 V). Each of the 26,507 cells with power
+drew its scaled power plus its own unscaled timer power, 67.06 mW in all, while the partitions and
+SRAMs drew what was set. ``make grid-drop-power`` now writes the timer's power to a table in a
+session of its own, and the analysis reads it with no library loaded (``c173ee1``). The resistance
+scaling of ``flat-ir`` moved to ``scripts/grid_resistance.tcl`` for both. The network now draws
+314.0 mA, every instance within 0.05% of its set power, and its resistors are the same as before.
+
+The script was run directly with the recipes' settings at 3 threads on run 21's final top, each
+partition at 46.3 mW, not through ``make``:
+
+.. code-block:: text
+
+   grid_drop: VDD worst 15.87 mV, 2.268% (limit 1.6%) at (589.1, 6.2) u_frontend/_4078_
+   grid_drop: VSS worst 12.87 mV, 1.838% (limit 1.6%) at (590.1, 5.9) u_frontend/_3085_
+
+.. list-table::
+   :header-rows: 1
+
+   * - Drop, % of 0.7 V
+     - VDD before
+     - VSS before
+     - VDD after
+     - VSS after
+   * - worst instance
+     - 7.713
+     - 6.357
+     - 2.268
+     - 1.838
+   * - median over 300,691 instances
+     - 0.384
+     - 0.389
+     - 0.250
+     - 0.253
+   * - median in the spine centre
+     - 2.641
+     - 2.328
+     - 0.888
+     - 0.792
+   * - worst partition pin (``u_bank1``)
+     - 1.256
+     - 1.295
+     - 1.129
+     - 1.167
+
+The top is still over its 1.6% share in this check, where sign-off reads 1.535% on VDD. The check
+puts each source on a 0.1 um square where ``flat-ir`` uses the width of the M9 strap, and its cell
+power is vectorless, but which of these makes the difference was not measured. A sources file
+without VSS still stops the analysis with ``grid_drop: no sources.VSS``. ``flat-ir`` was run on
+``scripts/grid_resistance.tcl`` only up to its grid check, not through its analysis.
+
 Not done
 --------
 
 - ``make sim`` and ``make model`` were not run; the RTL has not changed since ``6a4e81a``.
-- ``make grid-drop`` and ``make supply-probe`` were not run. ``scripts/grid_drop.tcl`` loads the
-  typical libraries before ``analyze_power_grid``, so it likely counts cell power twice, as
-  ``flat-ir`` did.
+- ``make supply-probe`` was not run.
 - No ``--record`` or ``--release`` run: the top is not signed off, so no release was tagged.
 - The slew ECO round landed after run 21 (``32a21b3``) and has not been through ``make signoff``.

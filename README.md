@@ -57,7 +57,7 @@ Each open item stands in `signoff/pending` with its figure. In order of the work
 - Mutant survivors that no test through the engine's ports can reach: the partition's `slot_wrote` stuck at 1 (left open at the top) and a corrected data bit that only a three-bit error shows (`INJECT` plants two); the top's `fill_go` inverted for `bank_fill_last`, which shows only in test mode. A partition-level bench would be needed for the first two.
 - `test=test_mode_one_edge_reset` fails and stays in `make sim` as a listed miss. With corrected entry errors in flight and keys stopped at the pulse, a `rst_n` pulse that covers one edge in test mode leaves `ENTRY_CORRECTED` at 2, one for each pair, where the Interface has every counter cleared. The lookups themselves are discarded, and the same case with a pulse of two edges (`test=test_mode`) leaves all seven counters at 0. The merge registers each pair's corrected flag without a reset, so the flag of a lookup discarded at that edge reaches the event register at the next one. The uncorrectable flag takes the same path, and no run checks it. Either the Interface or the merge's event register must change.
 - The review case `offer_single_bank_held_rows` fails and stays in `make sim` as a listed miss.
-- `scripts/grid_drop.tcl` (`make grid-drop`) loads the typical libraries before `analyze_power_grid` and sets power from the timer, so it likely counts the power of every cell twice, as `flat-ir` did before run 21. It was not run on run 21.
+- `scripts/grid_drop.tcl` (`make grid-drop`) drew more than the power it set, as `flat-ir` did. On run 21's final databases its VDD network drew 409.8 mA where it set 314.0 mA, because `analyze_power_grid` added each cell's unscaled timer power to the scaled power set for it. Since `c173ee1` the timer's power is taken in a session of its own and the analysis loads no library. Its network now draws the 314.0 mA that is set, and the top reads 2.268% on VDD and 1.838% on VSS at the virus power (7.713% and 6.357% before), worst in `u_frontend` at the spine centre's south edge. That is still over the top's 1.6% share, where sign-off reads 1.535% on VDD. This check puts each source on a 0.1 um square and uses vectorless cell power, and the difference has not been traced.
 
 ## Building and testing
 
