@@ -247,6 +247,26 @@ Each row is a run that decided something, failed runs included. Timing is setup 
      - 0
      - 0, clean
      - top 40,956, 66.9%; partition 26,661, 53.1%
+   * - 22
+     - both
+     - make signoff from an empty build/, stopped in the top's sign-off (partition PASS; top failed only on a stale pending row)
+     - 5, 14
+     - top +5.5 (flow), partition +5.9 (sign-off)
+     - 0
+     - top +0.5 (flow), partition +10.3 (sign-off)
+     - 0
+     - 0, clean
+     - top 40,957, 66.9%; partition 26,661, 53.1%
+   * - 23
+     - acl_engine
+     - trial: partition views with an 80 ps input edge, top rebuilt to final on run 21's partition (flat timing passes, 5 slew pins)
+     - 5, 14
+     - +5.4 (flow), flat +9.7
+     - 0
+     - +0.8 (flow)
+     - 0
+     - 0
+     - 
    * - 16
      - acl_bank
      - ECO, GDS, sign-off PASS
@@ -283,5 +303,7 @@ Records:
    19-top-eco
    20-top-rebuild
    21-make-signoff
+   22-make-signoff-stopped
+   23-view-input-edge
 
 The layout pictures are ``acl_bank_repair.png`` and ``acl_engine_repair.png``, drawn by ``scripts/layout_boxes.tcl`` and ``scripts/layout_picture.py`` from the repaired databases of runs 06 and 07, ``acl_bank_final.png`` and ``acl_engine_final.png`` from the final databases of run 21, one colour for each unit, grey for the SRAMs and light grey for fillers.
