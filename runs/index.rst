@@ -267,6 +267,16 @@ Each row is a run that decided something, failed runs included. Timing is setup 
      - 0
      - 0
      - 
+   * - 25
+     - both
+     - trial branch rebuilt from an empty build/ at 4 threads, stopped in the top's detailed route
+     - 5, 14
+     - top -36.6 (groute), partition +5.7
+     - top -2,419.8
+     - top +0.4, partition +7.7
+     - 0
+     - partition 0
+     - top 43,287
    * - 16
      - acl_bank
      - ECO, GDS, sign-off PASS
@@ -305,5 +315,6 @@ Records:
    21-make-signoff
    22-make-signoff-stopped
    23-view-input-edge
+   25-view-input-edge-rebuild
 
 The layout pictures are ``acl_bank_repair.png`` and ``acl_engine_repair.png``, drawn by ``scripts/layout_boxes.tcl`` and ``scripts/layout_picture.py`` from the repaired databases of runs 06 and 07, ``acl_bank_final.png`` and ``acl_engine_final.png`` from the final databases of run 21, one colour for each unit, grey for the SRAMs and light grey for fillers.
