@@ -344,6 +344,8 @@ Code words are laid out as {parity, Hamming check bits, data}, data at bit 0:
 
 Check bit j of the Hamming part covers the data bits whose column code has bit j set. The column code of data bit i is the i-th integer from 3 upwards that is not a power of two. The parity bit covers every other bit of the word.
 
+A reader recomputes the Hamming bits and the parity of the word it reads. The syndrome is the recomputed Hamming bits XOR the stored ones. It names the column of an inverted bit: the data bit's column code, 2\ :sup:`j` for check bit j, and 0 for the parity bit. With odd parity, a syndrome that names a column is one error at that bit, which is corrected, and any other syndrome makes the word uncorrectable. With even parity, every syndrome but 0 makes the word uncorrectable. A word with three inverted bits therefore reads as corrected when their column codes XOR to a column (into a wrong word if that column is not one of the three) and as uncorrectable otherwise.
+
 Where requests meet
 -------------------
 

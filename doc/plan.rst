@@ -319,6 +319,8 @@ The reference model and this specification come before the RTL. The self-checkin
 
 The workload run (``test=workload``) keeps both pipes busy in alternate cycles while a repeating fill writes the idle banks. It prints ``FIGURE results_per_cycle``, which must be at least 1.0, and ``FIGURE latency_cycles``, which is 14 and must not exceed 15. It fails if any bank SRAM is neither read nor written in a cycle of the virus window, and its activity is the virus for power.
 
+The partition has a bench of its own (``tb/acl_bank_tb.sv``) that drives its ports directly, for what the engine's ports cannot show. ``test=offers`` holds commit offers against lookups and checks ``slot_wrote``, which the top leaves open, in every cycle. ``test=errors`` writes entry words with up to three inverted bits through ``wr_entry`` and checks each lookup and both error flags against the code in "Interface" (Error injection). Sign-off counts this bench for coverage and mutants but not at a release, and ``make sim`` runs it as ``bank_offers`` and ``bank_errors``.
+
 Every check below fails when it cannot run.
 
 .. list-table::

@@ -11,6 +11,11 @@ SIM_REVIEW_RUNS := offer_alternating_banks offer_single_bank_held_rows commit_re
 	pointer_init_drain pending_tag_other_pair commit_reuse_at_done_e5 pointer_neighbour_half e5_slot_map \
 	capacity_full
 SIM_PERIOD_NS := 0.8888
+SIM_JOBS ?= 4
+
+# partition bench runs, named bank_TEST
+BANK_SIM_BINARY := $(SIM_DIR)/bank/Vacl_bank_tb
+BANK_SIM_RUNS := bank_offers bank_errors
 
 # extra plusargs for every run, for example +verilator+rand+reset+2 +verilator+seed+7
 SIM_PLUSARGS ?=
@@ -61,19 +66,38 @@ SIM_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT
 
 SIM_FILES := $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH) $(SIM_WATCH)
 
-SIM_FLAGS := --binary --timing -j 4 --top-module acl_engine_tb --timescale 1ns/1ps \
-	-Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD -Wno-INITIALDLY -Wno-SIDEEFFECT
+# partition RTL as designs/acl_bank.json lists it, and the partition bench
+BANK_SIM_FILES := \
+	rtl/acl_pkg.sv \
+	rtl/acl_bank.sv \
+	rtl/acl_bank_entry.sv \
+	rtl/acl_bank_fill.sv \
+	rtl/acl_bank_select.sv \
+	rtl/acl_bank_ram.sv \
+	rtl/acl_clock_gate.sv \
+	tb/models/fakeram_256x128.sv \
+	model/acl_model.sv \
+	tb/acl_tb_pkg.sv \
+	tb/acl_bank_tb.sv
+
+SIM_WARNINGS := -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD -Wno-INITIALDLY -Wno-SIDEEFFECT
+SIM_FLAGS := --binary --timing -j $(SIM_JOBS) --top-module acl_engine_tb --timescale 1ns/1ps $(SIM_WARNINGS)
+BANK_SIM_FLAGS := --binary --timing -j $(SIM_JOBS) --top-module acl_bank_tb --timescale 1ns/1ps $(SIM_WARNINGS)
 
 .PHONY: sim sim-review sim-build
 
 # Run each test. A run passes when its last line, leaving out Verilator's closing report
 # and FIGURE lines, is BENCH PASS and no line says BENCH FAIL or %Error.
-sim: $(SIM_BINARY)
+sim: $(SIM_BINARY) $(BANK_SIM_BINARY)
 	@failed=0; start=$$(date +%s.%N); \
-	for run in $(if $(RUN),$(RUN),$(SIM_RUNS) $(SIM_REVIEW_RUNS)); do \
+	for run in $(if $(RUN),$(RUN),$(SIM_RUNS) $(SIM_REVIEW_RUNS) $(BANK_SIM_RUNS)); do \
 		log=$(SIM_DIR)/$$run.log; \
 		run_start=$$(date +%s.%N); \
-		$(SIM_BINARY) +test=$$run $(SIM_PLUSARGS) +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1 || true; \
+		case $$run in \
+			bank_*) binary=$(BANK_SIM_BINARY); test=$${run#bank_};; \
+			*) binary=$(SIM_BINARY); test=$$run;; \
+		esac; \
+		$$binary +test=$$test $(SIM_PLUSARGS) +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1 || true; \
 		seconds=$$(awk "BEGIN { print $$(date +%s.%N) - $$run_start }"); \
 		last=$$(grep -v '^- \|^FIGURE ' $$log | tail -n 1 || true); \
 		if [ "$$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL\|%Error" $$log; then \
@@ -90,7 +114,7 @@ sim: $(SIM_BINARY)
 sim-review: $(SIM_BINARY)
 	@$(MAKE) --no-print-directory sim RUN="$(SIM_REVIEW_RUNS)"
 
-sim-build: $(SIM_BINARY)
+sim-build: $(SIM_BINARY) $(BANK_SIM_BINARY)
 
 # Build once; fail when an RTL file is missing from the list above.
 $(SIM_BINARY): $(SIM_FILES) mk/sim.mk
@@ -100,3 +124,8 @@ $(SIM_BINARY): $(SIM_FILES) mk/sim.mk
 	@mkdir -p $(SIM_DIR)
 	verilator $(SIM_FLAGS) -Mdir $(SIM_DIR)/obj -o Vacl_engine_tb $(SIM_FILES) $(SIM_CELLS) > $(SIM_DIR)/build.log 2>&1 \
 		|| { tail -40 $(SIM_DIR)/build.log; exit 1; }
+
+$(BANK_SIM_BINARY): $(BANK_SIM_FILES) mk/sim.mk
+	@mkdir -p $(SIM_DIR)
+	verilator $(BANK_SIM_FLAGS) -Mdir $(SIM_DIR)/bank -o Vacl_bank_tb $(BANK_SIM_FILES) $(SIM_CELLS) > $(SIM_DIR)/bank_build.log 2>&1 \
+		|| { tail -40 $(SIM_DIR)/bank_build.log; exit 1; }

@@ -53,6 +53,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted by the placement stage"
 
+# The partition's own bench drives its ports directly. It sees slot_wrote, which the top
+# leaves open, and plants entry errors of any number of bits, where INJECT at the top plants
+# at most two. It counts for coverage and mutants but not at a release.
+[[extra_bench]]
+top = "acl_bank_tb"
+files = ["model/acl_model.sv", "tb/acl_tb_pkg.sv", "tb/acl_bank_tb.sv"]
+plusargs = ["+test=offers", "+test=errors"]
+timescale = "1ns/1ps"
+
 # Top-level SRAMs, which the bench simulates around the partition
 [[macro]]
 name = "fakeram7_2048x39"

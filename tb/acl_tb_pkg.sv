@@ -33,6 +33,45 @@ package acl_tb_pkg;
     end
   endfunction
 
+  // Hamming column of an entry code bit: its data column, a power of two for a check bit,
+  // 0 for the parity bit
+  function automatic int entry_column(int code_bit);
+    if (code_bit < acl_pkg::ENTRY_DATA_W) begin
+      return acl_pkg::secded_column(code_bit);
+    end
+    if (code_bit < acl_pkg::ENTRY_CODE_W - 1) begin
+      return 1 << (code_bit - acl_pkg::ENTRY_DATA_W);
+    end
+    return 0;
+  endfunction
+
+  // Three entry code bits with a syndrome that names no column, or one that names a data
+  // bit. Either gives odd parity, so the first word is uncorrectable and the second is
+  // corrected into a wrong entry. Returns 0 when no such bits are found.
+  function automatic bit triple_bits(bit no_column, output int bits[3]);
+    int syndrome;
+    int last_column;
+    last_column = acl_pkg::secded_column(acl_pkg::ENTRY_DATA_W - 1);
+    for (int tries = 0; tries < 1000; tries++) begin
+      bits[0] = $urandom_range(acl_pkg::ENTRY_CODE_W - 1);
+      bits[1] = $urandom_range(acl_pkg::ENTRY_CODE_W - 1);
+      if (bits[1] == bits[0]) begin
+        continue;
+      end
+      for (int third = 0; third < acl_pkg::ENTRY_CODE_W; third++) begin
+        if (third == bits[0] || third == bits[1]) begin
+          continue;
+        end
+        syndrome = entry_column(bits[0]) ^ entry_column(bits[1]) ^ entry_column(third);
+        if (no_column ? syndrome > last_column : (syndrome & (syndrome - 1)) != 0 && syndrome <= last_column) begin
+          bits[2] = third;
+          return 1'b1;
+        end
+      end
+    end
+    return 1'b0;
+  endfunction
+
   // partition port samples, kept by the partition watch that make sim binds into acl_bank
   localparam int PORT_LOOKUP = 0;
   localparam int PORT_OFFER = 1;
