@@ -1927,6 +1927,108 @@ module acl_engine_tb;
       test_row_cleanup();
     endtask
 
+    // ----------------------------------------------------------------------
+    // three-bit entry errors, planted in the bank SRAMs
+
+    // Invert code bits of one entry slot of a row in the SRAMs of a partition, with the
+    // lookups stopped, and give the model the new word.
+    task plant_upset(int bank, int row, int slot, int bits[3]);
+      value_t content;
+      code_t word;
+      code_t flips;
+      upset_t upset;
+      int planted;
+      int expected;
+
+      if (!model.row_history.known(bank * 256 + row)) begin
+        fail($sformatf("row %0d of u_bank%0d is not known, so no upset can be planted there", row, bank));
+        return;
+      end
+      content = model.row_history.value(bank * 256 + row);
+      word = code_t'(content[slot * ENTRY_CODE_BITS +: ENTRY_CODE_BITS]);
+      flips = '0;
+      foreach (bits[i]) begin
+        flips[bits[i]] = 1'b1;
+      end
+
+      // one request for each SRAM of the slot that has a bit to invert
+      planted = upsets_planted;
+      expected = 0;
+      for (int half = 0; half < 2; half++) begin
+        if (flips[128 * half +: 128] != '0) begin
+          upset.row = row;
+          upset.word = word[128 * half +: 128];
+          upset.flips = flips[128 * half +: 128];
+          upsets.push_back(upset);
+          expected++;
+        end
+      end
+      wait_cycles(2);
+      upsets = {};
+      if (upsets_planted - planted != expected) begin
+        fail($sformatf("upset of slot %0d, row %0d, u_bank%0d landed in %0d SRAMs, expected %0d", slot, row, bank,
+                       upsets_planted - planted, expected));
+      end
+      word = word ^ flips;
+      content[slot * ENTRY_CODE_BITS +: ENTRY_CODE_BITS] = word[ENTRY_CODE_BITS-1:0];
+      model.row_history.set(bank * 256 + row, 1'b1, content, cycle, cycle);
+    endtask
+
+    // Commit a bucket whose slot e alone matches its key, plant three bits in slot e of the
+    // kept row, and look the key up. The model judges the results and the error counters.
+    // INJECT plants two bits at most, so the bench plants these in the SRAM models.
+    task triple_entry_errors();
+      rule_t rules[ENTRIES];
+      key_t key;
+      logic [31:0] rows;
+      logic [31:0] value;
+      int pair;
+      int bucket;
+      int bank_bit;
+      int row;
+      int bits[3];
+
+      note("three-bit entry errors in every slot: syndromes that name no column and a data bit");
+      for (int e = 0; e < ENTRIES; e++) begin
+        for (int kind = 0; kind < 2; kind++) begin
+          pair = (e + kind) % 2;
+          key = random_key();
+          bucket = bucket_now(key, pair);
+          for (int s = 0; s < ENTRIES; s++) begin
+            rules[s] = exact_rule(s == e ? key : random_key(), 4 + s, 32'h3B00_0000 + (e << 8) + s);
+          end
+          load_row(pair, rules);
+          stage_actions(rules);
+
+          // both banks may take the offer, so name different rows to keep each word unique
+          rows = free_commit_rows(pair, e % 2);
+          while (rows[8] && rows[24] && rows[7:0] == rows[23:16]) begin
+            rows = free_commit_rows(pair, e % 2);
+          end
+          commit(pair, bucket, rows);
+          wait_commit_done(pair);
+          model.pointer_target(pair, bucket, bank_bit, row);
+          if (row < 0) begin
+            fail($sformatf("bucket %0d of pair %0d points nowhere after its commit", bucket, pair));
+            continue;
+          end
+
+          if (!triple_bits(kind == 0, bits)) begin
+            fail("no three-bit pattern found");
+            continue;
+          end
+          plant_upset(2 * pair + bank_bit, row, e, bits);
+          note($sformatf("slot %0d of row %0d in u_bank%0d: code bits %0d, %0d and %0d inverted", e, row,
+                         2 * pair + bank_bit, bits[0], bits[1], bits[2]));
+          clear_counters();
+          probe_repeat(key, 2);
+          for (int c = 1; c < COUNTERS; c++) begin
+            read_counter(c, value);
+          end
+        end
+      end
+    endtask
+
     // Entry e matches the keys with key bit e set, so a key with two bits set meets two
     // slots. For each priority bit k the slots hold 2^k or 2^k - 1 in four patterns, in
     // which every ordered pair of slots meets once with the first one higher.
@@ -2055,6 +2157,8 @@ module acl_engine_tb;
           read_counter(c, value);
         end
       end
+
+      triple_entry_errors();
 
       note("action errors");
       key_b = random_key();

@@ -33,6 +33,18 @@ package acl_tb_pkg;
     end
   endfunction
 
+  // Upsets for the bank SRAM models. The SRAM that holds word at row inverts the bits of
+  // flips there. SRAMs are found by their contents, not their names, so the same request
+  // works on the RTL and on every netlist.
+  typedef struct {
+    int row;
+    logic [127:0] word;
+    logic [127:0] flips;
+  } upset_t;
+
+  upset_t upsets[$];
+  int upsets_planted = 0;
+
   // Hamming column of an entry code bit: its data column, a power of two for a check bit,
   // 0 for the parity bit
   function automatic int entry_column(int code_bit);

@@ -16,7 +16,8 @@ module fakeram_256x128 (
     activity_index = acl_tb_pkg::sram_register($sformatf("%m"));
   end
 
-  // Write replaces the word, and a read in the same cycle returns the old word.
+  // Write replaces the word, and a read in the same cycle returns the old word. The
+  // bench's upsets land only in idle cycles, so that they never meet a write.
   always_ff @(posedge clk) begin
     if (ce_in) begin
       if (we_in) begin
@@ -25,6 +26,12 @@ module fakeram_256x128 (
       rd_out <= mem[addr_in];
     end else begin
       rd_out <= 'x;
+      foreach (acl_tb_pkg::upsets[i]) begin
+        if (mem[acl_tb_pkg::upsets[i].row] == acl_tb_pkg::upsets[i].word) begin
+          mem[acl_tb_pkg::upsets[i].row] <= acl_tb_pkg::upsets[i].word ^ acl_tb_pkg::upsets[i].flips;
+          acl_tb_pkg::upsets_planted++;
+        end
+      end
     end
   end
 
