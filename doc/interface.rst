@@ -373,6 +373,8 @@ Where requests meet
      - The write is refused. During a fill it is taken, because a fill never reads the staged actions
    * - Two commits to one pair
      - The second is refused until the first is done
+   * - ``FILL_RANGE`` write while a fill runs
+     - The fill keeps the range that it started with, in test mode too. The new range applies to the next ``FILL``
    * - ``POINTER_INIT`` and a commit on one table
      - Whichever arrives second is refused, a commit until ``POINTER_INIT_BUSY`` clears
    * - Any AHB access while a command runs

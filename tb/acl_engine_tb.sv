@@ -2651,6 +2651,7 @@ module acl_engine_tb;
       reset_in_test_mode(keys, pool);
       row_buffer_after_test_mode();
       short_reset_in_test_mode(pool, 2);
+      fill_range_in_test_mode();
     endtask
 
     // drive test_mode from the next negedge, with scan_en kept low
@@ -2811,7 +2812,54 @@ module acl_engine_tb;
       write_register(ADDR_CONTROL, 32'h1);
     endtask
 
-    // test=test_mode (a pulse of two edges) and test=test_mode_one_edge_reset: the two
+    // In test mode the partitions load their fill range in every cycle, so a FILL_RANGE
+    // write that reached a running fill would move its last row. Fill 256 rows of u_bank2
+    // with no key, move the last row of FILL_RANGE ahead of the fill, and read FILL_BUSY
+    // well before row 256 could have been written. The fill writes whatever the row buffer
+    // holds in test mode, so the model takes those rows as unknown until they are filled again.
+    task fill_range_in_test_mode();
+      logic [31:0] status;
+      bit error;
+      longint command_from;
+      longint command_to;
+      longint read_from;
+      longint read_to;
+
+      note("test mode: a fill keeps its range when FILL_RANGE changes under it");
+      drain();
+      set_test_mode(1'b1);
+      for (int e = 0; e < ENTRIES; e++) begin
+        model.row_buffer_known[1][e] = 1'b0;
+      end
+      write_if_changed(ADDR_FILL_RANGE, 32'h00FF_0000, model.fill_range);
+      write_timed(ADDR_COMMAND, command_word(OP_FILL, 0, 0, 4'b0100), error, command_from, command_to);
+      if (error) begin
+        fail("FILL of u_bank2 in test mode was refused");
+      end
+      write_register(ADDR_FILL_RANGE, 32'h0060_0000);
+      note($sformatf("FILL accepted by cycle %0d, FILL_RANGE rows 0 to 96 from cycle %0d", command_to, cycle));
+      wait_cycles(int'(command_from + 150 - cycle));
+
+      // one row a cycle: rows 0 to 255 take at least 256 cycles from the command
+      read_timed(ADDR_STATUS, status, read_from, read_to);
+      if (read_to >= command_from + 250) begin
+        fail($sformatf("STATUS read ended at cycle %0d, too late to judge the fill of cycle %0d", read_to, command_from));
+      end else if (!status[10]) begin
+        fail($sformatf("FILL_BUSY of u_bank2 clear %0d cycles after FILL of rows 0 to 255: the fill took the later FILL_RANGE",
+                       read_to - command_from));
+      end
+      wait_status(32'hF00, 32'h0, 40, "fill of u_bank2 in test mode");
+
+      // leave test mode through a core reset and write the rows again
+      set_test_mode(1'b0);
+      core_reset(4);
+      wait_cycles(10);
+      restore_after_core_reset('1, '1);
+      fill(4'b0100, 0, 255, 1'b0, 1'b1);
+      write_register(ADDR_CONTROL, 32'h1);
+    endtask
+
+    // test=test_mode (a pulse of two edges) and test=test_mode_one_edge_reset: the
     // test-mode cases above alone, from a fresh start
     task test_test_mode(int edges);
       key_t pool[$];
@@ -2821,6 +2869,7 @@ module acl_engine_tb;
       end
       row_buffer_after_test_mode();
       short_reset_in_test_mode(pool, edges);
+      fill_range_in_test_mode();
     endtask
 
     // ----------------------------------------------------------------------
@@ -3460,6 +3509,16 @@ module acl_engine_tb;
       ops = {ahb_single(address, 1'b1, data)};
       ahb_execute(ops, results, AHB_GAP);
       error = results[0].error;
+      t_from = results[0].t_from;
+      t_to = results[0].t_to;
+    endtask
+
+    task read_timed(int address, output logic [31:0] data, output longint t_from, output longint t_to);
+      ahb_op_t ops[$];
+      ahb_result_t results[$];
+      ops = {ahb_single(address, 1'b0, '0)};
+      ahb_execute(ops, results, AHB_GAP);
+      data = results[0].rdata;
       t_from = results[0].t_from;
       t_to = results[0].t_to;
     endtask
