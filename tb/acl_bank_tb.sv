@@ -457,7 +457,7 @@ module acl_bank_tb;
             clean[s] = sparse_rule();
           end
           planted = clean;
-          if (!triple_bits(kind == 0, bits)) begin
+          if (!triple_bits(kind == 0, ENTRY_CODE_BITS, bits)) begin
             fail("no three-bit pattern found");
           end
           kinds = {};

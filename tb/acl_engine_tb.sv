@@ -1930,15 +1930,16 @@ module acl_engine_tb;
     // ----------------------------------------------------------------------
     // three-bit entry errors, planted in the bank SRAMs
 
-    // Invert code bits of one entry slot of a row in the SRAMs of a partition, with the
-    // lookups stopped, and give the model the new word.
+    // Invert code bits of one entry slot of a row in the low SRAM of the slot, with the
+    // lookups stopped, and give the model the new word. The low SRAM holds the rule's
+    // value, which keeps the word unique. The high SRAM's word repeats in every row whose
+    // rule has the same mask and priority.
     task plant_upset(int bank, int row, int slot, int bits[3]);
       value_t content;
       code_t word;
       code_t flips;
       upset_t upset;
       int planted;
-      int expected;
 
       if (!model.row_history.known(bank * 256 + row)) begin
         fail($sformatf("row %0d of u_bank%0d is not known, so no upset can be planted there", row, bank));
@@ -1951,23 +1952,15 @@ module acl_engine_tb;
         flips[bits[i]] = 1'b1;
       end
 
-      // one request for each SRAM of the slot that has a bit to invert
       planted = upsets_planted;
-      expected = 0;
-      for (int half = 0; half < 2; half++) begin
-        if (flips[128 * half +: 128] != '0) begin
-          upset.row = row;
-          upset.word = word[128 * half +: 128];
-          upset.flips = flips[128 * half +: 128];
-          upsets.push_back(upset);
-          expected++;
-        end
-      end
+      upset.word = word[127:0];
+      upset.flips = flips[127:0];
+      upsets.push_back(upset);
       wait_cycles(2);
       upsets = {};
-      if (upsets_planted - planted != expected) begin
-        fail($sformatf("upset of slot %0d, row %0d, u_bank%0d landed in %0d SRAMs, expected %0d", slot, row, bank,
-                       upsets_planted - planted, expected));
+      if (upsets_planted - planted != 1) begin
+        fail($sformatf("upset of slot %0d, row %0d, u_bank%0d landed in %0d SRAM rows, expected 1", slot, row, bank,
+                       upsets_planted - planted));
       end
       word = word ^ flips;
       content[slot * ENTRY_CODE_BITS +: ENTRY_CODE_BITS] = word[ENTRY_CODE_BITS-1:0];
@@ -1980,7 +1973,6 @@ module acl_engine_tb;
     task triple_entry_errors();
       rule_t rules[ENTRIES];
       key_t key;
-      logic [31:0] rows;
       logic [31:0] value;
       int pair;
       int bucket;
@@ -2000,12 +1992,8 @@ module acl_engine_tb;
           load_row(pair, rules);
           stage_actions(rules);
 
-          // both banks may take the offer, so name different rows to keep each word unique
-          rows = free_commit_rows(pair, e % 2);
-          while (rows[8] && rows[24] && rows[7:0] == rows[23:16]) begin
-            rows = free_commit_rows(pair, e % 2);
-          end
-          commit(pair, bucket, rows);
+          // name one bank alone, so that no second copy of the rule stands in the other
+          commit(pair, bucket, free_commit_rows(pair, e % 2, 0, 255, e % 2));
           wait_commit_done(pair);
           model.pointer_target(pair, bucket, bank_bit, row);
           if (row < 0) begin
@@ -2013,7 +2001,7 @@ module acl_engine_tb;
             continue;
           end
 
-          if (!triple_bits(kind == 0, bits)) begin
+          if (!triple_bits(kind == 0, SRAM_W, bits)) begin
             fail("no three-bit pattern found");
             continue;
           end

@@ -33,11 +33,10 @@ package acl_tb_pkg;
     end
   endfunction
 
-  // Upsets for the bank SRAM models. The SRAM that holds word at row inverts the bits of
-  // flips there. SRAMs are found by their contents, not their names, so the same request
-  // works on the RTL and on every netlist.
+  // Upsets for the bank SRAM models. Every SRAM row that holds word inverts the bits of
+  // flips. Rows are found by their contents, not by SRAM name or address, so the same
+  // request works on the RTL and on every netlist, and the word must be unique.
   typedef struct {
-    int row;
     logic [127:0] word;
     logic [127:0] flips;
   } upset_t;
@@ -57,20 +56,20 @@ package acl_tb_pkg;
     return 0;
   endfunction
 
-  // Three entry code bits with a syndrome that names no column, or one that names a data
-  // bit. Either gives odd parity, so the first word is uncorrectable and the second is
-  // corrected into a wrong entry. Returns 0 when no such bits are found.
-  function automatic bit triple_bits(bit no_column, output int bits[3]);
+  // Three entry code bits below limit with a syndrome that names no column, or one that
+  // names a data bit. Either gives odd parity, so the first word is uncorrectable and the
+  // second is corrected into a wrong entry. Returns 0 when no such bits are found.
+  function automatic bit triple_bits(bit no_column, int limit, output int bits[3]);
     int syndrome;
     int last_column;
     last_column = acl_pkg::secded_column(acl_pkg::ENTRY_DATA_W - 1);
     for (int tries = 0; tries < 1000; tries++) begin
-      bits[0] = $urandom_range(acl_pkg::ENTRY_CODE_W - 1);
-      bits[1] = $urandom_range(acl_pkg::ENTRY_CODE_W - 1);
+      bits[0] = $urandom_range(limit - 1);
+      bits[1] = $urandom_range(limit - 1);
       if (bits[1] == bits[0]) begin
         continue;
       end
-      for (int third = 0; third < acl_pkg::ENTRY_CODE_W; third++) begin
+      for (int third = 0; third < limit; third++) begin
         if (third == bits[0] || third == bits[1]) begin
           continue;
         end

@@ -16,8 +16,7 @@ module fakeram_256x128 (
     activity_index = acl_tb_pkg::sram_register($sformatf("%m"));
   end
 
-  // Write replaces the word, and a read in the same cycle returns the old word. The
-  // bench's upsets land only in idle cycles, so that they never meet a write.
+  // Write replaces the word, and a read in the same cycle returns the old word.
   always_ff @(posedge clk) begin
     if (ce_in) begin
       if (we_in) begin
@@ -26,9 +25,13 @@ module fakeram_256x128 (
       rd_out <= mem[addr_in];
     end else begin
       rd_out <= 'x;
-      foreach (acl_tb_pkg::upsets[i]) begin
-        if (mem[acl_tb_pkg::upsets[i].row] == acl_tb_pkg::upsets[i].word) begin
-          mem[acl_tb_pkg::upsets[i].row] <= acl_tb_pkg::upsets[i].word ^ acl_tb_pkg::upsets[i].flips;
+    end
+
+    // plant the bench's upsets, except in a row written at this edge
+    foreach (acl_tb_pkg::upsets[i]) begin
+      for (int row = 0; row < 256; row++) begin
+        if (mem[row] == acl_tb_pkg::upsets[i].word && !(ce_in && we_in && addr_in == 8'(row))) begin
+          mem[row] <= mem[row] ^ acl_tb_pkg::upsets[i].flips;
           acl_tb_pkg::upsets_planted++;
         end
       end
