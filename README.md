@@ -10,16 +10,16 @@ A dual-pipe algorithmic ACL lookup engine for one pipe pair of a switch ASIC, in
 
 ## Targets and results
 
-Level figures come from run 21, whose top ECO stage is the one before `32a21b3`, sign-off's from its two `signoff run` calls inside `make signoff` (reports in `build/signoff/LEVEL/report.json`), and the project's checks from the same command, all on the databases built from `260d1b8`'s stages (equal at `0d15c6c`). Virus power and the hand-off check were run on the same databases after it (`make virus-activity virus-power virus-ir`, `make handoff-check handoff-check-wrong-view`). `make sim` was last run on the RTL of `6a4e81a`, which has not changed since. `runs/index.rst` has the run table and records.
+Level figures come from run 21, whose top ECO stage is the one before `32a21b3`, sign-off's from its two `signoff run` calls inside `make signoff` (reports in `build/signoff/LEVEL/report.json`), and the project's checks from the same command, all on the databases built from `260d1b8`'s stages (equal at `0d15c6c`). Virus power and the hand-off check were run on the same databases after it (`make virus-activity virus-power virus-ir`, `make handoff-check handoff-check-wrong-view`). `make sim` was last run at `80bf7f2`, on the RTL of `6a4e81a`, which has not changed since. `runs/index.rst` has the run table and records.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
 | Throughput | 1 result a cycle | 1.0 | `test=workload`, `FIGURE results_per_cycle`, sign-off bench of run 21 | met on RTL |
 | Key-to-action latency | at most 15 cycles | 14 | `test=workload`, `FIGURE latency_cycles`, sign-off bench of run 21 | met on RTL |
 | Bank SRAM activity under the virus | every SRAM read or written every cycle | all 40, 4,000-cycle window, on the final netlists | `make virus-activity`, run 21 | met |
-| Bench, gate simulation | all runs pass on RTL and both netlists | sign-off's runs pass on RTL and on both final netlists of each level (run 21); `make sim` 27 of 29 with two listed misses | `signoff run` (bench, gatesim), `make sim` | met, two listed misses |
-| Coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff run` (coverage), run 21 | met |
-| Mutants | 26 of 30, 14 of 20 in control | top 30 of 30 and 19 of 20, partition 29 of 30 and 19 of 20 | `signoff run` (mutants), run 21 | met, three survivors open |
+| Bench, gate simulation | all runs pass on RTL and both netlists | sign-off's runs pass on RTL at `80bf7f2`, and passed on both final netlists of each level in run 21, before the tests for the mutant survivors were added; `make sim` 29 of 31 with two listed misses | `signoff run` (bench, gatesim), `make sim` | met on RTL, netlists not run again, two listed misses |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff run` (coverage), run 21 and at `80bf7f2` | met |
+| Mutants | 26 of 30, 14 of 20 in control | top 30 of 30 and 20 of 20, partition 30 of 30 and 20 of 20 (30 of 30 and 19 of 20 by the engine bench alone, which binds at a release) | `signoff run --only bench,coverage,mutants` at `80bf7f2` | met |
 | Cells at synthesis | partition 48,000, top 24,000 (locked) | partition 13,832; top 17,014 with the partitions as macros | sign-off size, run 21 | met |
 | Partition utilization | 52% on the routed database | 53.1% | `make check-bank-final`, run 21 | met within the floorplan's 3% tolerance |
 | Partition outline | die at most 35,221 um2 (frozen) | 35,220 um2 (258.822 x 136.080 um), core 254.502 x 131.760 um as frozen | sign-off goals and `make check-bank-final`, run 21 | met |
@@ -54,7 +54,6 @@ Each open item stands in `signoff/pending` with its figure. In order of the work
 - Flat timing: 32 paths from the top into partition inputs miss setup at SS by up to 31.3 ps. The worst crosses a 56.3 fF top wire into `u_bank0`'s `key[76]`, whose slow edge makes the partition's first hold cell (`HB4xp67`) take 368.4 ps with the wire where the partition alone times it at 108.0 ps. The views' setup arcs are scalars taken at the partition's own sharp input edge, so the top's sign-off on the views does not see the difference. The partition keeps 56.2 ps of hold slack at FF on that path after its two hold cells, which its repair before the clock tree added (1,607 hold cells there, 1,510 after the tree). The fix needs a maximum transition at the partitions' input pins that the top's repair meets, views taken at that edge, and hold repair at partition inputs only after the tree, which rebuilds both levels.
 - Core-clock skew across the hierarchy: 180.8 ps at SS and 108.2 ps at FF against 100 ps. The means of the top's, the partitions' and the SRAMs' groups lie within 22.3 ps at SS, so the spread is within the groups, mostly the top's own tree (insertion 450.8 to 622.3 ps at SS).
 - Hand-off views: the top's SS view is 20.0 ps optimistic on the hold of the result outputs against flat timing; the flat hold there is still +80.5 ps.
-- Mutant survivors that no test through the engine's ports can reach: the partition's `slot_wrote` stuck at 1 (left open at the top) and a corrected data bit that only a three-bit error shows (`INJECT` plants two); the top's `fill_go` inverted for `bank_fill_last`, which shows only in test mode. A partition-level bench would be needed for the first two.
 - `test=test_mode_one_edge_reset` fails and stays in `make sim` as a listed miss. With corrected entry errors in flight and keys stopped at the pulse, a `rst_n` pulse that covers one edge in test mode leaves `ENTRY_CORRECTED` at 2, one for each pair, where the Interface has every counter cleared. The lookups themselves are discarded, and the same case with a pulse of two edges (`test=test_mode`) leaves all seven counters at 0. The merge registers each pair's corrected flag without a reset, so the flag of a lookup discarded at that edge reaches the event register at the next one. The uncorrectable flag takes the same path, and no run checks it. Either the Interface or the merge's event register must change.
 - The review case `offer_single_bank_held_rows` fails and stays in `make sim` as a listed miss.
 - `scripts/grid_drop.tcl` (`make grid-drop`) drew more than the power it set, as `flat-ir` did. On run 21's final databases its VDD network drew 409.8 mA where it set 314.0 mA, because `analyze_power_grid` added each cell's unscaled timer power to the scaled power set for it. Since `c173ee1` the timer's power is taken in a session of its own and the analysis loads no library. Its network now draws the 314.0 mA that is set, and the top reads 2.268% on VDD and 1.838% on VSS at the virus power (7.713% and 6.357% before), worst in `u_frontend` at the spine centre's south edge. That is still over the top's 1.6% share, where sign-off reads 1.535% on VDD. This check puts each source on a 0.1 um square and uses vectorless cell power, and the difference has not been traced.
@@ -66,7 +65,7 @@ You need the machine's tools: the `signoff` command (the project's sign-off), Op
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants` on both levels, beside the partition flow through global placement, the floorplan check and `signoff run --early` on the placed partition and the top's netlist |
-| `make sim` | every testbench run in Verilator (`make sim RUN=workload` for one) |
+| `make sim` | every run of the engine's and the partition's testbenches in Verilator (`make sim RUN=workload` for one, `SIM_JOBS` for the build's threads) |
 | `make sim-review` | the third review's cases alone |
 | `make model` | the Murphi models of the update protocol (about 5 minutes, outside CI) |
 | `make bank-gds`, `make top-gds` | a level from synthesis through floorplan, grid, placement with scan, repair, clock tree, global and detailed route and the ECO stage to its final database, SPEF and GDS |
@@ -83,7 +82,7 @@ A flow stage is redone only when the content of its scripts, settings or inputs 
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module a file; SRAMs, clock gates and synchronizers behind wrappers |
-| `tb/`, `model/` | self-checking testbench, SRAM models, reference model |
+| `tb/`, `model/` | self-checking testbenches of the engine and of the partition, SRAM models, reference model |
 | `formal/` | Murphi models of the update protocol |
 | `constraints/` | SDC by level, mode, clock and interface |
 | `flow/`, `mk/` | synthesis settings, the Tcl stages and their make targets |
