@@ -277,6 +277,16 @@ Each row is a run that decided something, failed runs included. Timing is setup 
      - 0
      - partition 0
      - top 43,287
+   * - 26
+     - both
+     - tests for the three mutant survivors: bench, coverage and mutants on the RTL (30 of 30 and 20 of 20 at both levels), partition gate-level runs on run 24's netlist
+     - 5, 14
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
    * - 16
      - acl_bank
      - ECO, GDS, sign-off PASS
@@ -316,5 +326,6 @@ Records:
    22-make-signoff-stopped
    23-view-input-edge
    25-view-input-edge-rebuild
+   26-mutant-survivors
 
 The layout pictures are ``acl_bank_repair.png`` and ``acl_engine_repair.png``, drawn by ``scripts/layout_boxes.tcl`` and ``scripts/layout_picture.py`` from the repaired databases of runs 06 and 07, ``acl_bank_final.png`` and ``acl_engine_final.png`` from the final databases of run 21, one colour for each unit, grey for the SRAMs and light grey for fillers.

@@ -1927,6 +1927,96 @@ module acl_engine_tb;
       test_row_cleanup();
     endtask
 
+    // ----------------------------------------------------------------------
+    // three-bit entry errors, planted in the bank SRAMs
+
+    // Invert code bits of one entry slot of a row in the low SRAM of the slot, with the
+    // lookups stopped, and give the model the new word. The low SRAM holds the rule's
+    // value, which keeps the word unique. The high SRAM's word repeats in every row whose
+    // rule has the same mask and priority.
+    task plant_upset(int bank, int row, int slot, int bits[3]);
+      value_t content;
+      code_t word;
+      code_t flips;
+      upset_t upset;
+      int planted;
+
+      if (!model.row_history.known(bank * 256 + row)) begin
+        fail($sformatf("row %0d of u_bank%0d is not known, so no upset can be planted there", row, bank));
+        return;
+      end
+      content = model.row_history.value(bank * 256 + row);
+      word = code_t'(content[slot * ENTRY_CODE_BITS +: ENTRY_CODE_BITS]);
+      flips = '0;
+      foreach (bits[i]) begin
+        flips[bits[i]] = 1'b1;
+      end
+
+      planted = upsets_planted;
+      upset.word = word[127:0];
+      upset.flips = flips[127:0];
+      upsets.push_back(upset);
+      wait_cycles(2);
+      upsets = {};
+      if (upsets_planted - planted != 1) begin
+        fail($sformatf("upset of slot %0d, row %0d, u_bank%0d landed in %0d SRAM rows, expected 1", slot, row, bank,
+                       upsets_planted - planted));
+      end
+      word = word ^ flips;
+      content[slot * ENTRY_CODE_BITS +: ENTRY_CODE_BITS] = word[ENTRY_CODE_BITS-1:0];
+      model.row_history.set(bank * 256 + row, 1'b1, content, cycle, cycle);
+    endtask
+
+    // Commit a bucket whose slot e alone matches its key, plant three bits in slot e of the
+    // kept row, and look the key up. The model judges the results and the error counters.
+    // INJECT plants two bits at most, so the bench plants these in the SRAM models.
+    task triple_entry_errors();
+      rule_t rules[ENTRIES];
+      key_t key;
+      logic [31:0] value;
+      int pair;
+      int bucket;
+      int bank_bit;
+      int row;
+      int bits[3];
+
+      note("three-bit entry errors in every slot: syndromes that name no column and a data bit");
+      for (int e = 0; e < ENTRIES; e++) begin
+        for (int kind = 0; kind < 2; kind++) begin
+          pair = (e + kind) % 2;
+          key = random_key();
+          bucket = bucket_now(key, pair);
+          for (int s = 0; s < ENTRIES; s++) begin
+            rules[s] = exact_rule(s == e ? key : random_key(), 4 + s, 32'h3B00_0000 + (e << 8) + s);
+          end
+          load_row(pair, rules);
+          stage_actions(rules);
+
+          // name one bank alone, so that no second copy of the rule stands in the other
+          commit(pair, bucket, free_commit_rows(pair, e % 2, 0, 255, e % 2));
+          wait_commit_done(pair);
+          model.pointer_target(pair, bucket, bank_bit, row);
+          if (row < 0) begin
+            fail($sformatf("bucket %0d of pair %0d points nowhere after its commit", bucket, pair));
+            continue;
+          end
+
+          if (!triple_bits(kind == 0, SRAM_W, bits)) begin
+            fail("no three-bit pattern found");
+            continue;
+          end
+          plant_upset(2 * pair + bank_bit, row, e, bits);
+          note($sformatf("slot %0d of row %0d in u_bank%0d: code bits %0d, %0d and %0d inverted", e, row,
+                         2 * pair + bank_bit, bits[0], bits[1], bits[2]));
+          clear_counters();
+          probe_repeat(key, 2);
+          for (int c = 1; c < COUNTERS; c++) begin
+            read_counter(c, value);
+          end
+        end
+      end
+    endtask
+
     // Entry e matches the keys with key bit e set, so a key with two bits set meets two
     // slots. For each priority bit k the slots hold 2^k or 2^k - 1 in four patterns, in
     // which every ordered pair of slots meets once with the first one higher.
@@ -2055,6 +2145,8 @@ module acl_engine_tb;
           read_counter(c, value);
         end
       end
+
+      triple_entry_errors();
 
       note("action errors");
       key_b = random_key();
@@ -2547,6 +2639,7 @@ module acl_engine_tb;
       reset_in_test_mode(keys, pool);
       row_buffer_after_test_mode();
       short_reset_in_test_mode(pool, 2);
+      fill_range_in_test_mode();
     endtask
 
     // drive test_mode from the next negedge, with scan_en kept low
@@ -2707,7 +2800,54 @@ module acl_engine_tb;
       write_register(ADDR_CONTROL, 32'h1);
     endtask
 
-    // test=test_mode (a pulse of two edges) and test=test_mode_one_edge_reset: the two
+    // In test mode the partitions load their fill range in every cycle, so a FILL_RANGE
+    // write that reached a running fill would move its last row. Fill 256 rows of u_bank2
+    // with no key, move the last row of FILL_RANGE ahead of the fill, and read FILL_BUSY
+    // well before row 256 could have been written. The fill writes whatever the row buffer
+    // holds in test mode, so the model takes those rows as unknown until they are filled again.
+    task fill_range_in_test_mode();
+      logic [31:0] status;
+      bit error;
+      longint command_from;
+      longint command_to;
+      longint read_from;
+      longint read_to;
+
+      note("test mode: a fill keeps its range when FILL_RANGE changes under it");
+      drain();
+      set_test_mode(1'b1);
+      for (int e = 0; e < ENTRIES; e++) begin
+        model.row_buffer_known[1][e] = 1'b0;
+      end
+      write_if_changed(ADDR_FILL_RANGE, 32'h00FF_0000, model.fill_range);
+      write_timed(ADDR_COMMAND, command_word(OP_FILL, 0, 0, 4'b0100), error, command_from, command_to);
+      if (error) begin
+        fail("FILL of u_bank2 in test mode was refused");
+      end
+      write_register(ADDR_FILL_RANGE, 32'h0060_0000);
+      note($sformatf("FILL accepted by cycle %0d, FILL_RANGE rows 0 to 96 from cycle %0d", command_to, cycle));
+      wait_cycles(int'(command_from + 150 - cycle));
+
+      // one row a cycle: rows 0 to 255 take at least 256 cycles from the command
+      read_timed(ADDR_STATUS, status, read_from, read_to);
+      if (read_to >= command_from + 250) begin
+        fail($sformatf("STATUS read ended at cycle %0d, too late to judge the fill of cycle %0d", read_to, command_from));
+      end else if (!status[10]) begin
+        fail($sformatf("FILL_BUSY of u_bank2 clear %0d cycles after FILL of rows 0 to 255: the fill took the later FILL_RANGE",
+                       read_to - command_from));
+      end
+      wait_status(32'hF00, 32'h0, 40, "fill of u_bank2 in test mode");
+
+      // leave test mode through a core reset and write the rows again
+      set_test_mode(1'b0);
+      core_reset(4);
+      wait_cycles(10);
+      restore_after_core_reset('1, '1);
+      fill(4'b0100, 0, 255, 1'b0, 1'b1);
+      write_register(ADDR_CONTROL, 32'h1);
+    endtask
+
+    // test=test_mode (a pulse of two edges) and test=test_mode_one_edge_reset: the
     // test-mode cases above alone, from a fresh start
     task test_test_mode(int edges);
       key_t pool[$];
@@ -2717,6 +2857,7 @@ module acl_engine_tb;
       end
       row_buffer_after_test_mode();
       short_reset_in_test_mode(pool, edges);
+      fill_range_in_test_mode();
     endtask
 
     // ----------------------------------------------------------------------
@@ -3356,6 +3497,16 @@ module acl_engine_tb;
       ops = {ahb_single(address, 1'b1, data)};
       ahb_execute(ops, results, AHB_GAP);
       error = results[0].error;
+      t_from = results[0].t_from;
+      t_to = results[0].t_to;
+    endtask
+
+    task read_timed(int address, output logic [31:0] data, output longint t_from, output longint t_to);
+      ahb_op_t ops[$];
+      ahb_result_t results[$];
+      ops = {ahb_single(address, 1'b0, '0)};
+      ahb_execute(ops, results, AHB_GAP);
+      data = results[0].rdata;
       t_from = results[0].t_from;
       t_to = results[0].t_to;
     endtask

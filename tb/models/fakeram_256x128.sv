@@ -26,6 +26,16 @@ module fakeram_256x128 (
     end else begin
       rd_out <= 'x;
     end
+
+    // plant the bench's upsets, except in a row written at this edge
+    foreach (acl_tb_pkg::upsets[i]) begin
+      for (int row = 0; row < 256; row++) begin
+        if (mem[row] == acl_tb_pkg::upsets[i].word && !(ce_in && we_in && addr_in == 8'(row))) begin
+          mem[row] <= mem[row] ^ acl_tb_pkg::upsets[i].flips;
+          acl_tb_pkg::upsets_planted++;
+        end
+      end
+    end
   end
 
   // count idle, read and write cycles inside the bench's window
