@@ -267,6 +267,16 @@ Each row is a run that decided something, failed runs included. Timing is setup 
      - 0
      - 0
      - 
+   * - 24
+     - both
+     - make signoff from an empty build/ at bd4887c, on slower cores; not at the top's sign-off when this was committed
+     - 5, 14
+     - top -22.1 (groute), partition +5.7
+     - top -369.4
+     - top +2.6, partition +7.7
+     - 0
+     - partition 0
+     - 
    * - 25
      - both
      - trial branch rebuilt from an empty build/ at 4 threads, stopped in the top's detailed route
@@ -325,6 +335,7 @@ Records:
    21-make-signoff
    22-make-signoff-stopped
    23-view-input-edge
+   24-make-signoff
    25-view-input-edge-rebuild
    26-mutant-survivors
 

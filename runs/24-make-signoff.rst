@@ -1,0 +1,33 @@
+24: make signoff at bd4887c, on slower cores
+============================================
+
+The build cache was gone, so ``make signoff NUM_CORES=8`` was started from a clean clone of
+``bd4887c`` with an empty ``build/``. Its flow is run 22's: ``bd4887c`` adds to ``4c4ee09`` only the
+grid drop's power session (``c173ee1``, a project check outside ``make signoff``), the removal of the
+stale electrical row and a pending row for ``grid-drop``.
+
+.. code-block:: text
+
+   level  stage     minutes  run 22  result
+   bank   cts           4.5
+   bank   groute        5.3
+   bank   droute       37.7    14.7  0 violations, 244,278 um of wire (run 21's figure)
+   bank   eco           1.6     0.9  setup -7.1 -> +5.7 ps, hold +7.7 ps, 18 flavour swaps
+   top    pdn           8.0
+   top    place         5.9
+   top    cts           5.3
+   top    groute       22.7    10.5  setup -22.1 ps at SS (TNS 369.4 ps), hold +2.6 ps at FF, overflow 0
+
+Every figure it reached equals run 22's, so the flow repeats at 8 threads on this machine too. The
+stages took about twice as long. For its first two hours run 24 shared the machine with run 25
+(4 threads) and a bench job (3 threads), and the partition's detailed route took 37.7 minutes
+against 14.7. Later, alone on the machine, the top's detailed route still ran at about half run
+22's pace, so the cores of this machine are slower, not only shared. At that pace ``make signoff``
+from an empty ``build/`` takes about nine hours, more than a working session.
+
+Not reached
+-----------
+
+Run 24 had not reached the top's sign-off when the work of this session was committed, so it gives
+no verdict. Its ``build/`` is kept, and ``make signoff`` started again on it at a commit with the
+same flow inputs keeps every finished stage by content.

@@ -6,11 +6,11 @@ A dual-pipe algorithmic ACL lookup engine for one pipe pair of a switch ASIC, in
 
 ![Partition's final database (run 21), one colour a unit](runs/acl_bank_final.png)
 
-**Status: the partition is signed off, the top is not.** Run 21 is one `make signoff` at the pinned 8 threads (`runs/21-make-signoff.rst`). It was started at `260d1b8` with an empty `build/`, stopped at the top's first timing view, and started again on the same `build/` at `0d15c6c`, which changed only the views' arc check and the flat drop check, so every flow stage of both levels was kept by content and only the views, the hand-off, the sign-offs and the checks ran at `0d15c6c`. It took 2 h 0 min to the stop and 1 h 51 min after it. The partition ends `SIGNOFF PASS acl_bank: 29 passed` (+5.9 ps setup at SS, +10.3 ps hold at FF, die 35,220 um2 against the frozen 35,221). The top ends `SIGNOFF OPEN acl_engine (not signed off): 29 passed; open: electrical`. It meets setup and hold at SS, TT and FF in both modes, clock slew and port skew, its share of the drop (1.535% on VDD and 1.366% on VSS against 1.6%), DRC on the 504 of 2,520 windows that sign-off draws, LVS and equivalence, and misses slew on 9 pins of one select net in the merge (326.5 ps at SS against 320). Of the project's own checks, the floorplan and scan targets, scan shift, reset-x and the flat drop pass, and flat timing (setup -31.3 ps at SS into the partitions) and flat skew (180.8 ps at SS against 100) fail. Every miss stands in `signoff/pending` with its figure and cause. No release has been tagged, because the top is not signed off. The RTL is frozen (see "Specification", RTL freeze).
+**Status: the partition is signed off, the top is not.** The last complete sign-off of both levels is run 21 (`runs/21-make-signoff.rst`), one `make signoff` at the pinned 8 threads from an empty `build/` at `260d1b8`, finished on the same `build/` at `0d15c6c` after a fix to the views' arc check. Its partition ends `SIGNOFF PASS acl_bank: 29 passed` (+5.9 ps setup at SS, +10.3 ps hold at FF, die 35,220 um2 against the frozen 35,221). Its top ends `SIGNOFF OPEN acl_engine (not signed off): 29 passed; open: electrical`, on 9 slew pins of one select net in the merge (326.5 ps at SS against 320), and meets setup and hold at SS, TT and FF in both modes, clock slew and port skew, its share of the drop, DRC on the windows that sign-off draws, LVS and equivalence. The top ECO's buffer session (`32a21b3`) removes those pins. Run 22 (`runs/22-make-signoff-stopped.rst`), a clean `make signoff` at `4c4ee09`, gave the partition `SIGNOFF PASS` again and a top with 0 slew pins, and the top's sign-off had passed every check that it reached, electrical and slack included, apart from one pending row that no longer matched a miss, when it was stopped. No run has yet given the top `SIGNOFF PASS`. Run 24 (`runs/24-make-signoff.rst`), a clean `make signoff` at `bd4887c` with run 22's flow, repeated every stage figure of run 22 that it reached, but this machine ran it at about half run 22's speed, so it did not reach the top's sign-off within the working session. Of the project's own checks in run 21, the floorplan and scan targets, scan shift, reset-x and the flat drop pass, and flat timing (setup -31.3 ps at SS into the partitions) and flat skew (180.8 ps at SS against 100) fail. Every miss stands in `signoff/pending` with its figure and cause. No release has been tagged, because the top is not signed off. The RTL is frozen (see "Specification", RTL freeze).
 
 ## Targets and results
 
-Level figures come from run 21, whose top ECO stage is the one before `32a21b3`, sign-off's from its two `signoff run` calls inside `make signoff` (reports in `build/signoff/LEVEL/report.json`), and the project's checks from the same command, all on the databases built from `260d1b8`'s stages (equal at `0d15c6c`). Virus power and the hand-off check were run on the same databases after it (`make virus-activity virus-power virus-ir`, `make handoff-check handoff-check-wrong-view`). `make sim` was last run at `80bf7f2`, on the RTL of `6a4e81a`, which has not changed since. `runs/index.rst` has the run table and records.
+Level figures come from run 21, the last run whose sign-off finished at both levels, whose top ECO stage is the one before `32a21b3`, sign-off's from its two `signoff run` calls inside `make signoff` (reports in `build/signoff/LEVEL/report.json`), and the project's checks from the same command, all on the databases built from `260d1b8`'s stages (equal at `0d15c6c`). Virus power and the hand-off check were run on the same databases after it (`make virus-activity virus-power virus-ir`, `make handoff-check handoff-check-wrong-view`). `make sim` was last run at `80bf7f2`, on the RTL of `6a4e81a`, which has not changed since. `runs/index.rst` has the run table and records.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
@@ -35,7 +35,7 @@ Level figures come from run 21, whose top ECO stage is the one before `32a21b3`,
 | Top setup and hold, extracted | 0 | setup +5.7 ps at SS (`bank_entry[221]` into `u_bank3`), hold +1.5 ps at FF, +11.4 ps at TT and +26.8 ps at SS, in both modes | sign-off, run 21 | met |
 | Top setup and hold at global route | 0 | -22.1 ps setup at SS (TNS 369.4 ps), +2.6 ps hold at FF, 0 overflow | flow's stage report, run 21 | closed after routing |
 | Top clocks | port skew 44.4 ps, slew 60 ps at TT | port skew 33.8 ps at SS, clock slew 31.8 ps at TT | sign-off, run 21 | met |
-| Top electrical | Liberty and SDC limits | 9 pins over their slew limit at SS, 1 at FF, worst 326.5 ps at SS against 320 ps, all loads of one 64-load select net of the merge; capacitance passes | sign-off, run 21 | open |
+| Top electrical | Liberty and SDC limits | run 21: 9 pins over their slew limit at SS, 1 at FF, worst 326.5 ps at SS against 320 ps, all loads of one 64-load select net of the merge. Run 22, with the ECO's buffer session: 0 pins over in the flow's ECO report and in sign-off's electrical check | sign-off, runs 21 and 22 | met in run 22, whose top sign-off did not finish |
 | Top drop, its share at the virus window | 1.6% | 1.535% VDD, 1.366% VSS at 219.0 mW, in the spine centre | sign-off, run 21 | met |
 | Top DRC, LVS, routing, equivalence | clean | clean (DRC on 504 of 2,520 windows, the 17 rules that the stock blocks break too aside), 0 router violations, equivalence passes | sign-off, run 21 | met |
 | Flat timing, both modes | 0 | func setup -31.3 ps at SS on 32 paths from the top into partition inputs (TNS 224.9 ps); met at FF and in shift mode; hold met everywhere | `make flat-timing`, run 21 | open |
@@ -48,10 +48,10 @@ Level figures come from run 21, whose top ECO stage is the one before `32a21b3`,
 
 ## Open items
 
-Each open item stands in `signoff/pending` with its figure. In order of the work they need:
+Each miss that a check reports stands in `signoff/pending` with its figure. The top's sign-off has no known miss, so it has no row there, and it stays open until one whole run passes. In order of the work they need:
 
-- Top slew: 9 pins of `u_merge/net17202`, a `BUFx5` driving 64 loads of the merge's select over 20 by 20 um, reach 326.5 ps at SS against 320 in run 21. On global-route parasitics they read 282 ps, so the repair before routing, which works on placement parasitics with a 25% margin, left the net alone. The top's ECO stage now buffers such a net on the routed database and routes it again before its swaps (`32a21b3`, after run 21). Run on a copy of run 21's routed top at the pinned 8 threads, it gave the net a `BUFx6f` on its 32 farther loads, routed in 38 minutes and ended with 0 slew pins, +5.5 ps setup at SS and +0.5 ps hold at FF on the flow's extraction. Sign-off has not run on that database, so the miss stays open until the next `make signoff`.
-- Flat timing: 32 paths from the top into partition inputs miss setup at SS by up to 31.3 ps. The worst crosses a 56.3 fF top wire into `u_bank0`'s `key[76]`, whose slow edge makes the partition's first hold cell (`HB4xp67`) take 368.4 ps with the wire where the partition alone times it at 108.0 ps. The views' setup arcs are scalars taken at the partition's own sharp input edge, so the top's sign-off on the views does not see the difference. The partition keeps 56.2 ps of hold slack at FF on that path after its two hold cells, which its repair before the clock tree added (1,607 hold cells there, 1,510 after the tree). The fix needs a maximum transition at the partitions' input pins that the top's repair meets, views taken at that edge, and hold repair at partition inputs only after the tree, which rebuilds both levels.
+- Top sign-off: run 21's top missed slew on 9 pins of `u_merge/net17202`, a `BUFx5` driving 64 loads of the merge's select over 20 by 20 um (326.5 ps at SS against 320). On global-route parasitics they read 282 ps, so the repair before routing, which works on placement parasitics with a 25% margin, left the net alone. The top's ECO stage now buffers such a net on the routed database and routes it again before its swaps (`32a21b3`). In run 22 it gave the net a `BUFx6f` on its 32 farther loads and ended with 0 slew pins, +5.5 ps setup at SS and +0.5 ps hold at FF on the flow's extraction, and sign-off's electrical check found no pin over. The top is signed off only once a whole sign-off run passes, which run 22 and run 24 did not reach.
+- Flat timing: 32 paths from the top into partition inputs miss setup at SS by up to 31.3 ps. The worst crosses a 56.3 fF top wire into `u_bank0`'s `key[76]`, whose slow edge makes the partition's first hold cell (`HB4xp67`) take 368.4 ps with the wire where the partition alone times it at 108.0 ps. The views' setup arcs are scalars taken at the partition's own sharp input edge, so the top's sign-off on the views does not see the difference. The partition keeps 56.2 ps of hold slack at FF on that path after its two hold cells, which its repair before the clock tree added (1,607 hold cells there, 1,510 after the tree). The fix needs a maximum transition at the partitions' input pins that the top's repair meets, views taken at that edge, and hold repair at partition inputs only after the tree, which rebuilds both levels. A first fix is on trial outside this commit's flow (runs 23 and 25): the views give each data input a setup table over its edge up to 80 ps and a `max_transition` of 80 ps, which the top's repair then meets. A top rebuilt on such views passed flat timing in both modes at SS and FF (+9.7 ps setup at SS), but its ECO left 5 slew pins on a register that its hold pass had slowed, and the guard that undoes such a swap has not yet run on a built top.
 - Core-clock skew across the hierarchy: 180.8 ps at SS and 108.2 ps at FF against 100 ps. The means of the top's, the partitions' and the SRAMs' groups lie within 22.3 ps at SS, so the spread is within the groups, mostly the top's own tree (insertion 450.8 to 622.3 ps at SS).
 - Hand-off views: the top's SS view is 20.0 ps optimistic on the hold of the result outputs against flat timing; the flat hold there is still +80.5 ps.
 - `test=test_mode_one_edge_reset` fails and stays in `make sim` as a listed miss. With corrected entry errors in flight and keys stopped at the pulse, a `rst_n` pulse that covers one edge in test mode leaves `ENTRY_CORRECTED` at 2, one for each pair, where the Interface has every counter cleared. The lookups themselves are discarded, and the same case with a pulse of two edges (`test=test_mode`) leaves all seven counters at 0. The merge registers each pair's corrected flag without a reset, so the flag of a lookup discarded at that edge reaches the event register at the next one. The uncorrectable flag takes the same path, and no run checks it. Either the Interface or the merge's event register must change.
