@@ -31,3 +31,27 @@ Not reached
 Run 24 had not reached the top's sign-off when the work of this session was committed, so it gives
 no verdict. Its ``build/`` is kept, and ``make signoff`` started again on it at a commit with the
 same flow inputs keeps every finished stage by content.
+
+Clock arrivals at the tree stage
+--------------------------------
+
+The top's register arrivals on run 24's tree were listed from its clock tree database, on placement
+parasitics, to find where flat skew's spread comes from:
+
+.. code-block:: text
+
+   LEVEL=acl_engine ARRIVAL_STAGE=cts ARRIVAL_OUT=arrivals.tsv openroad -exit scripts/register_arrivals.tcl
+   $PYTHON_EXE scripts/arrival_spread.py arrivals.tsv --late 600 --early 535
+
+   arrival_spread: 3112 registers, 527.6 to 639.8 ps, spread 112.2 ps
+   arrival_spread: 10 late registers
+     u_update/u_core/g_pair[1].u_pair/pending_row[0..7]   639.2 to 639.8 ps  x 729 to 733 um, one split leaf each
+     u_update/u_core/g_pair[1].u_pair/pending_actions[10] 604.0 ps, pending_bank 603.4 ps
+   arrival_spread: 39 early registers
+     u_merge/g_sram[0].write_data[0..38]                  527.6 to 533.4 ps  x 28 to 59 um
+   arrival_spread: the other 3063 span 58.4 ps (540.3 to 598.7)
+
+Both outlying groups sit behind one clock gate each. The tree builder gave ``pending_clk`` of pair 1
+one tree over registers from x = 543 to 733 um, and the leaf split for clock slew then put each
+far register on a leaf of its own, one level deeper. The merge's ``g_sram[0]`` write registers lie
+at the die's west end, beside their action SRAM, on a short gated tree.
