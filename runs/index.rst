@@ -297,6 +297,16 @@ Each row is a run that decided something, failed runs included. Timing is setup 
      - 
      - 
      - 
+   * - 27
+     - acl_engine
+     - trial: clock gates cloned across a 60 um gap, clock tree stage only (register spread at SS 112.2 -> 69.0 ps)
+     - 5, 14
+     - -45.7 (tree stage)
+     - -87.7
+     - +9.3
+     - 
+     - 
+     - 40,788
    * - 16
      - acl_bank
      - ECO, GDS, sign-off PASS
@@ -338,5 +348,6 @@ Records:
    24-make-signoff
    25-view-input-edge-rebuild
    26-mutant-survivors
+   27-top-gate-clone
 
 The layout pictures are ``acl_bank_repair.png`` and ``acl_engine_repair.png``, drawn by ``scripts/layout_boxes.tcl`` and ``scripts/layout_picture.py`` from the repaired databases of runs 06 and 07, ``acl_bank_final.png`` and ``acl_engine_final.png`` from the final databases of run 21, one colour for each unit, grey for the SRAMs and light grey for fillers.

@@ -1,0 +1,41 @@
+27: top clock gates cloned across a gap (trial, clock tree stage)
+================================================================
+
+Run 24's clock tree spread the top's registers over 112.2 ps at SS. Eight ``pending_row``
+registers of pair 1's ``pending_clk`` gate stood 131 um east of the gate's other 161 registers,
+and after the leaf split each hung on a leaf of its own, 35.7 ps after any other register
+(run 24's record). The balancing rounds set each gate's mean arrival, not its spread, so they could
+not reach those eight.
+
+On branch ``clock-gate-clone`` (``8e0e9cd``), ``flow/acl_engine/cts.tcl`` looks at each clock gate's
+registers along x before the trees are built. Where two neighbours leave a gap of more than
+``gate_clone_gap`` (60 um), the smaller side moves to a clone of the gate, placed at its registers'
+centre, with the same enable and scan enable nets. The clone is hung on the register trunk and
+balanced like every other gate. The functional logic is unchanged, since both gates take the same
+enable.
+
+The clock tree stage was run by hand at 4 threads on a copy of run 24's repaired top and partition
+views. It cloned one gate, ``u_update/u_core/g_pair[1].u_pair/u_pending_gate`` (8 of 169 registers,
+gap 131.3 um).
+
+.. code-block:: text
+
+                                    run 24   clone
+   register spread at SS (ps)        112.2    69.0   (527.6 to 596.6)
+   register spread at FF (ps)         66.7    50.2
+   clock gates                          38      39
+   setup WNS at SS (ps)              -45.3   -45.7   (before global route, as the stage reports it)
+   hold WNS at FF (ps)                +9.2    +9.3
+   hold cells added                           1,585
+
+The early end is now the 39 write-data registers of the merge's ``g_sram[0]`` gate at 527.6 to
+533.4 ps. The stage's own balancing round put that gate's registers at a mean of 544.7 ps, so a
+later step of the stage (hold repair, legalisation or the leaf split) takes about 14 ps off that
+branch, which has not been traced. The other 2,771 registers span 50.3 ps.
+
+Not run
+-------
+
+The trial stopped at the clock tree stage. Routing, flat skew and sign-off were not run on it, so
+its effect on the 180.8 ps of flat skew at SS is not known. It is not in the flow of ``bd4887c``,
+which run 24 builds, because any change to the tree stage would rebuild the top below it.
