@@ -26,7 +26,9 @@ gap 131.3 um).
    clock gates                          38      39
    setup WNS at SS (ps)              -45.3   -45.7   (before global route, as the stage reports it)
    hold WNS at FF (ps)                +9.2    +9.3
-   hold cells added                           1,585
+   clock pad cells                     209     191
+   clock leaves split                   15       2
+   hold cells added                  1,588   1,585
 
 The early end is now the 39 write-data registers of the merge's ``g_sram[0]`` gate at 527.6 to
 533.4 ps. The stage's own balancing round put that gate's registers at a mean of 544.7 ps, so a
