@@ -17,13 +17,16 @@ stale electrical row and a pending row for ``grid-drop``.
    top    place         5.9
    top    cts           5.3
    top    groute       22.7    10.5  setup -22.1 ps at SS (TNS 369.4 ps), hold +2.6 ps at FF, overflow 0
+   top    droute      143.3    57.1  0 violations
 
 Every figure it reached equals run 22's, so the flow repeats at 8 threads on this machine too. The
-stages took about twice as long. For its first two hours run 24 shared the machine with run 25
-(4 threads) and a bench job (3 threads), and the partition's detailed route took 37.7 minutes
-against 14.7. Later, alone on the machine, the top's detailed route still ran at about half run
-22's pace, so the cores of this machine are slower, not only shared. At that pace ``make signoff``
-from an empty ``build/`` takes about nine hours, more than a working session.
+stages took two to three times as long. For its first two hours run 24 shared the machine with run
+25 (4 threads) and a bench job (3 threads), and the partition's detailed route took 37.7 minutes
+against 14.7. The top's detailed route took 143.3 minutes against 57.1. It shared the machine with
+run 25 for its first 50 minutes and with two CI runs for 34 more, and ran alone for the last 59. This
+machine's processors read as an Intel Xeon at 2.0 GHz. Run 22's machine was not recorded, so how
+much of the difference comes from the cores and how much from the sharing is not known. At that pace ``make signoff`` from an empty ``build/`` takes about nine hours, more
+than a working session.
 
 Not reached
 -----------
