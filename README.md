@@ -6,7 +6,7 @@ A dual-pipe algorithmic ACL lookup engine for one pipe pair of a switch ASIC, in
 
 ![Partition's final database (run 21), one colour a unit](runs/acl_bank_final.png)
 
-**Status: the partition is signed off, the top is not.** The last complete sign-off of both levels is run 21 (`runs/21-make-signoff.rst`), one `make signoff` at the pinned 8 threads from an empty `build/` at `260d1b8`, finished on the same `build/` at `0d15c6c` after a fix to the views' arc check. Its partition ends `SIGNOFF PASS acl_bank: 29 passed` (+5.9 ps setup at SS, +10.3 ps hold at FF, die 35,220 um2 against the frozen 35,221). Its top ends `SIGNOFF OPEN acl_engine (not signed off): 29 passed; open: electrical`, on 9 slew pins of one select net in the merge (326.5 ps at SS against 320), and meets setup and hold at SS, TT and FF in both modes, clock slew and port skew, its share of the drop, DRC on the windows that sign-off draws, LVS and equivalence. The top ECO's buffer session (`32a21b3`) removes those pins. Run 22 (`runs/22-make-signoff-stopped.rst`), a clean `make signoff` at `4c4ee09`, gave the partition `SIGNOFF PASS` again and a top with 0 slew pins, and the top's sign-off had passed every check that it reached, electrical and slack included, apart from one pending row that no longer matched a miss, when it was stopped. No run has yet given the top `SIGNOFF PASS`. Run 24 (`runs/24-make-signoff.rst`), a clean `make signoff` at `bd4887c` with run 22's flow, repeated every stage figure of run 22 that it reached, but this machine ran it at about half run 22's speed, so it did not reach the top's sign-off within the working session. Of the project's own checks in run 21, the floorplan and scan targets, scan shift, reset-x and the flat drop pass, and flat timing (setup -31.3 ps at SS into the partitions) and flat skew (180.8 ps at SS against 100) fail. Every miss stands in `signoff/pending` with its figure and cause. No release has been tagged, because the top is not signed off. The RTL is frozen (see "Specification", RTL freeze).
+**Status: the partition is signed off, the top is not.** The last complete sign-off of both levels is run 21 (`runs/21-make-signoff.rst`), one `make signoff` at the pinned 8 threads from an empty `build/` at `260d1b8`, finished on the same `build/` at `0d15c6c` after a fix to the views' arc check. Its partition ends `SIGNOFF PASS acl_bank: 29 passed` (+5.9 ps setup at SS, +10.3 ps hold at FF, die 35,220 um2 against the frozen 35,221). Its top ends `SIGNOFF OPEN acl_engine (not signed off): 29 passed; open: electrical`, on 9 slew pins of one select net in the merge (326.5 ps at SS against 320), and meets setup and hold at SS, TT and FF in both modes, clock slew and port skew, its share of the drop, DRC on the windows that sign-off draws, LVS and equivalence. The top ECO's buffer session (`32a21b3`) removes those pins. Run 22 (`runs/22-make-signoff-stopped.rst`), a clean `make signoff` at `4c4ee09`, gave the partition `SIGNOFF PASS` again and a top with 0 slew pins, and the top's sign-off had passed every check that it reached, electrical and slack included, apart from one pending row that no longer matched a miss, when it was stopped. No run has yet given the top `SIGNOFF PASS`. Run 24 (`runs/24-make-signoff.rst`), a clean `make signoff` at `bd4887c` with run 22's flow, repeated every stage figure of run 22 that it reached, but on this machine, partly shared with other runs, its stages took two to three times as long as run 22's, so it did not reach the top's sign-off within the working session. Of the project's own checks in run 21, the floorplan and scan targets, scan shift, reset-x and the flat drop pass, and flat timing (setup -31.3 ps at SS into the partitions) and flat skew (180.8 ps at SS against 100) fail. Every miss stands in `signoff/pending` with its figure and cause. No release has been tagged, because the top is not signed off. The RTL is frozen (see "Specification", RTL freeze).
 
 ## Targets and results
 
