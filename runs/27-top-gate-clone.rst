@@ -1,5 +1,5 @@
-27: top clock gates cloned across a gap (trial, clock tree stage)
-================================================================
+27: top clock tree with cloned gates and legalised balance rounds (trial)
+=========================================================================
 
 Run 24's clock tree spread the top's registers over 112.2 ps at SS. Eight ``pending_row``
 registers of pair 1's ``pending_clk`` gate stood 131 um east of the gate's other 161 registers,
@@ -15,7 +15,7 @@ balanced like every other gate. The functional logic is unchanged, since both ga
 enable.
 
 The clock tree stage was run by hand at 4 threads on a copy of run 24's repaired top and partition
-views. It cloned one gate, ``u_update/u_core/g_pair[1].u_pair/u_pending_gate`` (8 of 169 registers,
+views, each time from the same database. It cloned one gate, ``u_update/u_core/g_pair[1].u_pair/u_pending_gate`` (8 of 169 registers,
 gap 131.3 um).
 
 .. code-block:: text
@@ -24,20 +24,35 @@ gap 131.3 um).
    register spread at SS (ps)        112.2    69.0   (527.6 to 596.6)
    register spread at FF (ps)         66.7    50.2
    clock gates                          38      39
-   setup WNS at SS (ps)              -45.3   -45.7   (before global route, as the stage reports it)
+   setup WNS at SS (ps)              -45.3   -45.7   (the stage's own report)
    hold WNS at FF (ps)                +9.2    +9.3
    clock pad cells                     209     191
    clock leaves split                   15       2
    hold cells added                  1,588   1,585
 
-The early end is now the 39 write-data registers of the merge's ``g_sram[0]`` gate at 527.6 to
-533.4 ps. The stage's own balancing round put that gate's registers at a mean of 544.7 ps, so a
-later step of the stage (hold repair, legalisation or the leaf split) takes about 14 ps off that
-branch, which has not been traced. The other 2,771 registers span 50.3 ps.
+The early end was then the 39 write-data registers of the merge's ``g_sram[0]`` gate, at 527.6
+to 533.4 ps. The balance rounds had timed them at a mean of 544.7 ps. A probe after each later
+step of the stage found the 14 ps lost at the first timing after the tree's legalisation, because
+the rounds time the pads where ``insert_buffer`` put them and the legaliser then moves them. A
+second commit on the branch (``67c42e3``) legalises before each round's timing.
+
+.. code-block:: text
+
+                                    run 24   clone   clone and legalised rounds
+   register spread at SS (ps)        112.2    69.0    37.3   (540.2 to 577.5)
+   register spread at FF (ps)         66.7    50.2    53.2
+   all clk sinks at FF (ps)           66.7    60.1    61.3
+   mean register insertion, SS (ps)  573.8   572.2   556.2
+   setup WNS at SS (ps)              -45.3   -45.7   -30.6  (TNS -87.7, -87.7, -39.0)
+   hold WNS at FF (ps)                +9.2    +9.3   +10.0
+   clock pad cells                     209     191     168
+   hold cells added                  1,588   1,585   1,458
+
+The rounds balance at SS only, so the spread at FF did not fall with it.
 
 Not run
 -------
 
-The trial stopped at the clock tree stage. Routing, flat skew and sign-off were not run on it, so
-its effect on the 180.8 ps of flat skew at SS is not known. It is not in the flow of ``bd4887c``,
+The trial stopped at global route. Detailed routing, flat skew and sign-off were not run on
+it, so its effect on the 180.8 ps of flat skew at SS is not known. It is not in the flow of ``bd4887c``,
 which run 24 builds, because any change to the tree stage would rebuild the top below it.

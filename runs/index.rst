@@ -299,14 +299,14 @@ Each row is a run that decided something, failed runs included. Timing is setup 
      - 
    * - 27
      - acl_engine
-     - trial: clock gates cloned across a 60 um gap, clock tree stage only (register spread at SS 112.2 -> 69.0 ps)
+     - trial: clock gates cloned across a 60 um gap and balance rounds timed after legalisation, clock tree stage (register spread at SS 112.2 -> 37.3 ps)
      - 5, 14
-     - -45.7 (tree stage)
-     - -87.7
-     - +9.3
+     - -30.6 (tree stage)
+     - -39.0
+     - +10.0
      - 
      - 
-     - 40,788
+     - 
    * - 16
      - acl_bank
      - ECO, GDS, sign-off PASS
