@@ -50,9 +50,13 @@ second commit on the branch (``67c42e3``) legalises before each round's timing.
 
 The rounds balance at SS only, so the spread at FF did not fall with it.
 
+Global route (``flow/groute.tcl`` by hand at 4 threads on that tree) gave setup -6.1 ps at SS (TNS
+11.7 ps) and hold +9.9 ps at FF with 0 overflow, against run 24's -22.1 ps (TNS 369.4 ps) and
++2.6 ps from its own tree.
+
 Not run
 -------
 
-The trial stopped at global route. Detailed routing, flat skew and sign-off were not run on
+The trial stopped at global route, and global route at 4 threads is not the flow's pinned 8. Detailed routing, flat skew and sign-off were not run on
 it, so its effect on the 180.8 ps of flat skew at SS is not known. It is not in the flow of ``bd4887c``,
 which run 24 builds, because any change to the tree stage would rebuild the top below it.

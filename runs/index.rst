@@ -299,12 +299,12 @@ Each row is a run that decided something, failed runs included. Timing is setup 
      - 
    * - 27
      - acl_engine
-     - trial: clock gates cloned across a 60 um gap and balance rounds timed after legalisation, clock tree stage (register spread at SS 112.2 -> 37.3 ps)
+     - trial: clock gates cloned across a 60 um gap and balance rounds timed after legalisation, tree stage and global route at 4 threads (register spread at SS 112.2 -> 37.3 ps)
      - 5, 14
-     - -30.6 (tree stage)
-     - -39.0
-     - +10.0
-     - 
+     - -6.1 (groute; tree stage -30.6)
+     - -11.7
+     - +9.9
+     - 0
      - 
      - 
    * - 16

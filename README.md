@@ -52,7 +52,7 @@ Each miss that a check reports stands in `signoff/pending` with its figure. The 
 
 - Top sign-off: run 21's top missed slew on 9 pins of `u_merge/net17202`, a `BUFx5` driving 64 loads of the merge's select over 20 by 20 um (326.5 ps at SS against 320). On global-route parasitics they read 282 ps, so the repair before routing, which works on placement parasitics with a 25% margin, left the net alone. The top's ECO stage now buffers such a net on the routed database and routes it again before its swaps (`32a21b3`). In run 22 it gave the net a `BUFx6f` on its 32 farther loads and ended with 0 slew pins, +5.5 ps setup at SS and +0.5 ps hold at FF on the flow's extraction, and sign-off's electrical check found no pin over. The top is signed off only once a whole sign-off run passes, which run 22 and run 24 did not reach.
 - Flat timing: 32 paths from the top into partition inputs miss setup at SS by up to 31.3 ps. The worst crosses a 56.3 fF top wire into `u_bank0`'s `key[76]`, whose slow edge makes the partition's first hold cell (`HB4xp67`) take 368.4 ps with the wire where the partition alone times it at 108.0 ps. The views' setup arcs are scalars taken at the partition's own sharp input edge, so the top's sign-off on the views does not see the difference. The partition keeps 56.2 ps of hold slack at FF on that path after its two hold cells, which its repair before the clock tree added (1,607 hold cells there, 1,510 after the tree). The fix needs a maximum transition at the partitions' input pins that the top's repair meets, views taken at that edge, and hold repair at partition inputs only after the tree, which rebuilds both levels. Three attempts have been made: the trunk tree with fixed buffers along the spine (run 17, -27.9 ps), views whose setup and hold arcs carry the derates (runs 19 to 21, -28.8 and -31.3 ps, which made the top's own timing agree with flat timing on the derates but not on the edge), and views with an 80 ps input edge (run 23, +9.7 ps). The last is on trial outside this commit's flow (runs 23 and 25): the views give each data input a setup table over its edge up to 80 ps and a `max_transition` of 80 ps, which the top's repair then meets. A top rebuilt on such views passed flat timing in both modes at SS and FF (+9.7 ps setup at SS), but its ECO left 5 slew pins on a register that its hold pass had slowed, and the guard that undoes such a swap has not yet run on a built top.
-- Core-clock skew across the hierarchy: 180.8 ps at SS and 108.2 ps at FF against 100 ps. The means of the top's, the partitions' and the SRAMs' groups lie within 22.3 ps at SS, so the spread is within the groups, mostly the top's own tree (insertion 450.8 to 622.3 ps at SS). At run 24's clock tree stage, on placement parasitics, the top's 3,112 registers spread over 112.2 ps at SS (`scripts/register_arrivals.tcl` and `scripts/arrival_spread.py`, as the run's record gives them). Eight `pending_row` registers of pair 1's `pending_clk` gate, at the east end of that gate's registers (x = 729 to 733 um, the others from 543 um) and each on a leaf split off for slew, arrive at 639.7 ps, 35.7 ps after any other register. The 39 write-data registers behind the merge's `g_sram[0]` gate, at the west end, arrive from 527.6 ps, up to 12.7 ps before any other. The other 3,063 registers span 58.4 ps, Cloning a clock gate whose registers leave a gap of over 60 um, and legalising the balancing pads before each round times them, took the top's register spread at that stage from 112.2 to 37.3 ps at SS, with setup at the stage from -45.3 to -30.6 ps (run 27, a trial outside this commit's flow, not yet routed). At FF the spread stayed at 53.2 ps, because the rounds balance at SS. Three trees have been tried: the tree builder's own (run 14, 223.9 ps at SS and 169.1 ps at FF), the trunk along the spine with matched taps and balancing pads (run 17, 188.6 and 128.5 ps), and the same with the ECO's clock leaf swaps and a second balancing round (run 21, 180.8 and 108.2 ps).
+- Core-clock skew across the hierarchy: 180.8 ps at SS and 108.2 ps at FF against 100 ps. The means of the top's, the partitions' and the SRAMs' groups lie within 22.3 ps at SS, so the spread is within the groups, mostly the top's own tree (insertion 450.8 to 622.3 ps at SS). At run 24's clock tree stage, on placement parasitics, the top's 3,112 registers spread over 112.2 ps at SS (`scripts/register_arrivals.tcl` and `scripts/arrival_spread.py`, as the run's record gives them). Eight `pending_row` registers of pair 1's `pending_clk` gate, at the east end of that gate's registers (x = 729 to 733 um, the others from 543 um) and each on a leaf split off for slew, arrive at 639.7 ps, 35.7 ps after any other register. The 39 write-data registers behind the merge's `g_sram[0]` gate, at the west end, arrive from 527.6 ps, up to 12.7 ps before any other. The other 3,063 registers span 58.4 ps, Cloning a clock gate whose registers leave a gap of over 60 um, and legalising the balancing pads before each round times them, took the top's register spread at that stage from 112.2 to 37.3 ps at SS, with setup at global route from -22.1 to -6.1 ps and hold from +2.6 to +9.9 ps (run 27, a trial outside this commit's flow, not yet routed in detail). At FF the spread stayed at 53.2 ps, because the rounds balance at SS. Three trees have been tried: the tree builder's own (run 14, 223.9 ps at SS and 169.1 ps at FF), the trunk along the spine with matched taps and balancing pads (run 17, 188.6 and 128.5 ps), and the same with the ECO's clock leaf swaps and a second balancing round (run 21, 180.8 and 108.2 ps).
 - Hand-off views: the top's SS view is 20.0 ps optimistic on the hold of the result outputs against flat timing; the flat hold there is still +80.5 ps.
 - `test=test_mode_one_edge_reset` fails and stays in `make sim` as a listed miss. With corrected entry errors in flight and keys stopped at the pulse, a `rst_n` pulse that covers one edge in test mode leaves `ENTRY_CORRECTED` at 2, one for each pair, where the Interface has every counter cleared. The lookups themselves are discarded, and the same case with a pulse of two edges (`test=test_mode`) leaves all seven counters at 0. The merge registers each pair's corrected flag without a reset, so the flag of a lookup discarded at that edge reaches the event register at the next one. The uncorrectable flag takes the same path, and no run checks it. Either the Interface or the merge's event register must change.
 - The review case `offer_single_bank_held_rows` fails and stays in `make sim` as a listed miss.
