@@ -31,8 +31,9 @@ than a working session.
 Not reached
 -----------
 
-Run 24 had not reached the top's sign-off when the work of this session was committed, so it gives
-no verdict. Its ``build/`` is kept, and ``make signoff`` started again on it at a commit with the
+Run 24 was in the top's ECO stage when the work of this session was committed. Its buffer session
+had buffered 32 of the 64 loads of ``u_merge/net17202`` at (548.2, 28.0) um, as in run 22, and it was
+routing again. It gives no sign-off verdict. Its ``build/`` is kept, and ``make signoff`` started again on it at a commit with the
 same flow inputs keeps every finished stage by content.
 
 Clock arrivals at the tree stage
