@@ -6,8 +6,9 @@ SIM_RUNS := workload basic capacity update banks pending ecc ahb reset_core offe
 	test_mode_one_edge_reset reset_ahb protocol review
 
 # cases of the review of the changed architecture, one run each
-SIM_REVIEW_RUNS := offer_alternating_banks offer_single_bank_held_rows commit_release_fifth_write \
-	inject_during_action_wait action_write_during_fill bring_up row_buffer_stale_slot fill_over_live_row \
+SIM_REVIEW_RUNS := offer_alternating_banks offer_single_bank_held_rows offer_bound_freed_rows \
+	commit_release_fifth_write inject_during_action_wait action_write_during_fill bring_up row_buffer_stale_slot \
+	fill_over_live_row \
 	pointer_init_drain pending_tag_other_pair commit_reuse_at_done_e5 pointer_neighbour_half e5_slot_map \
 	capacity_full
 SIM_PERIOD_NS := 0.8888

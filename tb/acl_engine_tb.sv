@@ -3305,6 +3305,22 @@ module acl_engine_tb;
       end
     endtask
 
+    // Commit every bucket of pair A from the first one on that lies in from_bank into the
+    // other bank, with the row buffer as it stands.
+    task move_buckets(int from_bank, int first, output int moved);
+      int bank_bit;
+      int row;
+      moved = 0;
+      for (int b = first; b < 256; b++) begin
+        model.pointer_target(0, b, bank_bit, row);
+        if (bank_bit == from_bank) begin
+          commit(0, b, free_commit_rows(0, 1 - from_bank));
+          wait_commit_done(0);
+          moved++;
+        end
+      end
+    endtask
+
     task recommit_one_free_bank();
       rule_t rules[ENTRIES];
       key_t pool[$];
@@ -3325,15 +3341,7 @@ module acl_engine_tb;
       if (bank_bit != 1) begin
         fail("bucket 0 of pair A did not move to bank 1");
       end
-      moved = 0;
-      for (int b = 1; b < 256; b++) begin
-        model.pointer_target(0, b, bank_bit, row);
-        if (bank_bit == 1) begin
-          commit(0, b, free_commit_rows(0, 0));
-          wait_commit_done(0);
-          moved++;
-        end
-      end
+      move_buckets(1, 1, moved);
       model.free_rows(0, 0, 255, free);
       note($sformatf("%0d buckets moved, %0d free row in bank 0", moved, free.size()));
       if (free.size() != 1) begin
@@ -3838,6 +3846,143 @@ module acl_engine_tb;
       end
       wait_commit_done(0);
       expect_lookup(k3, 1'b1, 1'b0, 32'h0000_3333, "K3 after the stream");
+    endtask
+
+    // ----------------------------------------------------------------------
+    // test=offer_bound_freed_rows: the 20-cycle bound while software frees its rows, and
+    // the waiting offer when a held row breaks that rule
+
+    // Commit one rule for a bucket of pair A while the running stream carries its key. The
+    // OKAY comes after the core accepts the commit, so with the offer taken at its first
+    // edge no key sampled after the OKAY may return the old rule.
+    task commit_within_bound(int bucket, key_t key, logic [31:0] rows, logic [31:0] old_action,
+                             logic [31:0] new_action, string what);
+      rule_t rules[ENTRIES];
+      logic [31:0] status;
+      bit error;
+      longint t_from;
+      longint t_to;
+      longint switched_at;
+      int kept;
+
+      single_rule_row(rules, 0, key, 4, new_action);
+      load_row(0, rules);
+      stage_actions(rules);
+      write_register(ADDR_COMMIT_ROWS, rows);
+      result_log = {};
+      log_results = 1'b1;
+      write_timed(ADDR_COMMAND, command_word(OP_COMMIT, 0, 0, 0, bucket), error, t_from, t_to);
+      if (error) begin
+        fail($sformatf("%s: COMMIT got ERROR", what));
+      end
+
+      // OFFER reads 1 only while the offer waits
+      read_status(status);
+      if (status[2]) begin
+        fail($sformatf("%s: OFFER_A reads 1 after the COMMIT's OKAY at cycle %0d", what, t_to));
+      end
+      wait_cycles(60);
+      log_results = 1'b0;
+
+      // judge the bucket's key across the commit
+      judge_switch(key, 1'b0, old_action, new_action, t_to, what, switched_at);
+      wait_commit_done(0);
+      last_bank_of(0, kept);
+      note($sformatf("%s: COMMIT from cycle %0d to its OKAY at %0d, first new result for a key sampled at %0d, kept in bank %0d",
+                     what, t_from, t_to, switched_at, kept));
+    endtask
+
+    task test_offer_bound_freed_rows();
+      key_t k0;
+      key_t k3;
+      key_t k7;
+      key_t k9;
+      rule_t rules[ENTRIES];
+      logic [31:0] status;
+      bit error;
+      longint stream_end;
+      int reads;
+      int moved;
+      int free0[$];
+      int free1[$];
+
+      bring_up();
+      write_register(ADDR_DEFAULT_ACTION, 32'h0000_DEF0);
+      k0 = find_key(0, -1, random_key(), '1);
+      k3 = find_key(3, -1, random_key(), '1);
+      k7 = find_key(7, -1, random_key(), '1);
+      k9 = find_key(9, -1, random_key(), '1);
+
+      note("commit each even bucket from 2 to 254 into bank 1, then bucket 1 into row 0 of bank 1, freeing every old and unkept row");
+      for (int b = 2; b <= 254; b += 2) begin
+        commit(0, b, rows_word(b + 1, b, 1));
+        wait_commit_done(0);
+      end
+      commit(0, 1, rows_word(3, 0, 1));
+      wait_commit_done(0);
+      model.free_rows(1, 0, 255, free1);
+      if (free1.size() != 1 || free1[0] != 1) begin
+        fail($sformatf("bank 1 of pair A should have row 1 as its only free row, it has %0d free rows", free1.size()));
+      end
+
+      // the same sequence as offer_single_bank_held_rows, with row 1 freed and so named
+      note("keys of bucket 0 in three cycles of four and of bucket 3 in the fourth; commit of bucket 3 naming a row in each bank");
+      start_traffic({k0, k0, k0, k3}, ORDER_SEQUENTIAL);
+      wait_cycles(50);
+      commit_within_bound(3, k3, rows_word(5, 1, 0), 32'h0000_DEF0, 32'h0000_3003, "bucket 3, both banks named");
+      drain();
+
+      note("every bucket into bank 1, so that a commit names bank 0 alone");
+      empty_row(rules);
+      load_row(0, rules);
+      move_buckets(0, 0, moved);
+      note($sformatf("buckets moved into bank 1: %0d", moved));
+      model.free_rows(0, 0, 255, free0);
+      model.free_rows(1, 0, 255, free1);
+      if (free0.size() != 256 || free1.size() != 0) begin
+        fail($sformatf("bank 0 should have 256 free rows and bank 1 none, they have %0d and %0d", free0.size(),
+                       free1.size()));
+      end
+      note("keys in every cycle, all probing bank 1; commit of bucket 7 naming bank 0 alone");
+      start_traffic({k0, k0, k0, k7}, ORDER_SEQUENTIAL);
+      wait_cycles(50);
+      commit_within_bound(7, k7, free_commit_rows(0, 0), 32'h0000_DEF0, 32'h0000_7007, "bucket 7, bank 0 named alone");
+      drain();
+
+      // Software now breaks the rule: it keeps the old row of bucket 7, so bank 1 has no
+      // row to name, and bank 0 holds the live row of bucket 7.
+      note("old row of bucket 7 held; keys of bucket 7 probe bank 0 in every cycle for 1,200 cycles while a commit of bucket 9 names bank 0 alone");
+      single_rule_row(rules, 0, k9, 4, 32'h0000_9009);
+      load_row(0, rules);
+      stage_actions(rules);
+      write_register(ADDR_COMMIT_ROWS, free_commit_rows(0, 0, 0, 255, 0));
+      start_traffic({k7}, ORDER_RANDOM);
+      stream_end = cycle + 1200;
+      wait_cycles(50);
+      write_expect(ADDR_COMMAND, command_word(OP_COMMIT, 0, 0, 0, 9), 1'b0, "COMMIT naming bank 0 alone");
+
+      // check OFFER and both refusals every 100 cycles while the stream runs
+      reads = 0;
+      while (cycle + 160 < stream_end) begin
+        wait_cycles(100);
+        read_status(status);
+        reads++;
+        if (!status[2]) begin
+          fail($sformatf("OFFER_A reads 0 at read %0d, while keys probe the only named bank", reads));
+        end
+        write_expect(ADDR_COMMAND, command_word(OP_LOAD, 0, 0), 1'b1, "LOAD to pair A while its offer waits");
+        write_expect(ADDR_ACTION, 32'h1, 1'b1, "ACTION0 write while the offer of pair A waits");
+      end
+      note($sformatf("OFFER_A, LOAD and ACTION0 checked at %0d points of the stream", reads));
+
+      // the offer completes once the stream ends
+      while (cycle < stream_end) begin
+        @(negedge bus.clk);
+      end
+      drain();
+      wait_commit_done(0, 10);
+      note($sformatf("commit of bucket 9 done by cycle %0d, %0d cycles after the stream ended", cycle, cycle - stream_end));
+      expect_lookup(k9, 1'b1, 1'b0, 32'h0000_9009, "K9 after the stream");
     endtask
 
     // ----------------------------------------------------------------------
@@ -4581,6 +4726,7 @@ module acl_engine_tb;
     // watch, case 2 fails on the RTL as it stands, and case 15 takes as long as test=capacity.
 
     task test_review();
+      test_offer_bound_freed_rows();
       test_commit_release_fifth_write();
       test_inject_during_action_wait();
       test_action_write_during_fill();
@@ -4650,6 +4796,7 @@ module acl_engine_tb;
         "review": test_review();
         "offer_alternating_banks": test_offer_alternating_banks();
         "offer_single_bank_held_rows": test_offer_single_bank_held_rows();
+        "offer_bound_freed_rows": test_offer_bound_freed_rows();
         "commit_release_fifth_write": test_commit_release_fifth_write();
         "inject_during_action_wait": test_inject_during_action_wait();
         "action_write_during_fill": test_action_write_during_fill();
