@@ -134,7 +134,7 @@ Third review
 
 The architecture changed after the second review: five entries a row, one action SRAM for each bank (46 macros in all) and a latency of 14 cycles. It was reviewed again by reading only the requirements and the changed specification (the Plan, Interface, Update protocol and Floorplan pages), with the pin positions of the action SRAM and the indirection table taken from the kit's views. The review hunted faults with failing cases, and each case below has its own testbench run or the report that answers it. The result column gives what the run showed on the frozen RTL, at E = 5 with latency 14.
 
-You run one case with ``make sim RUN=name`` and all of them with ``make sim-review``. Cases 1 and 9 watch the partition ports (``slot_wrote``, ``wr_commit``, ``key_valid``) through a checker that ``make sim`` binds into ``acl_bank``. Sign-off's bench must not reach inside the design, so it leaves that checker out. Its run list carries ``test=review``, which runs cases 3 to 8, 10 and 12 to 14 one after another in about 3 s. A run whose result is "Fails" stays in ``make sim``, which therefore reports it. Severity follows the earlier tables, with Low for a figure or a document that gives no wrong result in normal use.
+You run one case with ``make sim RUN=name`` and all of them with ``make sim-review``. Cases 1 and 9 watch the partition ports (``slot_wrote``, ``wr_commit``, ``key_valid``) through a checker that ``make sim`` binds into ``acl_bank``. Sign-off's bench must not reach inside the design, so it leaves that checker out. Its run list carries ``test=review``, which runs cases 2a, 3 to 8, 10 and 12 to 14 one after another in about 3 s. A run whose result is "Fails" stays in ``make sim``, which therefore reports it. Severity follows the earlier tables, with Low for a figure or a document that gives no wrong result in normal use.
 
 .. list-table::
    :header-rows: 1
@@ -157,7 +157,13 @@ You run one case with ``make sim RUN=name`` and all of them with ``make sim-revi
      - Moderate
      - Fixed in the specification, not the RTL: a bank cannot be written in a cycle in which its lookup launches, and the pipes have no back-pressure, so the engine could keep the bound only by dropping a key. The Interface and the Update protocol now require software to free the old row and the unkept named row before the next commit to the pair, qualify the 20-cycle bound by that rule, and state what happens when it is broken: the offer waits for a cycle with no lookup on the named bank, ``OFFER`` reads 1, and ``LOAD`` and ``ACTION`` writes are refused meanwhile. The RTL already behaves so.
      - ``test=offer_single_bank_held_rows``: 127 commits leave bank 1 with one held row, then a commit names bank 0 alone while keys of bucket 0 probe bank 0 in every cycle for 2,000 cycles
-     - Fails, and stays in as a listed miss: the run breaks the new software rule and checks the unqualified bound. ``OFFER_A`` read 1 at 11 of 11 reads during the stream, and ``LOAD`` and the ``ACTION0`` write got ERROR 11 times each. The rule took effect only after the stream ended, which is the outcome the specification now gives for that sequence; no run yet checks the qualified bound
+     - Fails, and stays in as a listed miss: the run breaks the new software rule and checks the unqualified bound. ``OFFER_A`` read 1 at 11 of 11 reads during the stream, and ``LOAD`` and the ``ACTION0`` write got ERROR 11 times each. The rule took effect only after the stream ended, which is the outcome the specification now gives for that sequence. Case 2a checks the qualified bound
+   * - 2a
+     - The fix of case 2 qualifies the 20-cycle bound by the software rule and states the outcome when the rule is broken, but case 2's run checks neither.
+     - Moderate
+     - None needed in the RTL. The run follows the rule where case 2's run breaks it, then breaks it on purpose and checks the stated outcome.
+     - ``test=offer_bound_freed_rows``: (a) case 2's 127 commits with every old and unkept row freed, then a commit of bucket 3 that names the freed row of bank 1 and a row of bank 0 while keys of bucket 0 probe bank 0 in three cycles of four, (b) every bucket moved into bank 1, then a commit of bucket 7 that names bank 0 alone under keys in every cycle, (c) the old row of bucket 7 held, and a commit of bucket 9 that names bank 0 alone while keys of bucket 7 probe bank 0 in every cycle for 1,200 cycles. In (a) and (b) ``OFFER_A`` must read 0 at the first read after the COMMIT's OKAY, and no key of the bucket sampled after that OKAY may return the old rule. With the offer taken at its first edge the Update protocol has the new rule from the second cycle after acceptance, and the OKAY follows the acceptance by at least the answer's two-flop synchronizer, so this check is tighter than the 20-cycle bound. In (c) ``OFFER_A`` must read 1, and ``LOAD`` and the ``ACTION0`` write must get ERROR, at every read during the stream, and the commit must be done and its rule found once the stream ends
+     - Passes. In (a) the first new result came from a key sampled 10 cycles after the COMMIT's address phase and 4 cycles before its OKAY, kept in bank 1, and in (b) 10 cycles after the address phase and 3 before the OKAY, kept in bank 0. In (c) ``OFFER_A`` read 1 at 7 of 7 reads, ``LOAD`` and ``ACTION0`` got ERROR 7 times each, and the first ``STATUS`` read after the stream's results had drained (57 cycles after its end) showed the commit done, with bucket 9's rule found. Each check failed on a copy of the RTL: an offer claimed only in a cycle with neither bank probed, an offer that takes a probed bank, ``LOAD`` or ``ACTION`` writes not refused under an untaken offer, and an offer to a bank named alone that is never claimed
    * - 3
      - At E = 5 the pending-action register may be released only at the fifth action write. The pipeline model has one entry per row, so a release at the first write or a count that stops at four would pass it.
      - Moderate
