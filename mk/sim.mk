@@ -81,9 +81,10 @@ BANK_SIM_FILES := \
 	tb/acl_tb_pkg.sv \
 	tb/acl_bank_tb.sv
 
-SIM_WARNINGS := -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD -Wno-INITIALDLY -Wno-SIDEEFFECT
-SIM_FLAGS := --binary --timing -j $(SIM_JOBS) --top-module acl_engine_tb --timescale 1ns/1ps $(SIM_WARNINGS)
-BANK_SIM_FLAGS := --binary --timing -j $(SIM_JOBS) --top-module acl_bank_tb --timescale 1ns/1ps $(SIM_WARNINGS)
+SIM_VERILATOR := --binary --timing -j $(SIM_JOBS) --timescale 1ns/1ps \
+	-Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD -Wno-INITIALDLY -Wno-SIDEEFFECT
+SIM_FLAGS := $(SIM_VERILATOR) --top-module acl_engine_tb
+BANK_SIM_FLAGS := $(SIM_VERILATOR) --top-module acl_bank_tb
 
 .PHONY: sim sim-review sim-build
 
