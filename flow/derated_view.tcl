@@ -31,9 +31,27 @@ proc view_arc_margins {arcs} {
   return $margins
 }
 
+# The slowest edge, in ps, that a view times at its data inputs. Its setup arcs are taken with this
+# edge at every data input and its input pins carry it as their max_transition, so that the parent
+# must drive them at least as sharply; hold arcs stay at an ideal edge, the earliest arrival. Run 21's
+# views were taken at an ideal edge while the top drove 420 partition inputs at over 100 ps (409 ps at
+# the worst), and flat timing missed setup by 31.3 ps behind the partition's input hold cells, whose
+# delay at SS grows from 107 ps at a 5 ps edge to 131 ps at 80 ps and about 200 ps at 320 ps.
+set view_input_transition 80.0
+
 # Write the view to the file given; tag begins each of its messages
 proc write_derated_view {level corner view tag} {
+  global view_input_transition
   set nominal $view.nominal
+  set data_inputs [all_inputs -no_clocks]
+  set_input_transition -max $view_input_transition $data_inputs
+  set limited {}
+  foreach port $data_inputs {
+    set name [get_full_name $port]
+    dict set limited $name 1
+    regsub {\[\d+\]$} $name "" base
+    dict set limited $base 1
+  }
   write_timing_model -library_name ${level}_$corner -cell_name $level $nominal
 
   # Collect the view's setup and hold arcs: {pin related type} -> {rise value fall value}
@@ -86,7 +104,10 @@ proc write_derated_view {level corner view tag} {
   lassign {"" "" "" ""} pin related type edge
   set replaced 0
   set raised {}
+  set bounded 0
+  set group ""
   foreach line [split $text \n] {
+    regexp {^\s*(?:pin|bus)\("([^"]+)"\)} $line -> group
     regexp {^\s*pin\("([^"]+)"\)} $line -> pin
     regexp {^\s*related_pin\s*:\s*"([^"]+)"} $line -> related
     regexp {^\s*timing_type\s*:\s*(\w+)} $line -> type
@@ -105,11 +126,16 @@ proc write_derated_view {level corner view tag} {
       set line "${head}\"written by flow/derated_view.tcl: setup and hold arcs carry the level's derates\";"
     }
     lappend lines $line
+    if {[regexp {^(\s*)direction\s*:\s*input\s*;} $line -> indent] && [dict exists $limited $group]} {
+      lappend lines [format "%smax_transition : %.1f;" $indent $view_input_transition]
+      incr bounded
+    }
   }
+  if {!$bounded} { error "$tag: no data input of $level was given its max_transition" }
   set handle [open $view w]
   puts -nonewline $handle [join $lines \n]
   close $handle
   file delete $nominal
-  puts [format "%s: wrote %s, %d arcs raised by %.1f to %.1f ps for the derates" $tag $view $replaced \
-    [tcl::mathfunc::min {*}$raised] [tcl::mathfunc::max {*}$raised]]
+  puts [format "%s: wrote %s, %d arcs raised by %.1f to %.1f ps for the derates, %d input groups limited to %.1f ps" \
+    $tag $view $replaced [tcl::mathfunc::min {*}$raised] [tcl::mathfunc::max {*}$raised] $bounded $view_input_transition]
 }
