@@ -31,11 +31,12 @@ proc view_arc_margins {arcs} {
   return $margins
 }
 
-# The slowest edge, in ps, that a view times at its data inputs. Its setup arcs are taken with this
-# edge at every data input and its input pins carry it as their max_transition, so that the parent
-# must drive them at least as sharply; hold arcs stay at an ideal edge, the earliest arrival. Run 21's
-# views were taken at an ideal edge while the top drove 420 partition inputs at over 100 ps (409 ps at
-# the worst), and flat timing missed setup by 31.3 ps behind the partition's input hold cells, whose
+# The slowest edge, in ps, that a view times at its data inputs. Each setup arc becomes a table over
+# the input's transition, from an ideal edge to this one, and the data input pins carry this edge as
+# their max_transition, so that the parent drives them no slower than the view was taken at. Hold
+# arcs stay at the ideal edge, where the data arrives earliest. Run 21's views had scalar setup arcs
+# taken at an ideal edge while the top drove 420 partition inputs at over 100 ps (409 ps at the
+# worst), and flat timing missed setup by 31.3 ps behind the partition's input hold cells, whose
 # delay at SS grows from 107 ps at a 5 ps edge to 131 ps at 80 ps and about 200 ps at 320 ps.
 set view_input_transition 80.0
 
@@ -44,7 +45,6 @@ proc write_derated_view {level corner view tag} {
   global view_input_transition
   set nominal $view.nominal
   set data_inputs [all_inputs -no_clocks]
-  set_input_transition -max $view_input_transition $data_inputs
   set limited {}
   foreach port $data_inputs {
     set name [get_full_name $port]
@@ -72,8 +72,12 @@ proc write_derated_view {level corner view tag} {
   if {![dict size $arcs]} { error "$tag: no setup or hold arc in the view of $level at $corner" }
   puts "$tag: [dict size $arcs] setup and hold arcs in the view"
 
-  # Take the margins with the derates, then without them, where they must equal the view's own
+  # Take the margins with the derates at an ideal edge and at the slowest edge, then without the
+  # derates at the ideal edge, where they must equal the view's own
   set derated [view_arc_margins $arcs]
+  set_input_transition -max $view_input_transition $data_inputs
+  set slow_edge [view_arc_margins $arcs]
+  set_input_transition -max 0.0 $data_inputs
   unset_timing_derate
   set plain [view_arc_margins $arcs]
   set largest 0.0
@@ -105,6 +109,8 @@ proc write_derated_view {level corner view tag} {
   set replaced 0
   set raised {}
   set bounded 0
+  set templated 0
+  set slowed {}
   set group ""
   foreach line [split $text \n] {
     regexp {^\s*(?:pin|bus)\("([^"]+)"\)} $line -> group
@@ -112,14 +118,29 @@ proc write_derated_view {level corner view tag} {
     regexp {^\s*related_pin\s*:\s*"([^"]+)"} $line -> related
     regexp {^\s*timing_type\s*:\s*(\w+)} $line -> type
     regexp {^\s*(rise|fall)_constraint} $line -> edge
+    if {[regexp {^\s*lu_table_template\(} $line] && !$templated} {
+      lappend lines "  lu_table_template(view_input_edge) \{" "    variable_1 : constrained_pin_transition;" \
+        [format "    index_1(\"0.0, %.1f\");" $view_input_transition] "  \}"
+      set templated 1
+    }
+    if {$type eq "setup_rising"} { regsub {_constraint\(scalar\)} $line {_constraint(view_input_edge)} line }
     if {[regexp {^(\s*values\(")(-?[0-9.]+)("\).*)$} $line -> head value tail] && $type in {setup_rising hold_rising}} {
       set key [list $pin $related $type]
       set margin [dict get $derated $key $edge]
+      set slow_margin [dict get $slow_edge $key $edge]
       if {[dict exists $unmatched [list $key $edge]]} {
         set margin [expr {$value + $margin - [dict get $plain $key $edge]}]
+        set slow_margin [expr {$value + $slow_margin - [dict get $plain $key $edge]}]
       }
       lappend raised [expr {$margin - $value}]
-      set line [format "%s%.5f%s" $head $margin $tail]
+      if {$type eq "setup_rising"} {
+        if {$slow_margin < $margin - 0.5} { error "$tag: $key $edge takes less setup at a slow edge than at an ideal one" }
+        set slow_margin [expr {max($slow_margin, $margin)}]
+        lappend slowed [expr {$slow_margin - $margin}]
+        set line [format "%s%.5f, %.5f%s" $head $margin $slow_margin $tail]
+      } else {
+        set line [format "%s%.5f%s" $head $margin $tail]
+      }
       incr replaced
     }
     if {[regexp {^(\s*comment\s*:\s*)"";} $line -> head]} {
@@ -131,11 +152,13 @@ proc write_derated_view {level corner view tag} {
       incr bounded
     }
   }
-  if {!$bounded} { error "$tag: no data input of $level was given its max_transition" }
+  if {!$bounded || !$templated} { error "$tag: no data input of $level was given its max_transition or table" }
   set handle [open $view w]
   puts -nonewline $handle [join $lines \n]
   close $handle
   file delete $nominal
-  puts [format "%s: wrote %s, %d arcs raised by %.1f to %.1f ps for the derates, %d input groups limited to %.1f ps" \
-    $tag $view $replaced [tcl::mathfunc::min {*}$raised] [tcl::mathfunc::max {*}$raised] $bounded $view_input_transition]
+  puts [format "%s: wrote %s, %d arcs raised by %.1f to %.1f ps for the derates" $tag $view $replaced \
+    [tcl::mathfunc::min {*}$raised] [tcl::mathfunc::max {*}$raised]]
+  puts [format "%s: setup arcs %.1f to %.1f ps longer at a %.1f ps edge, %d input groups limited to it" $tag \
+    [tcl::mathfunc::min {*}$slowed] [tcl::mathfunc::max {*}$slowed] $view_input_transition $bounded]
 }
