@@ -31,13 +31,11 @@ proc view_arc_margins {arcs} {
   return $margins
 }
 
-# The slowest edge, in ps, that a view times at its data inputs. Each setup arc becomes a table over
-# the input's transition, from an ideal edge to this one, and the data input pins carry this edge as
-# their max_transition, so that the parent drives them no slower than the view was taken at. Hold
-# arcs stay at the ideal edge, where the data arrives earliest. Run 21's views had scalar setup arcs
-# taken at an ideal edge while the top drove 420 partition inputs at over 100 ps (409 ps at the
-# worst), and flat timing missed setup by 31.3 ps behind the partition's input hold cells, whose
-# delay at SS grows from 107 ps at a 5 ps edge to 131 ps at 80 ps and about 200 ps at 320 ps.
+# Slowest data input edge a view times, in ps. Each setup arc is a table over the input's transition
+# from an ideal edge to this one, and the data inputs carry it as their max_transition. Hold arcs
+# stay at the ideal edge, where data arrives earliest. With scalar arcs at an ideal edge, run 21's
+# top drove partition inputs at up to 409 ps, and flat timing missed setup by 31.3 ps behind the
+# partition's input hold cells (HB4xp67 at SS: 107 ps at a 5 ps edge, 131 ps at 80 ps).
 set view_input_transition 80.0
 
 # Write the view to the file given; tag begins each of its messages
