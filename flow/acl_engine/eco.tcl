@@ -131,8 +131,11 @@ for {set pass 1} {$pass <= 4} {incr pass} {
 }
 
 # Hold: slow the launching register of each path under the hold margin, then its data cells, one
-# flavour a pass, where setup through the cell keeps its margin at SS
+# flavour a pass, where setup through the cell keeps its margin at SS and no pin goes over its slew
+# limit. Run 23's hold pass slowed a register driving four loads to 326 ps against 320, and the slew
+# pass below leaves slowed cells alone.
 set slowed {}
+set slew_count [sta::max_slew_violation_count]
 for {set pass 1} {$pass <= 3} {incr pass} {
   set paths [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $hold_margin]
   set count 0
@@ -142,7 +145,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
       set master [[$inst getMaster] getName]
       if {![swap $inst 1]} continue
       set setup [slack_through $inst slack_max]
-      if {$setup ne "" && $setup < $eco_setup_margin} {
+      if {($setup ne "" && $setup < $eco_setup_margin) || [sta::max_slew_violation_count] > $slew_count} {
         replace_cell [$inst getName] $master
         continue
       }
@@ -181,7 +184,8 @@ dict for {leaf step} $leaf_steps {
   set hold [slack_ps min fast]
   set master [[$leaf getMaster] getName]
   if {![swap $leaf $step]} continue
-  if {[slack_ps max slow] < $eco_setup_margin || [slack_ps min fast] < $hold} {
+  if {[slack_ps max slow] < $eco_setup_margin || [slack_ps min fast] < $hold
+      || [sta::max_slew_violation_count] > $slew_count} {
     replace_cell [$leaf getName] $master
     continue
   }
