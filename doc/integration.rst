@@ -329,6 +329,8 @@ Hand-off views
 
 The flow's own partition views, on which the top of run 21 is built, carry the same derates (1,588 arcs raised by 8.1 to 24.8 ps at SS), so the top's own timing of the partition ports includes them.
 
+Each data input's setup arc is a table over the transition at that input, from an ideal edge to 80 ps, and every data input carries ``max_transition : 80.0``. Drive each input with an edge of 80 ps or faster at its pin, so that the view's setup figure holds there. Hold arcs are taken at the ideal edge, where data arrives earliest. In the partition views of run 23, an 80 ps edge lengthened the setup arcs by 16.9 to 31.0 ps at SS, 13.0 to 30.1 ps at TT and 9.6 to 27.6 ps at FF. Before this, the views held one setup figure taken at the ideal edge, and the top of run 21 drove partition inputs at up to 409 ps, so flat timing missed setup by 31.3 ps where the top's own timing on the views passed.
+
 ``make handoff-check`` times the top's ports from ``acl_engine_ss.lib`` and ``acl_engine_ff.lib`` with the integration constraints, each in a fresh OpenSTA session, and compares every port's worst setup and hold slack with the flat routed top (both levels' final netlists and parasitics, read as ``make flat-timing`` reads them). The flat figures are first put on the view's footing. They are taken without reconvergence credit, which the view cannot carry to your launch clock, and each budget is moved from the flat session's reference register to the mean insertion. The tolerance is 10 ps at every port. ``make handoff-check-wrong-view`` gives the check the FF view in place of the SS one and passes only if the check then fails on the port figures.
 
 The check on run 21 gives, as the largest difference of view slack minus flat slack at any port of the group (positive where the view is optimistic):
