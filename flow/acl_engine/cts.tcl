@@ -101,6 +101,60 @@ foreach iterm $partition_pins {
     [view_insertion $master slow] [view_insertion $master fast]]
 }
 
+# Clone each clock gate whose registers leave a wide gap along the spine, so that each side gets a
+# gate and a tree of its own, balanced like any other gate
+foreach gate $gates {
+  set loads {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend loads [list $x $iterm]
+    }
+  }
+  if {[llength $loads] < 2} continue
+  set loads [lsort -integer -index 0 $loads]
+
+  # Find the widest gap between neighbours along x
+  set widest 0
+  set cut 0
+  for {set i 1} {$i < [llength $loads]} {incr i} {
+    set gap [expr {[lindex $loads $i 0] - [lindex $loads [expr {$i - 1}] 0]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set cut $i
+    }
+  }
+  if {$widest <= $gate_clone_gap * $microns} continue
+
+  # Move the smaller side to a clone beside its registers
+  lassign [$gate getLocation] gate_x gate_y
+  set west [lrange $loads 0 [expr {$cut - 1}]]
+  set east [lrange $loads $cut end]
+  set moved [expr {[llength $east] <= [llength $west] ? $east : $west}]
+  set clone [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_clone"]
+  foreach pin {ENA SE} {
+    [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+  }
+  set net [odb::dbNet_create $block "[$gate getName]_clone_gclk"]
+  [$clone findITerm GCLK] connect $net
+  set sum_x 0
+  set sum_y 0
+  foreach load $moved {
+    set iterm [lindex $load 1]
+    $iterm disconnect
+    $iterm connect $net
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $clone setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
+  $clone setPlacementStatus PLACED
+  lappend gates $clone
+  progress [format "%s: %d of its %d registers moved to a clone past a gap of %.1f um" [$gate getName] \
+    [llength $moved] [llength $loads] [expr {$widest / double($microns)}]]
+}
+detailed_placement
+
 # Macro outlines with their halo, and the core, in um
 set macro_boxes {}
 foreach inst [$block getInsts] {

@@ -110,6 +110,11 @@ set cluster_size 16
 set cluster_diameter 40
 set leaf_slew_limit 45
 
+# A clock gate whose registers leave a gap of more than this many um along the spine gets a clone
+# for the registers beyond the gap. Pair 1's pending gate of run 24 spread its registers over
+# 190 um, and its far registers were clocked 36 ps after every other register.
+set gate_clone_gap 60.0
+
 # Checks on the placed database
 set pin_band 10.8
 
