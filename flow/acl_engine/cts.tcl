@@ -477,8 +477,11 @@ proc sink_arrival {sinks {corner slow}} {
   return [mean $times]
 }
 
-# Arrival of every sink group at the slow corner, in ps
+# Arrival of every sink group at the slow corner, in ps, once the pads are legalised. Timed where
+# they were inserted, the merge's g_sram[0] write registers came out 14 ps later than after
+# legalisation, so the pads left them early (run 27).
 proc measure_groups {} {
+  detailed_placement
   estimate_parasitics -placement
   sta::worst_slack_cmd max
   set found {}
