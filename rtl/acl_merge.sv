@@ -144,8 +144,20 @@ module acl_merge
       pair_hit[p] <= (res_valid[2*p] & res_hit[2*p]) | (res_valid[2*p+1] & res_hit[2*p+1]);
       pair_priority[p] <= res_priority[2*p] | res_priority[2*p+1];
       pair_entry[p] <= res_entry[2*p] | res_entry[2*p+1];
-      pair_corrected[p] <= (res_valid[2*p] & res_corrected[2*p]) | (res_valid[2*p+1] & res_corrected[2*p+1]);
-      pair_uncorrectable[p] <= (res_valid[2*p] & res_uncorrectable[2*p]) | (res_valid[2*p+1] & res_uncorrectable[2*p+1]);
+    end
+  end
+
+  // The error flags are reset, because they feed the event registers at the next edge.
+  // A reset that covers one edge in test mode would otherwise count a discarded lookup.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pair_corrected <= 2'b00;
+      pair_uncorrectable <= 2'b00;
+    end else begin
+      for (int p = 0; p < 2; p++) begin
+        pair_corrected[p] <= (res_valid[2*p] & res_corrected[2*p]) | (res_valid[2*p+1] & res_corrected[2*p+1]);
+        pair_uncorrectable[p] <= (res_valid[2*p] & res_uncorrectable[2*p]) | (res_valid[2*p+1] & res_uncorrectable[2*p+1]);
+      end
     end
   end
 
