@@ -2638,7 +2638,9 @@ module acl_engine_tb;
 
       reset_in_test_mode(keys, pool);
       row_buffer_after_test_mode();
-      short_reset_in_test_mode(pool, 2);
+      short_reset_in_test_mode(pool, 2, 1'b0);
+      short_reset_in_test_mode(pool, 1, 1'b0);
+      short_reset_in_test_mode(pool, 1, 1'b1);
       fill_range_in_test_mode();
     endtask
 
@@ -2751,29 +2753,32 @@ module acl_engine_tb;
     endtask
 
     // In test mode rst_n acts at every edge that samples it low, so a pulse that covers
-    // any number of edges is a whole core reset. Every row holds entries with a corrected
-    // error while keys run in every cycle, so each lookup in flight at the reset has an
-    // error to count. The reset discards those lookups and clears the counters, and no key
-    // follows it, so every counter must read 0 afterwards.
-    task short_reset_in_test_mode(key_t pool[$], int edges);
+    // any number of edges is a whole core reset. Every row holds entries with a planted
+    // error, one bit for a corrected error and two for an uncorrectable one, while keys run
+    // in every cycle, so each lookup in flight at the reset has an error to count. The
+    // reset discards those lookups and clears the counters, and no key follows it, so
+    // every counter must read 0 afterwards.
+    task short_reset_in_test_mode(key_t pool[$], int edges, bit uncorrectable);
       rule_t empty[ENTRIES];
       logic [31:0] value;
       string pulse;
+      string kind;
 
       pulse = $sformatf("%0d-edge rst_n pulse", edges);
-      note($sformatf("test mode: a %s with corrected entry errors in flight", pulse));
+      kind = uncorrectable ? "uncorrectable" : "corrected";
+      note($sformatf("test mode: a %s with %s entry errors in flight", pulse, kind));
       empty_row(empty);
-      inject(1, 40, -1);
+      inject(1, 40, uncorrectable ? 41 : -1);
       load_row(0, empty);
       load_row(1, empty);
       inject(0, -1, -1);
       fill(4'hF, 0, 255, 1'b0, 1'b1);
       start_traffic(pool, ORDER_RANDOM);
       wait_cycles(30);
-      read_counter(ENTRY_CORRECTED, value);
-      note($sformatf("%0d row reads with a corrected entry error before test mode", value));
+      read_counter(uncorrectable ? ENTRY_UNCORRECTABLE : ENTRY_CORRECTED, value);
+      note($sformatf("%0d row reads with %s entry errors before test mode", value, kind));
       if (value == 0) begin
-        fail("no corrected entry error counted before the pulse: the rows hold no planted error");
+        fail($sformatf("no %s entry error counted before the pulse: the rows hold no planted error", kind));
       end
       set_test_mode(1'b1);
       wait_cycles(20);
@@ -2856,7 +2861,8 @@ module acl_engine_tb;
         pool.push_back(random_key());
       end
       row_buffer_after_test_mode();
-      short_reset_in_test_mode(pool, edges);
+      short_reset_in_test_mode(pool, edges, 1'b0);
+      short_reset_in_test_mode(pool, edges, 1'b1);
       fill_range_in_test_mode();
     endtask
 
