@@ -386,6 +386,8 @@ RTL freeze
 
 The RTL is frozen as of the commit that adds this section. The RTL itself last changed in commit ``daa6b49`` (the merge input register that made the latency 14), and ENTRIES_PER_ROW is 5. Later RTL changes need a reason from a report, a review or a failing test, and are made as a patch of the frozen design.
 
+Since the freeze the merge resets each pair's corrected and uncorrectable entry flags at edge 10. Without that reset, a ``rst_n`` pulse that covers one edge in test mode let the flags of a discarded lookup reach the event counters after the reset (``test=test_mode_one_edge_reset``, which read ``ENTRY_CORRECTED`` and ``ENTRY_UNCORRECTABLE`` at 2 where the reset clears them).
+
 .. list-table::
    :header-rows: 1
 

@@ -6,18 +6,18 @@ A dual-pipe algorithmic ACL lookup engine for one pipe pair of a switch ASIC, in
 
 ![Partition's final database (run 21), one colour a unit](runs/acl_bank_final.png)
 
-**Status: the partition is signed off, the top is not.** The last complete sign-off of both levels is run 21 (`runs/21-make-signoff.rst`), one `make signoff` at the pinned 8 threads from an empty `build/` at `260d1b8`, finished on the same `build/` at `0d15c6c` after a fix to the views' arc check. Its partition ends `SIGNOFF PASS acl_bank: 29 passed` (+5.9 ps setup at SS, +10.3 ps hold at FF, die 35,220 um2 against the frozen 35,221). Its top ends `SIGNOFF OPEN acl_engine (not signed off): 29 passed; open: electrical`, on 9 slew pins of one select net in the merge (326.5 ps at SS against 320), and meets setup and hold at SS, TT and FF in both modes, clock slew and port skew, its share of the drop, DRC on the windows that sign-off draws, LVS and equivalence. The top ECO's buffer session (`32a21b3`) removes those pins. Run 22 (`runs/22-make-signoff-stopped.rst`), a clean `make signoff` at `4c4ee09`, gave the partition `SIGNOFF PASS` again and a top with 0 slew pins, and the top's sign-off had passed every check that it reached, electrical and slack included, apart from one pending row that no longer matched a miss, when it was stopped. No run has yet given the top `SIGNOFF PASS`. Run 24 (`runs/24-make-signoff.rst`), a clean `make signoff` at `bd4887c` with run 22's flow, repeated every stage figure of run 22 that it reached, but this machine ran it at about half run 22's speed, so it did not reach the top's sign-off within the working session. Of the project's own checks in run 21, the floorplan and scan targets, scan shift, reset-x and the flat drop pass, and flat timing (setup -31.3 ps at SS into the partitions) and flat skew (180.8 ps at SS against 100) fail. Every miss stands in `signoff/pending` with its figure and cause. No release has been tagged, because the top is not signed off. The RTL is frozen (see "Specification", RTL freeze).
+**Status: the partition is signed off, the top is not.** The last complete sign-off of both levels is run 21 (`runs/21-make-signoff.rst`), one `make signoff` at the pinned 8 threads from an empty `build/` at `260d1b8`, finished on the same `build/` at `0d15c6c` after a fix to the views' arc check. Its partition ends `SIGNOFF PASS acl_bank: 29 passed` (+5.9 ps setup at SS, +10.3 ps hold at FF, die 35,220 um2 against the frozen 35,221). Its top ends `SIGNOFF OPEN acl_engine (not signed off): 29 passed; open: electrical`, on 9 slew pins of one select net in the merge (326.5 ps at SS against 320), and meets setup and hold at SS, TT and FF in both modes, clock slew and port skew, its share of the drop, DRC on the windows that sign-off draws, LVS and equivalence. The top ECO's buffer session (`32a21b3`) removes those pins. Run 22 (`runs/22-make-signoff-stopped.rst`), a clean `make signoff` at `4c4ee09`, gave the partition `SIGNOFF PASS` again and a top with 0 slew pins, and the top's sign-off had passed every check that it reached, electrical and slack included, apart from one pending row that no longer matched a miss, when it was stopped. No run has yet given the top `SIGNOFF PASS`. Run 24 (`runs/24-make-signoff.rst`), a clean `make signoff` at `bd4887c` with run 22's flow, repeated every stage figure of run 22 that it reached, but this machine ran it at about half run 22's speed, so it did not reach the top's sign-off within the working session. Of the project's own checks in run 21, the floorplan and scan targets, scan shift, reset-x and the flat drop pass, and flat timing (setup -31.3 ps at SS into the partitions) and flat skew (180.8 ps at SS against 100) fail. Every miss stands in `signoff/pending` with its figure and cause. No release has been tagged, because the top is not signed off. The RTL is frozen (see "Specification", RTL freeze), apart from a reset of the merge's entry error flags that a failing test called for.
 
 ## Targets and results
 
-Level figures come from run 21, the last run whose sign-off finished at both levels, whose top ECO stage is the one before `32a21b3`, sign-off's from its two `signoff run` calls inside `make signoff` (reports in `build/signoff/LEVEL/report.json`), and the project's checks from the same command, all on the databases built from `260d1b8`'s stages (equal at `0d15c6c`). Virus power and the hand-off check were run on the same databases after it (`make virus-activity virus-power virus-ir`, `make handoff-check handoff-check-wrong-view`). `make sim` was last run at `80bf7f2`, on the RTL of `6a4e81a`, which has not changed since. `runs/index.rst` has the run table and records.
+Level figures come from run 21, the last run whose sign-off finished at both levels, whose top ECO stage is the one before `32a21b3`, sign-off's from its two `signoff run` calls inside `make signoff` (reports in `build/signoff/LEVEL/report.json`), and the project's checks from the same command, all on the databases built from `260d1b8`'s stages (equal at `0d15c6c`). Virus power and the hand-off check were run on the same databases after it (`make virus-activity virus-power virus-ir`, `make handoff-check handoff-check-wrong-view`). `make sim` was last run with the merge's entry error flags reset, the one RTL change since `6a4e81a`. No layout has been built from that RTL yet, so every layout figure below is of the RTL before it. `runs/index.rst` has the run table and records.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
 | Throughput | 1 result a cycle | 1.0 | `test=workload`, `FIGURE results_per_cycle`, sign-off bench of run 21 | met on RTL |
 | Key-to-action latency | at most 15 cycles | 14 | `test=workload`, `FIGURE latency_cycles`, sign-off bench of run 21 | met on RTL |
 | Bank SRAM activity under the virus | every SRAM read or written every cycle | all 40, 4,000-cycle window, on the final netlists | `make virus-activity`, run 21 | met |
-| Bench, gate simulation | all runs pass on RTL and both netlists | sign-off's runs pass on RTL at `80bf7f2`, and passed on both final netlists of each level in run 21, before the tests for the mutant survivors were added; `make sim` 29 of 31 with two listed misses | `signoff run` (bench, gatesim), `make sim` | met on RTL, netlists not run again, two listed misses |
+| Bench, gate simulation | all runs pass on RTL and both netlists | sign-off's runs pass on RTL at `80bf7f2`, and passed on both final netlists of each level in run 21, before the tests for the mutant survivors were added; `make sim` 30 of 31 with one listed miss | `signoff run` (bench, gatesim), `make sim` | met on RTL, netlists not run again, two listed misses |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff run` (coverage), run 21 and at `80bf7f2` | met |
 | Mutants | 26 of 30, 14 of 20 in control | top 30 of 30 and 20 of 20, partition 30 of 30 and 20 of 20 (30 of 30 and 19 of 20 by the engine bench alone, which binds at a release) | `signoff run --only bench,coverage,mutants` at `80bf7f2` | met |
 | Cells at synthesis | partition 48,000, top 24,000 (locked) | partition 13,832; top 17,014 with the partitions as macros | sign-off size, run 21 | met |
@@ -54,7 +54,6 @@ Each miss that a check reports stands in `signoff/pending` with its figure. The 
 - Flat timing: 32 paths from the top into partition inputs miss setup at SS by up to 31.3 ps. The worst crosses a 56.3 fF top wire into `u_bank0`'s `key[76]`, whose slow edge makes the partition's first hold cell (`HB4xp67`) take 368.4 ps with the wire where the partition alone times it at 108.0 ps. The views' setup arcs are scalars taken at the partition's own sharp input edge, so the top's sign-off on the views does not see the difference. The partition keeps 56.2 ps of hold slack at FF on that path after its two hold cells, which its repair before the clock tree added (1,607 hold cells there, 1,510 after the tree). The fix needs a maximum transition at the partitions' input pins that the top's repair meets, views taken at that edge, and hold repair at partition inputs only after the tree, which rebuilds both levels. Three attempts have been made: the trunk tree with fixed buffers along the spine (run 17, -27.9 ps), views whose setup and hold arcs carry the derates (runs 19 to 21, -28.8 and -31.3 ps, which made the top's own timing agree with flat timing on the derates but not on the edge), and views with an 80 ps input edge (run 23, +9.7 ps). The last is on trial outside this commit's flow (runs 23 and 25): the views give each data input a setup table over its edge up to 80 ps and a `max_transition` of 80 ps, which the top's repair then meets. A top rebuilt on such views passed flat timing in both modes at SS and FF (+9.7 ps setup at SS), but its ECO left 5 slew pins on a register that its hold pass had slowed, and the guard that undoes such a swap has not yet run on a built top.
 - Core-clock skew across the hierarchy: 180.8 ps at SS and 108.2 ps at FF against 100 ps. The means of the top's, the partitions' and the SRAMs' groups lie within 22.3 ps at SS, so the spread is within the groups, mostly the top's own tree (insertion 450.8 to 622.3 ps at SS). At run 24's clock tree stage, on placement parasitics, the top's 3,112 registers spread over 112.2 ps at SS (`scripts/register_arrivals.tcl` and `scripts/arrival_spread.py`, as the run's record gives them). Eight `pending_row` registers of pair 1's `pending_clk` gate, at the east end of that gate's registers (x = 729 to 733 um, the others from 543 um) and each on a leaf split off for slew, arrive at 639.7 ps, 35.7 ps after any other register. The 39 write-data registers behind the merge's `g_sram[0]` gate, at the west end, arrive from 527.6 ps, up to 12.7 ps before any other. The other 3,063 registers span 58.4 ps, Cloning a clock gate whose registers leave a gap of over 60 um took the top's register spread at that stage from 112.2 to 69.0 ps at SS and from 66.7 to 50.2 ps at FF (run 27, a trial outside this commit's flow that stopped at the clock tree). Three trees have been tried: the tree builder's own (run 14, 223.9 ps at SS and 169.1 ps at FF), the trunk along the spine with matched taps and balancing pads (run 17, 188.6 and 128.5 ps), and the same with the ECO's clock leaf swaps and a second balancing round (run 21, 180.8 and 108.2 ps).
 - Hand-off views: the top's SS view is 20.0 ps optimistic on the hold of the result outputs against flat timing; the flat hold there is still +80.5 ps.
-- `test=test_mode_one_edge_reset` fails and stays in `make sim` as a listed miss. With corrected entry errors in flight and keys stopped at the pulse, a `rst_n` pulse that covers one edge in test mode leaves `ENTRY_CORRECTED` at 2, one for each pair, where the Interface has every counter cleared. The lookups themselves are discarded, and the same case with a pulse of two edges (`test=test_mode`) leaves all seven counters at 0. The merge registers each pair's corrected flag without a reset, so the flag of a lookup discarded at that edge reaches the event register at the next one. The uncorrectable flag takes the same path, and no run checks it. Either the Interface or the merge's event register must change.
 - The review case `offer_single_bank_held_rows` fails and stays in `make sim` as a listed miss.
 - `scripts/grid_drop.tcl` (`make grid-drop`) drew more than the power it set, as `flat-ir` did. On run 21's final databases its VDD network drew 409.8 mA where it set 314.0 mA, because `analyze_power_grid` added each cell's unscaled timer power to the scaled power set for it. Since `c173ee1` the timer's power is taken in a session of its own and the analysis loads no library. Its network now draws the 314.0 mA that is set, and the top reads 2.268% on VDD and 1.838% on VSS at the virus power (7.713% and 6.357% before), worst in `u_frontend` at the spine centre's south edge. That is still over the top's 1.6% share, where sign-off reads 1.535% on VDD. This check puts each source on a 0.1 um square and uses vectorless cell power, and the difference has not been traced.
 
