@@ -10,14 +10,14 @@ A dual-pipe algorithmic ACL lookup engine for one pipe pair of a switch ASIC, in
 
 ## Targets and results
 
-Level figures come from run 21, the last run whose sign-off finished at both levels, whose top ECO stage is the one before `32a21b3`, sign-off's from its two `signoff run` calls inside `make signoff` (reports in `build/signoff/LEVEL/report.json`), and the project's checks from the same command, all on the databases built from `260d1b8`'s stages (equal at `0d15c6c`). Virus power and the hand-off check were run on the same databases after it (`make virus-activity virus-power virus-ir`, `make handoff-check handoff-check-wrong-view`). `make sim` was last run with the merge's entry error flags reset, the one RTL change since `6a4e81a`. No layout has been built from that RTL yet, so every layout figure below is of the RTL before it. `runs/index.rst` has the run table and records.
+Level figures come from run 21, the last run whose sign-off finished at both levels, whose top ECO stage is the one before `32a21b3`, sign-off's from its two `signoff run` calls inside `make signoff` (reports in `build/signoff/LEVEL/report.json`), and the project's checks from the same command, all on the databases built from `260d1b8`'s stages (equal at `0d15c6c`). Virus power and the hand-off check were run on the same databases after it (`make virus-activity virus-power virus-ir`, `make handoff-check handoff-check-wrong-view`). `make sim` was last run at `f660f64`, with the merge's entry error flags reset (the one RTL change since `6a4e81a`) and the review case `offer_bound_freed_rows`: 31 of 32 pass, and `offer_single_bank_held_rows` fails as a listed miss. No layout has been built from that RTL yet, so every layout figure below is of the RTL before it. `runs/index.rst` has the run table and records.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
 | Throughput | 1 result a cycle | 1.0 | `test=workload`, `FIGURE results_per_cycle`, sign-off bench of run 21 | met on RTL |
 | Key-to-action latency | at most 15 cycles | 14 | `test=workload`, `FIGURE latency_cycles`, sign-off bench of run 21 | met on RTL |
 | Bank SRAM activity under the virus | every SRAM read or written every cycle | all 40, 4,000-cycle window, on the final netlists | `make virus-activity`, run 21 | met |
-| Bench, gate simulation | all runs pass on RTL and both netlists | sign-off's runs pass on RTL at `fff79a8`, and passed on both final netlists of each level in run 21, before the tests for the mutant survivors were added; `make sim` 30 of 31 with one listed miss | `signoff run` (bench, gatesim), `make sim` | met on RTL, netlists not run again, two listed misses |
+| Bench, gate simulation | all runs pass on RTL and both netlists | sign-off's runs pass on RTL at `fff79a8`, and passed on both final netlists of each level in run 21, before the tests for the mutant survivors were added; `make sim` 31 of 32 at `f660f64` with one listed miss | `signoff run` (bench, gatesim), `make sim` | met on RTL, netlists not run again, one listed miss |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff run` (coverage), run 21 and at `fff79a8` | met |
 | Mutants | 26 of 30, 14 of 20 in control | top 30 of 30 and 20 of 20, partition 30 of 30 and 20 of 20 (30 of 30 and 19 of 20 by the engine bench alone, which binds at a release) | `signoff run --only design,bench,coverage,mutants` at `fff79a8` | met |
 | Cells at synthesis | partition 48,000, top 24,000 (locked) | partition 13,832; top 17,014 with the partitions as macros | sign-off size, run 21 | met |
