@@ -77,6 +77,25 @@ if {$hold_routed < 0} {
   repair_hold
   route_again
 }
+
+# Repair slew once more on global-route parasitics, with the same margin, where the level asks for
+# it. Placement parasitics put the top's 64-load select net in the merge at 177 ps (run 24), global
+# route at 282 ps and extraction at 326.5 ps against 320, so only the ECO stage found it, and its
+# detailed route of the one buffered net took 2 h on the routed top.
+if {[info exists groute_routed_slew_repair] && $groute_routed_slew_repair} {
+  proc cell_masters {} {
+    set masters {}
+    foreach inst [[ord::get_db_block] getInsts] { lappend masters [$inst getName] [[$inst getMaster] getName] }
+    return $masters
+  }
+  set masters_before [cell_masters]
+  repair_design -slew_margin $margin -cap_margin 10
+  set masters_after [cell_masters]
+  set added [expr {([llength $masters_after] - [llength $masters_before]) / 2}]
+  set changed [expr {$masters_after ne $masters_before}]
+  puts "groute: slew repair on global-route parasitics added $added cells, cells changed: $changed"
+  if {$changed} { route_again }
+}
 write_guides $build/groute.guide
 write_db $build/groute.odb
 stage_report groute

@@ -90,6 +90,9 @@ set groute_hold_margin $hold_margin
 # Slew margin of the repair before global route. Run 17's 104-pin select net in the update core
 # met its limit with 10% to spare on placement parasitics and was 7% over it (344 ps) once extracted.
 set groute_slew_margin 25
+# and the same repair once more on global-route parasitics after the route, which run 24's
+# 64-load select net in the merge needed (see the global route stage)
+set groute_routed_slew_repair 1
 
 # Clock tree: a root buffer at the clk port, a trunk to the partitions' clock pins and another
 # along the spine to the register groups, clock gates and SRAMs. Each partition's own insertion
