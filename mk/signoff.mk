@@ -122,15 +122,36 @@ handoff-check-wrong-view:
 	  echo "PASS handoff-check-wrong-view"; \
 	else echo "FAIL handoff-check-wrong-view: no failure on the port figures"; exit 1; fi
 
-# Every level to GDS, the whole sign-off of each, and the project's own checks. Each item runs
-# whatever the one before gave, and the target fails at the end if any item failed.
-SIGNOFF_ITEMS = signoff-bank signoff-top check-bank-final check-top-final scan-shift reset-x \
-                flat-timing flat-skew flat-ir
-signoff: handoff
-	@failed=""; \
-	for item in $(SIGNOFF_ITEMS); do \
+# Every level to GDS, the whole sign-off of each, and the project's own checks. The partition's
+# sign-off runs beside the top's build, on the committed supply sources that the sources target
+# compares with the top's grid afterwards, and the project's checks run one after another beside
+# the top's sign-off, each with its log in build/signoff-logs. Run 24 took about 8 hours on this
+# machine with every item in a row. Each item runs whatever the one before gave, and the target
+# fails at the end if any item failed.
+SIGNOFF_LOGS = build/signoff-logs
+SIGNOFF_CHECKS = check-bank-final check-top-final scan-shift reset-x flat-timing flat-skew flat-ir
+SIGNOFF_BESIDE_JOBS = 4
+signoff:
+	@mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/*; failed=""; \
+	$(MAKE) --no-print-directory bank-gds || failed=" bank-gds"; \
+	echo "signoff: signoff-bank beside the top's build, log in $(SIGNOFF_LOGS)/signoff-bank.log"; \
+	{ if signoff run signoff/acl_bank.toml -j $(SIGNOFF_BESIDE_JOBS) > $(SIGNOFF_LOGS)/signoff-bank.log 2>&1; \
+	  then echo 0; else echo 1; fi > $(SIGNOFF_LOGS)/signoff-bank.status; } & bank=$$!; \
+	$(MAKE) --no-print-directory handoff sources || failed="$$failed top-build"; \
+	echo "signoff: the project's checks beside the top's sign-off, log in $(SIGNOFF_LOGS)/checks.log"; \
+	for item in $(SIGNOFF_CHECKS); do \
 	  echo "signoff: $$item"; \
-	  $(MAKE) --no-print-directory $$item || failed="$$failed $$item"; \
+	  $(MAKE) --no-print-directory $$item || echo "signoff: FAILED $$item"; \
+	done > $(SIGNOFF_LOGS)/checks.log 2>&1 & checks=$$!; \
+	echo "signoff: signoff-top"; \
+	signoff run signoff/acl_engine.toml -j 8 || failed="$$failed signoff-top"; \
+	wait $$checks || true; wait $$bank || true; \
+	echo "signoff: signoff-bank, from $(SIGNOFF_LOGS)/signoff-bank.log"; cat $(SIGNOFF_LOGS)/signoff-bank.log; \
+	[ "$$(cat $(SIGNOFF_LOGS)/signoff-bank.status 2>/dev/null)" = 0 ] || failed="$$failed signoff-bank"; \
+	echo "signoff: the project's checks, from $(SIGNOFF_LOGS)/checks.log"; cat $(SIGNOFF_LOGS)/checks.log; \
+	for item in $(SIGNOFF_CHECKS); do \
+	  grep -q "^signoff: $$item$$" $(SIGNOFF_LOGS)/checks.log || failed="$$failed $$item(not run)"; \
+	  if grep -q "^signoff: FAILED $$item$$" $(SIGNOFF_LOGS)/checks.log; then failed="$$failed $$item"; fi; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: FAILED:$$failed"; exit 1; fi; \
 	echo "signoff: every item passed"

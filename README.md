@@ -71,7 +71,7 @@ You need the machine's tools: the `signoff` command (the project's sign-off), Op
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF (each corner in a session of its own), netlist, SPEF at each corner and SDC of each mode, for the top and for the partition, in `build/handoff/` |
 | `make handoff-check` | the hand-off's top view and integration SDC against flat timing of both netlists at the ports, at SS and FF (`handoff-check-wrong-view` must fail) |
 | `make virus-activity`, `virus-power`, `virus-ir` | the power virus's activity on each final netlist, power by unit, and drop maps by rail from sign-off's and `flat-ir`'s analyses (`virus-bad` must fail) |
-| `make signoff` | both levels to GDS, `signoff run` on each, and the project's own checks: floorplan and scan targets on both routed databases, scan shift and four-state reset simulations (`scan-shift`, `reset-x`), flat timing and skew (`flat-timing`, `flat-skew`) and flat drop (`flat-ir`) |
+| `make signoff` | both levels to GDS, `signoff run` on each, and the project's own checks: floorplan and scan targets on both routed databases, scan shift and four-state reset simulations (`scan-shift`, `reset-x`), flat timing and skew (`flat-timing`, `flat-skew`) and flat drop (`flat-ir`). The partition's sign-off runs beside the top's build, and the checks beside the top's sign-off, each with its log in `build/signoff-logs/` |
 | `make bank-check`, `make top-check` | the floorplan and scan targets on a placed level |
 
 A flow stage is redone only when the content of its scripts, settings or inputs changes. Its command, thread count included, counts too: the flow is pinned to 8 threads (`NUM_CORES`), at which it repeats exactly, and another count on the command line rebuilds every stage that make reaches. Each level's final database comes from its ECO stage on the routed database. The partition's (`make bank-eco`) swaps threshold voltage flavours and fails if any swapped cell's wire changes. The top's (`make top-eco`) first buffers each net whose loads are over their slew limit on the extracted parasitics, in a session of its own with every other cell locked, and routes the changed nets again in another (the router goes over the whole die, about 40 minutes). It then swaps threshold voltage flavours on the new extraction: it speeds up the cells of paths under 5 ps of setup at SS where hold keeps its margin, slows the cells and clock leaves of hold paths where setup keeps 5 ps, and speeds up the drivers of pins over their slew limit where hold keeps 2 ps. It fails if a swapped cell's wire changes, if setup goes negative or if hold gets worse.
