@@ -3,7 +3,7 @@ Integration
 
 The engine is delivered as one hard block, ``acl_engine``, which you place four times in the switch, once for each pipe pair. The block contains its four bank partitions, its SRAMs, its own clock trees and its power grid up to M9, and it has no parameters. E is fixed at synthesis (5), and the ``ID`` register reports it. Ports, registers and the behaviour at the ports are specified in "Interface", and the outline and grid in "Floorplan".
 
-Each figure on this page names its run (``runs/``). Run 21 built both levels from an empty ``build/`` and wrote the hand-off views of both from that one build. The pin table, the clock insertion, the derate raises of the timing views, the hand-off check, the scan chain lengths, the virus power, the drop and the open items come from run 21. A few figures are older, because they have not been measured on the build of run 21:
+Each figure on this page names its run (``runs/``). Release 1.0 carries the hand-off views of run 24, which built both levels from an empty ``build/`` at ``bd4887c`` and passed sign-off at both. Most figures on this page were measured on run 21, an earlier build from empty whose flow differs from run 24's only in the top's ECO stage, which in run 24 buffered one select net in the merge. On run 24 the pin table (``make handoff-pins``) came out unchanged, and the hand-off check, the scan chains, the virus power and the drop gave run 21's figures within 0.2 ps and 0.1 mW, as ``runs/24-make-signoff.rst`` lists. The clock insertion and the derate raises of the timing views were not compared between the two runs. A few figures are older still, because they have not been measured on the build of run 21:
 
 - The offset between the partitions' registers and the top's, the comparison of the SPEF with sign-off's extraction and the comparison of the flow's own top views with flat timing come from run 14.
 
@@ -380,10 +380,9 @@ Compared the same way at SS in run 14, the views that the flow itself writes for
 Open items
 ----------
 
-The block is not signed off, and the views are not fit for chip timing until the misses below are closed. Every miss stands in ``signoff/pending`` with its figure, and the README lists what is open. The figures below come from run 21, the build that the hand-off carries.
+Both levels pass sign-off in run 24, but the views are not fit for chip timing of the paths below until these misses are closed. Every miss stands in ``signoff/pending`` with its figure, and the README lists what is open. The figures below come from run 24, the build that the hand-off carries, unless a line names run 21.
 
-- Timing inside the block: sign-off meets setup and hold at SS, TT and FF, but flat timing of both levels misses setup by 31.3 ps at SS on 32 paths into the partitions, and the skew across the hierarchy is 180.8 ps at SS and 108.2 ps at FF against 100 ps.
-- Slew: 9 pins of one select net in the merge reach 326.5 ps at SS against 320 ps.
+- Timing inside the block: sign-off meets setup and hold at SS, TT and FF, but flat timing of both levels misses setup by 31.5 ps at SS on 32 paths into the partitions, and the skew across the hierarchy is 180.9 ps at SS and 108.2 ps at FF against 100 ps.
 - The LEF's power pins (run 21) are only the straps' ends at the die edge. The M9 straps under the bumps are in the layout but not pins along their length, so a router that connects to pins alone reaches only their ends.
-- The result outputs' hold is up to 20.0 ps optimistic in the timing views at SS and 10.0 ps at FF (run 21), as "Hand-off views" describes.
+- The result outputs' hold is up to 20.0 ps optimistic in the timing views at SS and 10.0 ps at FF (runs 21 and 24), as "Hand-off views" describes.
 - SRAM timing and power in every view rest on the kit's fake SRAM models, which have a typical view only, and are estimates.

@@ -257,6 +257,16 @@ Each row is a run that decided something, failed runs included. Timing is setup 
      - 0
      - 0
      - 26,661, 53.1%
+   * - 24
+     - both
+     - make signoff from an empty build/ at bd4887c, finished in a second session on the same build/ (both levels SIGNOFF PASS; flat timing, flat skew and the hand-off check fail)
+     - 5, 14
+     - top +5.5, partition +5.9 (sign-off)
+     - 0
+     - top +1.1, partition +10.3 (sign-off)
+     - 0
+     - 0, clean
+     - top 40,957, 66.9%; partition 26,661, 53.1%
 
 Records:
 
@@ -283,5 +293,6 @@ Records:
    19-top-eco
    20-top-rebuild
    21-make-signoff
+   24-make-signoff
 
-The layout pictures are ``acl_bank_repair.png`` and ``acl_engine_repair.png``, drawn by ``scripts/layout_boxes.tcl`` and ``scripts/layout_picture.py`` from the repaired databases of runs 06 and 07, ``acl_bank_final.png`` and ``acl_engine_final.png`` from the final databases of run 21, one colour for each unit, grey for the SRAMs and light grey for fillers.
+The layout pictures are ``acl_bank_repair.png`` and ``acl_engine_repair.png``, drawn by ``scripts/layout_boxes.tcl`` and ``scripts/layout_picture.py`` from the repaired databases of runs 06 and 07, ``acl_bank_final.png`` and ``acl_engine_final.png`` from the final databases of run 24 (byte for byte those of run 21), one colour for each unit, grey for the SRAMs and light grey for fillers.

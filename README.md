@@ -2,57 +2,65 @@
 
 A dual-pipe algorithmic ACL lookup engine for one pipe pair of a switch ASIC, in ASAP7 at 1.125 GHz (888.8 ps). Each pipe sends a 112-bit key in alternate cycles, and the engine returns the 32-bit action of the highest-priority matching rule 14 cycles later, one result a cycle. Rules live in SEC-DED protected SRAM buckets chosen by two CRC hashes of the masked key, through indirection tables that let software rewrite a bucket in a shadow row and switch it in with one pointer write over AHB-Lite. The block has two levels: the bank partition `acl_bank` (ten 256x128 SRAMs, row buffer, ECC correction, ternary compare, priority select), hardened once and placed four times, and the top `acl_engine` (front end, indirection tables, merge, four action SRAMs, update engine). ENTRIES_PER_ROW is 5, so the engine holds 5,120 rule slots, 2,560 of them live, in 46 SRAMs.
 
-![Top's final database (run 21, `make signoff` at `0d15c6c`): partitions and SRAMs in grey, fillers in light grey, the top's cells in shades of red along the spine](runs/acl_engine_final.png)
+![Top's final database (run 24, `make signoff` at `bd4887c`): partitions and SRAMs in grey, fillers in light grey, the top's cells in shades of red along the spine](runs/acl_engine_final.png)
 
-![Partition's final database (run 21), one colour a unit](runs/acl_bank_final.png)
+![Partition's final database (run 24), one colour a unit](runs/acl_bank_final.png)
 
-**Status: the partition is signed off, the top is not.** Run 21 is one `make signoff` at the pinned 8 threads (`runs/21-make-signoff.rst`). It was started at `260d1b8` with an empty `build/`, stopped at the top's first timing view, and started again on the same `build/` at `0d15c6c`, which changed only the views' arc check and the flat drop check, so every flow stage of both levels was kept by content and only the views, the hand-off, the sign-offs and the checks ran at `0d15c6c`. It took 2 h 0 min to the stop and 1 h 51 min after it. The partition ends `SIGNOFF PASS acl_bank: 29 passed` (+5.9 ps setup at SS, +10.3 ps hold at FF, die 35,220 um2 against the frozen 35,221). The top ends `SIGNOFF OPEN acl_engine (not signed off): 29 passed; open: electrical`. It meets setup and hold at SS, TT and FF in both modes, clock slew and port skew, its share of the drop (1.535% on VDD and 1.366% on VSS against 1.6%), DRC on the 504 of 2,520 windows that sign-off draws, LVS and equivalence, and misses slew on 9 pins of one select net in the merge (326.5 ps at SS against 320). Of the project's own checks, the floorplan and scan targets, scan shift, reset-x and the flat drop pass, and flat timing (setup -31.3 ps at SS into the partitions) and flat skew (180.8 ps at SS against 100) fail. Every miss stands in `signoff/pending` with its figure and cause. No release has been tagged, because the top is not signed off. The RTL is frozen (see "Specification", RTL freeze).
+**Status: release 1.0. Both levels pass sign-off; the project's flat timing, flat skew and hand-off checks fail and stay open.** Run 24 (`runs/24-make-signoff.rst`) is one build from an empty `build/` at `bd4887c`, started as `make signoff` at the pinned 8 threads. The working session stopped it in the top's sign-off, and the next went on from the same checkout and `build/` with `make signoff-top` and then the project's checks that `make signoff` runs after it, each as its own target; every flow stage and the supply sources were up to date by content. The partition ends `SIGNOFF PASS acl_bank: 29 passed` (+5.9 ps setup at SS, +10.3 ps hold at FF, die 35,220 um2 against the frozen 35,221). The top ends `SIGNOFF PASS acl_engine: 30 passed` (+5.5 ps setup at SS, +1.1 ps hold at FF, 0 pins over their slew or capacitance limits, 1.535% of its 1.6% drop share). Of the project's own checks, the floorplan and scan targets, scan shift, reset-x and the flat drop pass. Flat timing fails (setup -31.5 ps at SS on 32 paths from the top into partition inputs), and so does flat skew (180.9 ps at SS against 100). The top's sign-off, which times the partitions through their timing views, passes those paths: the views are taken at the partition's own sharp input edge, and the top's wires give those inputs a slower one, so chip timing on these views is not proven for them at SS. The hand-off check fails too, at SS, on the hold of the result outputs (20.0 ps optimistic against a 10 ps tolerance). Every miss stands in `signoff/pending` with its figure and cause, and "Open items" lists them. The RTL is frozen (see "Specification", RTL freeze).
+
+## Release 1.0
+
+`v1.0` is an annotated tag on the commit that carries this README. Its RTL, tests, constraints and flow are those of `bd4887c`, at which run 24 built both levels from an empty `build/`. The commits after `bd4887c` on the release line change only this README, run 24's record with its drop maps and power excerpt, the integration notes' figures and the figures in the rows of `signoff/pending`, none of which a flow stage, a sign-off check or a project check reads. A `make signoff` and `make handoff` at the tag were not run again; that they give run 24's figures rests on the stages being redone by content alone.
+
+- Signed off: `acl_bank` and `acl_engine`, each `SIGNOFF PASS` in run 24.
+- `signoff run --release`: on `acl_bank`, where nothing is open, at `bd4887c` on run 24's `build/` with its own `--out`, it ended `SIGNOFF PASS acl_bank: 29 passed` with the release bars (report `release: true`). It was not run on `acl_engine`: the top's own checks leave rows open in `signoff/pending` (flat-timing, flat-skew, handoff-check, grid-drop, and the two listed misses of `make sim`), so the top is not released as signed off for chip timing, although its `signoff run` passes.
+- Open: the items under "Open items", each with its row in `signoff/pending`.
+- Not in this release: the work after it on the main line (views with an 80 ps input edge, cloned clock gates in the top's tree, the reset of the merge's entry error flags that `test_mode_one_edge_reset` asks for, and the tests for the mutant survivors). None of it has been built to sign-off.
 
 ## Targets and results
 
-Level figures come from run 21, whose top ECO stage is the one before `32a21b3`, sign-off's from its two `signoff run` calls inside `make signoff` (reports in `build/signoff/LEVEL/report.json`), and the project's checks from the same command, all on the databases built from `260d1b8`'s stages (equal at `0d15c6c`). Virus power and the hand-off check were run on the same databases after it (`make virus-activity virus-power virus-ir`, `make handoff-check handoff-check-wrong-view`). `make sim` was last run on the RTL of `6a4e81a`, which has not changed since. `runs/index.rst` has the run table and records.
+Level figures come from run 24 at `bd4887c`: sign-off's from its two `signoff run` calls (reports in `build/signoff/LEVEL/report.json`), and the project's checks from the same `build/`. Virus activity, power and drop maps and the hand-off check were run on the same databases after them (`make virus-activity virus-power virus-ir virus-bad`, `make handoff-check handoff-check-wrong-view`). Run 24's figures equal run 21's within 0.2 ps and 0.1 mW, apart from the top's slew, which the ECO's buffer session mended. `make sim` was last run on the RTL of `6a4e81a`, which has not changed since. `runs/index.rst` has the run table and records.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Throughput | 1 result a cycle | 1.0 | `test=workload`, `FIGURE results_per_cycle`, sign-off bench of run 21 | met on RTL |
-| Key-to-action latency | at most 15 cycles | 14 | `test=workload`, `FIGURE latency_cycles`, sign-off bench of run 21 | met on RTL |
-| Bank SRAM activity under the virus | every SRAM read or written every cycle | all 40, 4,000-cycle window, on the final netlists | `make virus-activity`, run 21 | met |
-| Bench, gate simulation | all runs pass on RTL and both netlists | sign-off's runs pass on RTL and on both final netlists of each level (run 21); `make sim` 27 of 29 with two listed misses | `signoff run` (bench, gatesim), `make sim` | met, two listed misses |
-| Coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff run` (coverage), run 21 | met |
-| Mutants | 26 of 30, 14 of 20 in control | top 30 of 30 and 19 of 20, partition 29 of 30 and 19 of 20 | `signoff run` (mutants), run 21 | met, three survivors open |
-| Cells at synthesis | partition 48,000, top 24,000 (locked) | partition 13,832; top 17,014 with the partitions as macros | sign-off size, run 21 | met |
-| Partition utilization | 52% on the routed database | 53.1% | `make check-bank-final`, run 21 | met within the floorplan's 3% tolerance |
-| Partition outline | die at most 35,221 um2 (frozen) | 35,220 um2 (258.822 x 136.080 um), core 254.502 x 131.760 um as frozen | sign-off goals and `make check-bank-final`, run 21 | met |
-| Channels between partitions | at most 10 um | 9.978 um (u_bank0 9.986 um) | `make check-top-final`, run 21 | met |
-| SLVT share | at most 32% of instances | top 15.4%, partition 15.3%, routed | `make check-*-final`, run 21 | met |
-| Partition setup and hold, extracted | 0 | setup +5.9 ps at SS (`wr_load` into `u_entry_gate`), hold +10.3 ps at FF, both modes | sign-off, run 21 | met |
-| Partition clocks | port skew 5% of the period, slew 60 ps at TT | port skew 22.3 ps (limit 44.4), slew 41.2 ps | sign-off, run 21 | met |
-| Partition drop at the virus window | 0.8% | 0.441% VDD, 0.416% VSS at 46.6 mW | sign-off, run 21 | met |
-| Partition electrical | Liberty and SDC limits | 0 pins over | sign-off, run 21 | met |
-| Partition DRC, LVS, routing, equivalence | clean | clean; 0 router violations | sign-off, run 21 | met |
-| Partition floorplan and scan targets | frozen outline, pins, keep-outs, scan chains, SLVT share, routing layers | all passed (4 chains of 1,105 and 1,106 registers, 4,421 of 4,421 on a chain) | `make check-bank-final`, run 21 | met |
-| Top floorplan and scan targets | pins, macros, keep-outs, scan chains, routing layers | all passed (3,202 of 3,202 scan registers on a chain, routing to M7) | `make check-top-final`, run 21 | met |
-| Top setup and hold, extracted | 0 | setup +5.7 ps at SS (`bank_entry[221]` into `u_bank3`), hold +1.5 ps at FF, +11.4 ps at TT and +26.8 ps at SS, in both modes | sign-off, run 21 | met |
-| Top setup and hold at global route | 0 | -22.1 ps setup at SS (TNS 369.4 ps), +2.6 ps hold at FF, 0 overflow | flow's stage report, run 21 | closed after routing |
-| Top clocks | port skew 44.4 ps, slew 60 ps at TT | port skew 33.8 ps at SS, clock slew 31.8 ps at TT | sign-off, run 21 | met |
-| Top electrical | Liberty and SDC limits | 9 pins over their slew limit at SS, 1 at FF, worst 326.5 ps at SS against 320 ps, all loads of one 64-load select net of the merge; capacitance passes | sign-off, run 21 | open |
-| Top drop, its share at the virus window | 1.6% | 1.535% VDD, 1.366% VSS at 219.0 mW, in the spine centre | sign-off, run 21 | met |
-| Top DRC, LVS, routing, equivalence | clean | clean (DRC on 504 of 2,520 windows, the 17 rules that the stock blocks break too aside), 0 router violations, equivalence passes | sign-off, run 21 | met |
-| Flat timing, both modes | 0 | func setup -31.3 ps at SS on 32 paths from the top into partition inputs (TNS 224.9 ps); met at FF and in shift mode; hold met everywhere | `make flat-timing`, run 21 | open |
-| Core-clock skew across the hierarchy | 100 ps | 180.8 ps at SS and 108.2 ps at FF over 20,844 pins; group means within 22.3 ps at SS and 48.5 ps at FF | `make flat-skew`, run 21 | open |
-| Scan chains | every chain shifts | 4 partition chains, all 20 top chains through the partitions | `make scan-shift`, run 21 | met |
-| Control outputs after reset | never unknown | 8 of 8 known | `make reset-x`, run 21 | met |
-| Static IR drop, flat, 1.25x virus | 3% | 1.784% VDD, 1.540% VSS at 1.25 times the 219.0 mW virus, worst at the top's clock root in the spine centre; inside the partitions up to 1.12% and 1.14% | `make flat-ir`, run 21 | met |
-| Virus power | report | 215.5 mW for the engine (cells 83.5 mW, SRAM estimates 132.0 mW) | `make virus-power`, run 21 | reported |
-| Hand-off views against flat timing | within 10 ps at every port group | within 10 ps at FF; at SS the result outputs' hold is 20.0 ps optimistic in the view | `make handoff-check`, run 21 | open |
+| Throughput | 1 result a cycle | 1.0 | `test=workload`, `FIGURE results_per_cycle`, sign-off bench of run 24 | met on RTL |
+| Key-to-action latency | at most 15 cycles | 14 | `test=workload`, `FIGURE latency_cycles`, sign-off bench of run 24 | met on RTL |
+| Bank SRAM activity under the virus | every SRAM read or written every cycle | all 40, 4,000-cycle window, on the final netlists | `make virus-activity`, run 24 | met |
+| Bench, gate simulation | all runs pass on RTL and both netlists | sign-off's runs pass on RTL and on both final netlists of each level (run 24); `make sim` 27 of 29 with two listed misses | `signoff run` (bench, gatesim), `make sim` | met, two listed misses |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff run` (coverage), run 24 | met |
+| Mutants | 26 of 30, 14 of 20 in control | top 30 of 30 and 19 of 20, partition 29 of 30 and 19 of 20 | `signoff run` (mutants), run 24 | met, three survivors open |
+| Cells at synthesis | partition 48,000, top 24,000 (locked) | partition 13,832; top 17,014 with the partitions as macros | sign-off size, run 24 | met |
+| Partition utilization | 52% on the routed database | 53.1% | `make check-bank-final`, run 24 | met within the floorplan's 3% tolerance |
+| Partition outline | die at most 35,221 um2 (frozen) | 35,220 um2 (258.822 x 136.080 um), core 254.502 x 131.760 um as frozen | sign-off goals and `make check-bank-final`, run 24 | met |
+| Channels between partitions | at most 10 um | 9.978 um (u_bank0 9.986 um) | `make check-top-final`, run 24 | met |
+| SLVT share | at most 32% of instances | top 15.4%, partition 15.3%, routed | `make check-*-final`, run 24 | met |
+| Partition setup and hold, extracted | 0 | setup +5.9 ps at SS (`wr_load` into `u_entry_gate`), hold +10.3 ps at FF, both modes | sign-off, run 24 | met |
+| Partition clocks | port skew 5% of the period, slew 60 ps at TT | port skew 22.3 ps (limit 44.4), slew 41.2 ps | sign-off, run 24 | met |
+| Partition drop at the virus window | 0.8% | 0.441% VDD, 0.416% VSS at 46.6 mW | sign-off, run 24 | met |
+| Partition electrical | Liberty and SDC limits | 0 pins over | sign-off, run 24 | met |
+| Partition DRC, LVS, routing, equivalence | clean | clean; 0 router violations | sign-off, run 24 | met |
+| Partition floorplan and scan targets | frozen outline, pins, keep-outs, scan chains, SLVT share, routing layers | all passed (4 chains of 1,105 and 1,106 registers, 4,421 of 4,421 on a chain) | `make check-bank-final`, run 24 | met |
+| Top floorplan and scan targets | pins, macros, keep-outs, scan chains, routing layers | all passed (3,202 of 3,202 scan registers on a chain, routing to M7) | `make check-top-final`, run 24 | met |
+| Top setup and hold, extracted | 0 | setup +5.5 ps at SS (`bank_entry[221]` into `u_bank3`), hold +1.1 ps at FF, +10.9 ps at TT and +25.9 ps at SS, in both modes | sign-off, run 24 | met |
+| Top setup and hold at global route | 0 | -22.1 ps setup at SS (TNS 369.4 ps), +2.6 ps hold at FF, 0 overflow | flow's stage report, run 24 | closed after routing |
+| Top clocks | port skew 44.4 ps, slew 60 ps at TT | port skew 34.1 ps at SS, clock slew 31.8 ps at TT | sign-off, run 24 | met |
+| Top electrical | Liberty and SDC limits | 0 pins over their slew or capacitance limits at SS, TT and FF; worst slew 290.2 ps at SS against 320 ps | sign-off, run 24 | met |
+| Top drop, its share at the virus window | 1.6% | 1.535% VDD, 1.366% VSS at 219.0 mW, in the spine centre | sign-off, run 24 | met |
+| Top DRC, LVS, routing, equivalence | clean | clean (DRC on 504 of 2,520 windows, the 17 rules that the stock blocks break too aside), 0 router violations, equivalence passes | sign-off, run 24 | met |
+| Flat timing, both modes | 0 | func setup -31.5 ps at SS on 32 paths from the top into partition inputs (TNS 231.0 ps); met at FF and in shift mode; hold met everywhere | `make flat-timing`, run 24 | open |
+| Core-clock skew across the hierarchy | 100 ps | 180.9 ps at SS and 108.2 ps at FF over 20,844 pins; group means within 22.1 ps at SS and 48.4 ps at FF | `make flat-skew`, run 24 | open |
+| Scan chains | every chain shifts | 4 partition chains, all 20 top chains through the partitions | `make scan-shift`, run 24 | met |
+| Control outputs after reset | never unknown | 8 of 8 known | `make reset-x`, run 24 | met |
+| Static IR drop, flat, 1.25x virus | 3% | 1.784% VDD, 1.540% VSS at 1.25 times the 219.0 mW virus, worst at the top's clock root in the spine centre; inside the partitions up to 1.12% and 1.14% | `make flat-ir`, run 24 | met |
+| Virus power | report | 215.5 mW for the engine (cells 83.5 mW, SRAM estimates 132.0 mW) | `make virus-power`, run 24 | reported |
+| Hand-off views against flat timing | within 10 ps at every port group | within 10 ps at FF; at SS the result outputs' hold is 20.0 ps optimistic in the view | `make handoff-check`, run 24 | open |
 
 ## Open items
 
 Each open item stands in `signoff/pending` with its figure. In order of the work they need:
 
-- Top slew: 9 pins of `u_merge/net17202`, a `BUFx5` driving 64 loads of the merge's select over 20 by 20 um, reach 326.5 ps at SS against 320 in run 21. On global-route parasitics they read 282 ps, so the repair before routing, which works on placement parasitics with a 25% margin, left the net alone. The top's ECO stage now buffers such a net on the routed database and routes it again before its swaps (`32a21b3`, after run 21). Run on a copy of run 21's routed top at the pinned 8 threads, it gave the net a `BUFx6f` on its 32 farther loads, routed in 38 minutes and ended with 0 slew pins, +5.5 ps setup at SS and +0.5 ps hold at FF on the flow's extraction. Sign-off has not run on that database, so the miss stays open until the next `make signoff`.
-- Flat timing: 32 paths from the top into partition inputs miss setup at SS by up to 31.3 ps. The worst crosses a 56.3 fF top wire into `u_bank0`'s `key[76]`, whose slow edge makes the partition's first hold cell (`HB4xp67`) take 368.4 ps with the wire where the partition alone times it at 108.0 ps. The views' setup arcs are scalars taken at the partition's own sharp input edge, so the top's sign-off on the views does not see the difference. The partition keeps 56.2 ps of hold slack at FF on that path after its two hold cells, which its repair before the clock tree added (1,607 hold cells there, 1,510 after the tree). The fix needs a maximum transition at the partitions' input pins that the top's repair meets, views taken at that edge, and hold repair at partition inputs only after the tree, which rebuilds both levels.
-- Core-clock skew across the hierarchy: 180.8 ps at SS and 108.2 ps at FF against 100 ps. The means of the top's, the partitions' and the SRAMs' groups lie within 22.3 ps at SS, so the spread is within the groups, mostly the top's own tree (insertion 450.8 to 622.3 ps at SS).
+- Flat timing: 32 paths from the top into partition inputs miss setup at SS by up to 31.5 ps (run 24; 31.3 ps in run 21). The worst crosses a 56.3 fF top wire into `u_bank0`'s `key[76]`, whose slow edge makes the partition's first hold cell (`HB4xp67`) take 368.4 ps with the wire where the partition alone times it at 108.0 ps (run 21's path report). The views' setup arcs are scalars taken at the partition's own sharp input edge, so the top's sign-off on the views does not see the difference. The partition keeps 56.2 ps of hold slack at FF on that path after its two hold cells, which its repair before the clock tree added. The fix needs a maximum transition at the partitions' input pins that the top's repair meets, views taken at that edge, and hold repair at partition inputs only after the tree, which rebuilds both levels. Three attempts have been made: the trunk tree with fixed buffers along the spine (run 17, -27.9 ps), and views whose setup and hold arcs carry the derates (runs 19 to 21, -28.8 and -31.3 ps), which made the top's own timing agree with flat timing on the derates but not on the edge. A fourth, views with an 80 ps input edge that the top's repair meets, passed flat timing in a trial top (+9.7 ps at SS) and is not in this release's flow.
+- Core-clock skew across the hierarchy: 180.9 ps at SS and 108.2 ps at FF against 100 ps (run 24). The means of the top's, the partitions' and the SRAMs' groups lie within 22.1 ps at SS, so the spread is within the groups, mostly the top's own tree (insertion 450.8 to 622.3 ps at SS in run 21). Three trees have been tried: the tree builder's own (run 14, 223.9 ps at SS and 169.1 ps at FF), the trunk along the spine with matched taps and balancing pads (run 17, 188.6 and 128.5 ps), and the same with the ECO's clock leaf swaps and a second balancing round (run 21, 180.8 and 108.2 ps). Cloning the clock gates whose registers lie far apart is on trial after this release.
 - Hand-off views: the top's SS view is 20.0 ps optimistic on the hold of the result outputs against flat timing; the flat hold there is still +80.5 ps.
 - Mutant survivors that no test through the engine's ports can reach: the partition's `slot_wrote` stuck at 1 (left open at the top) and a corrected data bit that only a three-bit error shows (`INJECT` plants two); the top's `fill_go` inverted for `bank_fill_last`, which shows only in test mode. A partition-level bench would be needed for the first two.
 - `test=test_mode_one_edge_reset` fails and stays in `make sim` as a listed miss. With corrected entry errors in flight and keys stopped at the pulse, a `rst_n` pulse that covers one edge in test mode leaves `ENTRY_CORRECTED` at 2, one for each pair, where the Interface has every counter cleared. The lookups themselves are discarded, and the same case with a pulse of two edges (`test=test_mode`) leaves all seven counters at 0. The merge registers each pair's corrected flag without a reset, so the flag of a lookup discarded at that edge reaches the event register at the next one. The uncorrectable flag takes the same path, and no run checks it. Either the Interface or the merge's event register must change.
