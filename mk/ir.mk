@@ -82,8 +82,9 @@ supply-probe-bad: top-final
 	done
 	@echo "supply-probe-bad: PASS, the probe failed on both bad inputs"
 
-# Drop of both rails on the final top, from the sign-off sources, with the top's cells scaled to
-# their power at the virus window (22.6 mW in the last virus run)
+# Drop of both rails on the final top, from the sign-off sources, with sign-off's instance power of
+# the workload where a sign-off run has written it. Without it the top's vectorless cell power is
+# scaled to the virus window's total (22.6 mW in the last virus run).
 GRID_DROP_OUT = build/checks_grid_drop
 GRID_DROP_DB ?= build/acl_engine/final.odb
 GRID_CELL_MW ?= 22.6

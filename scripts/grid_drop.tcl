@@ -59,17 +59,25 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 progress "read $database"
 
-# Read the timer power table
+# Read the cell power. Sign-off's table of the workload activity is used where a sign-off run has
+# written one, because the vectorless spread puts about twice sign-off's current into the front end
+# at the spine centre's south edge. The timer table, scaled by GRID_CELL_MW, is the fallback.
+set activity_table build/signoff/$level/power/instances.tsv
+set vectorless [expr {![file isfile $activity_table]}]
+if {!$vectorless} { set power_table $activity_table }
 set handle [open [need $power_table]]
-if {[gets $handle] ne "instance\tcell\ttotal_w"} { error "grid_drop: $power_table has no instance, cell and total_w columns" }
-array set timer_power {}
+set header [split [gets $handle] \t]
+set column [lsearch -exact $header total_w]
+if {[lindex $header 0] ne "instance" || $column < 0} { error "grid_drop: $power_table has no instance and total_w columns" }
+array set cell_power {}
 while {[gets $handle line] >= 0} {
-  lassign [split $line \t] name master watts
+  set fields [split $line \t]
+  set watts [lindex $fields $column]
   if {![string is double -strict $watts]} { error "grid_drop: $power_table: cannot read the line '$line'" }
-  set timer_power($name) $watts
+  set cell_power([string map {\\ {}} [lindex $fields 0]]) $watts
 }
 close $handle
-progress "read [array size timer_power] instance powers from $power_table"
+progress "read [array size cell_power] instance powers from $power_table"
 
 # SRAM estimates and the drop limit from the level's locked limits
 set macro_mw {}
@@ -83,8 +91,8 @@ close $handle
 # Partitions draw the in-place power of the last virus run (46.3 mW each) at their pins
 set partition_mw [expr {[info exists ::env(GRID_PARTITION_MW)] ? $::env(GRID_PARTITION_MW) : 46.3}]
 
-# Power of every instance, the same on both rails. GRID_CELL_MW scales the level's own cells to a
-# measured total, such as the virus run's, keeping the vectorless spread.
+# Power of every instance, the same on both rails. With the timer table, GRID_CELL_MW scales the
+# level's own cells to a measured total, such as the virus run's, keeping the vectorless spread.
 set cell_total 0.0
 set macro_total 0.0
 set powers {}
@@ -94,8 +102,9 @@ foreach inst [$block getInsts] {
     set macro_watts [expr {$partition_mw / 1e3}]
     set watts 0.0
   } else {
-    if {![info exists timer_power([$inst getName])]} { error "grid_drop: $power_table has no row for [$inst getName]" }
-    set watts $timer_power([$inst getName])
+    set name [string map {\\ {}} [$inst getName]]
+    if {![info exists cell_power($name)]} { error "grid_drop: $power_table has no row for $name" }
+    set watts $cell_power($name)
     set macro_watts [expr {[dict exists $macro_mw $master] ? [dict get $macro_mw $master] / 1e3 : 0.0}]
   }
   set cell_total [expr {$cell_total + $watts}]
@@ -103,7 +112,7 @@ foreach inst [$block getInsts] {
   lappend powers [$inst getName] $watts $macro_watts
 }
 set scale 1.0
-if {[info exists ::env(GRID_CELL_MW)] && $::env(GRID_CELL_MW) ne ""} {
+if {$vectorless && [info exists ::env(GRID_CELL_MW)] && $::env(GRID_CELL_MW) ne ""} {
   set scale [expr {$::env(GRID_CELL_MW) / 1e3 / $cell_total}]
   progress [format "cells scaled by %.3f from %.1f mW" $scale [expr {$cell_total * 1e3}]]
   set cell_total [expr {$cell_total * $scale}]
@@ -120,8 +129,20 @@ progress "power $power_text"
 source scripts/grid_resistance.tcl
 grid_resistance $::env(SET_RC_TCL)
 
-# Sources: each point of the sign-off file as a 0.1 um square
+# Give M8 and M9 the sheet resistance of M7, as sign-off does because the database holds none for
+# them. The extraction rules' values, 16% and 11% lower, read 0.08% below sign-off on both rails.
+set tech [ord::get_db_tech]
+set sheet [[$tech findLayer M7] getResistance]
+foreach layer {M8 M9} {
+  set width [expr {[[$tech findLayer $layer] getWidth] / double($dbu) * 1e-6}]
+  set_layer_rc -layer $layer -resistance [expr {$sheet / $width}] -capacitance 1e-10
+}
+progress [format "M8 and M9 at %.3f ohm a square" $sheet]
+
+# Sources: each point of the sign-off file as a square as wide as the M9 strap under it, the box
+# sign-off feeds each bump over. A 0.1 um square read 0.2 to 0.4 mV more on every cell.
 source scripts/supply_sources.tcl
+set source_size [dict get $strap_m9 width]
 set_pdnsim_net_voltage -net VDD -voltage $supply
 set_pdnsim_net_voltage -net VSS -voltage 0.0
 foreach net {VDD VSS} {
@@ -129,11 +150,11 @@ foreach net {VDD VSS} {
   set handle [open $output/$net.sources w]
   set count 0
   foreach {layer x y} $points {
-    puts $handle [format "%.3f, %.3f, 0.1, %s" $x $y [expr {$net eq "VDD" ? $supply : 0.0}]]
+    puts $handle [format "%.3f, %.3f, %.3f, %s" $x $y $source_size [expr {$net eq "VDD" ? $supply : 0.0}]]
     incr count
   }
   close $handle
-  progress "$net: $count sources"
+  progress "$net: $count sources, each a $source_size um square"
 }
 
 # Median of a list of drops
@@ -144,7 +165,8 @@ proc median {values} {
 
 # Each rail: the worst instance, the median over instances, the median in the spine centre at the
 # top, and the worst pin of each partition
-set lines [list "grid_drop: $level, $database" "grid_drop: sources $sources_file" "grid_drop: power $power_text"]
+set lines [list "grid_drop: $level, $database" "grid_drop: sources $sources_file" "grid_drop: cell power $power_table" \
+  "grid_drop: power $power_text"]
 foreach net {VDD VSS} {
   progress "$net: solving"
   check_power_grid -net $net -error_file $output/$net.connectivity.rpt
