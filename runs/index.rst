@@ -307,6 +307,16 @@ Each row is a run that decided something, failed runs included. Timing is setup 
      - 0
      - 
      - 
+   * - 29
+     - acl_engine
+     - grid-drop check against sign-off's drop analysis on run 24's final top, trials by hand
+     - 5, 14
+     - 
+     - 
+     - 
+     - 
+     - 
+     - drop 2.268% VDD, 1.838% VSS -> 1.535%, 1.363% (sign-off 1.535%, 1.366%)
    * - 16
      - acl_bank
      - ECO, GDS, sign-off PASS
@@ -349,5 +359,6 @@ Records:
    25-view-input-edge-rebuild
    26-mutant-survivors
    27-top-gate-clone
+   29-grid-drop-trace
 
 The layout pictures are ``acl_bank_repair.png`` and ``acl_engine_repair.png``, drawn by ``scripts/layout_boxes.tcl`` and ``scripts/layout_picture.py`` from the repaired databases of runs 06 and 07, ``acl_bank_final.png`` and ``acl_engine_final.png`` from the final databases of run 21, one colour for each unit, grey for the SRAMs and light grey for fillers.
