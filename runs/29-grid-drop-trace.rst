@@ -76,3 +76,12 @@ Not done
 --------
 
 ``make grid-drop`` and ``make grid-drop-bad`` were not run, because their ``top-final`` prerequisite would rebuild the top from the present flow scripts. The bad-input recipe was run by hand on the copies. The timer power step was not run again, and run 24's table was used. Without sign-off's table the check still reads the vectorless spread and will read high in the spine centre. ``flat-ir`` keeps the extraction rules' M8 and M9 resistance and was not run.
+
+Verdict
+-------
+
+The check printed its figure against the limit but exited 0 when over it. It now ends with
+``PASS grid_drop`` or ``FAIL grid_drop`` and exits 1 over the limit. Run by hand on the copies of run
+24's top, with sign-off's table it ends ``PASS grid_drop: both rails within the 1.6% limit`` (exit 0),
+and with the table left out, on the vectorless fallback, ``FAIL grid_drop: VDD and VSS over the 1.6%
+limit`` at 2.326% and 1.861% (exit 1).

@@ -165,6 +165,7 @@ proc median {values} {
 
 # Each rail: the worst instance, the median over instances, the median in the spine centre at the
 # top, and the worst pin of each partition
+set over {}
 set lines [list "grid_drop: $level, $database" "grid_drop: sources $sources_file" "grid_drop: cell power $power_table" \
   "grid_drop: power $power_text"]
 foreach net {VDD VSS} {
@@ -200,6 +201,7 @@ foreach net {VDD VSS} {
     if {$drop > [lindex $worst 0]} { set worst [list $drop $x $y $inst] }
   }
   lassign $worst drop x y inst
+  if {100 * $drop / $supply > $limit_pct} { lappend over $net }
   lappend lines [format "grid_drop: %s worst %.2f mV, %.3f%% (limit %.1f%%) at (%.1f, %.1f) %s" \
     $net [expr {$drop * 1e3}] [expr {100 * $drop / $supply}] $limit_pct $x $y $inst]
   lappend lines [format "grid_drop: %s median %.3f%% over %d instances" $net [expr {100 * [median $drops] / $supply}] \
@@ -215,3 +217,10 @@ puts $handle [join $lines \n]
 close $handle
 puts [join $lines \n]
 progress "written to $output/grid_drop.rpt"
+
+# Fail over the limit, after the report is written
+if {[llength $over]} {
+  puts "FAIL grid_drop: [join $over { and }] over the $limit_pct% limit"
+  exit 1
+}
+puts "PASS grid_drop: both rails within the $limit_pct% limit"

@@ -46,6 +46,7 @@ Level figures come from run 24 at `bd4887c`: sign-off's from its two `signoff ru
 | Top clocks | port skew 44.4 ps, slew 60 ps at TT | port skew 34.1 ps at SS, clock slew 31.8 ps at TT | sign-off, run 24 | met |
 | Top electrical | Liberty and SDC limits | 0 pins over their slew or capacitance limits at SS, TT and FF; worst slew 290.2 ps at SS against 320 ps | sign-off, run 24 | met |
 | Top drop, its share at the virus window | 1.6% | 1.535% VDD, 1.366% VSS at 219.0 mW, in the spine centre | sign-off, run 24 | met |
+| Top drop, the project's grid check | 1.6% | 1.535% VDD, 1.363% VSS with sign-off's instance power, worst at the clock root; 2.268% and 1.838% before, with the vectorless spread | `scripts/grid_drop.tcl` on run 24's final top, run 29 | met |
 | Top DRC, LVS, routing, equivalence | clean | clean (DRC on 504 of 2,520 windows, the 17 rules that the stock blocks break too aside), 0 router violations, equivalence passes | sign-off, run 24 | met |
 | Flat timing, both modes | 0 | func setup -31.5 ps at SS on 32 paths from the top into partition inputs (TNS 231.0 ps); met at FF and in shift mode; hold met everywhere | `make flat-timing`, run 24 | open |
 | Core-clock skew across the hierarchy | 100 ps | 180.9 ps at SS and 108.2 ps at FF over 20,844 pins; group means within 22.1 ps at SS and 48.4 ps at FF | `make flat-skew`, run 24 | open |
@@ -63,7 +64,6 @@ Each open item stands in `signoff/pending` with its figure. In order of the work
 - Core-clock skew across the hierarchy: 180.9 ps at SS and 108.2 ps at FF against 100 ps (run 24). The means of the top's, the partitions' and the SRAMs' groups lie within 22.1 ps at SS, so the spread is within the groups, mostly the top's own tree (insertion 450.8 to 622.3 ps at SS in run 21). Three trees have been tried: the tree builder's own (run 14, 223.9 ps at SS and 169.1 ps at FF), the trunk along the spine with matched taps and balancing pads (run 17, 188.6 and 128.5 ps), and the same with the ECO's clock leaf swaps and a second balancing round (run 21, 180.8 and 108.2 ps). At run 24's tree stage two gated groups set the top's 112.2 ps register spread at SS (`runs/24-make-signoff.rst`). Cloning a clock gate whose registers leave a gap of over 60 um, and legalising the balancing pads before each round times them, took that spread to 37.3 ps at SS in a trial (run 27), and is in the main line's flow since `v1.0`.
 - Hand-off views: the top's SS view is 20.0 ps optimistic on the hold of the result outputs against flat timing; the flat hold there is still +80.5 ps.
 - The review case `offer_single_bank_held_rows` fails and stays in `make sim` as a listed miss. It breaks the software rule on held rows that the Interface states and checks the unqualified bound. `offer_bound_freed_rows` keeps the rule and checks the qualified bound, then breaks it and checks the outcome that the Interface gives, and passes.
-- `scripts/grid_drop.tcl` (`make grid-drop`) drew more than the power it set, as `flat-ir` did. On run 21's final databases its VDD network drew 409.8 mA where it set 314.0 mA, because `analyze_power_grid` added each cell's unscaled timer power to the scaled power set for it. Since `c173ee1` the timer's power is taken in a session of its own and the analysis loads no library. Its network now draws the 314.0 mA that is set, and the top reads 2.268% on VDD and 1.838% on VSS at the virus power (7.713% and 6.357% before), worst in `u_frontend` at the spine centre's south edge. That is still over the top's 1.6% share, where sign-off reads 1.535% on VDD. This check puts each source on a 0.1 um square and uses vectorless cell power, and the difference has not been traced.
 
 ## Building and testing
 
