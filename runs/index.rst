@@ -307,6 +307,16 @@ Each row is a run that decided something, failed runs included. Timing is setup 
      - 0
      - 
      - 
+   * - 28
+     - acl_engine
+     - trials merged (80 ps view edge, cloned clock gates, merge flag reset) and a slew repair on global-route parasitics, top to final on run 24's partition; flat timing passes, hold -1.1 ps at FF on a partition input
+     - 5, 14
+     - +6.1 (flow), flat +7.3
+     - 0
+     - -1.1 (flow), flat +5.3
+     - 0
+     - 0
+     - 
    * - 29
      - acl_engine
      - grid-drop check against sign-off's drop analysis on run 24's final top, trials by hand
@@ -359,6 +369,7 @@ Records:
    25-view-input-edge-rebuild
    26-mutant-survivors
    27-top-gate-clone
+   28-top-merged-trials
    29-grid-drop-trace
 
 The layout pictures are ``acl_bank_repair.png`` and ``acl_engine_repair.png``, drawn by ``scripts/layout_boxes.tcl`` and ``scripts/layout_picture.py`` from the repaired databases of runs 06 and 07, ``acl_bank_final.png`` and ``acl_engine_final.png`` from the final databases of run 24 (byte for byte those of run 21), one colour for each unit, grey for the SRAMs and light grey for fillers.
