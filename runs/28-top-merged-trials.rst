@@ -39,9 +39,24 @@ Project checks on the final databases
    flat func slow    PASS  setup +7.3 ps, hold +24.1 ps       run 24: setup -31.5 ps
    flat func fast    PASS  setup +214.5 ps, hold +5.3 ps
    flat shift slow   PASS
+   flat shift fast   PASS
+
+   flat-skew         FAIL  177.8 ps at SS, 119.3 ps at FF   run 24: 180.9 and 108.2 ps
 
 Flat timing passes in the functional mode at both corners, where run 24 missed setup by 31.5 ps at
 SS on 32 paths into the partitions.
+
+The cloned clock gates did not carry through to flat skew. On the final databases the top's 3,112
+registers arrive from 457.1 to 570.4 ps at SS, against 538.4 to 568.5 ps on the tree stage's
+placement parasitics, and the action SRAMs' clock pins from 425.3 ps. The earliest register
+moved by 81 ps between the two, which has not been traced.
+
+.. code-block:: text
+
+   group at SS        run 28 final        run 24 final
+   top registers      457.1 to 570.4 ps   450.9 to 622.4 ps
+   top SRAM pins      425.3 to 565.1 ps   441.5 to 597.7 ps
+   u_bank0 to 3       535.6 to 603.1 ps   546.6 to 603.3 ps
 
 What is open
 ------------

@@ -61,7 +61,7 @@ Level figures come from run 24 at `bd4887c`: sign-off's from its two `signoff ru
 Each open item stands in `signoff/pending` with its figure. In order of the work they need:
 
 - Flat timing: 32 paths from the top into partition inputs miss setup at SS by up to 31.5 ps (run 24; 31.3 ps in run 21). The worst crosses a 56.3 fF top wire into `u_bank0`'s `key[76]`, whose slow edge makes the partition's first hold cell (`HB4xp67`) take 368.4 ps with the wire where the partition alone times it at 108.0 ps (run 21's path report). The views' setup arcs are scalars taken at the partition's own sharp input edge, so the top's sign-off on the views does not see the difference. The partition keeps 56.2 ps of hold slack at FF on that path after its two hold cells, which its repair before the clock tree added. The fix needs a maximum transition at the partitions' input pins that the top's repair meets, views taken at that edge, and hold repair at partition inputs only after the tree, which rebuilds both levels. Three attempts have been made: the trunk tree with fixed buffers along the spine (run 17, -27.9 ps), and views whose setup and hold arcs carry the derates (runs 19 to 21, -28.8 and -31.3 ps), which made the top's own timing agree with flat timing on the derates but not on the edge. A fourth, views with an 80 ps input edge that the top's repair meets, passed flat timing in a trial top (run 23, +9.7 ps at SS), but its ECO left 5 slew pins on a register that its hold pass had slowed. It is in the main line's flow since `v1.0`, with a guard in the ECO that undoes such a swap. Run 28 (`runs/28-top-merged-trials.rst`), the main line's first build with it, on run 24's partition rather than from empty, passes flat timing in the functional mode at SS (+7.3 ps setup) and FF (+5.3 ps hold) and in shift mode at SS, with 0 slew pins. Its ECO leaves hold at FF at -1.1 ps on the flow's own timing, from `u_ind1/probe[0]` into `u_bank2` through the partition's view, which flavour swaps cannot mend, and it has not been signed off.
-- Core-clock skew across the hierarchy: 180.9 ps at SS and 108.2 ps at FF against 100 ps (run 24). The means of the top's, the partitions' and the SRAMs' groups lie within 22.1 ps at SS, so the spread is within the groups, mostly the top's own tree (insertion 450.8 to 622.3 ps at SS in run 21). Three trees have been tried: the tree builder's own (run 14, 223.9 ps at SS and 169.1 ps at FF), the trunk along the spine with matched taps and balancing pads (run 17, 188.6 and 128.5 ps), and the same with the ECO's clock leaf swaps and a second balancing round (run 21, 180.8 and 108.2 ps). At run 24's tree stage two gated groups set the top's 112.2 ps register spread at SS (`runs/24-make-signoff.rst`). Cloning a clock gate whose registers leave a gap of over 60 um, and legalising the balancing pads before each round times them, took that spread to 37.3 ps at SS in a trial (run 27), and is in the main line's flow since `v1.0`.
+- Core-clock skew across the hierarchy: 180.9 ps at SS and 108.2 ps at FF against 100 ps (run 24). The means of the top's, the partitions' and the SRAMs' groups lie within 22.1 ps at SS, so the spread is within the groups, mostly the top's own tree (insertion 450.8 to 622.3 ps at SS in run 21). Three trees have been tried: the tree builder's own (run 14, 223.9 ps at SS and 169.1 ps at FF), the trunk along the spine with matched taps and balancing pads (run 17, 188.6 and 128.5 ps), and the same with the ECO's clock leaf swaps and a second balancing round (run 21, 180.8 and 108.2 ps). At run 24's tree stage two gated groups set the top's 112.2 ps register spread at SS (`runs/24-make-signoff.rst`). Cloning a clock gate whose registers leave a gap of over 60 um, and legalising the balancing pads before each round times them, took that spread to 37.3 ps at SS in a trial (run 27), and is in the main line's flow since `v1.0`. In run 28 the tree stage's spread was 30.1 ps at SS, but flat skew on the final databases is still 177.8 ps at SS and 119.3 ps at FF: the top's registers arrive from 457.1 to 570.4 ps once extracted, and its action SRAMs' clock pins from 425.3 ps, which has not been traced.
 - Hand-off views: the top's SS view is 20.0 ps optimistic on the hold of the result outputs against flat timing; the flat hold there is still +80.5 ps.
 - The review case `offer_single_bank_held_rows` fails and stays in `make sim` as a listed miss. It breaks the software rule on held rows that the Interface states and checks the unqualified bound. `offer_bound_freed_rows` keeps the rule and checks the qualified bound, then breaks it and checks the outcome that the Interface gives, and passes.
 
