@@ -109,6 +109,7 @@ proc write_derated_view {level corner view tag} {
   set bounded 0
   set templated 0
   set slowed {}
+  set lessened {}
   set group ""
   foreach line [split $text \n] {
     regexp {^\s*(?:pin|bus)\("([^"]+)"\)} $line -> group
@@ -132,7 +133,9 @@ proc write_derated_view {level corner view tag} {
       }
       lappend raised [expr {$margin - $value}]
       if {$type eq "setup_rising"} {
-        if {$slow_margin < $margin - 0.5} { error "$tag: $key $edge takes less setup at a slow edge than at an ideal one" }
+        # Keep the ideal edge's margin where a slow edge needs less setup. A cell can switch sooner
+        # after the midpoint of a slow edge, so scan_in[1] of the placed partition needs 5.5 ps less.
+        if {$slow_margin < $margin - 0.5} { lappend lessened [format "%s %s %.1f ps" [lindex $key 0] $edge [expr {$margin - $slow_margin}]] }
         set slow_margin [expr {max($slow_margin, $margin)}]
         lappend slowed [expr {$slow_margin - $margin}]
         set line [format "%s%.5f, %.5f%s" $head $margin $slow_margin $tail]
@@ -159,4 +162,10 @@ proc write_derated_view {level corner view tag} {
     [tcl::mathfunc::min {*}$raised] [tcl::mathfunc::max {*}$raised]]
   puts [format "%s: setup arcs %.1f to %.1f ps longer at a %.1f ps edge, %d input groups limited to it" $tag \
     [tcl::mathfunc::min {*}$slowed] [tcl::mathfunc::max {*}$slowed] $view_input_transition $bounded]
+  if {[llength $lessened]} {
+    puts "$tag: [llength $lessened] setup arcs need less at the slow edge and keep the ideal edge's: [join [lrange $lessened 0 4] {, }]"
+  }
+
+  # Stop if the slow edge lengthened no setup arc, since then it never reached the inputs
+  if {[tcl::mathfunc::max {*}$slowed] < 0.5} { error "$tag: no setup arc is longer at a $view_input_transition ps edge" }
 }

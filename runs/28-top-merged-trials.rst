@@ -66,3 +66,16 @@ The ECO leaves hold at FF at -1.1 ps on the flow's own timing, from ``u_ind1/pro
 paths under 10 ps and slowed no cell, so flavour swaps alone cannot mend it. Flat timing, which
 times the partition's own cells, reads +5.3 ps on hold at FF, so the view is pessimistic on that
 input. No sign-off, hand-off or other project check has been run on this build.
+
+The view stage's slow-edge check after run 28
+---------------------------------------------
+
+CI's early flow writes the partition's views from its placed database, and there the check that
+stopped a view whose setup arc is shorter at the 80 ps edge than at an ideal one failed on
+``scan_in[1]`` (-369.3 against -363.8 ps). On that database 250 setup arcs need less setup at the
+slow edge, by up to 32.0 ps, because a cell can switch sooner after the midpoint of a slow edge. Such
+an arc now keeps the ideal edge's margin at both points of its table, which the view already did,
+and the stage lists them. It stops instead when no setup arc is longer at the slow edge, which is
+what an edge that never reached the inputs gives: with the edge set to 0 ps it stopped with
+``no setup arc is longer at a 0.0 ps edge``. The final databases of run 28 had no such arc, so their
+views do not change.
