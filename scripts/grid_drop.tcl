@@ -126,17 +126,11 @@ set power_text [format "%.1f mW, cells %.1f, partitions and SRAM estimates %.1f,
 progress "power $power_text"
 
 # Wire resistance
-source scripts/grid_resistance.tcl
-grid_resistance $::env(SET_RC_TCL)
-
 # Give M8 and M9 the sheet resistance of M7, as sign-off does because the database holds none for
 # them. The extraction rules' values, 16% and 11% lower, read 0.08% below sign-off on both rails.
-set tech [ord::get_db_tech]
-set sheet [[$tech findLayer M7] getResistance]
-foreach layer {M8 M9} {
-  set width [expr {[[$tech findLayer $layer] getWidth] / double($dbu) * 1e-6}]
-  set_layer_rc -layer $layer -resistance [expr {$sheet / $width}] -capacitance 1e-10
-}
+source scripts/grid_resistance.tcl
+set sheet [[[ord::get_db_tech] findLayer M7] getResistance]
+grid_resistance $::env(SET_RC_TCL) $sheet
 progress [format "M8 and M9 at %.3f ohm a square" $sheet]
 
 # Sources: each point of the sign-off file as a square as wide as the M9 strap under it, the box
