@@ -58,6 +58,11 @@ moved by 81 ps between the two, which has not been traced.
    top SRAM pins      425.3 to 565.1 ps   441.5 to 597.7 ps
    u_bank0 to 3       535.6 to 603.1 ps   546.6 to 603.3 ps
 
+The top's final database, drawn as ``runs/acl_engine_run28.png`` by ``scripts/layout_boxes.tcl`` and
+``scripts/layout_picture.py``:
+
+.. image:: acl_engine_run28.png
+
 What is open
 ------------
 
