@@ -38,11 +38,11 @@ proc legalize {} {
   }
 }
 
-# Repair hold with the kit's delay cells freed, to the given margin in ps
-proc repair_hold {margin} {
-  global hold_buffer_percent
+# Repair hold with the kit's delay cells freed
+proc repair_hold {} {
+  global groute_hold_margin hold_buffer_percent
   unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-  repair_timing -hold -hold_margin $margin -max_buffer_percent $hold_buffer_percent
+  repair_timing -hold -hold_margin $groute_hold_margin -max_buffer_percent $hold_buffer_percent
   set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 }
 
@@ -66,22 +66,16 @@ estimate_parasitics -placement
 set margin [expr {[info exists groute_slew_margin] ? $groute_slew_margin : 10}]
 repair_design -slew_margin $margin -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_hold $groute_hold_margin
+repair_hold
 route_again
 
 # Repair hold once more where global-route parasitics show a miss that placement parasitics hid
-# (the top lost about 60 ps of hold between them in run 14). A level may ask for a margin here
-# too: run 28's top kept +1.6 ps of hold at FF on global-route parasitics, under its margin of
-# 10 ps but not negative, so this repair did not run, and once extracted it read -11.3 ps.
-set routed_margin [expr {[info exists groute_routed_hold_margin] ? $groute_routed_hold_margin : 0}]
+# (the top lost about 60 ps of hold between them in run 14)
 set hold_routed [slack_ps min fast]
-if {$hold_routed < $routed_margin} {
-  set routed_hold [expr {max($groute_hold_margin, $routed_margin)}]
-  puts "groute: hold WNS fast $hold_routed ps on global-route parasitics, under $routed_margin ps,\
-    repairing again to $routed_hold ps"
-  repair_hold $routed_hold
+if {$hold_routed < 0} {
+  puts "groute: hold WNS fast $hold_routed ps on global-route parasitics, repairing again"
+  repair_hold
   route_again
-  puts "groute: hold WNS fast [slack_ps min fast] ps after the second repair"
 }
 
 # Repair slew once more on global-route parasitics, with the same margin, where the level asks for

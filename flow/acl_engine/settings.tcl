@@ -86,10 +86,6 @@ set hold_buffer_percent 40
 set setup_margin 100
 set groute_resistance_aware 1
 set groute_hold_margin $hold_margin
-# Hold margin on global-route parasitics. Run 28's top lost 12.9 ps of hold at FF from global
-# route (+1.6 ps) to its extracted parasitics (-11.3 ps before the ECO), which left -1.1 ps after
-# the ECO's flavour swaps; the partition's margin of 20 ps covers that loss.
-set groute_routed_hold_margin 20
 
 # Slew margin of the repair before global route. Run 17's 104-pin select net in the update core
 # met its limit with 10% to spare on placement parasitics and was 7% over it (344 ps) once extracted.
