@@ -288,8 +288,10 @@ def require(paths):
 def write_sram_models(folder):
     """Copy the testbench's SRAM models without their activity counters, which Icarus can't compile.
 
-    The counters only report to the testbench package. Each block that names the package is
-    removed whole, and the storage and port behaviour is kept as written.
+    The counters and the bench's planted upsets only talk to the testbench package. Each
+    initial or always block that names the package is removed whole, and so is each statement
+    block inside another block that opens on a line naming it (the upsets' foreach loop inside
+    the bank model's always_ff), so the storage and port behaviour is kept as written.
     """
     os.makedirs(folder, exist_ok=True)
     paths = []
@@ -300,6 +302,16 @@ def write_sram_models(folder):
         index = 0
         while index < len(lines):
             line = lines[index]
+            if "acl_tb_pkg" in line and re.search(r"\bbegin\b", line) and not re.match(r"\s*(initial|always)\b", line):
+                depth = 0
+                while True:
+                    depth += len(re.findall(r"\bbegin\b", lines[index])) - len(re.findall(r"\bend\b", lines[index]))
+                    index += 1
+                    if depth <= 0:
+                        break
+                while kept and kept[-1].strip().startswith("//"):
+                    kept.pop()
+                continue
             if re.match(r"\s*(initial|always)\b", line):
                 depth = 0
                 block = []
