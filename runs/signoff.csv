@@ -24,7 +24,7 @@ acl_engine,bench_window_start_ns,19899.2
 acl_engine,cell_area_um2,4160.97
 acl_engine,core_area_um2,238342
 acl_engine,die_area_um2,244354
-acl_engine,excepted_endpoints,2366
+acl_engine,excepted_endpoints,2374
 acl_engine,exceptions,12
 acl_engine,hold_slack_ns,0.001462
 acl_engine,max_delays_ns,10.8888
