@@ -327,6 +327,26 @@ Each row is a run that decided something, failed runs included. Timing is setup 
      - 
      - 
      - drop 2.268% VDD, 1.838% VSS -> 1.535%, 1.363% (sign-off 1.535%, 1.366%)
+   * - 30
+     - both
+     - make signoff from an empty build/ at dbe7a38 (started at 2699802, stopped in the top's global route and started again); partition SIGNOFF PASS, top passes every check but record; flat timing passes, flat skew and the hand-off check fail
+     - 5, 14
+     - +6.1 (sign-off), flat +7.3
+     - 0
+     - +2.8 (sign-off), flat +5.3
+     - 0
+     - 0
+     - 43,187, 66.9%
+   * - 31
+     - acl_engine
+     - clock arrivals of run 30's top traced from the tree stage to the final database; trial of balancing on a global route stopped after one round
+     - 5, 14
+     - 
+     - 
+     - 
+     - 
+     - 
+     - registers and SRAMs 538.4 to 568.5 ps at the tree stage, 425.3 to 570.4 ps extracted
    * - 16
      - acl_bank
      - ECO, GDS, sign-off PASS
@@ -371,5 +391,7 @@ Records:
    27-top-gate-clone
    28-top-merged-trials
    29-grid-drop-trace
+   30-make-signoff
+   31-top-clock-trace
 
-The layout pictures are ``acl_bank_repair.png`` and ``acl_engine_repair.png``, drawn by ``scripts/layout_boxes.tcl`` and ``scripts/layout_picture.py`` from the repaired databases of runs 06 and 07, ``acl_bank_final.png`` and ``acl_engine_final.png`` from the final databases of run 24 (byte for byte those of run 21), one colour for each unit, grey for the SRAMs and light grey for fillers.
+The layout pictures are ``acl_bank_repair.png`` and ``acl_engine_repair.png``, drawn by ``scripts/layout_boxes.tcl`` and ``scripts/layout_picture.py`` from the repaired databases of runs 06 and 07, ``acl_bank_final.png`` from the partition's final database of run 30 (byte for byte that of runs 21 and 24) and ``acl_engine_final.png`` from the top's final database of run 30 (byte for byte ``acl_engine_run28.png``), one colour for each unit, grey for the SRAMs and light grey for fillers. The drop maps ``ir_*.png`` and the excerpts ``virus-*.txt`` are run 30's, from ``make virus-activity virus-power virus-ir`` on its databases after its sign-off.
