@@ -102,6 +102,13 @@ Project checks
                                   group means within 43.8 ps at SS and 61.2 ps at FF
    make flat-ir            pass   1.723% VDD, 1.494% VSS at 1.25 times the virus (limit 3%)
 
+After the sign-offs, on the same databases: ``make virus-activity virus-power virus-ir virus-bad``
+(40 of 40 bank SRAMs busy in every cycle of the window, 214.9 mW for the engine, both bad inputs
+fail), ``make handoff-check`` (FF within the tolerance, SS fails on the result outputs' hold by
+19.1 and 18.6 ps), ``make handoff-check-wrong-view`` (passes, the wrong view fails),
+``make handoff-pins`` (the pin table is unchanged) and ``make grid-drop`` (1.483% VDD, 1.286% VSS
+against 1.6%, with sign-off's instance power).
+
 Flat timing passes in both modes at SS and FF in a build from empty for the first time (run 24:
 -31.5 ps at SS). The flow's own hold at FF after the ECO is -1.1 ps on ``u_ind1/probe[0]`` into
 ``u_bank2/key_valid`` through the partition's view; flat timing reads +5.8 ps on that path, with

@@ -46,7 +46,7 @@ Level figures come from run 30, the main line's `make signoff` from an empty `bu
 | Top clocks | port skew 44.4 ps, slew 60 ps at TT | port skew 18.9 ps at SS, clock slew 31.7 ps at TT | sign-off, run 30 | met |
 | Top electrical | Liberty and SDC limits | 0 pins over their slew or capacitance limits at SS, TT and FF; worst input slew 74.3 ps at SS at `u_bank1/wr_entry[204]` against the partitions' 80 ps | sign-off, run 30 | met |
 | Top drop, its share at the virus window | 1.6% | 1.483% VDD, 1.289% VSS at 218.4 mW, at the clock root in the spine centre | sign-off, run 30 | met |
-| Top drop, the project's grid check | 1.6% | 1.535% VDD, 1.363% VSS with sign-off's instance power, worst at the clock root; 2.268% and 1.838% before, with the vectorless spread | `scripts/grid_drop.tcl` on run 24's final top, run 29 | met |
+| Top drop, the project's grid check | 1.6% | 1.483% VDD, 1.286% VSS with sign-off's instance power, worst at the clock root | `make grid-drop` on run 30's final top after its sign-off | met |
 | Top DRC, LVS, routing, equivalence | clean | clean (DRC on 504 of 2,520 windows, the 17 rules that the stock blocks break too aside), 0 router violations, equivalence passes | sign-off, run 30 | met |
 | Flat timing, both modes | 0 | func setup +7.3 ps at SS (hold +24.1 ps), hold +5.3 ps at FF (`u_ind1/row[1]` into `u_bank2`); shift mode met at SS and FF | `make flat-timing`, run 30 | met |
 | Core-clock skew across the hierarchy | 100 ps | 177.8 ps at SS and 119.3 ps at FF over 20,844 pins; group means within 43.8 ps at SS and 61.2 ps at FF | `make flat-skew`, run 30 | open |
