@@ -26,7 +26,6 @@ proc arr {pin} {
   if {[dict exists $t clk slow]} { return [format %.1f [expr {[dict get $t clk slow] * 1e12}]] }
   return -
 }
-set block [ord::get_db_block]
 set rows {}
 foreach pin [sta::all_registers -clock_pins] {
   set inst [$pin instance]
@@ -37,8 +36,7 @@ foreach pin [sta::all_registers -clock_pins] {
   lappend rows [list $a [get_full_name $pin] $cell]
 }
 set rows [lsort -real -index 0 $rows]
-set n [llength $rows]
-puts "trace: $n sinks, earliest [lindex $rows 0 0] latest [lindex $rows end 0]"
+puts "trace: [llength $rows] sinks, earliest [lindex $rows 0 0] latest [lindex $rows end 0]"
 set out [open $::env(TRACE_OUT) w]
 foreach r $rows { puts $out [join $r \t] }
 close $out
@@ -58,11 +56,10 @@ foreach name $chosen {
     set dname "[$di getName]/[[$drv getMTerm] getName]"
     set master [[$di getMaster] getName]
     set inpin [expr {[string match ICG* $master] ? "CLK" : "A"}]
-    set x [expr {[lindex [$di getLocation] 0] / 1000.0}]
-    set y [expr {[lindex [$di getLocation] 1] / 1000.0}]
+    lassign [$di getLocation] x y
     set in [$di findITerm $inpin]
     set ina [expr {$in eq "NULL" ? "-" : [arr [sta::find_pin "[$di getName]/[[$in getMTerm] getName]"]]}]
-    puts [format "  %-50s %-22s in %7s out %7s at (%.1f, %.1f) fanout %d" [$di getName] $master $ina [arr [sta::find_pin "[$di getName]/[[$drv getMTerm] getName]"]] $x $y [llength [$net getITerms]]]
+    puts [format "  %-50s %-22s in %7s out %7s at (%.1f, %.1f) fanout %d" [$di getName] $master $ina [arr [sta::find_pin $dname]] [microns $x] [microns $y] [llength [$net getITerms]]]
     if {$in eq "NULL"} break
     set iterm $in
   }

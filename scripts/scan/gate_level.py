@@ -285,6 +285,16 @@ def require(paths):
             raise FileNotFoundError(f"missing file {path}")
 
 
+def block_end(lines, index):
+    """Index of the line after the begin-end block that opens on lines[index]."""
+    depth = 0
+    while True:
+        depth += len(re.findall(r"\bbegin\b", lines[index])) - len(re.findall(r"\bend\b", lines[index]))
+        index += 1
+        if depth <= 0:
+            return index
+
+
 def write_sram_models(folder):
     """Copy the testbench's SRAM models without their activity counters, which Icarus can't compile.
 
@@ -302,25 +312,11 @@ def write_sram_models(folder):
         index = 0
         while index < len(lines):
             line = lines[index]
-            if "acl_tb_pkg" in line and re.search(r"\bbegin\b", line) and not re.match(r"\s*(initial|always)\b", line):
-                depth = 0
-                while True:
-                    depth += len(re.findall(r"\bbegin\b", lines[index])) - len(re.findall(r"\bend\b", lines[index]))
-                    index += 1
-                    if depth <= 0:
-                        break
-                while kept and kept[-1].strip().startswith("//"):
-                    kept.pop()
-                continue
-            if re.match(r"\s*(initial|always)\b", line):
-                depth = 0
-                block = []
-                while True:
-                    block.append(lines[index])
-                    depth += len(re.findall(r"\bbegin\b", lines[index])) - len(re.findall(r"\bend\b", lines[index]))
-                    index += 1
-                    if depth <= 0:
-                        break
+            opens_process = re.match(r"\s*(initial|always)\b", line)
+            if opens_process or ("acl_tb_pkg" in line and re.search(r"\bbegin\b", line)):
+                end = block_end(lines, index)
+                block = lines[index:end]
+                index = end
                 if any("acl_tb_pkg" in text for text in block):
                     while kept and kept[-1].strip().startswith("//"):
                         kept.pop()
