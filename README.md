@@ -27,8 +27,8 @@ Level figures come from run 30, the main line's `make signoff` from an empty `bu
 | Key-to-action latency | at most 15 cycles | 14 | `test=workload`, `FIGURE latency_cycles`, sign-off bench of run 30 | met on RTL |
 | Bank SRAM activity under the virus | every SRAM read or written every cycle | all 40, 4,000-cycle window, on the final netlists | `make virus-activity`, run 30 | met |
 | Bench, gate simulation | all runs pass on RTL and both netlists | sign-off's runs pass on RTL and on both final netlists of each level in run 30 (24 of 24 at each level); `make sim` 31 of 32 at `f660f64` with one listed miss | `signoff run` (bench, gatesim), `make sim` | met, one listed miss in `make sim` |
-| Coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff run` (coverage), run 21 and at `fff79a8` | met |
-| Mutants | 26 of 30, 14 of 20 in control | top 30 of 30 and 20 of 20, partition 30 of 30 and 20 of 20 (30 of 30 and 19 of 20 by the engine bench alone, which binds at a release) | `signoff run --only design,bench,coverage,mutants` at `fff79a8` | met |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff run` (coverage), run 30 | met |
+| Mutants | 26 of 30, 14 of 20 in control | top 30 of 30 and 20 of 20, partition 30 of 30 and 20 of 20 in run 30 (at `fff79a8`: 30 of 30 and 19 of 20 for the partition by the engine bench alone, which binds at a release; not run again) | `signoff run` (mutants), run 30 | met |
 | Cells at synthesis | partition 48,000, top 24,000 (locked) | partition 13,832; top 16,877 with the partitions as macros | sign-off size, run 30 | met |
 | Partition utilization | 52% on the routed database | 53.1% | `make check-bank-final`, runs 24 and 30 | met within the floorplan's 3% tolerance |
 | Partition outline | die at most 35,221 um2 (frozen) | 35,220 um2 (258.822 x 136.080 um), core 254.502 x 131.760 um as frozen | sign-off goals and `make check-bank-final`, runs 24 and 30 | met |
