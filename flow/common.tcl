@@ -25,8 +25,8 @@ proc read_constraints {} {
   read_sdc constraints/${level}_func.sdc
   source $::env(SET_RC_TCL)
 
-  # Estimate clock wires as M5, where the tree is routed, instead of the platform's 51 ohm/um.
-  set_wire_rc -clock -layer M5
+  # Estimate clock wires as the level's settings give, instead of the platform's 51 ohm/um.
+  set_wire_rc -clock {*}$::clock_wire_rc
 
   set_dont_use $::env(DONT_USE_CELLS)
 }

@@ -35,6 +35,9 @@ set sram_strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 3.213}
 set channel_strap_inset 0.5
 set channel_strap_clearance 0.4
 
+# Clock wires are estimated as M5, where the partition's tree is routed
+set clock_wire_rc {-layer M5}
+
 # Clock tree leaves: registers in a cluster, its largest diameter in um, and the clock slew at SS
 # on placement parasitics above which a leaf is split. Routed slew at TT came out about 10% above
 # that estimate in the first routed partition, against sign-off's 60 ps.

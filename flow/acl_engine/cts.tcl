@@ -555,6 +555,25 @@ dict for {id sinks} $group_sinks {
     [dict get $built $id] [dict get $times $id] [sink_arrival $sinks fast]]
 }
 
+# Give every net that the trunk's own buffers, taps, chains and pads drive the wide spacing, which
+# the wire estimate assumes
+create_ndr -name clock_trunk -spacing $trunk_spacing -width *1
+set trunk_rule [$block findNonDefaultRule clock_trunk]
+set nets [list $root_net]
+set ruled 0
+while {[llength $nets]} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  $net setNonDefaultRule $trunk_rule
+  incr ruled
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match clk_* [[$iterm getInst] getName]]} {
+      lappend nets [output_net [$iterm getInst]]
+    }
+  }
+}
+progress "$ruled trunk nets given the rule clock_trunk"
+
 # Legalise the tree
 estimate_parasitics -placement
 detailed_placement

@@ -104,6 +104,16 @@ set pad_buffer BUFx4_ASAP7_75t_L
 set trunk_step 100.0
 set partition_trunk_inset 5.4
 
+# Estimate the clock wires as the routed trunks extract: M6 at 14 ohm/um and 0.10 fF/um with no
+# neighbour. Run 30's register trunk extracted so, and its stages then came within 2 ps of the
+# estimate. With the M5 estimate, the far taps arrived up to 116 ps early once routed (run 31).
+set clock_wire_rc {-resistance 0.014 -capacitance 0.100}
+
+# Trunk nets keep three times the spacing on M4 to M7, so that no neighbour couples to them. The
+# partition trunk had 15 fF of coupling on 5 fF to ground in run 30, and its stages came out 12 to
+# 15 ps slower than a clear M6 wire.
+set trunk_spacing {M1:M3 *1 M4:M7 *3}
+
 # Register groups along the spine, and the leaves of the trees below them: registers in a cluster,
 # its largest diameter in um, and the clock slew at SS above which a leaf is split, so that it
 # stays under sign-off's 60 ps at TT once routed
