@@ -299,7 +299,7 @@ Hand-off views
    * - ``acl_engine_func.sdc``, ``acl_engine_shift.sdc``
      - The constraints of each mode as sign-off reads them on the final database, written by the timer. Every port budget names the register whose clock arrival lies nearest the mean, so these files go with the netlist and parasitics.
    * - ``acl_engine_integration.sdc``
-     - The functional budgets at the pins, for the timing views. These are the same constraints with every budget moved from that register to the clock pin by the mean insertion of the corner whose view is loaded. It takes the corner from the view's library name, or from ``acl_engine_corner`` if you set it.
+     - The functional budgets at the pins, for the timing views. These are the same constraints with every budget moved from that register to the clock pin by the mean insertion of the corner whose view is loaded. It takes the corner from the view's library name, or from ``acl_engine_corner`` if you set it. It also gives the view's cell its own early derate at that corner.
    * - ``acl_engine_insertion.txt``
      - The clock insertion table above, in the functional mode.
 
@@ -329,11 +329,13 @@ Hand-off views
 
 The flow's own partition views, on which the top of run 21 is built, carry the same derates (1,588 arcs raised by 8.1 to 24.8 ps at SS), so the top's own timing of the partition ports includes them.
 
+Each clock-to-output arc of the view holds the late arrival, in which every pin inside the block is taken at the high end of its capacitance range. An early path takes the low end, so at SS it is about 8% faster than the late arrival, not the 5% that the early derate gives. The integration constraints therefore set an early cell derate on the view's cell at each corner, and it replaces your own early derate on that cell. It is the early arrival with derates over the late arrival without them, averaged over the rising and falling edges at the 104 clocked outputs, and ``make handoff-views`` prints it. On the databases of run 30 it is 0.9195 at SS (0.9146 to 0.9227 by edge), 0.9219 at TT and 0.9245 at FF.
+
 Each data input's setup arc is a table over the transition at that input, from an ideal edge to 80 ps, and every data input carries ``max_transition : 80.0``. Drive each input with an edge of 80 ps or faster at its pin, so that the view's setup figure holds there. Hold arcs are taken at the ideal edge, where data arrives earliest. In the partition views of run 23, an 80 ps edge lengthened the setup arcs by 16.9 to 31.0 ps at SS, 13.0 to 30.1 ps at TT and 9.6 to 27.6 ps at FF. Before this, the views held one setup figure taken at the ideal edge, and the top of run 21 drove partition inputs at up to 409 ps, so flat timing missed setup by 31.3 ps where the top's own timing on the views passed.
 
 ``make handoff-check`` times the top's ports from ``acl_engine_ss.lib`` and ``acl_engine_ff.lib`` with the integration constraints, each in a fresh OpenSTA session, and compares every port's worst setup and hold slack with the flat routed top (both levels' final netlists and parasitics, read as ``make flat-timing`` reads them). The flat figures are first put on the view's footing. They are taken without reconvergence credit, which the view cannot carry to your launch clock, and each budget is moved from the flat session's reference register to the mean insertion. The tolerance is 10 ps at every port. ``make handoff-check-wrong-view`` gives the check the FF view in place of the SS one and passes only if the check then fails on the port figures.
 
-The check on run 21 gives, as the largest difference of view slack minus flat slack at any port of the group (positive where the view is optimistic):
+The check on the databases of run 30 gives, as the largest difference of view slack minus flat slack at any port of the group (positive where the view is optimistic):
 
 .. list-table::
    :header-rows: 1
@@ -345,37 +347,37 @@ The check on run 21 gives, as the largest difference of view slack minus flat sl
      - Setup, FF
      - Hold, FF
    * - ``p0_key*`` (113)
-     - 0.8 ps
-     - 3.0 ps
-     - 0.4 ps
+     - -4.7 ps
+     - 2.2 ps
+     - -2.2 ps
      - 1.1 ps
    * - ``p1_key*`` (113)
-     - 0.8 ps
+     - -4.7 ps
      - 2.9 ps
-     - 0.4 ps
+     - -2.3 ps
      - 1.1 ps
    * - ``p0_res*`` (35)
      - 6.3 ps
-     - 20.0 ps
+     - -4.6 ps
      - 2.8 ps
-     - 10.0 ps
+     - -1.9 ps
    * - ``p1_res*`` (35)
-     - 6.2 ps
-     - 19.6 ps
+     - 6.3 ps
+     - -7.3 ps
      - 2.8 ps
-     - 9.9 ps
+     - -3.1 ps
    * - AHB-Lite inputs and ``hresetn`` (52 with a path)
+     - -6.2 ps
+     - 4.1 ps
      - -2.6 ps
-     - 5.6 ps
-     - 1.2 ps
-     - 2.0 ps
+     - 1.6 ps
    * - AHB-Lite outputs (34)
-     - 9.6 ps
-     - 6.6 ps
-     - 3.6 ps
-     - 3.7 ps
+     - 8.0 ps
+     - -8.1 ps
+     - 3.2 ps
+     - -3.7 ps
 
-Every input and every setup figure agrees within the tolerance. At SS the check fails on the hold of the result outputs, so ``make handoff-check`` fails in run 21. At FF the same outputs are up to 10.0 ps optimistic, at the tolerance itself, and the check passes there. Each output arc of the view holds one delay table, which your early derate scales by 0.95, and the flat top's early paths to the result pins come out up to 20.0 ps faster than that at SS. Until the view carries the difference, add 20 ps to the hold requirement of ``p0_res*`` and ``p1_res*`` when you time with the views, or time their hold on the netlist and parasitics. ``rst_n`` is not compared, because its bound is a path delay and not a budget. Given the FF view in place of the SS one, the check fails in all twelve groups, by 87.5 to 394.6 ps, so ``make handoff-check-wrong-view`` passes.
+Every figure is within the tolerance, so ``make handoff-check`` passes. With the global early derate of 0.95 on the view's cell, the same databases gave the result outputs' hold 19.1 ps of optimism at SS and 9.5 ps at FF, and the check failed at SS. Two smaller differences remain at the outputs. The view's arcs are taken at an ideal edge on the clock pin, while flat timing has the driving buffer's edge there, so the view is up to 8.0 ps optimistic on setup and about 4 to 5 ps pessimistic on hold at SS. One derate also serves outputs whose own ratios differ by up to 0.9%, which is about 3 ps either way at SS. ``rst_n`` is not compared, because its bound is a path delay and not a budget. Given the FF view in place of the SS one, the check fails in all twelve groups, by 91.2 to 380.1 ps, so ``make handoff-check-wrong-view`` passes.
 
 Compared the same way at SS in run 14, the views that the flow itself writes for the top (``make top-abstract``) were up to 57.1 ps optimistic on the key inputs, because they had no derates in their setup and hold arcs, and 253.5 ps pessimistic on ``hresetn``, because they are written with the test pins free and so include the path through the reset synchronizer's test bypass. The flow's top views of run 21 carry the derates, and this comparison has not been repeated on them.
 

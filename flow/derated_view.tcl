@@ -5,8 +5,10 @@
 # sees a partition input with more margin than flat timing gives it. Each setup and hold arc is
 # therefore given the margin of the worst path into the level with the derates, after the margins
 # without them are seen to reproduce the view's own arcs. The delay arcs stay as the timer wrote
-# them, because the top's own derates reach those but not a check arc. The derates are removed from
-# the session on the way.
+# them, at the late arrival without derates, because the top's own derates reach those but not a
+# check arc. An early path is faster than the early derate alone makes that arrival, so the hand-off
+# gives the top's view an early derate of its own in its integration constraints. The derates are
+# removed from the session on the way.
 
 # Margin of each arc from the worst path into the level: the data path from the pin against the
 # capture clock's latency from its pin, setup or hold time included, with the session's derates

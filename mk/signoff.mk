@@ -66,7 +66,7 @@ $(HANDOFF)/$(1)/$(1)_$(2).sdc: scripts/handoff_constraints.tcl $(call HANDOFF_IN
 	@LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_OUT=$$(@D) HANDOFF_THREADS=$(HANDOFF_THREADS) \
 	  $(HANDOFF_OPENROAD) scripts/handoff_constraints.tcl > $(HANDOFF)/logs/$(1)_$(2).log 2>&1 || \
 	  { tail -n 20 $(HANDOFF)/logs/$(1)_$(2).log; exit 1; }
-	@grep -E "^handoff: wrote|^(clk|hclk) " $(HANDOFF)/logs/$(1)_$(2).log
+	@grep -E "^handoff: (wrote|early derate)|^(clk|hclk) " $(HANDOFF)/logs/$(1)_$(2).log
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_constraints,$(level),$(mode)))))
 

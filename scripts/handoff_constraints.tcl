@@ -65,6 +65,49 @@ puts [join $lines \n]
 # Only the top gets an integration SDC, for the functional mode that its timing view models
 if {$level ne "acl_engine"} { exit 0 }
 
+# Worst arrival of each edge at each port, at one corner
+proc output_arrivals {ports corner delay} {
+  set arrivals {}
+  foreach port $ports {
+    foreach edge {rise fall} {
+      set ends [find_timing_paths -${edge}_to $port -path_delay $delay -scenes $corner \
+                  -group_path_count 1 -endpoint_path_count 1]
+      if {![llength $ends]} continue
+      dict set arrivals [list [get_full_name $port] $edge] [sta::time_sta_ui [[[lindex $ends 0] path] arrival]]
+    }
+  }
+  return $arrivals
+}
+
+# Find the outputs with a clocked budget
+set clocked_outputs {}
+foreach port [all_outputs] {
+  set ends [find_timing_paths -to $port -path_delay min -group_path_count 1 -endpoint_path_count 1]
+  if {[llength $ends] && [[lindex $ends 0] is_output_delay]} { lappend clocked_outputs $port }
+}
+if {![llength $clocked_outputs]} { error "handoff: no output of $level has a clocked budget" }
+
+# Give the view's cell its own early derate at each corner. Its clock-to-output arcs hold the late
+# arrival without derates, and an early path is faster than the global early derate makes that,
+# because early delays take the low end of every pin's capacitance range. The derate is the early
+# arrival with derates over the late one without, averaged over the edges at the clocked outputs.
+set early {}
+foreach corner $corners { dict set early $corner [output_arrivals $clocked_outputs $corner min] }
+unset_timing_derate
+set early_derate {}
+foreach corner $corners {
+  set late [output_arrivals $clocked_outputs $corner max]
+  set ratios {}
+  dict for {key time} [dict get $early $corner] {
+    if {[dict exists $late $key]} { lappend ratios [expr {$time / [dict get $late $key]}] }
+  }
+  if {![llength $ratios]} { error "handoff: no output edge of $level has an early and a late arrival at $corner" }
+  set mean [expr {[tcl::mathop::+ {*}$ratios] / [llength $ratios]}]
+  dict set early_derate $corner [format %.4f $mean]
+  puts [format "handoff: early derate of the view at %s %.4f, %.4f to %.4f over %d output edges" $corner $mean \
+    [tcl::mathfunc::min {*}$ratios] [tcl::mathfunc::max {*}$ratios] [llength $ratios]]
+}
+
 # Join the continued lines of the written SDC into one command a line
 set handle [open $sdc]
 set commands {}
@@ -86,6 +129,8 @@ set lines [list "# Port budgets of $level in the functional mode at its pins, fo
   "# Written by scripts/handoff_constraints.tcl from $sdc" "" \
   "# Mean clock arrival at the block's registers after each clock pin, in ps, by corner" \
   "set acl_engine_insertion_table {$insertion}" "" \
+  "# Early derate of the view's delay arcs by corner, which hold the late arrival without derates" \
+  "set acl_engine_early_derate_table {$early_derate}" "" \
   "# Take the corner from the one acl_engine view loaded, unless acl_engine_corner names it" \
   "if {!\[info exists acl_engine_corner\]} {" \
   "  set views \[get_lib_cells -quiet */acl_engine\]" \
@@ -107,6 +152,8 @@ foreach command $commands {
   }
   lappend lines $command
 }
+lappend lines "" "# Early derate of the view's delay arcs at the corner loaded" \
+  "set_timing_derate -early -cell_delay \[dict get \$acl_engine_early_derate_table \$acl_engine_corner\] \[get_lib_cells */acl_engine\]"
 set integration $out/${level}_integration.sdc
 set handle [open $integration w]
 puts $handle [join $lines \n]
