@@ -347,6 +347,16 @@ Each row is a run that decided something, failed runs included. Timing is setup 
      - 
      - 
      - registers and SRAMs 538.4 to 568.5 ps at the tree stage, 425.3 to 570.4 ps extracted
+   * - 32
+     - both
+     - make signoff from an empty build/ at 5dfac4e, started again at d1e14de after a stray kill in the top's detailed route; top's tree estimated as a clear routed M6 trunk with three times the spacing on its nets; SIGNOFF PASS at both levels, every project check passes (flat skew 72.0 ps at SS)
+     - 5, 14
+     - +5.0 (sign-off), flat +8.9
+     - 0
+     - +6.0 (sign-off), flat +9.2
+     - 0
+     - 0
+     - 43,147, 66.9%
    * - 16
      - acl_bank
      - ECO, GDS, sign-off PASS
@@ -393,5 +403,6 @@ Records:
    29-grid-drop-trace
    30-make-signoff
    31-top-clock-trace
+   32-make-signoff
 
-The layout pictures are ``acl_bank_repair.png`` and ``acl_engine_repair.png``, drawn by ``scripts/layout_boxes.tcl`` and ``scripts/layout_picture.py`` from the repaired databases of runs 06 and 07, ``acl_bank_final.png`` from the partition's final database of run 30 (byte for byte that of runs 21 and 24) and ``acl_engine_final.png`` from the top's final database of run 30 (byte for byte ``acl_engine_run28.png``), one colour for each unit, grey for the SRAMs and light grey for fillers. The drop maps ``ir_*.png`` and the excerpts ``virus-*.txt`` are run 30's, from ``make virus-activity virus-power virus-ir`` on its databases after its sign-off.
+The layout pictures are ``acl_bank_repair.png`` and ``acl_engine_repair.png``, drawn by ``scripts/layout_boxes.tcl`` and ``scripts/layout_picture.py`` from the repaired databases of runs 06 and 07, ``acl_bank_final.png`` from the partition's final database of run 32 (byte for byte that of runs 21, 24 and 30) and ``acl_engine_final.png`` from the top's final database of run 32, one colour for each unit, grey for the SRAMs and light grey for fillers. The drop maps ``ir_*.png`` and the excerpts ``virus-*.txt`` are run 32's, from ``make virus-activity virus-power virus-ir`` on its databases beside and after its sign-off.

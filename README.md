@@ -2,11 +2,11 @@
 
 A dual-pipe algorithmic ACL lookup engine for one pipe pair of a switch ASIC, in ASAP7 at 1.125 GHz (888.8 ps). Each pipe sends a 112-bit key in alternate cycles, and the engine returns the 32-bit action of the highest-priority matching rule 14 cycles later, one result a cycle. Rules live in SEC-DED protected SRAM buckets chosen by two CRC hashes of the masked key, through indirection tables that let software rewrite a bucket in a shadow row and switch it in with one pointer write over AHB-Lite. The block has two levels: the bank partition `acl_bank` (ten 256x128 SRAMs, row buffer, ECC correction, ternary compare, priority select), hardened once and placed four times, and the top `acl_engine` (front end, indirection tables, merge, four action SRAMs, update engine). ENTRIES_PER_ROW is 5, so the engine holds 5,120 rule slots, 2,560 of them live, in 46 SRAMs.
 
-![Top's final database (run 30, `make signoff` of the main line from an empty `build/`): partitions and SRAMs in grey, fillers in light grey, the top's cells in shades of red along the spine](runs/acl_engine_final.png)
+![Top's final database (run 32, `make signoff` of the main line from an empty `build/`): partitions and SRAMs in grey, fillers in light grey, the top's cells in shades of red along the spine](runs/acl_engine_final.png)
 
-![Partition's final database (runs 24 and 30, byte for byte the same picture), one colour a unit](runs/acl_bank_final.png)
+![Partition's final database (runs 24, 30 and 32, byte for byte the same picture), one colour a unit](runs/acl_bank_final.png)
 
-**Status: the main line's `make signoff` from an empty `build/` (run 30) signs the partition off and passes flat timing in both modes at SS and FF. The top passes every sign-off check but `record`, flat skew and the hand-off check fail, and the top is not signed off at one commit.** Run 30 (`runs/30-make-signoff.rst`) is `make signoff NUM_CORES=8` in a fresh clone, started at `2699802` and, after that commit's global-route hold margin was stopped and reverted, started again in the same `build/` at `dbe7a38`, which has `7b34d14`'s files. Every flow stage ran at that content; the partition's stages before global route were kept from the first start, whose inputs did not change. The partition ends `SIGNOFF PASS acl_bank: 29 passed` (+5.9 ps setup at SS, +10.3 ps hold at FF, die 35,220 um2 against the frozen 35,221), the same figures as run 24. The top's `signoff run` ends `SIGNOFF FAIL acl_engine: 29 passed; failed: record`: every design, timing, layout and drop check passes (+6.1 ps setup at SS, +2.8 ps hold at FF, 0 pins over their slew or capacitance limits, 1.483% of its 1.6% drop share), and the record check fails because the count of excepted endpoints moved from run 24's row (2,374 against 2,366). `runs/signoff.csv` is renewed for that figure by `signoff run --only exceptions --record` on the same `build/` (commit `3491880`); the whole top sign-off has not been run again since. Of the project's own checks, the floorplan and scan targets, flat timing (+7.3 ps setup at SS, +5.3 ps hold at FF) and the flat drop pass at `dbe7a38`, and scan shift and reset-x pass on the same `build/` at `c235d91`, which mends their SRAM model copy. Flat skew fails (177.8 ps at SS against 100), traced to the tree stage's wire estimate in run 31 (`runs/31-top-clock-trace.rst`), and so does the hand-off check at SS (result outputs' hold 19.1 ps optimistic against a 10 ps tolerance). Every miss stands in `signoff/pending` with its figure and cause, and "Open items" lists them. A build from empty takes about 3.5 hours here. The RTL is frozen (see "Specification", RTL freeze), apart from a reset of the merge's entry error flags that a failing test called for after `v1.0`.
+**Status: the main line's `make signoff` from an empty `build/` (run 32) signs off both levels and passes every project check. The run was not one uninterrupted command at one commit.** Run 32 (`runs/32-make-signoff.rst`) is `make signoff NUM_CORES=8` in a fresh clone. It was started at `5dfac4e`, which estimates the top's clock wires as a clear routed M6 trunk and spaces the trunk's nets to keep them so. A stray kill stopped it in the top's detailed route, and it was started again at `d1e14de` in the same `build/`, where every kept stage's inputs were unchanged. Both `signoff run` calls pass with the record check: `SIGNOFF PASS acl_bank: 29 passed` (+5.9 ps setup at SS, +10.3 ps hold at FF, die 35,220 um2 against the frozen 35,221) and `SIGNOFF PASS acl_engine: 30 passed` (+5.0 ps setup at SS, +6.0 ps hold at FF, port skew 19.6 ps, 1.448% of its 1.6% drop share). The project's checks in the same command pass: floorplan and scan targets, scan shift, reset-x, flat timing in both modes at SS and FF (+8.9 ps setup, +9.2 ps hold), flat skew (72.0 ps at SS and 66.3 ps at FF against 100, 177.8 ps in run 30) and the flat drop. The hand-off check passes at SS and FF with the early derate that the integration constraints now give the top's view. One listed miss stays in `make sim` (see "Open items"). A build from empty takes about 4 hours here. The RTL is frozen (see "Specification", RTL freeze), apart from a reset of the merge's entry error flags that a failing test called for after `v1.0`.
 
 ## Release 1.0
 
@@ -14,58 +14,57 @@ A dual-pipe algorithmic ACL lookup engine for one pipe pair of a switch ASIC, in
 
 - Signed off: `acl_bank` and `acl_engine`, each `SIGNOFF PASS` in run 24.
 - `signoff run --release`: on `acl_bank`, where nothing is open, at `bd4887c` on run 24's `build/` with its own `--out`, it ended `SIGNOFF PASS acl_bank: 29 passed` with the release bars (report `release: true`). It was not run on `acl_engine`: the top's own checks leave rows open in `signoff/pending` (flat-timing, flat-skew, handoff-check, grid-drop, and the two listed misses of `make sim`), so the top is not released as signed off for chip timing, although its `signoff run` passes.
-- Open at the release: flat timing, flat skew, the hand-off check and the listed misses of `make sim`, each with its row in `signoff/pending` of the release line. On the main line flat timing passes since run 30, and "Open items" below lists what is still open there.
-- Not in the release: the work after it on the main line (views with an 80 ps input edge, cloned clock gates in the top's tree, the reset of the merge's entry error flags that `test_mode_one_edge_reset` asks for, the slew repair on global-route parasitics, and the tests for the mutant survivors). Run 30 built it from empty; its partition is signed off and its top passes every sign-off check but the record (see the status above).
+- Open at the release: flat timing, flat skew, the hand-off check and the listed misses of `make sim`, each with its row in `signoff/pending` of the release line. On the main line flat timing passes since run 30, and flat skew and the hand-off check since run 32.
+- Not in the release: the work after it on the main line (views with an 80 ps input edge, cloned clock gates in the top's tree, the reset of the merge's entry error flags that `test_mode_one_edge_reset` asks for, the slew repair on global-route parasitics, and the tests for the mutant survivors). Run 32 built it from empty, with the top's tree estimated and spaced as routed and the view's early derate, and signs off both levels (see the status above).
 
 ## Targets and results
 
-Level figures come from run 30, the main line's `make signoff` from an empty `build/` at `dbe7a38`: sign-off's from its two `signoff run` calls (reports in `build/signoff/LEVEL/report.json`), and the project's checks from the same `build/`, scan shift and reset-x at `c235d91`. Virus activity, power and drop maps and the hand-off check were run on the same databases after them (`make virus-activity virus-power virus-ir virus-bad`, `make handoff-check handoff-check-wrong-view`). The partition's figures equal run 24's, and the top's flow figures equal run 28's. `make sim` was last run at `f660f64`, with the merge's entry error flags reset (the one RTL change since `6a4e81a`) and the review case `offer_bound_freed_rows`: 31 of 32 pass, and `offer_single_bank_held_rows` fails as a listed miss. `runs/index.rst` has the run table and records.
+Level figures come from run 32, the main line's `make signoff` from an empty `build/`, started at `5dfac4e` and started again at `d1e14de` in the same `build/`: sign-off's from its two `signoff run` calls (reports in `build/signoff/LEVEL/report.json`), and the project's checks from the same command. The hand-off check, virus activity, power and drop maps and the grid check were run on the same databases beside and after the top's sign-off (`make handoff-check handoff-check-wrong-view virus-activity virus-bad`, then `make virus-power virus-ir grid-drop`). The partition's databases are byte for byte those of runs 24 and 30. `make sim` was run at `d1e14de`: 31 of 32 pass, and `offer_single_bank_held_rows` fails as a listed miss. `runs/index.rst` has the run table and records.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Throughput | 1 result a cycle | 1.0 | `test=workload`, `FIGURE results_per_cycle`, sign-off bench of run 30 | met on RTL |
-| Key-to-action latency | at most 15 cycles | 14 | `test=workload`, `FIGURE latency_cycles`, sign-off bench of run 30 | met on RTL |
-| Bank SRAM activity under the virus | every SRAM read or written every cycle | all 40, 4,000-cycle window, on the final netlists | `make virus-activity`, run 30 | met |
-| Bench, gate simulation | all runs pass on RTL and both netlists | sign-off's runs pass on RTL and on both final netlists of each level in run 30 (24 of 24 at each level); `make sim` 31 of 32 at `f660f64` with one listed miss | `signoff run` (bench, gatesim), `make sim` | met, one listed miss in `make sim` |
-| Coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff run` (coverage), run 30 | met |
-| Mutants | 26 of 30, 14 of 20 in control | top 30 of 30 and 20 of 20, partition 30 of 30 and 20 of 20 in run 30 (at `fff79a8`: 30 of 30 and 19 of 20 for the partition by the engine bench alone, which binds at a release; not run again) | `signoff run` (mutants), run 30 | met |
-| Cells at synthesis | partition 48,000, top 24,000 (locked) | partition 13,832; top 16,877 with the partitions as macros | sign-off size, run 30 | met |
-| Partition utilization | 52% on the routed database | 53.1% | `make check-bank-final`, runs 24 and 30 | met within the floorplan's 3% tolerance |
-| Partition outline | die at most 35,221 um2 (frozen) | 35,220 um2 (258.822 x 136.080 um), core 254.502 x 131.760 um as frozen | sign-off goals and `make check-bank-final`, runs 24 and 30 | met |
-| Channels between partitions | at most 10 um | 9.978 um (u_bank0 9.986 um) | `make check-top-final`, run 30 | met |
-| SLVT share | at most 32% of instances | top 16.5%, partition 15.3%, routed | `make check-*-final`, run 30 | met |
-| Partition setup and hold, extracted | 0 | setup +5.9 ps at SS (`wr_load` into `u_entry_gate`), hold +10.3 ps at FF, both modes | sign-off, runs 24 and 30 | met |
-| Partition clocks | port skew 5% of the period, slew 60 ps at TT | port skew 22.3 ps (limit 44.4), slew 41.2 ps | sign-off, runs 24 and 30 | met |
-| Partition drop at the virus window | 0.8% | 0.441% VDD, 0.416% VSS at 46.6 mW | sign-off, runs 24 and 30 | met |
-| Partition electrical | Liberty and SDC limits | 0 pins over | sign-off, runs 24 and 30 | met |
-| Partition DRC, LVS, routing, equivalence | clean | clean; 0 router violations | sign-off, runs 24 and 30 | met |
-| Partition floorplan and scan targets | frozen outline, pins, keep-outs, scan chains, SLVT share, routing layers | all passed (4 chains of 1,105 and 1,106 registers, 4,421 of 4,421 on a chain) | `make check-bank-final`, runs 24 and 30 | met |
-| Top floorplan and scan targets | pins, macros, keep-outs, scan chains, routing layers | all passed (3,202 of 3,202 scan registers on a chain, routing to M7) | `make check-top-final`, run 30 | met |
-| Top setup and hold, extracted | 0 | setup +6.1 ps at SS (`bank_entry[202]` into `u_bank3`), hold +2.8 ps at FF (`u_ind1/probe[0]` into `u_bank2/key_valid`), +16.9 ps at TT and +25.1 ps at SS, in both modes; the flow's own timing on the partition's view reads -1.1 ps at FF on that hold path | sign-off, run 30 | met |
-| Top setup and hold at global route | 0 | -28.6 ps setup at SS (TNS 1,202.3 ps), +1.6 ps hold at FF, 0 overflow | flow's stage report, run 30 | closed after routing |
-| Top clocks | port skew 44.4 ps, slew 60 ps at TT | port skew 18.9 ps at SS, clock slew 31.7 ps at TT | sign-off, run 30 | met |
-| Top electrical | Liberty and SDC limits | 0 pins over their slew or capacitance limits at SS, TT and FF; worst input slew 74.3 ps at SS at `u_bank1/wr_entry[204]` against the partitions' 80 ps | sign-off, run 30 | met |
-| Top drop, its share at the virus window | 1.6% | 1.483% VDD, 1.289% VSS at 218.4 mW, at the clock root in the spine centre | sign-off, run 30 | met |
-| Top drop, the project's grid check | 1.6% | 1.483% VDD, 1.286% VSS with sign-off's instance power, worst at the clock root | `make grid-drop` on run 30's final top after its sign-off | met |
-| Top DRC, LVS, routing, equivalence | clean | clean (DRC on 504 of 2,520 windows, the 17 rules that the stock blocks break too aside), 0 router violations, equivalence passes | sign-off, run 30 | met |
-| Flat timing, both modes | 0 | func setup +7.3 ps at SS (hold +24.1 ps), hold +5.3 ps at FF (`u_ind1/row[1]` into `u_bank2`); shift mode met at SS and FF | `make flat-timing`, run 30 | met |
-| Core-clock skew across the hierarchy | 100 ps | 177.8 ps at SS and 119.3 ps at FF over 20,844 pins; group means within 43.8 ps at SS and 61.2 ps at FF | `make flat-skew`, run 30 | open |
-| Scan chains | every chain shifts | 4 partition chains, all 20 top chains through the partitions | `make scan-shift`, run 30 at `c235d91` | met |
-| Control outputs after reset | never unknown | 8 of 8 known | `make reset-x`, run 30 at `c235d91` | met |
-| Static IR drop, flat, 1.25x virus | 3% | 1.723% VDD, 1.494% VSS at 1.25 times the virus | `make flat-ir`, run 30 | met |
-| Virus power | report | 214.9 mW for the engine (cells 82.9 mW, SRAM estimates 132.0 mW); sign-off reads 218.4 mW over the whole workload run | `make virus-power`, run 30 (`runs/virus-power.txt`) | reported |
-| Hand-off views against flat timing | within 10 ps at every port group | within 10 ps at FF; at SS the result outputs' hold is 19.1 ps (p0_res) and 18.6 ps (p1_res) optimistic in the view | `make handoff-check`, run 30 | open |
+| Throughput | 1 result a cycle | 1.0 | `test=workload`, `FIGURE results_per_cycle`, sign-off bench of run 32 | met on RTL |
+| Key-to-action latency | at most 15 cycles | 14 | `test=workload`, `FIGURE latency_cycles`, sign-off bench of run 32 | met on RTL |
+| Bank SRAM activity under the virus | every SRAM read or written every cycle | all 40, 4,000-cycle window, on the final netlists | `make virus-activity`, run 32 | met |
+| Bench, gate simulation | all runs pass on RTL and both netlists | sign-off's runs pass on RTL and on both final netlists of each level in run 32 (24 of 24 at each level); `make sim` 31 of 32 at `d1e14de` with one listed miss | `signoff run` (bench, gatesim), `make sim` | met, one listed miss in `make sim` |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff run` (coverage), run 32 | met |
+| Mutants | 26 of 30, 14 of 20 in control | top 30 of 30 and 20 of 20, partition 30 of 30 and 20 of 20 in run 32 (at `fff79a8`: 30 of 30 and 19 of 20 for the partition by the engine bench alone, which binds at a release; not run again) | `signoff run` (mutants), run 32 | met |
+| Cells at synthesis | partition 48,000, top 24,000 (locked) | partition 13,832; top 16,877 with the partitions as macros | sign-off size, run 32 | met |
+| Partition utilization | 52% on the routed database | 53.1% | `make check-bank-final`, runs 24, 30 and 32 | met within the floorplan's 3% tolerance |
+| Partition outline | die at most 35,221 um2 (frozen) | 35,220 um2 (258.822 x 136.080 um), core 254.502 x 131.760 um as frozen | sign-off goals and `make check-bank-final`, runs 24, 30 and 32 | met |
+| Channels between partitions | at most 10 um | 9.978 um (u_bank0 9.986 um) | `make check-top-final`, run 32 | met |
+| SLVT share | at most 32% of instances | top 17.5%, partition 15.3%, routed | `make check-*-final`, run 32 | met |
+| Partition setup and hold, extracted | 0 | setup +5.9 ps at SS (`wr_load` into `u_entry_gate`), hold +10.3 ps at FF, both modes | sign-off, runs 24, 30 and 32 | met |
+| Partition clocks | port skew 5% of the period, slew 60 ps at TT | port skew 22.3 ps (limit 44.4), slew 41.2 ps | sign-off, runs 24, 30 and 32 | met |
+| Partition drop at the virus window | 0.8% | 0.441% VDD, 0.416% VSS at 46.6 mW | sign-off, runs 24, 30 and 32 | met |
+| Partition electrical | Liberty and SDC limits | 0 pins over | sign-off, runs 24, 30 and 32 | met |
+| Partition DRC, LVS, routing, equivalence | clean | clean; 0 router violations | sign-off, runs 24, 30 and 32 | met |
+| Partition floorplan and scan targets | frozen outline, pins, keep-outs, scan chains, SLVT share, routing layers | all passed (4 chains of 1,105 and 1,106 registers, 4,421 of 4,421 on a chain) | `make check-bank-final`, runs 24, 30 and 32 | met |
+| Top floorplan and scan targets | pins, macros, keep-outs, scan chains, routing layers | all passed (3,202 of 3,202 scan registers on a chain, routing to M7) | `make check-top-final`, run 32 | met |
+| Top setup and hold, extracted | 0 | setup +5.0 ps at SS (`bank_entry[129]` into `u_bank3`), hold +6.0 ps at FF (`p1_key[88]` into `u_frontend`), +16.5 ps at TT and +19.9 ps at SS, in both modes; the flow's ECO reads +5.0 ps and +7.8 ps | sign-off, run 32 | met |
+| Top setup and hold at global route | 0 | -12.8 ps setup at SS (TNS 377.3 ps), +9.3 ps hold at FF, 0 overflow | flow's stage report, run 32 | closed after routing |
+| Top clocks | port skew 44.4 ps, slew 60 ps at TT | port skew 19.6 ps at SS, clock slew 29.2 ps at TT | sign-off, run 32 | met |
+| Top electrical | Liberty and SDC limits | 0 pins over their slew or capacitance limits at SS, TT and FF; worst input slew 63.2 ps at SS at `u_bank1/wr_commit` against the partitions' 80 ps | sign-off, run 32 | met |
+| Top drop, its share at the virus window | 1.6% | 1.448% VDD, 1.284% VSS at 218.4 mW, at the clock root in the spine centre | sign-off, run 32 | met |
+| Top drop, the project's grid check | 1.6% | 1.448% VDD, 1.281% VSS with sign-off's instance power, worst at the clock root | `make grid-drop` on run 32's final top after its sign-off | met |
+| Top DRC, LVS, routing, equivalence | clean | clean (258 rules run, the rules that the stock blocks break too aside), 0 router violations, equivalence passes | sign-off, run 32 | met |
+| Flat timing, both modes | 0 | func setup +8.9 ps at SS (`bank_entry[129]` into `u_bank3`, hold +19.9 ps), hold +9.2 ps at FF, +20.5 ps across a partition boundary; shift mode met at SS and FF | `make flat-timing`, run 32 | met |
+| Core-clock skew across the hierarchy | 100 ps | 72.0 ps at SS and 66.3 ps at FF over 20,844 pins; the partitions' registers 9 to 21 ps after the top's at SS on average | `make flat-skew`, run 32 | met |
+| Scan chains | every chain shifts | 4 partition chains, all 20 top chains through the partitions | `make scan-shift`, run 32 | met |
+| Control outputs after reset | never unknown | 8 of 8 known | `make reset-x`, run 32 | met |
+| Static IR drop, flat, 1.25x virus | 3% | 1.679% VDD, 1.488% VSS at 1.25 times the virus | `make flat-ir`, run 32 | met |
+| Virus power | report | 214.9 mW for the engine (cells 82.9 mW, SRAM estimates 132.0 mW); sign-off reads 218.4 mW over the whole workload run | `make virus-power`, run 32 (`runs/virus-power.txt`) | reported |
+| Hand-off views against flat timing | within 10 ps at every port group | within 8.1 ps at SS and 3.5 ps at FF (19.1 ps at SS in run 30, before the view's own early derate) | `make handoff-check`, run 32 | met |
 
 ## Open items
 
-Each open item stands in `signoff/pending` with its figure. In order of the work they need:
+Each open item that a check shows stands in `signoff/pending` with its figure.
 
-- The top at one commit: run 30's top sign-off fails only its record check, on a count that moved since run 24's row, and the row is renewed (`3491880`) without the whole top sign-off being run again; scan shift and reset-x ran at `c235d91`, after the rest of run 30. A `make signoff` from empty at the current commit is the next run, about 3.5 hours on this machine.
-- Core-clock skew across the hierarchy: 177.8 ps at SS and 119.3 ps at FF against 100 ps (run 30, and run 28 before it). Run 31 (`runs/31-top-clock-trace.rst`) traced it. The tree stage balances its trunks on an M5 estimate of the clock wires, and once routed the register trunk and the chains to the action SRAMs lie on M6 and M7 and arrive up to 115.5 ps earlier than balanced, while the partition trunk, also on M6, arrives 24.8 ps later. The same shift takes the hold at the partition inputs from +52.3 ps at the first global route to +2.8 ps at sign-off. Trees tried so far: the tree builder's own (run 14, 223.9 ps at SS), the trunk along the spine with matched taps and balancing pads (run 17, 188.6 ps), a second balancing round with the ECO's clock leaf swaps (run 21, 180.8 ps), and cloned clock gates with pads legalised before each round (runs 27 and 28, 30.1 ps at the tree stage and 177.8 ps once extracted). Balancing on a global route of each round was stopped after its first round (run 31), because the global route moves the partition trunk the other way from the extraction. The next attempt is to give the trunk nets their layer and the estimate that layer's resistance, or to route and extract them before the balancing rounds, after reading why the partition trunk's stages come out slower.
-- Hand-off views: the top's SS view is 19.1 ps optimistic on the hold of the result outputs against flat timing (run 30; 20.0 ps in run 24); the flat hold there is +82.1 ps. No fix is in progress.
+- One uninterrupted `make signoff` at one commit: run 32 passes everything, but it was stopped once in the top's detailed route and started again at `d1e14de` in the same `build/`, so the build from empty has not yet run as one command at the landing commit. It takes about 4 hours here, 35 minutes more than run 30, all in the top's detailed route, whose passes took 1.5 to 2.4 times as long with the trunk's spacing rule. Why was not read.
+- Core-clock skew has 28 to 34 ps of margin, and the part that remains is the partition trunk: its stages still extract 4 to 9 ps slower each than the tree stage's estimate, and the partition pins 33 to 44 ps later in all (run 32). The rest of that difference was not traced.
 - The review case `offer_single_bank_held_rows` fails and stays in `make sim` as a listed miss. It breaks the software rule on held rows that the Interface states and checks the unqualified bound. `offer_bound_freed_rows` keeps the rule and checks the qualified bound, then breaks it and checks the outcome that the Interface gives, and passes.
 
-Closed since `v1.0`: flat timing passes in both modes at SS and FF in a build from empty (run 30; run 24 missed setup at SS by 31.5 ps on 32 paths into the partitions), with the partition views taken at an 80 ps input edge that the top's repair meets. The ECO's -1.1 ps at FF on `u_ind1/probe[0]` into `u_bank2/key_valid` is the flow's own reading through the partition's view; sign-off reads +2.8 ps and flat timing +5.8 ps on that path, so its pending row is removed.
+Closed since `v1.0`: flat timing passes in both modes at SS and FF in a build from empty (run 30; run 24 missed setup at SS by 31.5 ps on 32 paths into the partitions), with the partition views taken at an 80 ps input edge that the top's repair meets. The ECO's -1.1 ps at FF on `u_ind1/probe[0]` into `u_bank2/key_valid` is the flow's own reading through the partition's view; sign-off reads +2.8 ps and flat timing +5.8 ps on that path, so its pending row is removed. Flat skew (177.8 ps at SS in run 30, 72.0 ps in run 32) and the hand-off check (19.1 ps at SS in run 30, within 8.1 ps in run 32) close in run 32: the top's tree is estimated as a clear routed M6 trunk and its nets keep three times the spacing (`runs/32-make-signoff.rst`, after run 31's trace), and the integration constraints give the top's view an early derate of its own.
 
 ## Building and testing
 
