@@ -29,8 +29,8 @@ How the run went
 
 The run was started at ``5dfac4e`` at 03:15. At 04:36, while the top's detailed route ran, a kill
 meant for a scratch detailed route of the same script (the new tree's stages run by hand on run
-30's build at 3 threads) stopped the run's own router too. ``make signoff`` went on to the top's sign-off with
-no final database, and was stopped. It was started again at 04:39 in the same clone and
+30's build at 3 threads) stopped the run's own router too. ``make signoff`` went on to the top's
+sign-off with no final database, and was stopped. It was started again at 04:39 in the same clone and
 ``build/``, updated to ``d1e14de``. The partition's views ran again for the changed comment and
 came out byte for byte the same, so every later stage up to the top's global route was kept by
 content, and the top ran again from its detailed route.
@@ -57,15 +57,16 @@ Stages
    top    final          1.5     1.4
    top    views          6.4     5.5
    top    sources        6.3     6.0
-   bank   signoff       ~35           beside the top's build: SIGNOFF PASS acl_bank: 29 passed
+   bank   signoff       18            beside the top's build: SIGNOFF PASS acl_bank: 29 passed
    top    signoff       39.0    44.0  SIGNOFF PASS acl_engine: 30 passed
 
 The top's detailed route took 105.4 minutes against run 30's 57.1, with about the same violations
 after each pass (11,637, 2,360, 1,579, 45, 1, 1, 0 against 11,092, 2,487, 1,638, 81, 1, 1, 0) and
-each pass 1.5 to 2.4 times as long. The global route stage ran beside a scratch detailed route at 3 threads (the trial whose stop is
-described above). The second start's detailed route ran beside the partition's sign-off for its
-first 30 minutes, as in run 30, and beside nothing else of weight after that. Why the passes were slower was not read; the 291 nets with three times the
-spacing are the only change in what the router was given.
+each pass 1.5 to 2.4 times as long. The global route stage ran beside a scratch detailed route at
+3 threads (the trial whose stop is described above). The second start's detailed route ran beside
+the partition's sign-off for its first 6 minutes and beside nothing else of weight after that. Why
+the passes were slower was not read. The 291 nets with three times the spacing are the only change
+in what the router was given.
 
 The second start took from 04:39 to 07:52, 3 h 12 min, of which 2 h 7 min were the top's detailed
 route, ECO and final stages. A build from empty at this flow would take about 4 hours on this
@@ -114,7 +115,8 @@ where run 30 failed at 19.1 ps on the result outputs' hold), ``make handoff-chec
 passes (the FF view given as the SS one fails in all twelve groups), ``make handoff-pins`` leaves
 the pin table unchanged, and ``make virus-activity virus-bad`` pass (40 of 40 bank SRAMs busy in
 every cycle of the window, both bad inputs fail). After the sign-off: ``make virus-power virus-ir``
-(214.9 mW for the engine; drop maps and excerpts in ``runs/``) and ``make grid-drop`` (1.448% VDD, 1.281% VSS against 1.6%, with sign-off's instance power).
+(214.9 mW for the engine; drop maps and excerpts in ``runs/``) and ``make grid-drop`` (1.448% VDD,
+1.281% VSS against 1.6%, with sign-off's instance power).
 ``make sim`` at ``d1e14de``: 31 of 32 runs pass, ``offer_single_bank_held_rows`` failing as its
 listed miss.
 
@@ -159,8 +161,8 @@ their place. The partition trunk's four stages still extract 4 to 9 ps slower ea
 estimate, and the partition pins arrive 33 to 44 ps later than estimated in all, so the partitions'
 registers arrive 9 to 21 ps after the top's at SS (29 to 39 ps at FF) instead of with them. The
 spacing rule cut the partition trunk's coupling from 12 to 18 fF a segment to 5 to 6 fF, but its
-ground capacitance rose from 4 to 6 fF to 6 to 8 fF. The arms and the rest of that difference were not read further. The top's
-registers extract 8 to 38 ps later than estimated, about half of it in the tree builder's leaf nets,
+ground capacitance rose from 4 to 6 fF to 6 to 8 fF. The arms and the rest of that difference were
+not read further. The top's registers extract 8 to 38 ps later than estimated, about half of it in the tree builder's leaf nets,
 which the clear-M6 estimate makes too fast; every group shares it, so it shifts the tree but adds
 little skew.
 
