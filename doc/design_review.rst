@@ -162,7 +162,7 @@ You run one case with ``make sim RUN=name`` and all of them with ``make sim-revi
      - The fix of case 2 qualifies the 20-cycle bound by the software rule and states the outcome when the rule is broken, but case 2's run checks neither.
      - Moderate
      - None needed in the RTL. The run follows the rule where case 2's run breaks it, then breaks it on purpose and checks the stated outcome.
-     - ``test=offer_bound_freed_rows``: (a) case 2's 127 commits with every old and unkept row freed, then a commit of bucket 3 that names the freed row of bank 1 and a row of bank 0 while keys of bucket 0 probe bank 0 in three cycles of four, (b) every bucket moved into bank 1, then a commit of bucket 7 that names bank 0 alone under keys in every cycle, (c) the old row of bucket 7 held, and a commit of bucket 9 that names bank 0 alone while keys of bucket 7 probe bank 0 in every cycle for 1,200 cycles. In (a) and (b) ``OFFER_A`` must read 0 at the first read after the COMMIT's OKAY, and no key of the bucket sampled after that OKAY may return the old rule. With the offer taken at its first edge the Update protocol has the new rule from the second cycle after acceptance, and the OKAY follows the acceptance by at least the answer's two-flop synchronizer, so this check is tighter than the 20-cycle bound. In (c) ``OFFER_A`` must read 1, and ``LOAD`` and the ``ACTION0`` write must get ERROR, at every read during the stream, and the commit must be done and its rule found once the stream ends
+     - ``test=offer_bound_freed_rows``: (a) case 2's 127 commits with every old and unkept row freed, then a commit of bucket 3 that names the freed row of bank 1 and a row of bank 0 while keys of bucket 0 probe bank 0 in three cycles of four, (b) every bucket moved into bank 1, then a commit of bucket 7 that names bank 0 alone under keys in every cycle, (c) the old row of bucket 7 held, and a commit of bucket 9 that names bank 0 alone while keys of bucket 7 probe bank 0 in every cycle for 1,200 cycles. In (a) and (b) ``OFFER_A`` must read 0 at the first read after the COMMIT's OKAY, and no key of the bucket sampled after that OKAY may return the old rule. With the offer taken at its first edge the Update protocol has the new rule from the third cycle after acceptance, and the OKAY follows the acceptance by at least the answer's two-flop synchronizer, so this check is tighter than the 20-cycle bound. In (c) ``OFFER_A`` must read 1, and ``LOAD`` and the ``ACTION0`` write must get ERROR, at every read during the stream, and the commit must be done and its rule found once the stream ends
      - Passes. In (a) the first new result came from a key sampled 10 cycles after the COMMIT's address phase and 4 cycles before its OKAY, kept in bank 1, and in (b) 10 cycles after the address phase and 3 before the OKAY, kept in bank 0. In (c) ``OFFER_A`` read 1 at 7 of 7 reads, ``LOAD`` and ``ACTION0`` got ERROR 7 times each, and the first ``STATUS`` read after the stream's results had drained (57 cycles after its end) showed the commit done, with bucket 9's rule found. Each check failed on a copy of the RTL: an offer claimed only in a cycle with neither bank probed, an offer that takes a probed bank, ``LOAD`` or ``ACTION`` writes not refused under an untaken offer, and an offer to a bank named alone that is never claimed
    * - 3
      - At E = 5 the pending-action register may be released only at the fifth action write. The pipeline model has one entry per row, so a release at the first write or a count that stops at four would pass it.

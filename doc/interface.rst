@@ -69,7 +69,7 @@ Every functional flip-flop has a synchronous reset or none. ``scan_en`` and ``te
 Pipe interface
 --------------
 
-A pipe presents a key by holding ``pN_key_valid`` high with ``pN_key`` for one ``clk`` cycle. There is no back-pressure. In normal traffic the two pipes take alternate cycles, so the engine accepts one key in every cycle.
+A pipe presents a key by holding ``pN_key_valid`` high with ``pN_key`` for one ``clk`` cycle. There is no back-pressure. Either pipe may present a key in any cycle in which the other pipe presents none. In normal traffic the two pipes take alternate cycles, so the engine accepts one key in every cycle.
 
 The result of a key sampled at rising edge n is presented on the same pipe's result port for exactly one cycle, and is sampled by the pipe at edge n + 14. The latency is therefore 14 cycles, fixed, and each pipe receives its results in the order of its keys. ``pN_res_hit``, ``pN_res_error`` and ``pN_res_action`` are meaningful only while ``pN_res_valid`` is high.
 
@@ -120,9 +120,9 @@ Result
      - 1
      - ``DEFAULT_ACTION``
 
-An uncorrectable word never produces a match. A pointer whose valid bit is 0 selects no row, and its pair contributes no match and no error. A single-bit error in any word is corrected and the lookup proceeds as if the word were clean. While ``LOOKUP_ENABLE`` is 0 no bank is probed and no action is read.
+An uncorrectable word never produces a match. A pointer whose valid bit is 0 selects no row, and its pair contributes no match and no error. An uncorrectable pointer, like one whose valid bit is 0, selects no row and probes no bank. A single-bit error in any word is corrected and the lookup proceeds as if the word were clean. While ``LOOKUP_ENABLE`` is 0, no pointer is read, no bank is probed and no action is read.
 
-``DEFAULT_ACTION`` is sampled 11 cycles after the key. If the register takes a new value at edge D, every key sampled at edge D - 10 or later returns the new value.
+``DEFAULT_ACTION`` is sampled 11 cycles after the key. If the register takes a new value at edge D, every key sampled at edge D - 10 or later returns the new value. If ``LOOKUP_ENABLE`` takes a new value at edge D, every key sampled at edge D or later uses it.
 
 AHB-Lite interface
 ------------------
@@ -155,7 +155,7 @@ All registers are 32 bits wide and live in the core clock domain. Bits not liste
    * - 0x008
      - ``STATUS``
      - RO
-     - [0] ``COMMIT_BUSY_A``, [1] ``COMMIT_BUSY_B``: a commit of the pair is accepted and not done. [2] ``OFFER_A``, [3] ``OFFER_B``: its row write is not yet taken. [4] ``ACTION_WAIT_A``, [5] ``ACTION_WAIT_B``: its pending-action register is held. [11:8] ``FILL_BUSY``: bit b for ``u_bank``\ b. [12] ``POINTER_INIT_BUSY_0``, [13] ``POINTER_INIT_BUSY_1``. [16] ``LAST_BANK_A``, [17] ``LAST_BANK_B``: the bank (0 first, 1 second of the pair) that the pair's last finished commit used
+     - [0] ``COMMIT_BUSY_A``, [1] ``COMMIT_BUSY_B``: a commit of the pair is accepted and not done. [2] ``OFFER_A``, [3] ``OFFER_B``: its row write is not yet taken. [4] ``ACTION_WAIT_A``, [5] ``ACTION_WAIT_B``: its pending-action register is held. [11:8] ``FILL_BUSY``: bit b for ``u_bank``\ b. [12] ``POINTER_INIT_BUSY_0``, [13] ``POINTER_INIT_BUSY_1``. [16] ``LAST_BANK_A``, [17] ``LAST_BANK_B``: the bank (0 first, 1 second of the pair) that the pair's last finished commit used. Every bit reads 0 after a core reset
    * - 0x00C
      - ``COMMAND``
      - WO
@@ -203,7 +203,7 @@ All registers are 32 bits wide and live in the core clock domain. Bits not liste
    * - 0x0A0
      - ``PROTOCOL_ERRORS``
      - RW
-     - [15:0] keys dropped because both pipes were valid
+     - [15:0] keys dropped because both pipes were valid. Keys that a core reset drops are not counted
    * - 0x0A4
      - ``POINTER_CORRECTED``
      - RW
@@ -274,7 +274,7 @@ Pair A is ``u_bank0`` (its first bank) and ``u_bank1``, with table 0. Pair B is 
      - Writes the row buffer into rows ``FILL_RANGE`` first to last of each named partition. Each partition keeps its own row counter and writes one row in each cycle in which its bank has no lookup. Without repeat a partition stops after the last row; with repeat it wraps until ``STOP``
      - the mask is 0; first is greater than last; a named partition is filling; a named partition's pair has an untaken offer
    * - ``STOP``
-     - Ends the fill of each named partition after the row that it is writing
+     - Ends the fill of each named partition after the row that it is writing. A row that still waits for a cycle without a lookup is not written
      - never
    * - ``POINTER_INIT``
      - Writes pointer L = {valid, bank L[0], row L} for every logical bucket L of the table, one bucket a cycle from bucket 0 to 255, so each bank starts with 128 live and 128 free rows. ``POINTER_INIT_BUSY`` stays set for 12 cycles after the last pointer write, until every lookup that read an old pointer has read its action
@@ -310,7 +310,7 @@ Every key then returns a miss with ``DEFAULT_ACTION`` and no error, and rules ar
 Commit
 ~~~~~~
 
-A commit names a row in each bank of its pair (``COMMIT_ROWS``), each with a valid bit, and a preferred bank. The engine offers the row write to every named bank in each cycle until a bank takes it. A bank takes the offer in a cycle in which it has no lookup at its address launch, and the offer ends in that cycle, so each named bank writes at most once. If both banks take it, the preferred bank's copy is used.
+A commit names a row in each bank of its pair (``COMMIT_ROWS``), each with a valid bit, and a preferred bank. A commit takes ``COMMIT_ROWS`` at its acceptance, so a later write applies to the next commit. The engine offers the row write to every named bank in each cycle until a bank takes it. A bank takes the offer in a cycle in which it has no lookup at its address launch, and the offer ends in that cycle, so each named bank writes at most once. If both banks take it, the preferred bank's copy is used.
 
 Software must name a free row in every bank that has one. After a commit is done, it must free the old row and the named row that was not kept before it commits to the same pair again. The pair then holds 256 free rows at every commit, so a bank is named alone only when the other bank holds every live row. Because at most one bank of a pair is probed in a cycle, the offer is then taken in its first cycle. If software names a bank alone while that bank holds live rows, the offer waits for a cycle in which no lookup probes that bank. ``OFFER`` reads 1 while it waits, ``LOAD`` on the pair and ``ACTION`` writes are refused, and the new rule takes effect only after the offer is taken.
 
@@ -321,7 +321,7 @@ While software keeps the rule above, a new rule takes effect within 20 cycles of
 Error injection
 ~~~~~~~~~~~~~~~
 
-While ``INJECT.KIND`` is not 0, bit A and bit B (where enabled) of every code word of that kind that the engine writes are inverted: entries at ``LOAD``, pointers at ``COMMIT`` and ``POINTER_INIT``, actions at their SRAM write. One enabled bit plants a correctable error and two plant an uncorrectable one. A bit number beyond the word flips nothing.
+While ``INJECT.KIND`` is not 0, bit A and bit B (where enabled) of every code word of that kind that the engine writes are inverted: entries at ``LOAD``, pointers at ``COMMIT`` and ``POINTER_INIT``, actions at their SRAM write. One enabled bit plants a correctable error and two plant an uncorrectable one. If bit A and bit B name the same bit, it is inverted once. A bit number beyond the word flips nothing.
 
 Code words are laid out as {parity, Hamming check bits, data}, data at bit 0:
 
@@ -377,6 +377,8 @@ Where requests meet
      - The fill keeps the range that it started with, in test mode too. The new range applies to the next ``FILL``
    * - ``POINTER_INIT`` and a commit on one table
      - Whichever arrives second is refused, a commit until ``POINTER_INIT_BUSY`` clears
+   * - Counter clear and an event of that counter in one cycle
+     - The clear wins, and the event is not counted
    * - Any AHB access while a command runs
      - Register reads and writes are served, subject to the refusals above
    * - AHB access while the core is in reset
@@ -387,15 +389,15 @@ Resets
 
 A core reset (``rst_n`` low) alone:
 
-- discards every lookup in flight, so no result is presented for a key sampled before or during the reset;
+- discards every lookup in flight;
 - drops keys while it lasts;
 - stops every fill and aborts every command, and clears ``LOOKUP_ENABLE``;
 - returns every register to its reset value and keeps the contents of every SRAM and indirection table;
 - answers every AHB transfer that reaches the core with ERROR, and holds that answer until the AHB side has dropped its request, so no request survives the reset.
 
-``rst_n`` passes through a two-flop synchronizer, so it must stay low for at least three ``clk`` cycles; a shorter pulse may be missed. ``hresetn`` must likewise stay low for at least three ``hclk`` cycles. If ``rst_n`` is sampled high at edge n and stays high, the first key accepted is the one sampled at edge n + 2. Because ``LOOKUP_ENABLE`` is then 0, its result has hit 0 and error 1. Software restores the registers, commits again any bucket whose commit the reset interrupted, treating the old row and both named rows as in use until that commit is done, and then sets ``LOOKUP_ENABLE``.
+``rst_n`` passes through a two-flop synchronizer, so it must stay low for at least three ``clk`` cycles; a shorter pulse may be missed. ``hresetn`` must likewise stay low for at least three ``hclk`` cycles. The results that the pipes sample at the first edge that samples ``rst_n`` low, and at the two edges after it, are still presented and correct. From the next edge on, no result is presented for a key sampled before the release. If ``rst_n`` is sampled high at edge n and stays high, the first key accepted is the one sampled at edge n + 2. Because ``LOOKUP_ENABLE`` is then 0, its result has hit 0 and error 1. Software restores the registers, commits again any bucket whose commit the reset interrupted, treating the old row and both named rows as in use until that commit is done, and then sets ``LOOKUP_ENABLE``.
 
-With ``test_mode`` at 1 the synchronizers are bypassed, so ``rst_n`` acts at every edge at which it is sampled low, and the first key accepted is the one sampled at edge n. Because every clock gate passes the clock in test mode, the registers behind clock gates (row buffers, staged registers) load in every cycle and lose their contents, so leave test mode through a core reset.
+With ``test_mode`` at 1 the synchronizers are bypassed, so ``rst_n`` acts at every edge at which it is sampled low, and the first key accepted is the one sampled at edge n. Because every clock gate passes the clock in test mode, the registers behind clock gates (row buffers, staged registers, ``DEFAULT_ACTION`` and both hash masks) load in every cycle and lose their contents, so leave test mode through a core reset. Results are presented at their edges in test mode, but their contents are undefined until a core reset in functional mode.
 
 An AHB reset (``hresetn`` low) alone returns both halves of the handshake to idle and changes no register. A command that the core had already accepted finishes without an answer. A transfer whose address phase is sampled at the first ``hclk`` edge at which ``hresetn`` is high is captured, held with ``ahb_hreadyout`` low while any stage of the slave's reset synchronizer is still asserted, and then executed. After that reset ends, the slave keeps its request to the core low for 6 more ``hclk`` cycles, so that an answer to a request from before the reset has drained; a transfer captured in that time waits with ``ahb_hreadyout`` low.
 

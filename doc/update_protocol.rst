@@ -70,7 +70,7 @@ A lookup compares its winner's {bank, row} with the pending-action register of t
 
 Each pair has its own pending-action register, and the bank bit of its tag is local to the pair (0 for the first bank). The two tags can therefore hold the same {bank, row} while both pairs commit, and a winner is never compared with the other pair's tag.
 
-When the offer is taken at the first edge, a key sampled two or more cycles after the edge of acceptance reads the new pointer and returns the new rule, whatever the traffic. The model also checks that no key sampled earlier returns a rule that was never live for its bucket while it was in flight. Only done, and with it the next commit to the pair, waits for the action writes.
+When the offer is taken at the first edge, a key sampled three or more cycles after the edge of acceptance reads the new pointer and returns the new rule, whatever the traffic. The model also checks that no key sampled earlier returns a rule that was never live for its bucket while it was in flight. Only done, and with it the next commit to the pair, waits for the action writes.
 
 Software must name a free row in every bank that has one, and must free the old row and the unkept named row of a commit before it commits to the pair again. At most one bank of a pair is probed at an edge, so when both banks are named the offer is taken at its first edge. With the rows freed, a pair holds 256 live and 256 free rows at every commit. A bank with no free row then holds 256 live rows, so the other bank holds none, and the bank named alone is never probed. The engine cannot keep the bound by itself, because the lookup always wins and the pipes have no back-pressure. Rows that software still holds after done are neither live nor free, and without the rule they let one bank be full while the other bank still holds live rows.
 
@@ -124,7 +124,7 @@ The first four decisions were made for the plan and are checked by the models. D
      - The pending-action compare and capture are at edge 11, with the register's value before the edge. The last action write and the release are at the same edge.
      - No lookup can miss both the register and the written SRAM word.
    * - 8
-     - ``LOOKUP_ENABLE`` is sampled with the key at edge 1. A key sampled while it is 0 returns a miss with the error bit set even if software sets it while the key is in flight.
+     - ``LOOKUP_ENABLE`` is sampled at edge 2, with the pointer read. A key that samples it at 0 returns a miss with the error bit set even if software sets it while the key is in flight.
      - A key must not probe with a pointer it may not use.
    * - 9
      - The pointer is written at the edge after the row write, and the first action write may be at that same edge.
@@ -169,7 +169,7 @@ The action write may wait any number of steps for its SRAM, so the model does no
 Pipeline model
 ~~~~~~~~~~~~~~
 
-``formal/update_pipeline.m`` advances the lookup pipeline and the engine together at each ``clk`` edge, with the edges of the plan: key and ``LOOKUP_ENABLE`` at 1, pointer read at 2, bank address launch and row read at 5, merge, pending-action compare and action SRAM choice at 11, action read at 12. Edge 10 only registers the partition results, so the model passes the lookup through it unchanged. It has one pair of two banks with 3 rows of one entry each, two logical buckets, two rule versions per bucket (each with its own action), the indirection table, the bank rows, the action words of each bank's action SRAM and the pending-action register. Its stalls and bypasses are the plan's only: the bank chooses a lookup over an update write, the pending-action register serves the tagged row, action writes wait for edges with no read of the kept bank's action SRAM, a 12-edge drain comes before done, rows are reused after done, and a core reset can come at any edge.
+``formal/update_pipeline.m`` advances the lookup pipeline and the engine together at each ``clk`` edge, with the edges of the plan: key at 1, pointer read at 2, bank address launch and row read at 5, merge, pending-action compare and action SRAM choice at 11, action read at 12. Two of its edges differ from the RTL. It samples ``LOOKUP_ENABLE`` with the key at edge 1, where the RTL samples it at edge 2 (decision 8), and it writes a committed row at the first edge after acceptance, where the RTL's bank registers the offer at that edge and writes the row at the next. Edge 10 only registers the partition results, so the model passes the lookup through it unchanged. It has one pair of two banks with 3 rows of one entry each, two logical buckets, two rule versions per bucket (each with its own action), the indirection table, the bank rows, the action words of each bank's action SRAM and the pending-action register. Its stalls and bypasses are the plan's only: the bank chooses a lookup over an update write, the pending-action register serves the tagged row, action writes wait for edges with no read of the kept bank's action SRAM, a 12-edge drain comes before done, rows are reused after done, and a core reset can come at any edge.
 
 One lookup is tracked through the pipeline at a time. Every other key is other traffic that, while lookups are enabled, may probe either bank during an offer and read the kept bank's action SRAM during the action writes, so the action writes can be held off for any number of cycles. At most one action SRAM is read at an edge, because one key enters in each cycle. Software commits either bucket, recommits after a reset and sets ``LOOKUP_ENABLE``. The model allows one core reset per run.
 
