@@ -882,6 +882,20 @@ module acl_engine_tb;
       end
     endtask
 
+    // read-write registers other than the counters
+    function void writable_registers(output int addresses[$]);
+      addresses = {ADDR_CONTROL, ADDR_COMMIT_ROWS, ADDR_FILL_RANGE, ADDR_INJECT, ADDR_PRIORITY, ADDR_DEFAULT_ACTION};
+      for (int w = 0; w < 4; w++) begin
+        addresses.push_back(ADDR_VALUE + 4 * w);
+        addresses.push_back(ADDR_MASK + 4 * w);
+        addresses.push_back(ADDR_HASH_MASK0 + 4 * w);
+        addresses.push_back(ADDR_HASH_MASK1 + 4 * w);
+      end
+      for (int e = 0; e < ENTRIES; e++) begin
+        addresses.push_back(ADDR_ACTION + 4 * e);
+      end
+    endfunction
+
     // ----------------------------------------------------------------------
     // test=basic: hits, misses, priorities, ties, masks, default action
 
@@ -2215,16 +2229,7 @@ module acl_engine_tb;
       end
 
       note("every writable bit");
-      offsets = {ADDR_CONTROL, ADDR_COMMIT_ROWS, ADDR_FILL_RANGE, ADDR_INJECT, ADDR_PRIORITY, ADDR_DEFAULT_ACTION};
-      for (int w = 0; w < 4; w++) begin
-        offsets.push_back(ADDR_VALUE + 4 * w);
-        offsets.push_back(ADDR_MASK + 4 * w);
-        offsets.push_back(ADDR_HASH_MASK0 + 4 * w);
-        offsets.push_back(ADDR_HASH_MASK1 + 4 * w);
-      end
-      for (int e = 0; e < ENTRIES; e++) begin
-        offsets.push_back(ADDR_ACTION + 4 * e);
-      end
+      writable_registers(offsets);
       foreach (offsets[i]) begin
         write_register(offsets[i], 32'hFFFF_FFFF);
         ahb_read(offsets[i], data, error);
@@ -3442,6 +3447,283 @@ module acl_engine_tb;
       hreset_answer_in_flight();
       commit_reuse_at_done();
       recommit_one_free_bank();
+    endtask
+
+    // ----------------------------------------------------------------------
+    // test=hreset_data_phase: hresetn in a write's data phase, from a master that resets HWDATA
+
+    // Assert hresetn at once, as a master whose HWDATA register is reset with it. The engine's
+    // HWDATA is a module copy of the bus that follows it only at hclk negedges, so clear the
+    // copy as well. Release after three hclk rising edges, at a negedge.
+    task ahb_reset_clearing_data();
+      bus.hresetn = 1'b0;
+      bus.ahb_hwdata = '0;
+      ahb_hwdata = '0;
+      ahb_resets++;
+      ahb_idle_bus();
+      repeat (3) @(posedge bus.hclk);
+      @(negedge bus.hclk);
+      bus.hresetn = 1'b1;
+    endtask
+
+    // every register that holds state, in one pipelined run of reads
+    task read_registers(bit use_model, output logic [31:0] values[int]);
+      int addresses[$];
+      ahb_op_t ops[$];
+      ahb_result_t results[$];
+      writable_registers(addresses);
+      for (int c = 0; c < COUNTERS; c++) begin
+        addresses.push_back(ADDR_COUNTERS + 4 * c);
+      end
+      foreach (addresses[i]) begin
+        ops.push_back(ahb_single(addresses[i], 1'b0, '0));
+      end
+      ahb_execute(ops, results, AHB_PIPELINED, use_model);
+      values.delete();
+      foreach (addresses[i]) begin
+        if (results[i].error) begin
+          fail($sformatf("read %03h got ERROR", addresses[i]));
+        end
+        values[addresses[i]] = results[i].rdata;
+      end
+    endtask
+
+    task read_status_now(output logic [31:0] status);
+      ahb_op_t ops[$];
+      ahb_result_t results[$];
+      ops = {ahb_single(ADDR_STATUS, 1'b0, '0)};
+      ahb_execute(ops, results, AHB_GAP, 1'b0);
+      status = results[0].rdata;
+    endtask
+
+    // every register but the written one must read as before
+    task expect_registers_kept(logic [31:0] previous[int], int written, string where);
+      logic [31:0] after[int];
+      read_registers(1'b0, after);
+      foreach (previous[address]) begin
+        if (address != written && after[address] != previous[address]) begin
+          fail($sformatf("%s: register %03h reads %08h, %08h before", where, address, after[address],
+                         previous[address]));
+        end
+      end
+    endtask
+
+    // Write data and assert hresetn offset_ns after the rising edge that opens the given
+    // data-phase cycle, then wait out the reset synchronizer and the slave's hold-off.
+    task write_cut_by_hresetn(int address, logic [31:0] data, int data_cycle, real offset_ns, string where);
+      ahb_op_t ops[$];
+      ahb_result_t results[$];
+      ops = {ahb_single(address, 1'b1, data)};
+      fork
+        ahb_execute(ops, results, AHB_GAP, 1'b0);
+        begin
+          @(negedge bus.hclk);
+          @(posedge bus.hclk);
+
+          // hclk period 2.0 ns
+          #((data_cycle - 1) * 2.0 + offset_ns);
+          ahb_reset_clearing_data();
+        end
+      join
+      if (results[0].done) begin
+        fail($sformatf("%s: the write ended before hresetn fell", where));
+      end
+      repeat (10) @(negedge bus.hclk);
+    endtask
+
+    // DEFAULT_ACTION must keep its old value or take the written one
+    task default_action_cut(int data_cycle, real offset_ns, int index, ref int outcomes[3]);
+      logic [31:0] previous[int];
+      logic [31:0] status_before;
+      logic [31:0] status;
+      logic [31:0] old_value;
+      logic [31:0] value;
+      logic [31:0] data;
+      ahb_op_t ops[$];
+      ahb_result_t results[$];
+      longint write_from;
+      string where;
+
+      where = $sformatf("hresetn %0.2f ns into data-phase cycle %0d of a DEFAULT_ACTION write", offset_ns, data_cycle);
+      old_value = 32'h4843_0F00 + index;
+      value = 32'h055B_8B00 + index;
+      write_register(ADDR_DEFAULT_ACTION, old_value);
+      read_registers(1'b1, previous);
+      read_status(status_before);
+
+      // misses return DEFAULT_ACTION, which the model learns only from the read below
+      observing = 1'b1;
+      write_from = cycle;
+      write_cut_by_hresetn(ADDR_DEFAULT_ACTION, value, data_cycle, offset_ns, where);
+      ops = {ahb_single(ADDR_DEFAULT_ACTION, 1'b0, '0)};
+      ahb_execute(ops, results, AHB_GAP, 1'b0);
+      data = results[0].rdata;
+      if (results[0].error) begin
+        fail($sformatf("%s: DEFAULT_ACTION read got ERROR", where));
+      end else if (data == value) begin
+        note($sformatf("%s: the write took effect", where));
+        model.apply_write(ADDR_DEFAULT_ACTION, value, write_from, cycle);
+        outcomes[0]++;
+      end else if (data == old_value) begin
+        note($sformatf("%s: no effect", where));
+        outcomes[1]++;
+      end else begin
+        fail($sformatf("%s: DEFAULT_ACTION reads %08h, neither the old %08h nor the written %08h", where, data,
+                       old_value, value));
+        model.apply_write(ADDR_DEFAULT_ACTION, data, write_from, cycle);
+        outcomes[2]++;
+      end
+      observing = 1'b0;
+
+      // nothing else may change
+      read_status_now(status);
+      if (status != status_before) begin
+        fail($sformatf("%s: STATUS %08h, %08h before", where, status, status_before));
+      end
+      expect_registers_kept(previous, ADDR_DEFAULT_ACTION, where);
+    endtask
+
+    // A COMMIT of pair B, a bucket other than 0 and bank 1 alone, so that every field that
+    // reads 0 in the bus's reset value differs. Pair A and bucket 0 of both pairs hold rules
+    // in bank 0, so a commit of pair A shows in LAST_BANK_A and one of bucket 0 in the lookups.
+    task command_cut(int data_cycle, real offset_ns, int index, ref bit traffic_bucket[256], ref int outcomes[3]);
+      rule_t rules[ENTRIES];
+      key_t keys[$];
+      logic [31:0] previous[int];
+      logic [31:0] status_before;
+      logic [31:0] status;
+      logic [31:0] rows;
+      logic [31:0] command;
+      longint write_from;
+      key_t key;
+      int bucket;
+      int polls;
+      string where;
+
+      where = $sformatf("hresetn %0.2f ns into data-phase cycle %0d of a COMMIT write", offset_ns, data_cycle);
+      key = random_key();
+      while (traffic_bucket[bucket_now(key, 1)]) begin
+        key = random_key();
+      end
+      bucket = bucket_now(key, 1);
+      traffic_bucket[bucket] = 1'b1;
+      for (int e = 0; e < ENTRIES; e++) begin
+        rules[e] = e == 0 ? exact_rule(key, 0, 32'hC000_0000 + index) : sparse_rule(40, 100);
+      end
+      load_row(1, rules);
+      stage_actions(rules);
+      rows = free_commit_rows(1, 1, 0, 255, 1);
+      write_if_changed(ADDR_COMMIT_ROWS, rows, model.commit_rows);
+      command = command_word(OP_COMMIT, 1, 0, 0, bucket);
+      read_registers(1'b1, previous);
+      read_status(status_before);
+      if (status_before[17:16] != 2'b00) begin
+        fail($sformatf("%s: LAST_BANK reads %0d and %0d before the write, expected 0", where, status_before[16],
+                       status_before[17]));
+      end
+
+      write_from = cycle;
+      write_cut_by_hresetn(ADDR_COMMAND, command, data_cycle, offset_ns, where);
+
+      // A fill or pointer initialization would still be busy here, and a commit of pair A
+      // would have set LAST_BANK_A.
+      read_status_now(status);
+      if ((status & 32'h0001_3F15) != (status_before & 32'h0001_3F15)) begin
+        fail($sformatf("%s: STATUS %08h, %08h before: a command that was not sent ran", where, status, status_before));
+      end
+
+      // tell the model whether the commit ran, from the bank it used
+      polls = 0;
+      while (status[1] && polls < 60) begin
+        read_status_now(status);
+        polls++;
+      end
+      if (status[1]) begin
+        fail($sformatf("%s: pair B commit still busy", where));
+      end
+      if (status[17]) begin
+        note($sformatf("%s: the commit ran", where));
+        model.apply_write(ADDR_COMMAND, command, write_from, cycle);
+        wait_commit_done(1);
+        outcomes[0]++;
+      end else begin
+        note($sformatf("%s: no command ran", where));
+        outcomes[1]++;
+      end
+      expect_registers_kept(previous, ADDR_COMMAND, where);
+      keys = {key};
+      probe(keys);
+
+      // move the bucket back to bank 0, so that the next commit shows in LAST_BANK_B
+      if (status[17]) begin
+        commit(1, bucket, free_commit_rows(1, 0, 0, 255, 0));
+        wait_commit_done(1);
+      end
+    endtask
+
+    task test_hreset_data_phase();
+      rule_t rules[ENTRIES];
+      key_t pool[$];
+      key_t key;
+      bit traffic_bucket[256];
+      real offsets[$];
+      int outcomes[3];
+      int index;
+
+      init_engine();
+      write_register(ADDR_DEFAULT_ACTION, 32'h4843_0FD9);
+
+      // bucket 0 of each pair holds a rule in bank 0, which leaves LAST_BANK at 0
+      note("rules in bucket 0 of both pairs, then lookups in mid-traffic");
+      for (int pair = 0; pair < 2; pair++) begin
+        key = pair == 0 ? find_key(0, -1, random_key(), '1) : find_key(-1, 0, random_key(), '1);
+        pool.push_back(key);
+        empty_row(rules);
+        rules[0] = exact_rule(key, 1, 32'hB000_0000 + pair);
+        load_row(pair, rules);
+        stage_actions(rules);
+        commit(pair, 0, free_commit_rows(pair, 0, 0, 255, 0));
+        wait_commit_done(pair);
+      end
+      for (int i = 0; i < 10; i++) begin
+        pool.push_back(random_key());
+      end
+      foreach (traffic_bucket[b]) begin
+        traffic_bucket[b] = b == 0;
+      end
+      foreach (pool[i]) begin
+        traffic_bucket[bucket_now(pool[i], 1)] = 1'b1;
+      end
+      start_traffic(pool, ORDER_RANDOM);
+
+      // both pipes valid three times, so that PROTOCOL_ERRORS is not 0
+      for (int i = 0; i < 3; i++) begin
+        collide_next = 1'b1;
+        wait_cycles(20);
+      end
+
+      // the first cycle, and the second with the request already raised
+      offsets = {0.10, 0.54, 0.90, 1.30, 1.70, 1.95};
+      index = 0;
+      outcomes = '{0, 0, 0};
+      for (int data_cycle = 1; data_cycle <= 2; data_cycle++) begin
+        foreach (offsets[i]) begin
+          default_action_cut(data_cycle, offsets[i], index, outcomes);
+          index++;
+        end
+      end
+      note($sformatf("DEFAULT_ACTION: %0d writes took effect, %0d had none, %0d left another value", outcomes[0],
+                     outcomes[1], outcomes[2]));
+
+      outcomes = '{0, 0, 0};
+      for (int data_cycle = 1; data_cycle <= 2; data_cycle++) begin
+        foreach (offsets[i]) begin
+          command_cut(data_cycle, offsets[i], index, traffic_bucket, outcomes);
+          index++;
+        end
+      end
+      note($sformatf("COMMIT: %0d ran, %0d did not", outcomes[0], outcomes[1]));
+      drain();
     endtask
 
     // ----------------------------------------------------------------------
@@ -4799,6 +5081,7 @@ module acl_engine_tb;
         "test_mode_one_edge_reset": test_test_mode(1);
         "reset_ahb": test_reset_ahb();
         "protocol": test_protocol();
+        "hreset_data_phase": test_hreset_data_phase();
         "review": test_review();
         "offer_alternating_banks": test_offer_alternating_banks();
         "offer_single_bank_held_rows": test_offer_single_bank_held_rows();
