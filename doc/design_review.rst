@@ -125,7 +125,7 @@ Second review
    * - 5
      - The first AHB transfer after ``hresetn`` was released could be lost and still answered OKAY.
      - Serious
-     - The address-phase capture takes its reset from the ``hresetn`` port directly, which is released synchronously to ``hclk`` and timed as an ``hclk`` input. A transfer captured while the synchronized reset is still active is held with ``ahb_hreadyout`` low until that reset ends, and is then executed.
+     - The slave takes an address phase while its synchronized reset is still asserted, as an idle slave would. ``hresetn`` is released synchronously to ``hclk`` and timed as an ``hclk`` input. A transfer captured while the synchronized reset is still active is held with ``ahb_hreadyout`` low until that reset ends, and is then executed.
      - ``test=reset_ahb``: a write and a read in the first ``hclk`` cycle after ``hresetn`` rises, each checked for its effect
      - Passes
 

@@ -129,7 +129,7 @@ AHB-Lite interface
 
 The slave accepts only single 32-bit transfers: ``ahb_hsize`` = 3'b010 and ``ahb_haddr[1:0]`` = 0. ``ahb_htrans`` NONSEQ and SEQ are both taken as single transfers, so bursts work as sequences of singles. IDLE and BUSY get a zero-wait OKAY. Every other size, a misaligned or unmapped address, a write to a read-only register, and a command that the core refuses get the two-cycle ERROR response (``ahb_hreadyout`` low with ``ahb_hresp`` high, then both high).
 
-Every accepted transfer crosses to the core clock by a four-phase handshake, so it has wait states: ``ahb_hreadyout`` stays low until the core has answered. A transfer takes about eight ``hclk`` cycles. Reads return ``ahb_hrdata`` in the last cycle of the data phase. A command is answered when the core accepts it, not when it completes; its progress is read from ``STATUS``.
+Every accepted transfer crosses to the core clock by a four-phase handshake, so it has wait states: ``ahb_hreadyout`` stays low until the core has answered. With the core idle a transfer has about 8 wait states. Reads return ``ahb_hrdata`` in the last cycle of the data phase. A command is answered when the core accepts it, not when it completes; its progress is read from ``STATUS``.
 
 Registers
 ---------
@@ -399,7 +399,7 @@ A core reset (``rst_n`` low) alone:
 
 With ``test_mode`` at 1 the synchronizers are bypassed, so ``rst_n`` acts at every edge at which it is sampled low, and the first key accepted is the one sampled at edge n. Because every clock gate passes the clock in test mode, the registers behind clock gates (row buffers, staged registers, ``DEFAULT_ACTION`` and both hash masks) load in every cycle and lose their contents, so leave test mode through a core reset. Results are presented at their edges in test mode, but their contents are undefined until a core reset in functional mode.
 
-An AHB reset (``hresetn`` low) alone returns both halves of the handshake to idle and changes no register. A command that the core had already accepted finishes without an answer. A transfer whose address phase is sampled at the first ``hclk`` edge at which ``hresetn`` is high is captured, held with ``ahb_hreadyout`` low while any stage of the slave's reset synchronizer is still asserted, and then executed. After that reset ends, the slave keeps its request to the core low for 6 more ``hclk`` cycles, so that an answer to a request from before the reset has drained; a transfer captured in that time waits with ``ahb_hreadyout`` low.
+An AHB reset (``hresetn`` low) alone returns both halves of the handshake to idle and changes no register. ``hresetn`` reaches only the slave's two-flop synchronizer. Within three ``hclk`` edges of the assertion the slave ends the transfer in progress without an answer and sets ``ahb_hreadyout`` high. The slave forwards a transfer to the core three edges after it takes the write data, and only if its synchronized reset is still high, so a write that the reset cuts takes effect once, with the data that its master drove before the reset, or not at all. A command that the core had already accepted finishes without an answer. A transfer whose address phase is sampled at the first ``hclk`` edge at which ``hresetn`` is high, or later, is captured even while the synchronizer still holds the reset, held with ``ahb_hreadyout`` low until that reset ends, and then executed. After that reset ends, the slave keeps its request to the core low for 6 more ``hclk`` cycles, so that an answer to a request from before the reset has drained; a transfer captured in that time waits with ``ahb_hreadyout`` low.
 
 A transfer that reaches the core within the cycles in which it leaves reset ends either with ERROR and no effect or with OKAY and its effect; never with OKAY and no effect.
 

@@ -28,9 +28,9 @@ The status and read data stay constant while the answer is high, so the slave ca
    * - Address and data registers
      - ``hclk``
      - None. They load only in phase 1
-   * - Address-phase capture
+   * - Data-phase state
      - ``hclk``
-     - Directly from the ``hresetn`` port, released on an ``hclk`` edge
+     - The slave's synchronized reset ends the transfer in progress, but not one taken at the edge before
    * - Answer, status and read data
      - ``clk``
      - Kept through a core reset until the request is low
@@ -112,11 +112,11 @@ The first four decisions were made for the plan and are checked by the models. D
      - An AHB reset clears only the request. The address and data registers have no reset and load only while the request and answer are both low. The core half keeps its answer, status and read data through a core reset until the request drops.
      - A core reset must not replay or lose an answer.
    * - 4
-     - The slave's address-phase capture is reset from the ``hresetn`` port. A transfer captured while the slave's synchronized reset is active waits with ``ahb_hreadyout`` low until that reset ends.
+     - The slave takes an address phase while its synchronized reset is asserted, as an idle slave would. Such a transfer waits with ``ahb_hreadyout`` low until that reset ends.
      - The first transfer after ``hresetn`` rises must be served.
    * - 5
-     - The slave holds a captured transfer while any stage of its ``hresetn`` synchronizer is asserted, not only the last one.
-     - Counterexample ``hreset_short_pulse``.
+     - ``hresetn`` reaches nothing but the slave's synchronizer. The synchronized reset ends the transfer in progress and clears the request before the next transfer can be taken. The slave raises the request three ``hclk`` edges after it loads the data, and only if its synchronized reset is high at each of them.
+     - Counterexample ``hreset_short_pulse``. A master resets ``HWDATA`` with ``hresetn``, so data taken near the assertion may be the reset value, and the third edge sees the sample of ``hresetn`` taken one cycle after the data.
    * - 6
      - After the slave's synchronized reset ends, the slave keeps the request low for 6 more ``hclk`` cycles (12 ns). The core half needs at most 4 ``clk`` cycles (3.6 ns) to see the request fall and drop its answer, and the answer needs 3 ``hclk`` cycles (6 ns) to reach the slave, so the handshake is idle before the slave can raise the request again.
      - Counterexample ``hreset_answer_in_flight``. It rests on the two clock periods and must be rechecked if either changes.
@@ -153,7 +153,7 @@ Both models are in ``formal/`` and run with ``make model``, which calls ``formal
 Message model
 ~~~~~~~~~~~~~
 
-``formal/update_messages.m`` has one pair of two banks with 3 rows each, two logical buckets, the indirection table, the action SRAM of each bank, the four-phase handshake and software. Each unit is a set of rules that can fire in any order, so the two clock domains and the synchronizers take any relative timing. A message that a unit does not expect in its state fails an assertion. ``hresetn`` and ``rst_n`` can each be asserted and released at any step, with at most two reset pulses in a run. The ``hresetn`` port, its synchronizer stage and the slave's synchronized reset are modeled separately.
+``formal/update_messages.m`` has one pair of two banks with 3 rows each, two logical buckets, the indirection table, the action SRAM of each bank, the four-phase handshake and software. Each unit is a set of rules that can fire in any order, so the two clock domains and the synchronizers take any relative timing. A message that a unit does not expect in its state fails an assertion. ``hresetn`` and ``rst_n`` can each be asserted and released at any step, with at most two reset pulses in a run. The ``hresetn`` port, its synchronizer stage and the slave's synchronized reset are modeled separately. The slave takes the data only while its master waits and raises the request in a later step, which may come after ``hresetn`` but not after the synchronized reset.
 
 Software issues ``LOAD``, ``COMMIT``, ``FILL``, ``STATUS`` reads and ``LOOKUP_ENABLE`` writes at any time, keeps its own record of which rows it holds for which bucket, and follows the rules above. It commits bucket 0 only, and bucket 1 stays in its first row, so a commit of bucket 0 must never touch it. Only bank 0 is filled.
 
@@ -236,6 +236,7 @@ The models of the 14-cycle pipeline, with an action SRAM for each bank, gave no 
 
 Further testbench cases follow from the decisions:
 
+- ``hreset_data_phase``: ``hresetn`` at six points of the first and of the second data-phase cycle of a ``DEFAULT_ACTION`` write and of a ``COMMIT``, from a master that drives ``HWDATA`` to 0 when ``hresetn`` falls. Every register must read its old or its written value, and no command that software did not send may run (decision 5).
 - ``commit_reset_after_pointer``: a core reset at the edge after the pointer write, with the action writes held off by keys that win in other rows of the kept bank. After the recommit and ``LOOKUP_ENABLE``, every key of the bucket must return the new rule's action.
 - ``commit_bypass_long``: keys that win in other rows of the kept bank at every cycle for more than 20 cycles after a commit. The bucket's keys must return the new action from the pending-action register, and done must come 12 cycles after the stream ends.
 - ``commit_other_bank_stream``: keys that probe and win in one bank of the pair at every cycle, during and after a commit that is kept in the other bank. ``ACTION_WAIT`` must clear no later than in the same commit without traffic, and done must come 12 cycles after it clears.
@@ -244,7 +245,7 @@ Further testbench cases follow from the decisions:
 Checks that the properties can fail
 -----------------------------------
 
-``make -C formal mutants`` runs ``formal/mutants.sh``. It makes one change to a copy of a model, runs it with one reset pulse, and passes only if ``rumur`` reports the expected failure. All nine were caught.
+``make -C formal mutants`` runs ``formal/mutants.sh``. It makes one change to a copy of a model, runs it with one reset pulse, and passes only if ``rumur`` reports the expected failure. All ten were caught.
 
 .. list-table::
    :header-rows: 1
@@ -268,6 +269,9 @@ Checks that the properties can fail
    * - ``slave_reset_waits_for_answer``
      - The slave's reset waits for an answer that never comes
      - deadlock
+   * - ``taken_survives_hreset``
+     - The slave's synchronized reset leaves data that it has taken but not forwarded
+     - answer given to a transfer that was never forwarded
    * - ``no_pending_bypass``
      - No lookup is served from the pending-action register
      - stale action

@@ -70,6 +70,14 @@ mutant slave_reset_waits_for_answer update_messages \
 ==>' \
   'deadlock|liveness'
 
+mutant taken_survives_hreset update_messages \
+  '  taken := false;
+  request := false;
+end;' \
+  '  request := false;
+end;' \
+  'never forwarded'
+
 # lookup pipeline
 mutant no_pending_bypass update_pipeline \
   '        pipe[11].bypass := true;' \

@@ -106,6 +106,7 @@ var
   master: MasterState;
   master_transfer: Transfer;
   master_loaded: boolean;
+  taken: boolean;
   request: boolean;
   registers: Transfer;
   registers_tag: boolean;
@@ -400,6 +401,7 @@ begin
   master := MASTER_IDLE;
   undefine master_transfer;
   master_loaded := false;
+  taken := false;
   request := false;
   undefine registers;
   registers_tag := false;
@@ -515,14 +517,24 @@ ruleset i: 0..0 do
 endruleset;
 
 -- AHB slave
-rule "slave raises the request"
-  master = MASTER_WAIT & !master_loaded & !request & !answer_sync & !SlaveHold()
+rule "slave takes the data"
+  master = MASTER_WAIT & !master_loaded & !taken & !request & !answer_sync & !SlaveHold()
 ==>
 begin
   registers := master_transfer;
   registers_tag := !registers_tag;
   registers_executed := false;
   master_loaded := true;
+  taken := true;
+end;
+
+-- The request rises some edges after the data was taken and looks only at the
+-- synchronized reset, so it can rise after hresetn for data taken before it.
+rule "slave raises the request"
+  taken & !hreset_internal
+==>
+begin
+  taken := false;
   request := true;
 end;
 
@@ -703,6 +715,7 @@ rule "slave reset synchroniser asserts"
 begin
   hreset_due := false;
   hreset_internal := true;
+  taken := false;
   request := false;
 end;
 

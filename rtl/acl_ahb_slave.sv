@@ -33,6 +33,11 @@ module acl_ahb_slave
   // reset leave the handshake idle. Recheck this count if either clock changes.
   localparam logic [2:0] HOLDOFF_CYCLES = 3'd6;
 
+  // Data taken at edge n is forwarded at edge n + 3, whose synchronized reset is
+  // the sample of hresetn at edge n + 1. An hresetn asserted before edge n stays
+  // low for at least three cycles, so that sample is low and the data is dropped.
+  localparam logic [1:0] CONFIRM_CYCLES = 2'd3;
+
   localparam int ENTRIES = ENTRIES_PER_ROW;
 
   logic       reset_n;
@@ -63,9 +68,6 @@ module acl_ahb_slave
     end
   end
 
-  // Holding on the synchronized reset covers both synchronizer stages: the
-  // port clears the captured transfer at the edge that loads the first stage,
-  // and the next transfer can be captured only after the second has asserted.
   assign hold = ~reset_n | (holdoff != 3'd0);
 
   // refuse a transfer from its address phase alone
@@ -90,19 +92,33 @@ module acl_ahb_slave
     return ~aligned | ~mapped | (write & read_only);
   endfunction
 
-  // data phase, reset from the port so that the first transfer after hresetn is taken
+  // data phase
   logic       transfer_valid;
   logic       error_first;
   logic       capture_write;
   logic [5:0] capture_address;
-  logic       raise;
+  logic       taken;
+  logic       fresh;
+  logic       drop;
+  logic [1:0] confirm;
+  logic       load;
   logic       finish;
 
-  assign raise = transfer_valid & ~request & ~answer_seen & ~hold;
+  // The synchronized reset drops the transfer in progress, except one taken at
+  // the edge before: that transfer follows the release and must be served.
+  assign drop = ~reset_n & ~fresh;
+  assign taken = ahb_hready & ahb_hsel & ahb_htrans[1] & (drop | ~(transfer_valid | error_first));
+  assign load = transfer_valid & ~request & ~answer_seen & ~hold & (confirm == 2'd0);
   assign finish = transfer_valid & request & answer_seen & ~hold;
 
   always_ff @(posedge hclk) begin
-    if (!hresetn) begin
+    fresh <= taken;
+    if (taken) begin
+      transfer_valid <= ~refused(ahb_haddr, ahb_hsize, ahb_hwrite);
+      error_first <= refused(ahb_haddr, ahb_hsize, ahb_hwrite);
+      ahb_hreadyout <= 1'b0;
+      ahb_hresp <= refused(ahb_haddr, ahb_hsize, ahb_hwrite);
+    end else if (drop) begin
       transfer_valid <= 1'b0;
       error_first <= 1'b0;
       ahb_hreadyout <= 1'b1;
@@ -118,15 +134,8 @@ module acl_ahb_slave
         ahb_hresp <= answer_error;
       end
     end else if (ahb_hready) begin
-      if (ahb_hsel & ahb_htrans[1]) begin
-        transfer_valid <= ~refused(ahb_haddr, ahb_hsize, ahb_hwrite);
-        error_first <= refused(ahb_haddr, ahb_hsize, ahb_hwrite);
-        ahb_hreadyout <= 1'b0;
-        ahb_hresp <= refused(ahb_haddr, ahb_hsize, ahb_hwrite);
-      end else begin
-        ahb_hreadyout <= 1'b1;
-        ahb_hresp <= 1'b0;
-      end
+      ahb_hreadyout <= 1'b1;
+      ahb_hresp <= 1'b0;
     end
   end
 
@@ -137,11 +146,22 @@ module acl_ahb_slave
     end
   end
 
+  // count the data from its load to the request
+  always_ff @(posedge hclk) begin
+    if (hold) begin
+      confirm <= 2'd0;
+    end else if (load) begin
+      confirm <= CONFIRM_CYCLES;
+    end else if (confirm != 2'd0) begin
+      confirm <= confirm - 2'd1;
+    end
+  end
+
   // request side of the handshake
   always_ff @(posedge hclk) begin
     if (!reset_n) begin
       request <= 1'b0;
-    end else if (raise) begin
+    end else if (confirm == 2'd1) begin
       request <= 1'b1;
     end else if (finish) begin
       request <= 1'b0;
@@ -153,7 +173,7 @@ module acl_ahb_slave
 
   acl_clock_gate u_request_gate (
     .clk         (hclk),
-    .enable      (raise),
+    .enable      (load),
     .test_enable (test_mode),
     .gated_clk   (request_clk)
   );

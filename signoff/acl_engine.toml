@@ -72,6 +72,19 @@ from = ["rst_n"]
 modes = ["shift"]
 reason = "test mode bypasses the reset synchronizer so that the tester controls the reset"
 
+# AHB reset
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+modes = ["func"]
+reason = "the AHB reset port, asserted asynchronously to hclk, reaches only the slave's two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["hresetn"]
+modes = ["shift"]
+reason = "test mode bypasses the reset synchronizer so that the tester controls the reset"
+
 # AHB-Lite inputs that the slave does not need: every transfer is answered alike whatever its burst
 # type or protection, and only the top bit of HTRANS tells an active transfer from IDLE and BUSY
 [[allow]]

@@ -2919,7 +2919,10 @@ module acl_engine_tb;
       end
       result.waits = 0;
       result.done = 1'b0;
-      // the address phase is sampled at the coming edge
+      // hold the address phase until an edge samples HREADY high
+      while (!bus_ready()) begin
+        @(negedge bus.hclk);
+      end
       @(negedge bus.hclk);
       ahb_idle_bus();
       if (op.write) begin
