@@ -1696,6 +1696,115 @@ module acl_engine_tb;
       wait_status(32'hF00, 32'h0, 20, "fill stop");
       load_entry(0, 1, other[1]);
       write_expect(ADDR_COMMAND, command_word(OP_STOP, 0, 0, 4'b1111), 1'b0, "STOP with no fill");
+
+      // Sign-off's bench allows twelve runs, so its run list reaches this case through here.
+      note("COMMIT_ROWS written while an offer of pair B waits");
+      test_commit_rows_during_offer();
+    endtask
+
+    // ----------------------------------------------------------------------
+    // test=commit_rows_during_offer: COMMIT_ROWS written while an offer of pair B waits
+
+    // The commit of bucket X names one bank of pair B alone while a stream of one key probes
+    // that bank in every cycle, so its offer waits. Software breaks its rule on free rows here,
+    // and the Interface gives the outcome. COMMIT_ROWS is rewritten during the wait, and the
+    // offer must still write the row named at acceptance.
+    task commit_rows_during_offer(int bank_bit);
+      key_t ks;
+      key_t kx;
+      key_t kz;
+      rule_t rules[ENTRIES];
+      logic [31:0] held_rows;
+      logic [31:0] next_rows;
+      logic [31:0] action_x;
+      logic [31:0] action_z;
+      logic [31:0] data;
+      string partition;
+      int stream_bucket;
+      int bucket_x;
+      int bucket_z;
+      int held_row;
+      int target_bank;
+      int target_row;
+      int kept;
+
+      // rows that POINTER_INIT left free: odd rows of u_bank2, even rows of u_bank3
+      partition = $sformatf("u_bank%0d", 2 + bank_bit);
+      stream_bucket = 4 + bank_bit;
+      bucket_x = 9 + 4 * bank_bit;
+      bucket_z = 11 + 4 * bank_bit;
+      held_row = 21 + bank_bit;
+      held_rows = bank_bit == 0 ? rows_word(held_row, -1, 0) : rows_word(-1, held_row, 1);
+      next_rows = bank_bit == 0 ? rows_word(23, 26, 0) : rows_word(27, 24, 1);
+      action_x = 32'h00B0_0000 + bucket_x;
+      action_z = 32'h00B1_0000 + bucket_z;
+
+      model.pointer_target(1, stream_bucket, target_bank, target_row);
+      if (target_bank != bank_bit) begin
+        fail($sformatf("stream bucket %0d of pair B lies in bank %0d, expected %s", stream_bucket, target_bank,
+                       partition));
+      end
+      ks = find_key(-1, stream_bucket, random_key(), '1);
+      kx = find_key(-1, bucket_x, random_key(), '1);
+      kz = find_key(-1, bucket_z, random_key(), '1);
+
+      // stage bucket X and name one free row of the probed bank
+      single_rule_row(rules, 0, kx, 6, action_x);
+      load_row(1, rules);
+      stage_actions(rules);
+      write_register(ADDR_COMMIT_ROWS, held_rows);
+
+      note($sformatf("keys of bucket %0d probe %s in every cycle; COMMIT of bucket %0d names row %0d of %s alone",
+                     stream_bucket, partition, bucket_x, held_row, partition));
+      start_traffic({ks}, ORDER_RANDOM);
+      wait_cycles(30);
+      write_expect(ADDR_COMMAND, command_word(OP_COMMIT, 1, 0, 0, bucket_x), 1'b0, "COMMIT of pair B");
+      wait_cycles(40);
+      expect_status_bits(32'hA, 32'hA, $sformatf("offer of pair B held by the keys on %s", partition));
+
+      // write the next commit's rows while the offer waits
+      note($sformatf("COMMIT_ROWS %08h written while the offer waits", next_rows));
+      write_register(ADDR_COMMIT_ROWS, next_rows);
+      read_register(ADDR_COMMIT_ROWS, data);
+      if (data != next_rows) begin
+        fail($sformatf("COMMIT_ROWS reads %08h after the write of %08h during the offer", data, next_rows));
+      end
+      wait_cycles(100);
+      expect_status_bits(32'hA, 32'hA, "offer of pair B still held after the COMMIT_ROWS write");
+
+      // end the stream and let the offer be taken
+      drain();
+      wait_commit_done(1, 20);
+      last_bank_of(1, kept);
+      note($sformatf("commit of bucket %0d done, LAST_BANK_B %0d", bucket_x, kept));
+      if (kept != bank_bit) begin
+        fail($sformatf("offer naming only %s was taken by bank %0d of pair B", partition, kept));
+      end
+      expect_lookup(kx, 1'b1, 1'b0, action_x,
+                    $sformatf("key of bucket %0d, committed to row %0d of %s before COMMIT_ROWS was rewritten",
+                              bucket_x, held_row, partition));
+
+      // commit bucket Z with the rows written during the wait
+      note($sformatf("COMMIT of bucket %0d with COMMIT_ROWS %08h, without keys", bucket_z, next_rows));
+      single_rule_row(rules, 0, kz, 7, action_z);
+      load_row(1, rules);
+      stage_actions(rules);
+      write_expect(ADDR_COMMAND, command_word(OP_COMMIT, 1, 0, 0, bucket_z), 1'b0, "second COMMIT of pair B");
+      wait_commit_done(1);
+      last_bank_of(1, kept);
+      if (kept != bank_bit) begin
+        fail($sformatf("commit of bucket %0d naming both banks kept bank %0d, not the preferred %0d", bucket_z, kept,
+                       bank_bit));
+      end
+      expect_lookup(kz, 1'b1, 1'b0, action_z, $sformatf("key of bucket %0d after its commit", bucket_z));
+      expect_lookup(kx, 1'b1, 1'b0, action_x, $sformatf("key of bucket %0d after the commit of bucket %0d", bucket_x,
+                                                          bucket_z));
+    endtask
+
+    task test_commit_rows_during_offer();
+      bring_up();
+      commit_rows_during_offer(0);
+      commit_rows_during_offer(1);
     endtask
 
     // ----------------------------------------------------------------------
@@ -5080,6 +5189,7 @@ module acl_engine_tb;
         "ahb": test_ahb();
         "reset_core": test_reset_core();
         "offer_held_reset": test_offer_held_reset();
+        "commit_rows_during_offer": test_commit_rows_during_offer();
         "test_mode": test_test_mode(2);
         "test_mode_one_edge_reset": test_test_mode(1);
         "reset_ahb": test_reset_ahb();
