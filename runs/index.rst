@@ -357,6 +357,26 @@ Each row is a run that decided something, failed runs included. Timing is setup 
      - 0
      - 0
      - 43,147, 66.9%
+   * - 33
+     - both
+     - make signoff from an empty build/ at bfe5ac1 as one command, without a stop; SIGNOFF PASS at both levels and every project check passes, every figure equal to run 32's
+     - 5, 14
+     - +5.0 (sign-off), flat +8.9
+     - 0
+     - +6.0 (sign-off), flat +9.2
+     - 0
+     - 0
+     - 43,147, 66.9%
+   * - 34
+     - both
+     - make signoff at 5c470af (AHB slave's reset through its synchronizer alone), partition stages kept by content from run 33; both sign-offs fail the record alone on figures the RTL change moves, rows renewed, partition SIGNOFF PASS on them; every project check and the hand-off check pass
+     - 5, 14
+     - +5.1 (sign-off), flat +8.5
+     - 0
+     - +8.1 (sign-off), flat +8.1
+     - 0
+     - 0
+     - 43,148, 66.9%
    * - 16
      - acl_bank
      - ECO, GDS, sign-off PASS
@@ -404,5 +424,7 @@ Records:
    30-make-signoff
    31-top-clock-trace
    32-make-signoff
+   33-make-signoff
+   34-ahb-reset
 
 The layout pictures are ``acl_bank_repair.png`` and ``acl_engine_repair.png``, drawn by ``scripts/layout_boxes.tcl`` and ``scripts/layout_picture.py`` from the repaired databases of runs 06 and 07, ``acl_bank_final.png`` from the partition's final database of run 32 (byte for byte that of runs 21, 24 and 30) and ``acl_engine_final.png`` from the top's final database of run 32, one colour for each unit, grey for the SRAMs and light grey for fillers. The drop maps ``ir_*.png`` and the excerpts ``virus-*.txt`` are run 32's, from ``make virus-activity virus-power virus-ir`` on its databases beside and after its sign-off.

@@ -6,7 +6,7 @@ A dual-pipe algorithmic ACL lookup engine for one pipe pair of a switch ASIC, in
 
 ![Partition's final database (runs 24, 30 and 32, byte for byte the same picture), one colour a unit](runs/acl_bank_final.png)
 
-**Status: the main line's `make signoff` from an empty `build/` (run 32) signs off both levels and passes every project check. The run was not one uninterrupted command at one commit.** Run 32 (`runs/32-make-signoff.rst`) is `make signoff NUM_CORES=8` in a fresh clone. It was started at `5dfac4e`, which estimates the top's clock wires as a clear routed M6 trunk and spaces the trunk's nets to keep them so. A stray kill stopped it in the top's detailed route, and it was started again at `d1e14de` in the same `build/`, where every kept stage's inputs were unchanged. Both `signoff run` calls pass with the record check: `SIGNOFF PASS acl_bank: 29 passed` (+5.9 ps setup at SS, +10.3 ps hold at FF, die 35,220 um2 against the frozen 35,221) and `SIGNOFF PASS acl_engine: 30 passed` (+5.0 ps setup at SS, +6.0 ps hold at FF, port skew 19.6 ps, 1.448% of its 1.6% drop share). The project's checks in the same command pass: floorplan and scan targets, scan shift, reset-x, flat timing in both modes at SS and FF (+8.9 ps setup, +9.2 ps hold), flat skew (72.0 ps at SS and 66.3 ps at FF against 100, 177.8 ps in run 30) and the flat drop. The hand-off check passes at SS and FF with the early derate that the integration constraints now give the top's view. One listed miss stays in `make sim` (see "Open items"). A build from empty takes about 4 hours here. The RTL is frozen (see "Specification", RTL freeze), apart from a reset of the merge's entry error flags that a failing test called for after `v1.0`.
+**Status: the layout of `5c470af` (run 34) passes every check of sign-off and every project check at both levels; the top's sign-off missed only the record, whose rows it renewed, and was being run again against them when this README was written (see "Open items"). Run 33 is `make signoff` from an empty `build/` at `bfe5ac1`, as one command, and signs off both levels.** Run 33 (`runs/33-make-signoff.rst`) ran `make signoff NUM_CORES=8` in a fresh clone of `bfe5ac1` from 17:29 to 21:56 without a stop, ending `signoff: every item passed` with `SIGNOFF PASS acl_bank: 29 passed` and `SIGNOFF PASS acl_engine: 30 passed`, and repeats run 32's figures exactly. `5c470af` changes the AHB slave so that `hresetn` reaches only its synchronizer and the request rises three `hclk` edges after its data is loaded, only if the synchronized reset stayed high; before it, an `hresetn` in a write's first data-phase cycle executed the write with the data the bus carried in reset (`hreset_data_phase`). Run 34 (`runs/34-ahb-reset.rst`) is `make signoff NUM_CORES=8` at `5c470af`, its partition stages kept by content from run 33 (the partition's inputs are the same at both commits), so the top ran from its synthesis. The partition's sign-off failed the record only, on the bench's window and workload power that the slower AHB transfers move (`runs/signoff.csv` renewed with `--record`), and passes in full against the new rows: `SIGNOFF PASS acl_bank: 29 passed`. The top's sign-off passed 29 checks (+5.1 ps setup at SS, +8.1 ps hold at FF, `clk` port skew 11.1 ps, clock slew 32.3 ps, 1.470% drop, 223.0 mW, crossings with `hresetn` on the reset scheme) and failed the record on cell area, 4,061.8 um2 against run 30's 4,161.0 (2.4%); that row is renewed too. The project's checks of the same command pass: flat timing +8.5 ps setup at SS and +8.1 ps hold at FF, flat skew 67.9 ps at SS and 67.3 ps at FF, flat drop 1.704%/1.547%, scan shift, reset-x, floorplan and scan targets; the hand-off check passes at SS and FF (largest optimistic difference 6.2 ps). One listed miss stays in `make sim` (see "Open items"). The RTL is frozen (see "Specification", RTL freeze), apart from the reset of the merge's entry error flags after `v1.0` and the AHB slave's reset in `5c470af`, each called for by a failing test.
 
 ## Release 1.0
 
@@ -19,48 +19,49 @@ A dual-pipe algorithmic ACL lookup engine for one pipe pair of a switch ASIC, in
 
 ## Targets and results
 
-Level figures come from run 32, the main line's `make signoff` from an empty `build/`, started at `5dfac4e` and started again at `d1e14de` in the same `build/`: sign-off's from its two `signoff run` calls (reports in `build/signoff/LEVEL/report.json`), and the project's checks from the same command. The hand-off check, virus activity, power and drop maps and the grid check were run on the same databases beside and after the top's sign-off (`make handoff-check handoff-check-wrong-view virus-activity virus-bad`, then `make virus-power virus-ir grid-drop`). The partition's databases are byte for byte those of runs 24 and 30. `make sim` was run at `d1e14de`: 31 of 32 pass, and `offer_single_bank_held_rows` fails as a listed miss. `runs/index.rst` has the run table and records.
+Rows that name run 34 come from the layout of `5c470af` (run 34, its partition stages kept by content from run 33): sign-off's figures from its `signoff run` calls (reports in `build/signoff/LEVEL/report.json`; the top's first call, which failed the record alone), and the project's checks from the same command. The hand-off check, virus activity and the bad-input runs were run on run 34's databases beside its sign-off. Rows that name run 32 were not measured again on run 34: they come from run 32 at `d1e14de`, whose figures run 33 repeats exactly at `bfe5ac1` from an empty `build/`, and whose layout differs from run 34's only through the AHB slave. The partition's databases are byte for byte those of runs 24, 30, 32, 33 and 34. `make sim` at `99487cc`: 33 of 34 runs pass, and `offer_single_bank_held_rows` fails as a listed miss. `runs/index.rst` has the run table and records.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
 | Throughput | 1 result a cycle | 1.0 | `test=workload`, `FIGURE results_per_cycle`, sign-off bench of run 32 | met on RTL |
 | Key-to-action latency | at most 15 cycles | 14 | `test=workload`, `FIGURE latency_cycles`, sign-off bench of run 32 | met on RTL |
-| Bank SRAM activity under the virus | every SRAM read or written every cycle | all 40, 4,000-cycle window, on the final netlists | `make virus-activity`, run 32 | met |
-| Bench, gate simulation | all runs pass on RTL and both netlists | sign-off's runs pass on RTL and on both final netlists of each level in run 32 (24 of 24 at each level); `make sim` 31 of 32 at `d1e14de` with one listed miss | `signoff run` (bench, gatesim), `make sim` | met, one listed miss in `make sim` |
+| Bank SRAM activity under the virus | every SRAM read or written every cycle | all 40, 4,000-cycle window, on the final netlists | `make virus-activity`, run 34 | met |
+| Bench, gate simulation | all runs pass on RTL and both netlists | sign-off's runs pass on RTL and on both final netlists of each level in run 34 (24 of 24 at each level); `make sim` 33 of 34 at `99487cc` with one listed miss | `signoff run` (bench, gatesim), `make sim` | met, one listed miss in `make sim` |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff run` (coverage), run 32 | met |
-| Mutants | 26 of 30, 14 of 20 in control | top 30 of 30 and 20 of 20, partition 30 of 30 and 20 of 20 in run 32 (at `fff79a8`: 30 of 30 and 19 of 20 for the partition by the engine bench alone, which binds at a release; not run again) | `signoff run` (mutants), run 32 | met |
-| Cells at synthesis | partition 48,000, top 24,000 (locked) | partition 13,832; top 16,877 with the partitions as macros | sign-off size, run 32 | met |
+| Mutants | 26 of 30, 14 of 20 in control | top 30 of 30 and 19 of 20 in run 34 at `5c470af`; the survivor (pair B's `commit_start` inverted as `bank_row`'s load condition) is caught by `commit_rows_during_offer`, added in `99487cc` (`signoff run --only mutants` on that commit: caught), whose full sign-off was not run; partition 30 of 30 and 20 of 20 | `signoff run` (mutants), run 34 | met |
+| Cells at synthesis | partition 48,000, top 24,000 (locked) | partition 13,832; top 16,885 with the partitions as macros | sign-off size, run 34 | met |
 | Partition utilization | 52% on the routed database | 53.1% | `make check-bank-final`, runs 24, 30 and 32 | met within the floorplan's 3% tolerance |
 | Partition outline | die at most 35,221 um2 (frozen) | 35,220 um2 (258.822 x 136.080 um), core 254.502 x 131.760 um as frozen | sign-off goals and `make check-bank-final`, runs 24, 30 and 32 | met |
-| Channels between partitions | at most 10 um | 9.978 um (u_bank0 9.986 um) | `make check-top-final`, run 32 | met |
-| SLVT share | at most 32% of instances | top 17.5%, partition 15.3%, routed | `make check-*-final`, run 32 | met |
+| Channels between partitions | at most 10 um | 9.978 um (u_bank0 9.986 um) | `make check-top-final`, run 34 | met |
+| SLVT share | at most 32% of instances | top 17.7%, partition 15.3%, routed | `make check-*-final`, run 34 | met |
 | Partition setup and hold, extracted | 0 | setup +5.9 ps at SS (`wr_load` into `u_entry_gate`), hold +10.3 ps at FF, both modes | sign-off, runs 24, 30 and 32 | met |
 | Partition clocks | port skew 5% of the period, slew 60 ps at TT | port skew 22.3 ps (limit 44.4), slew 41.2 ps | sign-off, runs 24, 30 and 32 | met |
 | Partition drop at the virus window | 0.8% | 0.441% VDD, 0.416% VSS at 46.6 mW | sign-off, runs 24, 30 and 32 | met |
 | Partition electrical | Liberty and SDC limits | 0 pins over | sign-off, runs 24, 30 and 32 | met |
 | Partition DRC, LVS, routing, equivalence | clean | clean; 0 router violations | sign-off, runs 24, 30 and 32 | met |
 | Partition floorplan and scan targets | frozen outline, pins, keep-outs, scan chains, SLVT share, routing layers | all passed (4 chains of 1,105 and 1,106 registers, 4,421 of 4,421 on a chain) | `make check-bank-final`, runs 24, 30 and 32 | met |
-| Top floorplan and scan targets | pins, macros, keep-outs, scan chains, routing layers | all passed (3,202 of 3,202 scan registers on a chain, routing to M7) | `make check-top-final`, run 32 | met |
-| Top setup and hold, extracted | 0 | setup +5.0 ps at SS (`bank_entry[129]` into `u_bank3`), hold +6.0 ps at FF (`p1_key[88]` into `u_frontend`), +16.5 ps at TT and +19.9 ps at SS, in both modes; the flow's ECO reads +5.0 ps and +7.8 ps | sign-off, run 32 | met |
-| Top setup and hold at global route | 0 | -12.8 ps setup at SS (TNS 377.3 ps), +9.3 ps hold at FF, 0 overflow | flow's stage report, run 32 | closed after routing |
-| Top clocks | port skew 44.4 ps, slew 60 ps at TT | port skew 19.6 ps at SS, clock slew 29.2 ps at TT | sign-off, run 32 | met |
+| Top floorplan and scan targets | pins, macros, keep-outs, scan chains, routing layers | all passed (3,205 of 3,205 scan registers on a chain, routing to M7) | `make check-top-final`, run 34 | met |
+| Top setup and hold, extracted | 0 | setup +5.1 ps at SS, hold +8.1 ps at FF and +19.1 ps at SS, in both modes; the flow's ECO reads +5.1 ps and +4.3 ps | sign-off, run 34 | met |
+| Top setup and hold at global route | 0 | -20.1 ps setup at SS (TNS 373.2 ps), +1.1 ps hold at FF, 0 overflow | flow's stage report, run 34 | closed after routing |
+| Top clocks | port skew 44.4 ps on `clk` and 100 ps on `hclk`, slew 60 ps at TT | `clk` port skew 11.1 ps and `hclk` 68.2 ps at SS, clock slew 32.3 ps at TT | sign-off, run 34 | met |
 | Top electrical | Liberty and SDC limits | 0 pins over their slew or capacitance limits at SS, TT and FF; worst input slew 63.2 ps at SS at `u_bank1/wr_commit` against the partitions' 80 ps | sign-off, run 32 | met |
-| Top drop, its share at the virus window | 1.6% | 1.448% VDD, 1.284% VSS at 218.4 mW, at the clock root in the spine centre | sign-off, run 32 | met |
+| Top drop, its share at the virus window | 1.6% | 1.470% VDD at 223.0 mW | sign-off, run 34 | met |
 | Top drop, the project's grid check | 1.6% | 1.448% VDD, 1.281% VSS with sign-off's instance power, worst at the clock root | `make grid-drop` on run 32's final top after its sign-off | met |
-| Top DRC, LVS, routing, equivalence | clean | clean (258 rules run, the rules that the stock blocks break too aside), 0 router violations, equivalence passes | sign-off, run 32 | met |
-| Flat timing, both modes | 0 | func setup +8.9 ps at SS (`bank_entry[129]` into `u_bank3`, hold +19.9 ps), hold +9.2 ps at FF, +20.5 ps across a partition boundary; shift mode met at SS and FF | `make flat-timing`, run 32 | met |
-| Core-clock skew across the hierarchy | 100 ps | 72.0 ps at SS and 66.3 ps at FF over 20,844 pins; the partitions' registers 9 to 21 ps after the top's at SS on average | `make flat-skew`, run 32 | met |
-| Scan chains | every chain shifts | 4 partition chains, all 20 top chains through the partitions | `make scan-shift`, run 32 | met |
-| Control outputs after reset | never unknown | 8 of 8 known | `make reset-x`, run 32 | met |
-| Static IR drop, flat, 1.25x virus | 3% | 1.679% VDD, 1.488% VSS at 1.25 times the virus | `make flat-ir`, run 32 | met |
+| Top DRC, LVS, routing, equivalence | clean | clean (the rules that the stock blocks break too aside), 0 router violations, equivalence passes; crossings pass with `hresetn` on the reset scheme | sign-off, run 34 | met |
+| Flat timing, both modes | 0 | func setup +8.5 ps at SS (hold +19.1 ps), hold +8.1 ps at FF; shift mode met at SS and FF | `make flat-timing`, run 34 | met |
+| Core-clock skew across the hierarchy | 100 ps | 67.9 ps at SS and 67.3 ps at FF over 20,844 pins; group means within 20.5 ps at SS | `make flat-skew`, run 34 | met |
+| Scan chains | every chain shifts | 4 partition chains, all 20 top chains through the partitions | `make scan-shift`, run 34 | met |
+| Control outputs after reset | never unknown | 8 of 8 known | `make reset-x`, run 34 | met |
+| Static IR drop, flat, 1.25x virus | 3% | 1.704% VDD, 1.547% VSS at 1.25 times the virus | `make flat-ir`, run 34 | met |
 | Virus power | report | 214.9 mW for the engine (cells 82.9 mW, SRAM estimates 132.0 mW); sign-off reads 218.4 mW over the whole workload run | `make virus-power`, run 32 (`runs/virus-power.txt`) | reported |
-| Hand-off views against flat timing | within 10 ps at every port group | within 8.1 ps at SS and 3.5 ps at FF (19.1 ps at SS in run 30, before the view's own early derate) | `make handoff-check`, run 32 | met |
+| Hand-off views against flat timing | within 10 ps at every port group | view at most 6.2 ps optimistic at SS and 2.8 ps at FF, at most 9.0 ps pessimistic | `make handoff-check`, run 34 | met |
 
 ## Open items
 
 Each open item that a check shows stands in `signoff/pending` with its figure.
 
-- One uninterrupted `make signoff` at one commit: run 32 passes everything, but it was stopped once in the top's detailed route and started again at `d1e14de` in the same `build/`, so the build from empty has not yet run as one command at the landing commit. It takes about 4 hours here, 35 minutes more than run 30, all in the top's detailed route, whose passes took 1.5 to 2.4 times as long with the trunk's spacing rule. Why was not read.
+- The layout of the current RTL (`5c470af`, run 34) has not passed as one uninterrupted `make signoff` from an empty `build/`: its partition stages came from run 33 by content, the partition's and the top's first sign-off calls failed the record alone on figures that the RTL change moves, and the rows were renewed with `--record`. The partition's sign-off then passed in full; the top's was started again against the renewed rows at 22:39 and its verdict is in `runs/34-ahb-reset.rst` only if it came before this landing. `make virus-power`, `virus-ir` and `grid-drop` were not run on run 34, and the integration notes' clock-group, scan-length and drop figures still name run 32. The commits after `5c470af` (`99487cc`, a testbench run, and the records) change no flow input.
+- Run 33 and run 34 ran side by side from the top's detailed route, and each detailed route took 101.7 and 136.2 minutes; why the trunk's spacing rule makes the router's passes slower than run 30's was not read.
 - Core-clock skew has 28 to 34 ps of margin, and the part that remains is the partition trunk: its stages still extract 4 to 9 ps slower each than the tree stage's estimate, and the partition pins 33 to 44 ps later in all (run 32). The rest of that difference was not traced.
 - The review case `offer_single_bank_held_rows` fails and stays in `make sim` as a listed miss. It breaks the software rule on held rows that the Interface states and checks the unqualified bound. `offer_bound_freed_rows` keeps the rule and checks the qualified bound, then breaks it and checks the outcome that the Interface gives, and passes.
 
