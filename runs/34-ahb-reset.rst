@@ -73,8 +73,8 @@ The top's sign-off passed every check but the record, which failed on one row:
    run 33      +5.0 ps     +6.0 ps                   29.2 ps        1.448 %      218.4 mW
 
 The top's standard cells cover 2.4% less area than run 30's row, which the ECO's and repair's
-choices give; ``--only placement --record`` renewed that row, and the top's whole sign-off was
-started again against the renewed rows. The crossing check names ``hresetn`` with the reset
+choices give; ``--only placement --record`` renewed that row, and the top's whole sign-off, run
+again against the renewed rows, gave ``SIGNOFF PASS acl_engine: 30 passed``. The crossing check names ``hresetn`` with the reset
 scheme and finds it at the synchronizer's first stage alone
 (``func hresetn asynchronous u_update.u_ahb_slave.u_reset_sync.u_sync.first hclk reset/hresetn``).
 The mutant check passed with one control survivor, pair B's ``commit_start`` inverted as the load

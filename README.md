@@ -6,7 +6,7 @@ A dual-pipe algorithmic ACL lookup engine for one pipe pair of a switch ASIC, in
 
 ![Partition's final database (runs 24, 30 and 32, byte for byte the same picture), one colour a unit](runs/acl_bank_final.png)
 
-**Status: the layout of `5c470af` (run 34) passes every check of sign-off and every project check at both levels; the top's sign-off missed only the record, whose rows it renewed, and was being run again against them when this README was written (see "Open items"). Run 33 is `make signoff` from an empty `build/` at `bfe5ac1`, as one command, and signs off both levels.** Run 33 (`runs/33-make-signoff.rst`) ran `make signoff NUM_CORES=8` in a fresh clone of `bfe5ac1` from 17:29 to 21:56 without a stop, ending `signoff: every item passed` with `SIGNOFF PASS acl_bank: 29 passed` and `SIGNOFF PASS acl_engine: 30 passed`, and repeats run 32's figures exactly. `5c470af` changes the AHB slave so that `hresetn` reaches only its synchronizer and the request rises three `hclk` edges after its data is loaded, only if the synchronized reset stayed high; before it, an `hresetn` in a write's first data-phase cycle executed the write with the data the bus carried in reset (`hreset_data_phase`). Run 34 (`runs/34-ahb-reset.rst`) is `make signoff NUM_CORES=8` at `5c470af`, its partition stages kept by content from run 33 (the partition's inputs are the same at both commits), so the top ran from its synthesis. The partition's sign-off failed the record only, on the bench's window and workload power that the slower AHB transfers move (`runs/signoff.csv` renewed with `--record`), and passes in full against the new rows: `SIGNOFF PASS acl_bank: 29 passed`. The top's sign-off passed 29 checks (+5.1 ps setup at SS, +8.1 ps hold at FF, `clk` port skew 11.1 ps, clock slew 32.3 ps, 1.470% drop, 223.0 mW, crossings with `hresetn` on the reset scheme) and failed the record on cell area, 4,061.8 um2 against run 30's 4,161.0 (2.4%); that row is renewed too. The project's checks of the same command pass: flat timing +8.5 ps setup at SS and +8.1 ps hold at FF, flat skew 67.9 ps at SS and 67.3 ps at FF, flat drop 1.704%/1.547%, scan shift, reset-x, floorplan and scan targets; the hand-off check passes at SS and FF (largest optimistic difference 6.2 ps). One listed miss stays in `make sim` (see "Open items"). The RTL is frozen (see "Specification", RTL freeze), apart from the reset of the merge's entry error flags after `v1.0` and the AHB slave's reset in `5c470af`, each called for by a failing test.
+**Status: the layout of `5c470af` (run 34) signs off both levels (`SIGNOFF PASS` against the renewed record rows) and passes every project check. Run 33 is `make signoff` from an empty `build/` at `bfe5ac1`, as one command, and signs off both levels.** Run 33 (`runs/33-make-signoff.rst`) ran `make signoff NUM_CORES=8` in a fresh clone of `bfe5ac1` from 17:29 to 21:56 without a stop, ending `signoff: every item passed` with `SIGNOFF PASS acl_bank: 29 passed` and `SIGNOFF PASS acl_engine: 30 passed`, and repeats run 32's figures exactly. `5c470af` changes the AHB slave so that `hresetn` reaches only its synchronizer and the request rises three `hclk` edges after its data is loaded, only if the synchronized reset stayed high; before it, an `hresetn` in a write's first data-phase cycle executed the write with the data the bus carried in reset (`hreset_data_phase`). Run 34 (`runs/34-ahb-reset.rst`) is `make signoff NUM_CORES=8` at `5c470af`, its partition stages kept by content from run 33 (the partition's inputs are the same at both commits), so the top ran from its synthesis. The partition's sign-off failed the record only, on the bench's window and workload power that the slower AHB transfers move (`runs/signoff.csv` renewed with `--record`), and passes in full against the new rows: `SIGNOFF PASS acl_bank: 29 passed`. The top's sign-off passed 29 checks (+5.1 ps setup at SS, +8.1 ps hold at FF, `clk` port skew 11.1 ps, clock slew 32.3 ps, 1.470% drop, 223.0 mW, crossings with `hresetn` on the reset scheme) and failed the record on cell area, 4,061.8 um2 against run 30's 4,161.0 (2.4%); that row is renewed too, and the top's whole sign-off, run again against the renewed rows, gives `SIGNOFF PASS acl_engine: 30 passed`. The project's checks of the same command pass: flat timing +8.5 ps setup at SS and +8.1 ps hold at FF, flat skew 67.9 ps at SS and 67.3 ps at FF, flat drop 1.704%/1.547%, scan shift, reset-x, floorplan and scan targets; the hand-off check passes at SS and FF (largest optimistic difference 6.2 ps). One listed miss stays in `make sim` (see "Open items"). The RTL is frozen (see "Specification", RTL freeze), apart from the reset of the merge's entry error flags after `v1.0` and the AHB slave's reset in `5c470af`, each called for by a failing test.
 
 ## Release 1.0
 
@@ -60,7 +60,7 @@ Rows that name run 34 come from the layout of `5c470af` (run 34, its partition s
 
 Each open item that a check shows stands in `signoff/pending` with its figure.
 
-- The layout of the current RTL (`5c470af`, run 34) has not passed as one uninterrupted `make signoff` from an empty `build/`: its partition stages came from run 33 by content, the partition's and the top's first sign-off calls failed the record alone on figures that the RTL change moves, and the rows were renewed with `--record`. The partition's sign-off then passed in full; the top's was started again against the renewed rows at 22:39 and its verdict is in `runs/34-ahb-reset.rst` only if it came before this landing. `make virus-power`, `virus-ir` and `grid-drop` were not run on run 34, and the integration notes' clock-group, scan-length and drop figures still name run 32. The commits after `5c470af` (`99487cc`, a testbench run, and the records) change no flow input.
+- The layout of the current RTL (`5c470af`, run 34) has not passed as one uninterrupted `make signoff` from an empty `build/`: its partition stages came from run 33 by content, the partition's and the top's first sign-off calls failed the record alone on figures that the RTL change moves, and the rows were renewed with `--record`. Both sign-offs then passed in full against the renewed rows. `make virus-power`, `virus-ir` and `grid-drop` were not run on run 34, and the integration notes' clock-group, scan-length and drop figures still name run 32. The commits after `5c470af` (`99487cc`, a testbench run, and the records) change no flow input.
 - Run 33 and run 34 ran side by side from the top's detailed route, and each detailed route took 101.7 and 136.2 minutes; why the trunk's spacing rule makes the router's passes slower than run 30's was not read.
 - Core-clock skew has 28 to 34 ps of margin, and the part that remains is the partition trunk: its stages still extract 4 to 9 ps slower each than the tree stage's estimate, and the partition pins 33 to 44 ps later in all (run 32). The rest of that difference was not traced.
 - The review case `offer_single_bank_held_rows` fails and stays in `make sim` as a listed miss. It breaks the software rule on held rows that the Interface states and checks the unqualified bound. `offer_bound_freed_rows` keeps the rule and checks the qualified bound, then breaks it and checks the outcome that the Interface gives, and passes.
