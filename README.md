@@ -19,7 +19,7 @@ A dual-pipe algorithmic ACL lookup engine for one pipe pair of a switch ASIC, in
 
 ## Targets and results
 
-Rows that name run 34 come from the layout of `5c470af` (run 34, its partition stages kept by content from run 33): sign-off's figures from its `signoff run` calls (reports in `build/signoff/LEVEL/report.json`; the top's first call, which failed the record alone), and the project's checks from the same command. The hand-off check, virus activity and the bad-input runs were run on run 34's databases beside its sign-off. Rows that name run 32 were not measured again on run 34: they come from run 32 at `d1e14de`, whose figures run 33 repeats exactly at `bfe5ac1` from an empty `build/`, and whose layout differs from run 34's only through the AHB slave. The partition's databases are byte for byte those of runs 24, 30, 32, 33 and 34. `make sim` at `99487cc`: 33 of 34 runs pass, and `offer_single_bank_held_rows` fails as a listed miss. `runs/index.rst` has the run table and records.
+Rows that name run 34 come from the layout of `5c470af` (run 34, its partition stages kept by content from run 33): sign-off's figures from its `signoff run` calls (reports in `build/signoff/LEVEL/report.json`; the top's two calls, the first failing the record alone and the second passing against the renewed rows, give the same figures), and the project's checks from the same command. The hand-off check, virus activity and the bad-input runs were run on run 34's databases beside its sign-off. Rows that name run 32 were not measured again on run 34: they come from run 32 at `d1e14de`, whose figures run 33 repeats exactly at `bfe5ac1` from an empty `build/`, and whose layout differs from run 34's only through the AHB slave. The partition's databases are byte for byte those of runs 24, 30, 32, 33 and 34. `make sim` at `99487cc`: 33 of 34 runs pass, and `offer_single_bank_held_rows` fails as a listed miss. `runs/index.rst` has the run table and records.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
