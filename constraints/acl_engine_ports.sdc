@@ -24,6 +24,10 @@ set_input_delay {*}$fabric -max 800 [get_ports {ahb_hsel ahb_haddr* ahb_htrans* 
 set_input_delay {*}$fabric -min 0 [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hburst* ahb_hprot* ahb_hwdata* ahb_hready hresetn}]
 set_output_delay {*}$fabric -max 800 [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp}]
 set_output_delay {*}$fabric -min 0 [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp}]
+# hresetn also reaches ahb_hreadyout through one gate, which holds it high while hresetn is low. The
+# two budgets above time that path on hclk: 2000 - 800 - 800 - 30 ps of uncertainty leave 370 ps
+# for it inside the block. Its release is synchronous to hclk, so this is the bound that the bus
+# needs; its assertion is asynchronous, and the same bound is the delay from it to HREADYOUT high.
 
 # The core reset is asynchronous until its synchronizer. It takes the core clock, without the tree's
 # latency, only to give the bound a start: its wire is bounded to one clock period of the mode, and

@@ -103,6 +103,12 @@ module acl_ahb_slave
   logic [1:0] confirm;
   logic       load;
   logic       finish;
+  logic       ready;
+
+  // AHB-Lite wants HREADYOUT high during reset: the port forces it from the
+  // assertion on, and at power-up, ahead of the synchronized reset that sets
+  // the register. The path is combinational and timed by the port budgets.
+  assign ahb_hreadyout = ready | ~hresetn;
 
   // The synchronized reset drops the transfer in progress, except one taken at
   // the edge before: that transfer follows the release and must be served.
@@ -116,25 +122,25 @@ module acl_ahb_slave
     if (taken) begin
       transfer_valid <= ~refused(ahb_haddr, ahb_hsize, ahb_hwrite);
       error_first <= refused(ahb_haddr, ahb_hsize, ahb_hwrite);
-      ahb_hreadyout <= 1'b0;
+      ready <= 1'b0;
       ahb_hresp <= refused(ahb_haddr, ahb_hsize, ahb_hwrite);
     end else if (drop) begin
       transfer_valid <= 1'b0;
       error_first <= 1'b0;
-      ahb_hreadyout <= 1'b1;
+      ready <= 1'b1;
       ahb_hresp <= 1'b0;
     end else if (error_first) begin
       error_first <= 1'b0;
-      ahb_hreadyout <= 1'b1;
+      ready <= 1'b1;
     end else if (transfer_valid) begin
       if (finish) begin
         transfer_valid <= 1'b0;
         error_first <= answer_error;
-        ahb_hreadyout <= ~answer_error;
+        ready <= ~answer_error;
         ahb_hresp <= answer_error;
       end
     end else if (ahb_hready) begin
-      ahb_hreadyout <= 1'b1;
+      ready <= 1'b1;
       ahb_hresp <= 1'b0;
     end
   end

@@ -77,7 +77,7 @@ reason = "test mode bypasses the reset synchronizer so that the tester controls 
 scheme = "reset"
 from = ["hresetn"]
 modes = ["func"]
-reason = "the AHB reset port, asserted asynchronously to hclk, reaches only the slave's two-flop synchronizer"
+reason = "the AHB reset port, asserted asynchronously to hclk, reaches no register but the slave's two-flop synchronizer; one gate also takes it to the ahb_hreadyout port, to hold that high during reset"
 
 [[crossing]]
 scheme = "other"

@@ -110,6 +110,7 @@ module acl_engine_tb;
   logic [31:0] ahb_hwdata;
   logic other_slave_wait;
   logic ahb_hready;
+  wire ahb_hreadyout;
 
   always @(negedge bus.clk) begin
     #0.05;
@@ -135,7 +136,13 @@ module acl_engine_tb;
   end
 
   // a single slave drives the bus ready, except while another slave inserts wait states
-  assign ahb_hready = bus.ahb_hreadyout & ~other_slave_wait;
+  assign ahb_hready = ahb_hreadyout & ~other_slave_wait;
+  // The bench reads ahb_hreadyout from the bus. It is copied only when it changes: the engine
+  // drives it combinationally from hresetn, a bus member, and Verilator reevaluates logic after
+  // every write to a bus member, so a continuous copy never settles.
+  always @(ahb_hreadyout) begin
+    if (bus.ahb_hreadyout !== ahb_hreadyout) bus.ahb_hreadyout = ahb_hreadyout;
+  end
 
   acl_engine dut (
     .clk           (bus.clk),
@@ -164,7 +171,7 @@ module acl_engine_tb;
     .ahb_hwdata    (ahb_hwdata),
     .ahb_hready    (ahb_hready),
     .ahb_hrdata    (bus.ahb_hrdata),
-    .ahb_hreadyout (bus.ahb_hreadyout),
+    .ahb_hreadyout (ahb_hreadyout),
     .ahb_hresp     (bus.ahb_hresp),
     .scan_en       (scan_en),
     .test_mode     (test_mode),
