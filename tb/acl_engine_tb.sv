@@ -495,6 +495,35 @@ module acl_engine_tb;
         if (data_op >= 0 && ops[data_op].write) begin
           bus.ahb_hwdata <= ops[data_op].data;
         end
+
+        // address phase for the coming edge
+        if (address_op < 0 && next < ops.size() && (mode == AHB_PIPELINED || data_op < 0)) begin
+          address_op = next;
+          next++;
+          results[address_op].t_from = cycle;
+          if (use_model && ops[address_op].write && ops[address_op].select && ops[address_op].trans >= HTRANS_NONSEQ) begin
+            model.write_begin(ops[address_op].address, ops[address_op].data, ops[address_op].size, cycle);
+          end
+        end
+        if (address_op >= 0) begin
+          bus.ahb_hsel <= ops[address_op].select;
+          bus.ahb_haddr <= 12'(ops[address_op].address);
+          bus.ahb_htrans <= 2'(ops[address_op].trans);
+          bus.ahb_hwrite <= ops[address_op].write;
+          bus.ahb_hsize <= 3'(ops[address_op].size);
+          bus.ahb_hburst <= 3'(ops[address_op].burst);
+          bus.ahb_hprot <= 4'b0011;
+        end else begin
+          ahb_idle_bus();
+        end
+
+        // Sample HREADY, HRESP and HRDATA at the rising edge, as a master does. A read at the
+        // falling edge misses a change of HREADYOUT that hresetn makes in that same time step.
+        @(posedge bus.hclk);
+        if (bus.hresetn !== 1'b1) begin
+          ahb_idle_bus();
+          return;
+        end
         ready = bus_ready();
 
         // data phase
@@ -532,26 +561,6 @@ module acl_engine_tb;
           end
         end
 
-        // address phase for the coming edge
-        if (address_op < 0 && next < ops.size() && (mode == AHB_PIPELINED || data_op < 0)) begin
-          address_op = next;
-          next++;
-          results[address_op].t_from = cycle;
-          if (use_model && ops[address_op].write && ops[address_op].select && ops[address_op].trans >= HTRANS_NONSEQ) begin
-            model.write_begin(ops[address_op].address, ops[address_op].data, ops[address_op].size, cycle);
-          end
-        end
-        if (address_op >= 0) begin
-          bus.ahb_hsel <= ops[address_op].select;
-          bus.ahb_haddr <= 12'(ops[address_op].address);
-          bus.ahb_htrans <= 2'(ops[address_op].trans);
-          bus.ahb_hwrite <= ops[address_op].write;
-          bus.ahb_hsize <= 3'(ops[address_op].size);
-          bus.ahb_hburst <= 3'(ops[address_op].burst);
-          bus.ahb_hprot <= 4'b0011;
-        end else begin
-          ahb_idle_bus();
-        end
         if (ready) begin
           if (data_op >= 0 && results[data_op].done) begin
             data_op = -1;
@@ -3036,8 +3045,9 @@ module acl_engine_tb;
       result.waits = 0;
       result.done = 1'b0;
       // hold the address phase until an edge samples HREADY high
+      @(posedge bus.hclk);
       while (!bus_ready()) begin
-        @(negedge bus.hclk);
+        @(posedge bus.hclk);
       end
       @(negedge bus.hclk);
       ahb_idle_bus();
@@ -3045,9 +3055,10 @@ module acl_engine_tb;
         bus.ahb_hwdata <= op.data;
       end
       guard = 0;
+      @(posedge bus.hclk);
       while (!bus_ready() && guard < 2000) begin
         result.waits++;
-        @(negedge bus.hclk);
+        @(posedge bus.hclk);
         guard++;
       end
       if (guard >= 2000) begin
