@@ -399,7 +399,7 @@ A core reset (``rst_n`` low) alone:
 
 With ``test_mode`` at 1 the synchronizers are bypassed, so ``rst_n`` acts at every edge at which it is sampled low, and the first key accepted is the one sampled at edge n. Because every clock gate passes the clock in test mode, the registers behind clock gates (row buffers, staged registers, ``DEFAULT_ACTION`` and both hash masks) load in every cycle and lose their contents, so leave test mode through a core reset. Results are presented at their edges in test mode, but their contents are undefined until a core reset in functional mode.
 
-An AHB reset (``hresetn`` low) alone returns both halves of the handshake to idle and changes no register. ``hresetn`` reaches only the slave's two-flop synchronizer. Within three ``hclk`` edges of the assertion the slave ends the transfer in progress without an answer and sets ``ahb_hreadyout`` high. The slave forwards a transfer to the core three edges after it takes the write data, and only if its synchronized reset is still high, so a write that the reset cuts takes effect once, with the data that its master drove before the reset, or not at all. A command that the core had already accepted finishes without an answer. A transfer whose address phase is sampled at the first ``hclk`` edge at which ``hresetn`` is high, or later, is captured even while the synchronizer still holds the reset, held with ``ahb_hreadyout`` low until that reset ends, and then executed. After that reset ends, the slave keeps its request to the core low for 6 more ``hclk`` cycles, so that an answer to a request from before the reset has drained; a transfer captured in that time waits with ``ahb_hreadyout`` low.
+An AHB reset (``hresetn`` low) alone returns both halves of the handshake to idle and changes no register. ``hresetn`` reaches no register but the slave's two-flop synchronizer. One gate also takes it to ``ahb_hreadyout``, which is high at every ``hclk`` edge at which ``hresetn`` is low, from power-up on. Within three ``hclk`` edges of the assertion the slave ends the transfer in progress without an answer. The slave forwards a transfer to the core three edges after it takes the write data, and only if its synchronized reset is still high, so a write that the reset cuts takes effect once, with the data that its master drove before the reset, or not at all. A command that the core had already accepted finishes without an answer. A transfer whose address phase is sampled at the first ``hclk`` edge at which ``hresetn`` is high, or later, is captured even while the synchronizer still holds the reset, held with ``ahb_hreadyout`` low until that reset ends, and then executed. After that reset ends, the slave keeps its request to the core low for 6 more ``hclk`` cycles, so that an answer to a request from before the reset has drained; a transfer captured in that time waits with ``ahb_hreadyout`` low.
 
 A transfer that reaches the core within the cycles in which it leaves reset ends either with ERROR and no effect or with OKAY and its effect; never with OKAY and no effect.
 

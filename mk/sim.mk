@@ -3,7 +3,8 @@
 SIM_DIR := build/sim
 SIM_BINARY := $(SIM_DIR)/obj/Vacl_engine_tb
 SIM_RUNS := workload basic capacity update banks pending ecc ahb reset_core offer_held_reset \
-	commit_rows_during_offer test_mode test_mode_one_edge_reset reset_ahb protocol hreset_data_phase review
+	commit_rows_during_offer test_mode test_mode_one_edge_reset reset_ahb protocol hreset_data_phase \
+	hreadyout_in_reset review
 
 # cases of the review of the changed architecture, one run each
 SIM_REVIEW_RUNS := offer_alternating_banks offer_single_bank_held_rows offer_bound_freed_rows \

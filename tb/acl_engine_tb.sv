@@ -3638,6 +3638,16 @@ module acl_engine_tb;
       end
     endtask
 
+    // Wait, from the negedge at which ahb_execute drives a single transfer, until offset_ns
+    // after the rising edge that opens the given data-phase cycle.
+    task wait_into_data_phase(int data_cycle, real offset_ns);
+      @(negedge bus.hclk);
+      @(posedge bus.hclk);
+
+      // hclk period 2.0 ns
+      #((data_cycle - 1) * 2.0 + offset_ns);
+    endtask
+
     // Write data and assert hresetn offset_ns after the rising edge that opens the given
     // data-phase cycle, then wait out the reset synchronizer and the slave's hold-off.
     task write_cut_by_hresetn(int address, logic [31:0] data, int data_cycle, real offset_ns, string where);
@@ -3647,11 +3657,7 @@ module acl_engine_tb;
       fork
         ahb_execute(ops, results, AHB_GAP, 1'b0);
         begin
-          @(negedge bus.hclk);
-          @(posedge bus.hclk);
-
-          // hclk period 2.0 ns
-          #((data_cycle - 1) * 2.0 + offset_ns);
+          wait_into_data_phase(data_cycle, offset_ns);
           ahb_reset_clearing_data();
         end
       join
@@ -3853,6 +3859,159 @@ module acl_engine_tb;
         end
       end
       note($sformatf("COMMIT: %0d ran, %0d did not", outcomes[0], outcomes[1]));
+      drain();
+    endtask
+
+    // ----------------------------------------------------------------------
+    // test=hreadyout_in_reset: ahb_hreadyout high at every hclk edge while hresetn is low
+
+    string reset_watch_case;
+    int reset_watch_edges;
+
+    // The run starts this watch at time 0, before the first hclk edge, so that it covers
+    // power-up as well as every later AHB reset.
+    task watch_hreadyout_in_reset();
+      forever begin
+        @(posedge bus.hclk);
+        if (bus.hresetn !== 1'b1) begin
+          reset_watch_edges++;
+          note($sformatf("%s: rising hclk edge %0d with hresetn low, ahb_hreadyout %b", reset_watch_case,
+                         reset_watch_edges, ahb_hreadyout));
+          if (ahb_hreadyout !== 1'b1) begin
+            fail($sformatf("%s: ahb_hreadyout %b at rising hclk edge %0d with hresetn low", reset_watch_case,
+                           ahb_hreadyout, reset_watch_edges));
+          end
+        end
+      end
+    endtask
+
+    // Assert hresetn offset_ns after the rising edge that opens data-phase cycle data_cycle of a
+    // read or a write, keep it low for low_edges rising edges and release it after the next
+    // falling edge. A write to MASK1 goes on the bus in the release's own cycle, as in reset_ahb.
+    task hreadyout_cut(bit write, int data_cycle, real offset_ns, int low_edges, string where, output bit waiting);
+      ahb_op_t ops[$];
+      ahb_result_t results[$];
+      ahb_result_t after[$];
+      logic [31:0] old_value;
+      logic [31:0] value;
+      logic [31:0] data;
+      int address;
+      string state;
+      string outcome;
+
+      address = write ? ADDR_VALUE + 4 : ADDR_PRIORITY;
+      read_register(address, old_value);
+      value = ~old_value;
+      ops = {ahb_single(address, write, value)};
+      fork
+        ahb_execute(ops, results, AHB_GAP, 1'b0);
+        begin
+          wait_into_data_phase(data_cycle, offset_ns);
+          waiting = bus.ahb_hreadyout === 1'b0;
+          reset_watch_case = where;
+          reset_watch_edges = 0;
+          bus.hresetn = 1'b0;
+          ahb_resets++;
+          ahb_idle_bus();
+          state = "low";
+          if (!waiting) begin
+            state = "already high";
+          end
+          note($sformatf("%s: hresetn falls with ahb_hreadyout %s", where, state));
+          repeat (low_edges) @(posedge bus.hclk);
+          @(negedge bus.hclk);
+          bus.hresetn = 1'b1;
+          ops = {ahb_single(ADDR_MASK + 4, 1'b1, $urandom())};
+          ahb_execute_now(ops, after);
+        end
+      join
+
+      // check the edges seen in reset and the transfer that followed it
+      if (reset_watch_edges != low_edges) begin
+        fail($sformatf("%s: %0d rising edges checked with hresetn low, %0d expected", where, reset_watch_edges,
+                       low_edges));
+      end
+      outcome = "OKAY";
+      if (after[0].error) begin
+        outcome = "ERROR";
+        fail($sformatf("%s: write at the first edge after hresetn rose got ERROR", where));
+      end
+      note($sformatf("%s: %0d rising edges checked in reset, MASK1 write at the first edge after it %s after %0d wait states",
+                     where, reset_watch_edges, outcome, after[0].waits));
+
+      // read the register back; a cut write leaves either value
+      ops = {ahb_single(address, 1'b0, '0)};
+      ahb_execute(ops, results, AHB_GAP, !write);
+      data = results[0].rdata;
+      if (results[0].error) begin
+        fail($sformatf("%s: read %03h after the reset got ERROR", where, address));
+      end else if (write && data == value) begin
+        note($sformatf("%s: the cut write took effect", where));
+        model.apply_write(address, value, cycle - 200, cycle);
+      end else if (write && data == old_value) begin
+        note($sformatf("%s: the cut write had no effect", where));
+      end else if (write) begin
+        fail($sformatf("%s: VALUE1 reads %08h, neither %08h nor %08h", where, data, old_value, value));
+      end
+      read_register(ADDR_MASK + 4, data);
+    endtask
+
+    task test_hreadyout_in_reset();
+      ahb_op_t ops[$];
+      ahb_result_t results[$];
+      key_t pool[$];
+      real offsets[2];
+      string points[3];
+      string kinds[2];
+      string where;
+      int cycles[3];
+      int waits;
+      int low_edges;
+      bit waiting;
+
+      note($sformatf("power-up: ahb_hreadyout checked at %0d rising hclk edges with hresetn low from time 0",
+                     reset_watch_edges));
+      if (reset_watch_edges < 3) begin
+        fail($sformatf("power-up: only %0d rising hclk edges with hresetn low", reset_watch_edges));
+      end
+
+      init_engine();
+      for (int i = 0; i < 16; i++) begin
+        pool.push_back(random_key());
+      end
+      start_traffic(pool, ORDER_RANDOM);
+
+      // each point before and after the falling edge of its cycle
+      offsets = '{0.37, 1.43};
+      points = '{"first", "middle", "last"};
+      kinds = '{"read", "write"};
+      low_edges = 3;
+      for (int write = 0; write < 2; write++) begin
+        for (int point = 0; point < 3; point++) begin
+          foreach (offsets[k]) begin
+
+            // measure the wait states of the same transfer undisturbed
+            ops = {ahb_single(write ? ADDR_VALUE + 4 : ADDR_PRIORITY, write, $urandom())};
+            ahb_execute(ops, results, AHB_GAP);
+            waits = results[0].waits;
+            cycles = '{1, (waits + 1) / 2, waits};
+
+            // The wait states can vary by a cycle with the phase of clk, so step back when the
+            // last one has already ended.
+            waiting = 1'b0;
+            for (int c = cycles[point]; c >= 1 && !waiting; c--) begin
+              where = $sformatf("%s %s wait state (cycle %0d of %0d), %0.2f ns in, %0d edges low", kinds[write],
+                                points[point], c, waits, offsets[k], low_edges);
+              hreadyout_cut(write, c, offsets[k], low_edges, where, waiting);
+              low_edges = low_edges == 6 ? 3 : low_edges + 1;
+            end
+            if (!waiting) begin
+              fail($sformatf("%s %s wait state: hresetn never fell inside the wait states", kinds[write],
+                             points[point]));
+            end
+          end
+        end
+      end
       drain();
     endtask
 
@@ -5187,6 +5346,15 @@ module acl_engine_tb;
       end
       $display("[0 ns] %s: start, E = %0d", test_name, ENTRIES);
 
+      // start the hresetn watch before the first hclk edge
+      if (test_name == "hreadyout_in_reset") begin
+        reset_watch_case = "power-up";
+        reset_watch_edges = 0;
+        fork
+          watch_hreadyout_in_reset();
+        join_none
+      end
+
       // release both resets; outputs are judged only once the reset has acted
       repeat (6) @(negedge bus.clk);
       checking = 1'b1;
@@ -5213,6 +5381,7 @@ module acl_engine_tb;
         "reset_ahb": test_reset_ahb();
         "protocol": test_protocol();
         "hreset_data_phase": test_hreset_data_phase();
+        "hreadyout_in_reset": test_hreadyout_in_reset();
         "review": test_review();
         "offer_alternating_banks": test_offer_alternating_banks();
         "offer_single_bank_held_rows": test_offer_single_bank_held_rows();
