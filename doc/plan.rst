@@ -266,7 +266,7 @@ Each level's tree is built from its ``clk`` port with BUFx12 cells. The SRAM clo
 Resets
 ------
 
-No ASAP7 scan flip-flop has an asynchronous reset, so every flip-flop has a synchronous reset or none. ``rst_n`` and ``hresetn`` each pass through a two-flop synchronizer (``acl_reset_sync``), which ``test_mode`` bypasses. The partitions receive the synchronized core reset. No register takes a reset port directly. The AHB-Lite slave takes an address phase while its synchronized reset is still asserted, so that the first transfer after ``hresetn`` is released is not lost.
+No ASAP7 scan flip-flop has an asynchronous reset, so every flip-flop has a synchronous reset or none. ``rst_n`` and ``hresetn`` each pass through a two-flop synchronizer (``acl_reset_sync``), which ``test_mode`` bypasses. The partitions receive the synchronized core reset. No register takes a reset port directly. ``ahb_hreadyout`` is the slave's ready register ORed with the inverted ``hresetn``, so it is high throughout an AHB reset and at power-up. The AHB-Lite slave takes an address phase while its synchronized reset is still asserted, so that the first transfer after ``hresetn`` is released is not lost.
 
 A core reset alone discards lookups in flight, aborts commands, clears ``LOOKUP_ENABLE`` and answers the AHB side with ERROR. It keeps the contents of every SRAM. An AHB reset alone returns the handshake to idle and changes no register. The exact rules are given in "Interface".
 

@@ -115,7 +115,7 @@ The first four decisions were made for the plan and are checked by the models. D
      - The slave takes an address phase while its synchronized reset is asserted, as an idle slave would. Such a transfer waits with ``ahb_hreadyout`` low until that reset ends.
      - The first transfer after ``hresetn`` rises must be served.
    * - 5
-     - ``hresetn`` reaches nothing but the slave's synchronizer. The synchronized reset ends the transfer in progress and clears the request before the next transfer can be taken. The slave raises the request three ``hclk`` edges after it loads the data, and only if its synchronized reset is high at each of them.
+     - No register but the slave's synchronizer takes ``hresetn``. The synchronized reset ends the transfer in progress and clears the request before the next transfer can be taken. The slave raises the request three ``hclk`` edges after it loads the data, and only if its synchronized reset is high at each of them.
      - Counterexample ``hreset_short_pulse``. A master resets ``HWDATA`` with ``hresetn``, so data taken near the assertion may be the reset value, and the third edge sees the sample of ``hresetn`` taken one cycle after the data.
    * - 6
      - After the slave's synchronized reset ends, the slave keeps the request low for 6 more ``hclk`` cycles (12 ns). The core half needs at most 4 ``clk`` cycles (3.6 ns) to see the request fall and drop its answer, and the answer needs 3 ``hclk`` cycles (6 ns) to reach the slave, so the handshake is idle before the slave can raise the request again.
@@ -222,7 +222,7 @@ Each counterexample was found while the models were written. The protocol was fi
    * - ``hreset_short_pulse``
      - ``hresetn`` low for one ``hclk`` cycle ends the transfer on the bus, but is released before the slave's synchronized reset asserts. The next transfer is captured while the request of the old one is still high, and the old answer ends the new transfer. The pulse is shorter than the Interface page allows, but nothing in the slave prevents the mix-up.
      - Decision 5.
-     - ``hresetn`` low for one, two and three ``hclk`` cycles during the data phase of a write, then a read of ``STATUS`` at the first edge at which ``hresetn`` is high. The read must return ``STATUS``, and the write must have taken effect once or not at all.
+     - ``hresetn`` low for three ``hclk`` cycles, the least that the Interface allows, during the data phase of a write, then a read of ``STATUS`` at the first edge at which ``hresetn`` is high. The read must return ``STATUS``, and the write must have taken effect once or not at all. The case also runs pulses of one and two cycles, for which that outcome holds only where HREADY is the slave's own ``ahb_hreadyout``, as in the testbench.
    * - ``hreset_answer_in_flight``
      - The core half has answered a commit, and ``hresetn`` clears the request before the answer reaches the slave. The slave's reset ends while the core half still sees the request high, so a new request is raised, the core half never sees the request fall, and the old answer ends the new transfer. The new command is never executed.
      - Decision 6.
