@@ -3006,12 +3006,7 @@ module acl_engine_tb;
       ahb_result_t results[$];
       logic [31:0] data;
       bit error;
-      #0.23;
-      bus.hresetn = 1'b0;
-      ahb_resets++;
-      ahb_idle_bus();
-      repeat (low_hclk) @(negedge bus.hclk);
-      bus.hresetn = 1'b1;
+      ahb_reset_pulse(low_hclk);
       if (first_is_write) begin
         ops = {ahb_single(ADDR_DEFAULT_ACTION, 1'b1, value)};
       end else begin
@@ -3307,13 +3302,18 @@ module acl_engine_tb;
     // ----------------------------------------------------------------------
     // test=protocol: cases from the update protocol's model check
 
+    // assert hresetn with the master's own reset, which idles the bus
+    task ahb_reset_assert();
+      bus.hresetn = 1'b0;
+      ahb_resets++;
+      ahb_idle_bus();
+    endtask
+
     // Assert hresetn asynchronously and release it at an hclk negedge; the caller
     // puts its first transfer on the bus in that same negedge.
     task ahb_reset_pulse(int low_hclk);
       #0.23;
-      bus.hresetn = 1'b0;
-      ahb_resets++;
-      ahb_idle_bus();
+      ahb_reset_assert();
       repeat (low_hclk) @(negedge bus.hclk);
       bus.hresetn = 1'b1;
     endtask
@@ -3586,11 +3586,9 @@ module acl_engine_tb;
     // HWDATA is a module copy of the bus that follows it only at hclk negedges, so clear the
     // copy as well. Release after three hclk rising edges, at a negedge.
     task ahb_reset_clearing_data();
-      bus.hresetn = 1'b0;
+      ahb_reset_assert();
       bus.ahb_hwdata = '0;
       ahb_hwdata = '0;
-      ahb_resets++;
-      ahb_idle_bus();
       repeat (3) @(posedge bus.hclk);
       @(negedge bus.hclk);
       bus.hresetn = 1'b1;
@@ -3910,9 +3908,7 @@ module acl_engine_tb;
           waiting = bus.ahb_hreadyout === 1'b0;
           reset_watch_case = where;
           reset_watch_edges = 0;
-          bus.hresetn = 1'b0;
-          ahb_resets++;
-          ahb_idle_bus();
+          ahb_reset_assert();
           state = "low";
           if (!waiting) begin
             state = "already high";
