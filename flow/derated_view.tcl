@@ -10,18 +10,27 @@
 # gives the top's view an early derate of its own in its integration constraints. The derates are
 # removed from the session on the way.
 
-# Margin of each arc from the worst path into the level: the data path from the pin against the
-# capture clock's latency from its pin, setup or hold time included, with the session's derates
+# Margin of each arc from the worst path into the level that ends at a register: the data path from
+# the pin against the capture clock's latency from its pin, setup or hold time included, with the
+# session's derates. A path from the pin to an output's budget is no check of the view: the timer
+# models it by the delay arc from pin to output, so it is passed over. The worst path from hresetn,
+# for one, runs through the gate to ahb_hreadyout (Interface, Resets).
 proc view_arc_margins {arcs} {
   set margins {}
   foreach key [dict keys $arcs] {
     lassign $key pin related type
     set delay [expr {$type eq "setup_rising" ? "max" : "min"}]
     foreach edge {rise fall} {
-      set ends [find_timing_paths -${edge}_from [get_ports $pin] -to [get_clocks $related] -path_delay $delay \
-                  -group_path_count 1 -endpoint_path_count 1]
-      if {![llength $ends]} { error "no $delay path from a $edge at $pin to $related" }
-      set path_end [lindex $ends 0]
+      set path_end ""
+      foreach count {1 100} {
+        set ends [find_timing_paths -${edge}_from [get_ports $pin] -to [get_clocks $related] -path_delay $delay \
+                    -group_path_count $count -endpoint_path_count 1]
+        foreach candidate $ends {
+          if {![$candidate is_output_delay]} { set path_end $candidate; break }
+        }
+        if {$path_end ne ""} break
+      }
+      if {$path_end eq ""} { error "no $delay path from a $edge at $pin to a register of $related" }
       set path [$path_end path]
       set data [expr {[$path arrival] - [[$path start_path] arrival]}]
       set clock [$path_end target_clk_delay]
@@ -93,8 +102,7 @@ proc write_derated_view {level corner view tag} {
   puts [format "%s: margins without derates are within %.2f ps of the view's arcs (worst %s)" $tag $largest $worst]
 
   # An arc that the path search does not reproduce keeps the written value, raised by what the
-  # derates add along the searched paths. The top's reset input, timed by a max delay into clock
-  # gate enables, reads 10.8 ps off its written arc.
+  # derates add along the searched paths.
   dict for {item difference} $unmatched {
     puts [format "%s: %s is %.2f ps off the view's arc, which the derates raise instead" $tag $item $difference]
   }
@@ -156,6 +164,11 @@ proc write_derated_view {level corner view tag} {
     }
   }
   if {!$bounded || !$templated} { error "$tag: no data input of $level was given its max_transition or table" }
+  # The derates lengthen late data and shorten early clocks, and the reverse for hold, so they can
+  # only raise an arc. One that they lower was taken from a path that is not its own.
+  if {[tcl::mathfunc::min {*}$raised] < -0.05} {
+    error [format "%s: the derates lower an arc of %s by %.2f ps" $tag $view [expr {-[tcl::mathfunc::min {*}$raised]}]]
+  }
   set handle [open $view w]
   puts -nonewline $handle [join $lines \n]
   close $handle

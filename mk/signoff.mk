@@ -77,7 +77,7 @@ handoff-pins:
 # Time the top's ports from its hand-off view with the integration constraints, and compare them
 # port by port with the flat routed top at SS and FF. The flat figures are put on the same footing
 # as the view's: no reconvergence credit, and budgets moved from the flat reference register to
-# the mean insertion of the integration constraints.
+# the mean insertion of the integration constraints, except on a path from port to port.
 HANDOFF_CHECK = build/handoff_check
 HANDOFF_STA = sta -no_init -no_splash -exit
 HANDOFF_TOLERANCE = 10

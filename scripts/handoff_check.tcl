@@ -82,7 +82,7 @@ set status [catch {
     if {[regexp {^\s*(#|$)} $line]} continue
     if {[regexp {^(\S+) (setup|hold) none$} $line -> port check]} {
       dict set flat_figures $port $check none
-    } elseif {[regexp {^(\S+) (setup|hold) (\w+) (budget|path_delay) (-?[0-9.]+) (-?[0-9.]+)$} $line -> port check clock kind slack reference]} {
+    } elseif {[regexp {^(\S+) (setup|hold) (\w+) (budget|port_to_port|path_delay) (-?[0-9.]+) (-?[0-9.]+)$} $line -> port check clock kind slack reference]} {
       dict set flat_figures $port $check [list $clock $kind $slack $reference]
     } else {
       error "unparsed line in $flat: $line"
@@ -126,14 +126,16 @@ set status [catch {
         continue
       }
       # A later reference launches an input later and captures an output later, which costs an
-      # input setup slack and gives an output setup slack, and the reverse for hold
+      # input setup slack and gives an output setup slack, and the reverse for hold. A path from
+      # port to port launches and captures on the same reference, so it stays as it is.
       set insertion $acl_engine_insertion($clock)
       set sign [expr {($direction eq "from") == ($check eq "setup") ? 1 : -1}]
+      if {$kind eq "port_to_port"} { set sign 0 }
       set moved [expr {$slack + $sign * ($reference - $insertion)}]
       set difference [expr {$view_slack - $moved}]
       incr compared
-      set note ""
-      if {abs($difference) > $tolerance} { set note "over tolerance" }
+      set note [expr {$kind eq "port_to_port" ? "port to port, not moved" : ""}]
+      if {abs($difference) > $tolerance} { set note [string trim "$note over tolerance"] }
       lappend rows [format "%-22s %-5s %-5s %10.1f %10.1f %8.1f  %s" $port $check $clock $view_slack $moved $difference $note]
       set key [list $group $check]
       if {![dict exists $summary $key]} { dict set summary $key [list 0 1e9 1e9 0.0] }

@@ -31,7 +31,8 @@ set status [catch {
       [dict get $references $clock_name max] [dict get $references $clock_name min]]
   }
 
-  # Record each data port's worst setup and hold path with the arrival at its reference register
+  # Record each data port's worst setup and hold path, its kind, and the arrival at its reference
+  # register
   set lines [list "# Flat port timing of acl_engine, mode func, corner $corner, written by scripts/handoff_flat_ports.tcl" \
     "# port check clock kind slack_ps reference_arrival_ps"]
   set clock_ports [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]
@@ -48,7 +49,16 @@ set status [catch {
       }
       set path_end [lindex $ends 0]
       set clock [get_name [$path_end target_clk]]
-      set kind [expr {[$path_end is_path_delay] ? "path_delay" : "budget"}]
+      # A path from an input port to an output port has no register at either end, so both of its
+      # budgets count from the same reference and the check compares its slack as it is
+      set start [get_property $path_end startpoint]
+      if {[$path_end is_path_delay]} {
+        set kind path_delay
+      } elseif {[$path_end is_output_delay] && [$start is_top_level_port]} {
+        set kind port_to_port
+      } else {
+        set kind budget
+      }
       set reference [expr {[dict exists $references $clock] ? [dict get $references $clock $delay] : 0.0}]
       lappend lines [format "%s %s %s %s %.2f %.2f" $port_name $check $clock $kind [get_property $path_end slack] $reference]
       incr timed
