@@ -379,7 +379,17 @@ Each row is a run that decided something, failed runs included. Timing is setup 
      - 43,148, 66.9%
    * - 35
      - both
-     - make signoff at 260e06e (ahb_hreadyout high while hresetn is low), partition stages kept by content from run 34, sign-off at 53066e1; SIGNOFF PASS at both levels and every project check passes; the hand-off check fails at SS (25.6 ps on the new hresetn to ahb_hreadyout path, 8 to 14 ps on the other hclk ports)
+     - make signoff at 260e06e (ahb_hreadyout high while hresetn is low), partition stages kept by content from run 34, sign-off at 53066e1; SIGNOFF PASS at both levels and every project check but the hand-off check passes; the hand-off check fails at SS (25.6 ps on the new hresetn to ahb_hreadyout path, 8 to 14 ps on the other hclk ports)
+     - 5, 14
+     - +0.4 (sign-off), flat +0.4
+     - 0
+     - +2.8 (sign-off), flat +2.8
+     - 0
+     - 0
+     - 43,062, 66.9%
+   * - 36
+     - both
+     - make signoff from an empty build/ at 0b86ee7 as one command, without a stop (hand-off views with each arc from its own path and the driver's edge at the clock pins); SIGNOFF PASS at both levels, every project check and the hand-off check pass, layout byte for byte run 35's
      - 5, 14
      - +0.4 (sign-off), flat +0.4
      - 0
@@ -437,5 +447,6 @@ Records:
    33-make-signoff
    34-ahb-reset
    35-hreadyout-in-reset
+   36-make-signoff
 
-The layout pictures are ``acl_bank_repair.png`` and ``acl_engine_repair.png``, drawn by ``scripts/layout_boxes.tcl`` and ``scripts/layout_picture.py`` from the repaired databases of runs 06 and 07, ``acl_bank_final.png`` from the partition's final database of run 32 (byte for byte that of runs 21, 24 and 30) and ``acl_engine_final.png`` from the top's final database of run 35, one colour for each unit, grey for the SRAMs and light grey for fillers. The drop maps ``ir_*.png`` and the excerpts ``virus-*.txt`` are run 35's, from ``make virus-activity virus-power virus-ir`` on its databases after its sign-off.
+The layout pictures are ``acl_bank_repair.png`` and ``acl_engine_repair.png``, drawn by ``scripts/layout_boxes.tcl`` and ``scripts/layout_picture.py`` from the repaired databases of runs 06 and 07, ``acl_bank_final.png`` from the partition's final database of run 32 (byte for byte that of runs 21, 24 and 30) and ``acl_engine_final.png`` from the top's final database of run 36, one colour for each unit, grey for the SRAMs and light grey for fillers. The drop maps ``ir_*.png`` and the excerpts ``virus-*.txt`` are run 36's, from ``make virus-activity virus-power virus-ir`` on its databases after its sign-off.
