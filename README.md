@@ -6,7 +6,7 @@ A dual-pipe algorithmic ACL lookup engine for one pipe pair of a switch ASIC, in
 
 ![Partition's final database (runs 24, 30 and 32, byte for byte the same picture), one colour a unit](runs/acl_bank_final.png)
 
-**Status: run 36, one `make signoff NUM_CORES=8` from an empty `build/` at `0b86ee7` without a stop, signs off both levels (`SIGNOFF PASS acl_engine: 30 passed`, `SIGNOFF PASS acl_bank: 29 passed`), every project check passes, and on its databases `make handoff-check` passes at SS and FF. The commits after `0b86ee7` change only documents and run records, which no flow stage, sign-off check or project check reads.** The RTL is that of `260e06e`, which drives `ahb_hreadyout` from the AHB slave's ready register ORed with the inverted `hresetn`, so the port is high from the assertion of `hresetn` on and at power-up, as AHB-Lite requires. `0b86ee7` mends the hand-off views: each setup and hold arc now comes from a path that ends at a register (the worst path from `hresetn` runs through that gate to `ahb_hreadyout`, and taking the arc from it let the derates lower `hresetn`'s setup arc, by 4.8 ps in run 35's SS view), each clock pin gets the edge that the constraints' driver gives it instead of an ideal one (at an ideal edge the view's `hclk` tree was 12 ps faster than the block's), and the check compares a path from port to port without moving it by a reference register's offset. The layout of run 36 is byte for byte that of run 35. The top signs off with +0.4 ps setup at SS and +2.8 ps hold at FF, `clk` port skew 16.0 ps, clock slew 30.8 ps, 1.417% drop and 223.0 mW. The RTL is frozen (see "Specification", RTL freeze), apart from the reset of the merge's entry error flags after `v1.0` and the AHB slave's reset in `5c470af` and `260e06e`, each called for by a failing test.
+**Status: run 36, one `make signoff NUM_CORES=8` from an empty `build/` at `0b86ee7` without a stop, signs off both levels (`SIGNOFF PASS acl_engine: 30 passed`, `SIGNOFF PASS acl_bank: 29 passed`), every project check passes, and on its databases `make handoff-check` passes at SS and FF. The commits after `0b86ee7` change only documents, run records and the pending list, whose one row left is `make sim`'s listed miss; no flow stage or project check reads them, and sign-off reads the pending list only for a check that fails.** The RTL is that of `260e06e`, which drives `ahb_hreadyout` from the AHB slave's ready register ORed with the inverted `hresetn`, so the port is high from the assertion of `hresetn` on and at power-up, as AHB-Lite requires. `0b86ee7` mends the hand-off views: each setup and hold arc now comes from a path that ends at a register (the worst path from `hresetn` runs through that gate to `ahb_hreadyout`, and taking the arc from it let the derates lower `hresetn`'s setup arc, by 4.8 ps in run 35's SS view), each clock pin gets the edge that the constraints' driver gives it instead of an ideal one (at an ideal edge the view's `hclk` tree was 12 ps faster than the block's), and the check compares a path from port to port without moving it by a reference register's offset. The layout of run 36 is byte for byte that of run 35. The top signs off with +0.4 ps setup at SS and +2.8 ps hold at FF, `clk` port skew 16.0 ps, clock slew 30.8 ps, 1.417% drop and 223.0 mW. The RTL is frozen (see "Specification", RTL freeze), apart from the reset of the merge's entry error flags after `v1.0` and the AHB slave's reset in `5c470af` and `260e06e`, each called for by a failing test.
 
 ## Release 1.0
 
